@@ -278,7 +278,10 @@ Reset
 output is low, and a registered copy of that output drives ``rst_n`` of every lane, so each lane leaves reset one
 cycle after the top. ``rst_n`` must be held low for at least 8 cycles of ``clk``. Reset clears every valid bit,
 pointer, counter, credit count and status bit, the order check and the group table. SRAM contents (banks,
-constants, return buffer) are kept but undefined after power-up.
+constants, return buffer) are kept but undefined after power-up. Reset in mid-traffic discards every buffered
+return, every operation in flight and every pending write. A register whose write was pending when ``rst_n``
+fell keeps either its old value or, per component, the written one, so the sequencer must treat it as undefined
+until it is written again.
 
 Edge 1 is the first rising edge after ``rst_n`` rises. Depending on how the synchronizer resolves, the top leaves
 reset at edge 3 or 4. Transfers on ``op_`` and ``wb_`` that enter at edge 4 or later are accepted. Transfers

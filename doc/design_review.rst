@@ -1,0 +1,178 @@
+Design review
+=============
+
+The Chert-RF implementation plan was reviewed before design work by working concrete cases through it. Rows DR-1 to
+DR-16 are the faults found in that plan, and rows R2-1 to R2-4 those found in the second review, of the return link
+and its placement rules. Each row gives the failing case, its severity, the fix now in Chert-RF specification and
+Interface (or the reason for none) and the test or run that covers it. Tests are runs of the top-level testbench. A
+row stays open until its test or run exists and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 27 7 30 22 8
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DR-1
+     - With three register sources and a result in every operation, every write-back bus cycle and every free
+       bank cycle carries an ALU result. Returns never drain, the buffer fills after 64 returns and credits stop.
+       Holding results in the top instead breaks the visibility rule.
+     - serious
+     - Returns use only cycles with no ALU result on their lane and no read of their bank. ``ret_slot_req`` asks
+       for such cycles once the oldest return has waited 32 cycles, and is answered by starting no instruction.
+     - ``returns``, ``slot_request``
+     - open
+   * - DR-2
+     - A constant (128 bits and a 9-bit address) does not fit one packet, the SRAM has no write mask, and a
+       one-cycle write falls on the edge of the next instruction's constant read.
+     - serious
+     - Two beats of 64 data bits, staged in the intake and written once at the edge after beat 1, where no
+       constant read can fall.
+     - ``constants``
+     - open
+   * - DR-3
+     - Return header valids and write queue valids behind clock gates that open only on a push or a drain get no
+       reset edge. Stale entries drain after reset, credits exceed 64 and stale writes reach banks.
+     - serious
+     - Control state is never behind a clock gate unless the gate's enable includes reset.
+     - ``resets`` (mid-traffic with buffer and queues occupied), four-state simulation after reset
+     - open
+   * - DR-4
+     - The synchronizer's resolution moves the first accepting edge by a cycle, transfers in that window are
+       dropped silently, and a dropped return's credit is lost for good.
+     - serious
+     - The first accepting edge is 4 for either resolution. Unlike the implementation plan's fixed 64 credit pulses
+       after
+       reset, credits are granted by the receiver for free entries (whenever G + O is below 64), and the link has
+       a ready signal in each direction (R2-4).
+     - ``resets`` (access at edge 4 on ``op_`` and ``wb_``, a return right after the first credit),
+       ``link_reset``
+     - open
+   * - DR-5
+     - Two slot-0 operations in adjacent cycles read bank 0 at the same edges. A packet right after slot 0 writes
+       the constant file at that instruction's constant read. Slots issued 1, 2, 3, 0 take the previous
+       instruction's constants. None of these is reported.
+     - serious
+     - An order check at the intake (expected slot, packets only between instructions, collector occupancy)
+       drops the transfer and sets a sticky STATUS bit.
+     - ``order``
+     - open
+   * - DR-6
+     - A return and an ALU write to one register are pending at once. The merge ORs both values, and the return,
+       written last, hides the ALU result from later reads.
+     - serious
+     - Unlike the implementation plan's fix (an ALU write clearing the pending return's components), a return
+       thread write is
+       placed only into an empty bank queue, in a cycle whose bank is free at its arrival edge. It is written at
+       that edge and never waits beside an ALU write. No masking is needed, and the later write wins.
+     - ``hazards``, ``returns``
+     - open
+   * - DR-7
+     - With ``scan_en`` held at 1 on the clock gates' SE pins, the timer passes no edge through the gates, so the
+       flow gives most lane flops no shift-mode hold repair while sign-off times them.
+     - serious
+     - The flow's SDC leaves ``scan_en`` free, and only the sign-off SDCs of ``func`` and ``shift`` hold it by
+       case analysis.
+     - ``signoff run`` timing in mode ``shift`` at the fast corner, both levels. Scan shift simulation
+     - open
+   * - DR-8
+     - Constant SRAMs at the band's centre leave about 125 M4 tracks past them for about 760 bus wires, and M6
+       is then over 80% full before the top's own nets.
+     - serious
+     - Constant SRAMs at the band's west end, return SRAMs at its east end, buses in the band's south half on M4
+       and M6.
+     - global route of ``chert_rf`` without overflow, congestion map under ``runs/``
+     - open
+   * - DR-9
+     - A partition of 110 x 130 um leaves 8,682 um² free, which at 46% holds the synthesized cells and nothing of
+       the 8 to 24% growth from scan, tree, repair and hold buffers. It lands at 50 to 57%.
+     - serious
+     - The core is sized for the final area (110 x 145 um, about 10,300 um² free) and the logic strip for the
+       collectors. The outline is fixed at RTL freeze from the first routed run.
+     - placement utilization script on the final partition database (46% within two points)
+     - open
+   * - DR-10
+     - The pipeline table can be read as allowing one collector entry per slot at full rate, since sources reach
+       the entry only at edges 6 to 8.
+     - minor
+     - None needed. An entry holds its operation's control fields from edge 4 to edge 9. Four entries then cost one
+       idle cycle in five, and eight meet full rate. The specification now says so.
+     - ``workload`` (1536 operand bits a cycle at eight entries)
+     - open
+   * - DR-11
+     - Registering ``opnd_`` in the top puts operands out at edge 10.
+     - minor
+     - ``opnd_`` leaves straight from the lane's output register.
+     - ``workload`` (latency of 9 cycles)
+     - open
+   * - DR-12
+     - A lane's overrun bit cannot be read, because the lane has no path to ``cfg_``.
+     - minor
+     - Overrun and order checks live in the top.
+     - ``order``
+     - open
+   * - DR-13
+     - The IR split is upside down. The partition, fed over all its M6 straps, drops about 0.8% from SRAM current,
+       while the top carries all partition current along M7 between feed points.
+     - minor
+     - 1.0% for the partition and 2.0% for the top, with feed points at 45 um pitch or less.
+     - ``signoff run`` ir at both levels
+     - open
+   * - DR-14
+     - The top's estimate leaves out about 8,000 repeater and hold buffer cells at the top and 1,700 a lane.
+     - minor
+     - A buffering row in the size table. Synthesized and placed counts are reported separately, and the ECOs'
+       2% limit counts placed cells.
+     - cell counts at first synthesis and after placement, each level, in the run table
+     - open
+   * - DR-15
+     - Stitching by location near the north-edge scan pins can end a chain on the synchronizer's first stage,
+       which fails the crossing check.
+     - minor
+     - The reset synchronizer is kept off the chains' ends.
+     - ``signoff run`` crossings after layout
+     - open
+   * - DR-16
+     - Nothing in the base reads an operation's group limit, so synthesis removes the lookup and ECO 2 needs more
+       than 70 gates.
+     - minor
+     - The configuration read of the group table shares the operation's base and limit lookup multiplexer.
+     - cell count of ECO 2 (``chert_rf-eco2`` run)
+     - open
+   * - R2-1
+     - A return placed into a bank queue that already holds ALU writes fills it. With threads 0 and 2 inactive
+       and back-to-back instructions with three register sources, the next ALU result to that bank then finds
+       the queue full and is lost.
+     - serious
+     - A return thread write is placed only when its bank queue is empty, and is written at its arrival edge, so
+       returns never take queue entries.
+     - ``starvation``
+     - open
+   * - R2-2
+     - Credits carry no identity. If a later return to an idle lane completes before an earlier one to a busy
+       lane, a read released by a credit can miss the return that the sender counted on.
+     - serious
+     - Returns drain and complete in entry order. The credit numbered 64+j therefore follows the completion of the
+       j-th return, and a read that enters after it sees that return.
+     - ``return_order``
+     - open
+   * - R2-3
+     - The slot request is answered forever. Instructions with constant sources free the banks but still take
+       the write-back bus with their results, so the oldest return never drains and ``ret_slot_req`` stays high.
+     - serious
+     - ``ret_slot_req`` is answered only by starting no instruction. Bus and banks are then idle together, the
+       return drains in four to eight cycles and its completion clears the wait.
+     - ``slot_request``
+     - open
+   * - R2-4
+     - Initial credits are lost or duplicated at reset. A sender still in reset misses the 64 pulses, and a
+       sender that keeps its count across a reset of the top alone holds 128 credits for 64 entries.
+     - serious
+     - Receiver-granted credits for free entries, and ``ret_rx_ready`` and ``ret_tx_ready`` in both directions.
+       Each end clears its count while the other is not ready.
+     - ``link_reset``, ``resets``
+     - open

@@ -1,0 +1,189 @@
+Integration notes
+=================
+
+Chert-RF is delivered as one hardened block, ``chert_rf``, with its four lane partitions inside it. It takes
+decoded operations and configuration packets from the sequencer and ALU results and returns from the result network
+on its north edge, and drives the operands of the four ALU lanes from its south edge. It has one clock, an
+asynchronous reset, full scan on 20 chains and its supplies on M7 straps. Its ports, registers and request outcomes
+are specified in Interface (Ports of chert_rf and the sections that follow), and its design in Chert-RF
+specification. The ports are the same in every revision, because no pin may be added after the freeze.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - ports
+     - edge
+     - pins
+   * - ``op_``
+     - north
+     - 147
+   * - ``wb_``
+     - north
+     - 572
+   * - ``ret_``
+     - north
+     - 280
+   * - ``cfg_``
+     - north
+     - 33
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - north
+     - 43
+   * - ``opnd_``
+     - south
+     - 1,596
+
+The north edge carries every input and the ``ret_`` and ``cfg_`` outputs, grouped by interface. ``clk`` is at the
+centre of the edge. The ``op_`` and ``wb_`` pins lie over the intake and the write-back arbiter in the middle of
+the edge, and the ``ret_`` pins towards the east end, over the return buffer. Within a bus the pins follow the bit
+index.
+
+The south edge carries only ``opnd_``, in lane order, lane 0 at the west end. The 399 pins of lane l lie directly
+under partition ``u_laneL`` and connect straight to its own ``opnd_`` pins. Within a lane the operand data is in
+component order, x to w from west to east, so that each component's pins sit under its column of SRAMs. Component c
+of source s of lane l is ``opnd_data[384l+128s+32c+31:384l+128s+32c]``. Within a component the pins keep a fixed
+order by source and bit, and the lane's ``opnd_valid``, ``opnd_slot``, ``opnd_dst_addr`` and ``opnd_dst_mask`` bits
+sit beside its data pins. The ALU lane l should be placed south of partition l, to keep its 399 wires short.
+
+The exact position and layer of every pin are those of the block's LEF in the hand-off.
+
+Clock and reset
+---------------
+
+``clk`` is the only clock. It runs at 1.0 GHz in mode ``func`` and at 100 MHz in mode ``shift``. The block's own
+tree reaches its registers and SRAMs after an insertion delay that the timing views count into every arc. The port
+budgets count from the mean clock arrival at the block's registers, so the chip's tree should reach ``clk`` early
+by that insertion delay, and any skew between the chip's registers and that mean arrival comes out of the chip's
+share of the budget.
+
+``rst_n`` is asynchronous and active low, and may be driven with no timing relation to ``clk``. Its path from the
+pin to the synchronizer is held to 1.0 ns inside the block, so the chip adds no delay constraint. ``clk`` must run
+while ``rst_n`` is low, and every low pulse of ``rst_n`` must last at least 8 cycles of ``clk``, because a shorter
+one can leave part of the block in reset. Reset clears the block's control state and keeps SRAM contents
+(Interface, Reset).
+
+Edge 1 is the first rising edge of ``clk`` after ``rst_n`` rises at the pin. Operations, packets and ALU results
+are accepted from edge 4 on, whichever way the synchronizer resolves, and must not be offered before it.
+``ret_rx_ready`` rises after edge 3 or edge 4, and returns start only on credits, which follow it.
+
+Scan
+----
+
+The block has 20 scan chains, numbered as the bits of ``scan_in`` and ``scan_out``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - ``scan_in``, ``scan_out`` bits
+     - chains
+   * - 3 to 0
+     - the top's own chains 3 to 0
+   * - 7 to 4
+     - ``u_lane0`` chains 3 to 0
+   * - 11 to 8
+     - ``u_lane1`` chains 3 to 0
+   * - 15 to 12
+     - ``u_lane2`` chains 3 to 0
+   * - 19 to 16
+     - ``u_lane3`` chains 3 to 0
+
+Bits 4l+7 to 4l+4 belong to lane l. Chains shift at 100 MHz with ``scan_en`` high, and ``scan_en`` must be held low
+in mode ``func``. While ``scan_en`` is high every clock gate is open. Every scan flop has only an inverting output,
+and each chain inverts once for every flop on it. A bit shifted into a chain of N flops appears at ``scan_out`` N
+cycles later, inverted when N is odd. The chain order and lengths are those of the hand-off netlist, in which every
+chain is stitched. The reset synchronizer is never the last flop of a chain.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are the block's supply pins, on M7 straps that run over the whole block. The chip's M8 grid
+must cross every M7 strap, with vias at each crossing, at a pitch of 45 um or less along every strap. These
+crossings are the feed points at which the block's static IR drop is signed off. From them, the block drops at most
+3% of the supply on each rail (1.0% in the partitions and 2.0% in the top), and the drop of the chip's grid to the
+feed points is the chip's own.
+
+The SRAMs draw 216 mW at full rate, 3 mW for each of the 64 bank SRAMs and 6 mW for each of the four SRAMs of the
+top. The block's total power is measured by sign-off on the full-rate workload and is reported with the sign-off
+figures of each revision.
+
+Port timing
+-----------
+
+The port budgets are those of the table in Chert-RF specification, Timing budgets. An input budget is the part of
+the cycle that the chip's logic takes from the clock to the block's pin. An output budget is the part that the
+chip's logic takes from the block's pin to its own capture register, setup included. The block meets its timing
+with a BUFx2_ASAP7_75t_R driving each input and a 4 fF load on each output, so a weaker driver or a heavier load
+must be timed again. The chip's paths need no minimum delay, because the block meets hold with a zero outside delay
+on every port. Every output of the block is driven straight from a register.
+
+Routing layers
+--------------
+
+The partitions route on M1 to M6 and the top on M1 to M7, with nothing above M7. The chip may route over the whole
+block on M8 and above. Its own wires must not enter M7 or below over the block, except through the vias to the M7
+straps.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of every revision from its routed database under ``build/handoff/``, in one
+folder for each revision (``base``, ``eco1`` and ``eco2``). ECO 2 is applied to the ECO 1 database, so ``eco2``
+contains both changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - view
+     - file in ``build/handoff/REVISION/``
+     - contents
+   * - layout
+     - ``chert_rf.gds``
+     - both levels
+   * - abstract
+     - ``chert_rf.lef``
+     - outline, pins, obstructions
+   * - timing model
+     - ``chert_rf_slow.lib``, ``chert_rf_typical.lib``, ``chert_rf_fast.lib``
+     - the kit's SS, TT and FF corners
+   * - netlist
+     - ``chert_rf.v``
+     - ``chert_rf`` and ``chert_lane``, scan stitched
+   * - parasitics
+     - ``chert_rf.spef``, ``chert_lane.spef``
+     - the top's, and the lane's for each instance (read with ``-path u_laneL``)
+   * - constraints
+     - ``chert_rf_func.sdc``, ``chert_rf_shift.sdc``
+     - one for each mode, ``scan_en`` held by case analysis
+
+The SRAMs are the kit's macros ``fakeram7_256x32``, ``fakeram_256x128`` and ``fakeram7_64x256``. The kit ships no
+layout for them, and the GDS holds them as empty cells. Their timing rests on typical-only views, which makes every
+SRAM figure an estimate.
+
+Sequencer and sender obligations
+--------------------------------
+
+The block checks the order of its input stream and drops what breaks it, but a dropped transfer is lost. The
+sequencer, the ALU and the return sender must keep the following rules (Interface, Operations, Order check,
+Write-back and Returns).
+
+1. An instruction is four operations in consecutive cycles, slots 0 to 3, with the same fields apart from
+   ``op_slot`` and ``op_active``.
+2. Packets come only between instructions. A constant write is beat 0 followed by beat 1 in the next cycle, and an
+   instruction that reads the new constant starts after beat 1.
+3. Two ALU results to one register of one lane that have a mask component in common enter at least 20 cycles apart.
+   The block does not check this rule. ECO 1 removes it.
+4. While ``ret_slot_req`` is high, the sequencer starts no new instruction. It may finish the instruction under way
+   and offer packets. Instructions with constant sources are not an answer, because their results still take the
+   write-back bus.
+5. The ALU returns each result on its lane's ``wb_`` bits with the slot, bank address and mask that the operand
+   outputs gave.
+6. The return sender holds ``ret_tx_ready`` low while it does not keep the link state, clears its credit count
+   while ``ret_rx_ready`` is low, and starts a return only while it holds a credit. Each return uses one credit and
+   is two beats in consecutive cycles. Returns still in the buffer when the block is reset are discarded.
+7. No transfer is offered on ``op_`` or ``wb_`` before edge 4 after reset.

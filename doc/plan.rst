@@ -1,0 +1,692 @@
+Chert-RF specification
+======================
+
+Chert-RF is the operand register file of one shader core. It holds 1,024 vec4 registers of FP32 for each of the
+core's four ALU lanes, merges writes that are still in flight into reads, applies each source's swizzle, negate and
+absolute value, and delivers three 128-bit sources to every lane in every cycle. At one decoded operation a cycle
+it serves four thread-instructions a cycle, or 1,536 operand bits. The block is built in ASAP7 for 1.0 GHz at the
+SS corner (0.63 V, 100 C) as four hardened lane partitions under a shared top level, with about 108,000 cells and
+68 SRAMs.
+
+The ports, the configuration registers and the outcome of every case in which requests meet on one register or
+resource are specified in Interface and are not repeated here. Sizes, outlines and delays below are planned or
+estimated, as marked, until the runs recorded under ``runs/`` measure them.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - item
+     - name
+     - notes
+   * - top level
+     - ``chert_rf``
+     - intake, group table, constant file, write-back arbiter, return buffer, clock and reset distribution
+   * - partition
+     - ``chert_lane``
+     - hardened once and placed four times as ``u_lane0`` to ``u_lane3``, west to east, all in R0
+   * - clock
+     - ``clk``
+     - one clock domain at both levels
+   * - SDC clocks
+     - ``core_clk`` (mode ``func``, 1.0 ns), ``shift_clk`` (mode ``shift``, 10 ns)
+     - both on port ``clk``
+   * - reset
+     - ``rst_n``
+     - active low, asynchronous at the top and synchronous at ``chert_lane``
+   * - scan
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 20 chains at the top's ports, 4 at each lane's
+   * - sizing
+     - ``COLLECTOR_ENTRIES`` = 8, ``QUEUE_DEPTH`` = 4
+     - in ``chert_pkg``, never overridden
+   * - SRAM wrappers
+     - ``chert_sram_256x32``, ``chert_sram_256x128``, ``chert_sram_64x256``
+     - around the kit's ``fakeram7_256x32``, ``fakeram_256x128`` and ``fakeram7_64x256``
+   * - sign-off configurations
+     - ``chert_lane``, ``chert_rf``
+     - ECO revisions are variants of these (``chert_lane-eco1``, ``chert_rf-eco1``, ``chert_rf-eco2``)
+
+Operation
+---------
+
+The four lanes run in lockstep. A decoded operation names a group and a thread slot t (0 to 3), and every lane runs
+it for thread t of its own copy of that group. An instruction is issued as four operations in consecutive cycles,
+slots 0 to 3, with the same fields apart from the slot and a per-thread active bit. An inactive thread reads and
+writes nothing and gives no operands. Idle cycles and configuration packets come only between instructions.
+
+Each lane holds four thread banks. Bank t holds thread t of every group and is built from four 256x32 SRAMs, one
+for each component x, y, z and w, and a write mask is a set of per-component write enables. A bank address is the
+group's base plus the register index, modulo 256, which gives each lane 1,024 register quads. All SRAMs are single
+port, and a bank does one read or one write in a cycle.
+
+The top registers the stream at its north pins, checks its order, decodes packets, adds the group's base to every
+register index, reads the constants of each instruction and broadcasts the operation to the four lanes. A lane
+reads its bank, merges pending writes into the read data, applies each source's swizzle and modifiers in a
+per-component crossbar, stages the three sources in a collector entry and drives the operand outputs nine cycles
+after the operation entered. ALU results come back on the ``wb_`` streams and reach the banks through per-bank
+write queues. Texture and interpolant returns arrive over a credit link, wait in the top's return buffer and are
+placed into cycles in which their bank and their lane's write-back bus are free.
+
+Pipeline
+--------
+
+Edge n is the rising edge n cycles after the one that captures the operation at the ``op_`` inputs. The operands of
+an operation are at the ``opnd_`` output registers after its edge 9, which is the latency that the sequencer and
+the ALU are timed around. The constant column applies to the slot-0 operation of an instruction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 56 30
+
+   * - edge
+     - level
+     - operation
+     - constants
+   * - 0
+     - top
+     - intake register at the north pins, order check
+     -
+   * - 1
+     - top
+     - packet decode, group base and limit lookup, base additions
+     - SRAM read, source 0
+   * - 2
+     - top
+     - launch registers of the lane broadcast (``rd_``) and the write-back buses (``wr_``)
+     - SRAM read, source 1
+   * - 3
+     - lane
+     - capture registers at the partition's north edge
+     - SRAM read, source 2
+   * - 4
+     - lane
+     - SRAM read of source 0 (address set up between edges 3 and 4), collector entry allocated
+     - launch register of the constant broadcast (``cst_``)
+   * - 5
+     - lane
+     - read register of source 0 (bank select and bypass merge), SRAM read of source 1
+     - capture into the lane's constant set
+   * - 6
+     - lane
+     - source 0 through the crossbar and constant select into the entry, read register of source 1, SRAM read
+       of source 2
+     -
+   * - 7
+     - lane
+     - source 1 into the entry, read register of source 2
+     -
+   * - 8
+     - lane
+     - source 2 into the entry
+     -
+   * - 9
+     - lane
+     - output register at the south pins
+     -
+
+Every signal between the top and a lane is registered on both sides, which gives each level a plain budget. The
+operand outputs are the exception. They leave straight from the lane's output register through the block's south
+pins, because a register in the top would make the latency ten cycles.
+
+The constant set that a lane captures at edge 5 is first used at edge 6 (slot 0, source 0) and last at edge 11
+(slot 3, which enters at edge 3, source 2). The next instruction's set arrives at its own edge 5, which is edge 9
+of this one at the earliest. Each lane therefore keeps two sets, which the instructions use in turn by tag.
+
+Banks and write slots
+---------------------
+
+An operation of slot t that enters in cycle a reads bank t at edges a+4, a+5 and a+6, one edge for each register
+source. A constant source or an inactive thread reads nothing and leaves its edge free. Because slot t comes back
+at most once in four cycles, at least one edge in every four consecutive edges is free in every bank. At full rate
+with three register sources exactly one in four is free. These free edges are the bank's write slots. The
+write-back arbiter knows each bank's read schedule in advance, because the top sees every operation three cycles
+before the lanes do.
+
+Write queues and the hazard bypass
+----------------------------------
+
+ALU results and return thread writes reach a bank through its write queue of ``QUEUE_DEPTH`` = 4 entries (address,
+mask and 128 data bits). A write that enters the top in cycle n goes to its lane on the 143-bit write-back bus with
+the same three-stage latency as an operation, is pending in its bank from edge n+3, and is written at a later free
+edge in queue order (Interface, Write-back). An ALU result always takes the next cycle of its lane's bus and is
+never held in the top, because a held result would reach the lane after a read that entered with it had decoded its
+bypass select.
+
+The top mirrors each bank's pending count and drops an ALU result that would find four older writes still pending
+(``QUEUE_OVERRUN``). An accepted write therefore has at most three writes ahead of it, and since a bank has a free
+edge in every four, it is written by edge n+19. It is pending for at most 16 edges, which is within the 20 cycles
+that the sequencer's spacing rule is based on.
+
+The bypass compares the read address of each source with the pending writes of its bank (queue entries and the
+lane's capture register) in the cycle before the SRAM read edge. It registers the matching write's data and the
+per-component hit mask at that edge, and only data multiplexers follow the SRAM. For source s of an operation that
+entered in cycle m, the compare uses the writes pending after edge m+3+s, which are exactly those that entered in
+cycle m+s or before and are not yet in the SRAM. This is the visibility rule of Interface, Write-back. A write that
+entered in cycle m+s+1 becomes pending at the read edge itself, when the bank cannot write, and is not seen.
+
+In the base revision the sequencer keeps two writes to one register 20 cycles apart. At most one pending write then
+matches a register component, and the merge may OR the hits. ECO 1 removes that assumption.
+
+A return thread write is placed only into an empty bank queue and only where its bank is free at its arrival edge
+n+4 (Interface, Returns). It is written at that edge and is never pending beside another write of its bank. Returns
+therefore cannot overflow a queue, and between a return and an ALU write to one register the one that entered later
+wins with no masking in the queue.
+
+Operand collectors
+------------------
+
+A collector entry is allocated when an operation's first source read is issued (edge 4). It holds the operation's
+control fields (slot, swizzles, modifiers, constant flags, destination) and then its three sources, and is freed
+when the output register takes it at edge 9. Every accepted operation takes an entry, active or not. Entries are
+assigned per thread slot, ``COLLECTOR_ENTRIES / 4`` for each, and used in turn within a slot.
+
+With k entries per slot, the instruction that reuses an entry comes k instructions later and must allocate it at
+edge 9 or after. The k instruction spacings between the two must therefore add up to at least five cycles. At full
+rate the spacing is four cycles. One entry per slot (four in all) therefore costs one idle cycle in five, and two
+per slot (eight) meet one operation a cycle with three cycles to spare. The parameter must be a multiple of four,
+and in the range 4 to 10 that the architecture accepts, eight is the only value that meets the throughput target.
+The partition is sized for eight, and a miss against the cell estimate corrects the estimate. The intake drops an
+instruction that finds no free entry and sets ``COLLECTOR_OVERRUN`` (Interface, Order check), which a legal stream
+cannot cause at eight entries.
+
+Constant file
+-------------
+
+The constant file holds 512 constants of 128 bits in two 256x128 SRAMs, and address bit 8 selects the SRAM. The
+constant sources of an instruction are read when its slot-0 operation is decoded, one source a cycle at edges 1 to
+3, and are launched together on the 384-bit ``cst_`` broadcast at edge 4 with a tag that alternates with every
+accepted instruction. A lane copies a constant source into the collector entry in place of a bank read. The top
+sends ``cst_`` only for an accepted instruction.
+
+A constant write takes two packet beats in consecutive cycles, because the SRAM has no write mask and the ``op_``
+bus carries 64 data bits. The intake stages beat 0 and writes the SRAM once, at the edge after beat 1. That edge
+never meets a constant read. The reads of an instruction whose slot 0 entered in cycle x fall at edges x+1 to x+3,
+and beat 0 can enter at x+4 at the earliest, which puts the write at x+6 or later. The next instruction's slot 0
+enters after beat 1, and its first read falls one edge after the write or later. An instruction whose slot 0 enters
+after beat 1 therefore reads the new constant. A broken pair of beats writes nothing (Interface, Configuration
+packets).
+
+Configuration packets
+---------------------
+
+Packets are offered on the ``op_`` inputs with ``op_packet`` set, only between instructions. They write the two
+beats of a constant, write a group's base and limit, or read a register, whose data returns on the ``cfg_`` outputs
+two edges after the packet enters. Commands, register addresses and status bits are in Interface, Configuration
+packets.
+
+The group table holds a base and a limit for each of 16 groups, and resets to base 0 and limit 255. A group write
+takes effect at the edge after it enters. The configuration read of a group shares the multiplexer that looks up an
+operation's base and limit, and the limit of every operation's group is thus present in the base netlist for ECO 2.
+In the base revision the limit is stored and read back but not compared.
+
+The order check and every status bit live in the top, because only the top sees the whole stream. A transfer that
+breaks the stream's order is dropped and sets a sticky bit, so that a sequencer fault never reaches a bank as a
+silent collision on a single-port SRAM. STATUS bit 5 is spare and reads 0 in the base revision.
+
+Returns and credits
+-------------------
+
+A return carries one register of one group's four threads for one lane, in two beats of 256 bits. The top keeps up
+to 64 returns in two 64x256 SRAMs, one for threads 0 and 1 and one for threads 2 and 3, with their headers (lane,
+bank address, mask, active threads) in registers. The link rules are in Interface, Returns. The design rests on the
+following rules.
+
+- Credits are granted by the receiver for free entries. The top counts the credits that the sender holds (G) and
+  the returns in its buffer (O), and sends a credit at every edge at which G + O is below 64. After the link comes
+  up it sends 64 credits, and afterwards one for each return that leaves the buffer. The buffer cannot overflow,
+  and a credit cannot be lost or made twice, because both ends restart from zero and credits are sent only for free
+  entries.
+- The link has a ready signal in each direction. ``ret_rx_ready`` is high while the top is out of reset, and
+  ``ret_tx_ready`` while the sender keeps the link state. While ``ret_tx_ready`` is low, G is zero and no credit is
+  sent. The sender clears its own count while ``ret_rx_ready`` is low. Either end can thus be reset alone, and both
+  restart from zero.
+- Returns drain in the order in which they entered, one thread write a cycle, lowest thread first, and they
+  complete in that order. A credit carries no identity, and this order is what gives it one. The credit numbered
+  64+j follows the completion of the j-th return. That return's last thread write is placed in some cycle n, the
+  return leaves the buffer at edge n+1, and its credit is sent after edge n+2 at the earliest. Any read that the
+  sender's side releases on that credit enters after n and sees the return.
+- A thread write is placed only where its lane's bus carries no ALU result, its bank is not read at the arrival
+  edge, its bank queue is empty, and no return beat is written into the same buffer SRAM in that cycle. The empty
+  queue makes the return write the only pending write of its bank, and returns never take queue entries that ALU
+  results need.
+
+At full rate with three register sources and a result in every operation no cycle meets these conditions, so
+returns drain only in idle cycles, inactive threads, operations without a destination and constant sources. The top
+asserts ``ret_slot_req`` once the oldest return has waited 32 cycles, and clears the wait when a return completes.
+The sequencer answers by starting no new instruction while ``ret_slot_req`` is high. Bus and banks are then idle
+together and the oldest return drains in four to eight cycles, after which the request falls. Constant sources
+alone are not an answer, because every operation with a destination still takes the bus.
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low. It enters a two-flop synchronizer in the top (``chert_reset_sync``). Its
+flops have no asynchronous reset, and both the assertion and the release of reset are synchronized. The top is
+reset at every edge before which the synchronizer's output is low. One register copy of that output drives
+``rst_n`` of every lane, and each lane enters and leaves reset one edge after the top. ``clk`` must run while
+``rst_n`` is low, because every reset in the block is synchronous.
+
+Reset clears every valid bit, pointer, counter, credit count and status bit, the order check and the group table.
+Operations in flight, pending writes and buffered returns are discarded. An SRAM write that is in flight when the
+reset begins may be lost, which leaves that register or constant undefined, and every other SRAM word keeps its
+value. A single reset edge clears the control state, because no control flop is behind a clock gate whose enable
+leaves out reset. While a level is in reset its ports accept no transfer and ``ret_rx_ready`` is low.
+
+Edge 1 is the first rising edge after ``rst_n`` rises at the pin. The path from the pin to the synchronizer's first
+stage is held to 1.0 ns including that stage's setup time. The rising ``rst_n`` is therefore set up before edge 2
+whatever its delay. Edge 1 may capture it either way, and edge 2 captures it for certain. The synchronizer's output
+is therefore high after edge 2 or edge 3, the top is out of reset from edge 3 or edge 4, and each lane from edge 4
+or edge 5. A transfer on ``op_`` or ``wb_`` that enters at edge 4 or later is accepted for either resolution, and
+it reaches the lanes at edge 7, after both have left reset. Transfers before edge 4 must not be offered. The first
+credit is sent after edge 3 or edge 4, and a return can start at edge 4 at the earliest.
+
+The same count at the falling edge shows that the top is reset from the third or fourth edge after ``rst_n`` falls,
+and each lane from the fourth or fifth. A reset of L cycles therefore resets each level at L-1 edges or more, and
+both levels together at L-2 edges or more, for any delay up to 1.0 ns and either resolution at both ends. One
+common edge clears the control state. The minimum length is set at 8 cycles, which leaves at least six common edges
+and keeps ``ret_rx_ready`` low for at least seven cycles, so that the return sender sees the link go down and
+clears its count with margin.
+
+Scan
+----
+
+The block has full scan in two modes. In mode ``func``, ``scan_en`` is 0 and ``clk`` runs at 1.0 GHz. In mode
+``shift``, ``scan_en`` is 1 and ``clk`` runs at 100 MHz. Every flop is swapped to SDFHx1 after the floorplan and
+stitched by location after global placement, by the project's own odb script, because ``scan_replace`` does not
+work on ASAP7. SDFHx1 has only an inverting output, and each chain inverts once for every flop on it.
+
+Each level keeps its own chains, balanced in length. There are four in each lane and four of the top's own, 20
+chain ports in all (Integration notes, Scan). A chain is stitched among the flops of one region so that its wires
+stay short. The reset synchronizer is never the last flop of a chain, because a chain that ends on its first stage
+fails the crossing check. Every clock gate has SE on ``scan_en`` and is open during shift. The flow's SDC leaves
+``scan_en`` free, so that shift paths through gated branches get hold repair, and only the sign-off SDCs of the two
+modes hold it by case analysis. The project's scan shift simulation flushes every chain.
+
+Floorplan
+---------
+
+The block is a wide rectangle. The top forms a band along the north edge, and the four partitions sit abreast
+beneath it, ``u_lane0`` at the west end, with their south edges on the block's south edge and channels of at most
+12 um between them. Everything enters on the north edge, from the sequencer and the result network, and operands
+leave on the south edge to the ALU lanes. The partitions route on M1 to M6. The top routes to M7 and crosses the
+partitions only on M7. Macros are found by master name and by instance path (``bank<b>_comp<c>`` in a lane,
+``constant_sram<i>`` and ``return_sram<i>`` in the top) and are never rotated by 90 degrees, because their pins are
+on M4, a horizontal layer.
+
+Partition
+~~~~~~~~~
+
+Each partition holds 16 SRAMs of 8.36 x 42 um with their pins on the left edge. They stand in four component
+columns, x to w from west to east. A column holds banks 0 and 1 in the upper row and banks 2 and 3 in the lower
+row, and each pair is mirrored (MY and R0) so that both macros' pins face a shared channel, where that component's
+address drivers, write data and bank select sit. The four columns take 4 x 16.72 = 66.9 um of the width, which
+leaves about 10 um for each pin channel and its margins in a core 110 um wide. The read data of an upper-row bank
+crosses the lower row, about 60 um of wire to the read register.
+
+Below the macros lies the logic strip, with the bypass merge and read registers, the crossbar, the collector
+entries and the output registers, and the ``opnd_`` pins on the south edge. The strip holds about two thirds of the
+lane's cells and is sized for them.
+
+The core is sized for the final cell area, with scan, clock tree, repair and hold buffers, at the specification's
+46% utilization. Utilization is the standard-cell area (taps included, fill and decap excluded) over the core area
+less the macro outlines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - partition core, planned
+     - value
+     - basis
+   * - synthesized cell area (24,000 cells at about 0.17 um² each)
+     - 4,000 um²
+     - estimate
+   * - growth from the scan netlist to routing
+     - 8 to 24%
+     - estimate
+   * - final cell area
+     - 4,320 to 4,960 um²
+     - estimate
+   * - free area needed at 46%
+     - 9,400 to 10,800 um²
+     - derived
+   * - macro outlines, 16 x 8.36 x 42 um
+     - 5,618 um²
+     - kit LEF
+   * - core, 110 x 145 um
+     - 15,950 um²
+     - planned
+   * - free area
+     - 10,332 um²
+     - planned
+   * - final cell area that meets 46% within two points
+     - 4,550 to 4,960 um²
+     - derived
+
+The strip beneath the macros is about 55 um tall, or about 6,000 um², and two thirds of the final cell area puts it
+near 52%, while the pin channels and margins hold the rest below the average. The first routed run measures the
+final area and the strip's density, and the outline is fixed from that run at RTL freeze.
+
+Top band
+~~~~~~~~
+
+The band is as wide as the four partitions and their channels, at most 4 x 110 + 3 x 12 = 476 um, and as tall as
+the constant file SRAMs (16.72 x 84 um) with a margin of about 4 um at each side, about 92 um. The constant file
+SRAMs stand side by side at the band's west end (MY, pins facing east). The return buffer SRAMs (33.25 x 46.8 um)
+would need 93.6 um stacked, more than the band holds. They stand side by side at the east end in the band's north
+half (R0, pins facing west), each with a pin channel to its west. The intake and the write-back arbiter sit between
+them, under the ``op_`` and ``wb_`` pins. No macro stands in the band's south half, which is the corridor of the
+east-west buses (Design review, DR-8).
+
+The launch registers of the broadcasts sit near the band's centre. The farthest lane pin is then about 240 um along
+the band and 25 um down from it, within the 300 um that the partition's input budget allows for. The corridor
+therefore carries at most the following wires at one cut.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - bus at a cut near the band's centre
+     - wires
+   * - lane broadcast ``rd_``
+     - 74
+   * - constant broadcast ``cst_``
+     - 386
+   * - two write-back buses ``wr_``, 143 each
+     - 286
+   * - constant file read data (west half) or return buffer thread data (east half)
+     - 128
+   * - total
+     - 874
+
+The corridor is about 45 um tall and offers about 940 tracks on M4 (48 nm pitch) and 700 on M6 (64 nm pitch), so
+the buses take a little over half of its 1,640 tracks and leave the rest to the power straps, the top's own nets
+and detours around the partitions' pins. The bus wires drop into each partition's north edge. The band's spare area
+holds their repeaters and hold buffers.
+
+Block and pins
+~~~~~~~~~~~~~~
+
+The block's planned outline is about 476 x 237 um (the band's 92 um over the partitions' 145 um), or about 0.113
+mm². Pins are placed by interface. The north edge carries ``op_``, ``wb_``, ``ret_``, ``cfg_``, ``clk``, ``rst_n``
+and the scan ports, 1,075 pins. The south edge carries ``opnd_``, 399 pins under each partition, which connect
+straight to that partition's own ``opnd_`` pins. The order rule is in Integration notes, Pins.
+
+Clocking
+--------
+
+The block has one clock, ``clk``, timed as ``core_clk`` in mode ``func`` and as ``shift_clk`` in mode ``shift``.
+The top's tree runs from ``clk`` at the centre of the north edge to the top's registers and SRAMs and to each
+partition's ``clk`` pin at the middle of its north edge. The branch to a partition ends early by that partition's
+insertion delay, which is measured on its routed database and read from its timing view, so that the registers of
+both levels see the clock within 30 ps of each other. SRAM clock pins hang on their level's register tree and not
+on a separate macro tree, so that they are balanced against the flops at both ends of their paths.
+
+Clock gates are ICGx1 cells behind ``chert_clock_gate``, with SE on ``scan_en``. In the lanes they gate the
+collector entries, the write queue data, the constant sets, and the read, bypass and output data registers. In the
+top they gate the return buffer headers, the group table, the constant staging and wide launch data. Control state
+(valid bits, pointers, counters, credits, status) stays on the free clock or behind a gate whose enable includes
+reset, because a synchronous reset needs clock edges.
+
+Paths across the boundary are checked by a flat timing run of both levels' netlists and parasitics, because the
+top's sign-off times each lane by its timing view. The project's own scripts measure skew and insertion delay at
+both levels.
+
+Power
+-----
+
+Partitions have M1 and M2 rails, M5 straps, which also run over the SRAMs and reach their M4 supply pins, and M6
+straps, which are the partition's supply pins. The top has rails and M5 and M6 straps in the band, and M7 straps
+over the whole block, which join the partitions' M6 pins. The top is fed at points on its M7 straps where the
+chip's M8 grid crosses them, at a pitch of 45 um or less along every strap (Integration notes, Power).
+
+The drops of the two levels add, and the specification's 3% static limit on each rail is shared between them. A
+partition is fed over all its M6 straps from the M7 straps directly above it, and its current runs only down
+through the vias and along rail and strap segments within one strap pitch. Its drop from the SRAM current alone is
+estimated at 0.8%, and the partition gets 1.0%. The top carries every partition's current along M7 from the feed
+points, up to half the feed pitch away, and the band's own current as well, and gets the larger share of 2.0%. Each
+share is that level's sign-off limit. Macro power is the specification's, at full rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - macro
+     - power each
+     - count
+     - total
+   * - 256x32 bank SRAM
+     - 3 mW
+     - 64 (16 a lane)
+     - 192 mW
+   * - 256x128 constant SRAM
+     - 6 mW
+     - 2
+     - 12 mW
+   * - 64x256 return SRAM
+     - 6 mW
+     - 2
+     - 12 mW
+   * - all macros
+     -
+     - 68
+     - 216 mW
+
+Timing budgets
+--------------
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes. Cells and nets get 5% OCV derates, early and
+late, and the typical-only SRAM views 10%. Setup is met at SS and hold at every corner, FF included. The SRAM views
+are the same at every corner, and every figure that rests on them is an estimate. Their inputs need 50 ps of hold
+at every corner, which the hold buffers in the size table serve. Port budgets at the top count from the mean clock
+arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 20 20 20
+
+   * - ports
+     - mode
+     - input max
+     - output max
+     - min
+   * - ``op_*``
+     - func
+     - 0.40 ns
+     -
+     - 0
+   * - ``wb_*``, ``ret_*``
+     - func
+     - 0.50 ns
+     - 0.50 ns
+     - 0
+   * - ``opnd_*``, ``cfg_*``
+     - func
+     -
+     - 0.40 ns
+     - 0
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - func
+     - 0.40 ns
+     - 0.40 ns
+     - 0
+   * - every port
+     - shift
+     - 4.0 ns
+     - 4.0 ns
+     - 0
+
+Each port is timed with a BUFx2_ASAP7_75t_R driving it and a 4 fF load. ``rst_n`` is asynchronous and is held to a
+1.0 ns maximum delay from its pin to the synchronizer's first stage.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Because both sides of the boundary are registered, the partition's budgets follow from the top's launch and the
+block's pins. A partition input arrives by 0.60 ns after the clock. By estimate, the top's launch register takes
+about 0.10 ns from clock to output and 300 um of repeated M6 wire about 0.20 ns, which leaves 0.30 ns for detours,
+hold buffers and the skew between the levels. The lane then has 0.37 ns from its pin to the capture register. A
+partition's ``opnd_`` outputs must reach its pins by 0.45 ns after the clock (an output delay of 0.55 ns). The
+block's own output budget of 0.40 ns lets them reach the block's pins as late as 0.60 ns, which leaves 0.15 ns for
+the top's pin stub and the skew between the levels.
+
+Read stage
+~~~~~~~~~~
+
+The read stage runs from a bank SRAM's clock pin to the read register (edges 4 to 5 for source 0) and carries the
+lane's 384-bit operand path out of sixteen macros. The planned budget is taken from the kit's SS tables at typical
+slews and loads with the derates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - read stage, planned
+     - delay
+   * - SRAM clock to output (218 ps typical with the 10% derate)
+     - 240 ps
+   * - output buffer and about 60 um of wire to the bank select
+     - 60 ps
+   * - 4:1 bank select, two gate levels
+     - 130 ps
+   * - bypass merge, one multiplexer level (select registered a cycle earlier)
+     - 70 ps
+   * - read register setup
+     - 50 ps
+   * - total
+     - 550 ps
+   * - available (1000 ps less 30 ps of setup uncertainty)
+     - 970 ps
+   * - margin
+     - 420 ps
+
+The margin is kept for the ECO 1 merge select, which adds gates on this path in all four lanes, for routing detours
+around the macro columns and for skew between the SRAM clock pins and the read registers.
+
+Size
+----
+
+These sizes are estimates, which the first synthesis replaces with counts. Synthesized and placed counts are
+reported separately, and an ECO's limit of 2% moved cells counts placed cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - unit
+     - level
+     - cells, estimate
+   * - intake, group table, packet decode
+     - top
+     - 2,500
+   * - constant file control and broadcast
+     - top
+     - 2,000
+   * - write-back arbiter
+     - top
+     - 3,500
+   * - return buffer control and headers
+     - top
+     - 4,000
+   * - lane broadcast capture, SRAM drivers
+     - lane
+     - 3,000
+   * - write queues and hazard bypass
+     - lane
+     - 5,000
+   * - crossbar and read registers
+     - lane
+     - 3,000
+   * - operand collectors (eight entries) and output
+     - lane
+     - 13,000
+   * - repeaters and hold buffers after placement
+     - both
+     - about 8,000 at the top and 1,700 a lane, not in the totals
+   * - total
+     - block
+     - 24,000 a lane and 12,000 for the top, 108,000 in all
+
+Late changes designed in
+------------------------
+
+After netlist freeze two changes arrive as ECOs on the routed database, and the base and both ECO revisions are
+delivered. Floorplan, macros, pins, power grid and clock tree are frozen. An ECO may add cells and move at most 2%
+of the placed cells of each level, and its new flops join existing clock-gate leaves and scan chains. The frozen
+design's RTL and scripts stay as they are. Each ECO is a script on the routed database, with its RTL and test
+changes as a patch, and has a sign-off configuration of its own with the same limits.
+
+ECO 1 follows the sequencer's next stepping, which drops its stall on back-to-back writes to one register. The
+bypass must then pick, per component and per source, the newest pending write whose mask covers that component,
+instead of assuming at most one hit. This is about 100 gates in the merge select, on the SRAM-to-crossbar path, in
+all four lanes. The merge select is a small module of its own, the select signals are decoded a cycle before the
+SRAM read, and the floorplan leaves placement room beside the read registers. With ECO 1 the 20-cycle spacing of
+writes to one register is no longer required.
+
+ECO 2 makes the top compare every register source index and the destination index of each accepted operation with
+its group's limit in the intake stage, and set a sticky out-of-range flag in the spare STATUS bit 5, readable by a
+configuration packet. This is about 70 gates and one flop. The limit of each operation's group is already present
+through the shared lookup multiplexer, the configuration read path and the spare bit exist in the base netlist,
+since no pin may be added after the freeze, and the floorplan leaves room beside the intake logic.
+
+Verification
+------------
+
+This specification, Interface and a Python reference model come before the RTL. The model is cycle-exact at the
+block's ports and tracks undefined values (SRAM words never written, outputs before their first valid) as unknown.
+
+The write ordering rules are model-checked in Murphi by ``make model``, at the smallest size at which requests
+collide. One model treats the return link and the write-slot placement as messages, with both ends' resets. The
+other follows a lane's write queue, hazard bypass and SRAM cycle by cycle. They check that no return is accepted
+without a credit, that credits are neither lost nor duplicated, that every read returns the value of the visibility
+rule and that nothing deadlocks. Each counterexample becomes a testbench case.
+
+The self-checking top-level testbench is written from this specification and Interface and tests each partition
+where it stands. Its runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - content
+   * - ``workload``
+     - sustained full rate, all threads active, register and constant sources, results written back. It prints
+       ``FIGURE operand_bits_per_cycle`` (1536) and ``FIGURE operand_latency_cycles`` (9) and gives the activity
+       for power
+   * - ``hazards``
+     - ALU writes and reads of that register entering in the same cycle and one or two cycles apart, all three
+       sources, partial masks, writes waiting under load, queue overrun
+   * - ``constants``
+     - a constant write read at once as source 0, 1 and 2, constant reads around the packet, broken beats
+   * - ``order``
+     - every order violation dropped with its status bit set and read, neighbours unharmed, group writes and
+       reads
+   * - ``returns``
+     - returns under a full-rate ALU stream, ``ret_slot_req``, draining in idle cycles, credits conserved, a return
+       and an ALU write to one register
+   * - ``return_order``
+     - a return to a busy lane followed by one to an idle lane, credits in entry order, a read released by the
+       64+j-th credit
+   * - ``starvation``
+     - threads 0 and 2 inactive, back-to-back instructions with three register sources and returns buffered
+   * - ``slot_request``
+     - the sequencer answers ``ret_slot_req`` by starting no instruction and the return completes
+   * - ``link_reset``
+     - sender ready late, sender reset alone, top reset alone with credits held by the sender
+   * - ``resets``
+     - reset in mid-traffic with queues and buffer occupied, an access at edge 4, reset at the minimum length from
+       a random state, reset in each cycle of a return and a credit
+
+Sign-off is the installed ``signoff`` command, configured for each partition, the top and each ECO revision. CI
+runs its lock, design and bench checks (with mutants once the testbench passes, and coverage from RTL freeze on)
+and its early checks on every level, and the flow through global placement of the lane with the project's floorplan
+check. ``make signoff`` rebuilds every level and revision from a clean checkout to GDS and runs the command and the
+project's own scripts: the scan shift simulation through every chain, a four-state simulation in which no control
+output is unknown after reset, flat timing across the hierarchy, and the measurements of utilization, channels,
+SLVT share, skew and insertion delay. The design is signed off when one such run passes at every level. The results
+of each run are recorded under ``runs/``, and Design review lists which test or run covers each finding.

@@ -1,0 +1,43 @@
+include = "signoff/chert_lane.limits.toml"
+design = "designs/chert_lane.json"
+patience = 3
+
+[files]
+synth = "build/chert_lane/results/asap7/chert_lane/base/1_synth.v"
+odb = "build/chert_lane/results/asap7/chert_lane/base/6_final.odb"
+gds = "build/chert_lane/results/asap7/chert_lane/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/chert_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/chert_lane_shift.sdc"]
+
+# partition budgets: inputs from the top's launch registers, operands through the top's pin stub
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and chains stitched after placement"

@@ -1,0 +1,46 @@
+include = "signoff/chert_rf.limits.toml"
+design = "designs/chert_rf.json"
+patience = 4
+
+[files]
+synth = "build/chert_rf/results/asap7/chert_rf/base/1_synth.v"
+odb = "build/chert_rf/results/asap7/chert_rf/base/6_final.odb"
+gds = "build/chert_rf/results/asap7/chert_rf/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/chert_rf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/chert_rf_shift.sdc"]
+
+[[macro]]
+name = "chert_lane"
+lef = "build/chert_lane_views/chert_lane.lef"
+gds = "build/chert_lane/results/asap7/chert_lane/base/6_final.gds"
+lib = { slow = "build/chert_lane_views/chert_lane_slow.lib", typical = "build/chert_lane_views/chert_lane_typical.lib", fast = "build/chert_lane_views/chert_lane_fast.lib" }
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the block reset is asynchronous at the block's pin and enters a two-flop synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and chains stitched after placement"
