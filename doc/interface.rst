@@ -143,8 +143,11 @@ after the transfer entered.
 ===============================================  ==========================================================
 transfer                                         outcome
 ===============================================  ==========================================================
-operation, slot equals expected slot 0           accepted and drop flag cleared, unless no collector entry
-                                                 is free (dropped, drop flag set, ``COLLECTOR_OVERRUN``)
+operation, slot equals expected slot 0           accepted and drop flag cleared, unless the previous
+                                                 accepted slot-0 operation entered less than four cycles
+                                                 before (dropped, drop flag set, ``SLOT_ORDER``) or no
+                                                 collector entry is free (dropped, drop flag set,
+                                                 ``COLLECTOR_OVERRUN``)
 operation, slot equals expected slot 1 to 3      accepted while the drop flag is clear, else dropped
 operation, slot differs from the expected slot   dropped, drop flag set, ``SLOT_ORDER``
 packet while slot 0 is expected                  accepted (constant beats are checked further below)
@@ -152,7 +155,9 @@ packet while slot 1 to 3 is expected             dropped, ``PACKET_IN_INSTRUCTIO
 ===============================================  ==========================================================
 
 After every operation, dropped or not, the expected slot becomes the operation's slot plus one (modulo 4).
-Packets leave the expected slot and the drop flag unchanged.
+Packets leave the expected slot and the drop flag unchanged. The four-cycle spacing of accepted slot-0 operations
+matters only after a slot error, when the expected slot can return to 0 early (slot 0, slot 3, slot 0 in three
+cycles). Without it the two instructions would read bank 0 at the same edge.
 
 A collector entry is free for an instruction whose slot 0 enters in cycle x when the slot-0 operation accepted
 ``COLLECTOR_ENTRIES / 4`` instructions earlier entered in cycle x-5 or before. With eight entries this holds at
@@ -193,7 +198,7 @@ other    none        reads 0
 =====  ==========================  ===========================================================================
 bit    name                        set by
 =====  ==========================  ===========================================================================
-0      ``SLOT_ORDER``              an operation with a slot other than the expected one
+0      ``SLOT_ORDER``              an operation out of slot order, or a slot 0 within four cycles of the last
 1      ``PACKET_IN_INSTRUCTION``   a packet inside an instruction, or a broken constant write
 2      ``COLLECTOR_OVERRUN``       an instruction that found no free collector entry
 3      ``QUEUE_OVERRUN``           an ALU result dropped because its bank's write queue was full
@@ -245,19 +250,20 @@ credit. After the link comes up the top therefore sends 64 credits, and the cred
 follows the completion of the j-th return.
 
 A return is a cycle with ``ret_valid`` high and ``ret_beat`` 0, followed in the next cycle by its second beat,
-which is taken by timing. A first beat that enters while G is zero is dropped with ``RETURN_OVERRUN``, and a beat
-with ``ret_beat`` 1 that does not follow an accepted first beat is ignored. Each accepted return uses one credit
-and one buffer entry.
+which is taken by timing. A first beat that enters while G is zero, or while ``ret_tx_ready`` is low, is
+dropped with ``RETURN_OVERRUN``, and a beat with ``ret_beat`` 1 that does not follow an accepted first beat is
+ignored. Each accepted return uses one credit and one buffer entry.
 
 Draining. Returns are drained in the order in which they entered, one thread write a cycle, lowest thread first.
 The head return may place a thread write in cycle n when:
 
 1. its second beat entered in cycle n-1 or before,
-2. no ALU result for its lane entered in cycle n,
+2. no ALU result for its lane entered in cycle n, counting one dropped for ``QUEUE_OVERRUN``,
 3. its bank (the thread's slot) in that lane is not read at edge n+4,
 4. no older write of that bank is pending after edge n+3, so the return write is the only one pending and is
    written at edge n+4,
-5. no return beat that uses the same buffer memory (threads 0 and 1, or threads 2 and 3) entered in cycle n.
+5. no return beat that writes the same buffer memory (threads 0 and 1, or threads 2 and 3) entered in cycle n,
+   that is an accepted first beat or the second beat of an accepted return.
 
 A thread write placed in cycle n takes the lane's write-back bus as an ALU result entering in cycle n would, and
 obeys the same visibility rule. A return with no active thread places nothing. A return completes in the cycle in
