@@ -1,22 +1,69 @@
 {
   "top": "chert_lane",
-  "files": ["rtl/common/chert_pkg.sv", "rtl/common/chert_sram_256x32.sv", "rtl/common/chert_clock_gate.sv", "rtl/lane/*.sv"],
+  "files": [
+    "rtl/common/chert_pkg.sv",
+    "rtl/common/chert_sram_256x32.sv",
+    "rtl/common/chert_clock_gate.sv",
+    "rtl/lane/*.sv"
+  ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "chert_rf_tb",
-    "files": ["rtl/common/chert_sram_256x128.sv", "rtl/common/chert_sram_64x256.sv", "rtl/common/chert_reset_sync.sv", "rtl/top/*.sv", "tb/chert_rf_tb.sv"],
+    "files": [
+      "rtl/common/chert_sram_256x128.sv",
+      "rtl/common/chert_sram_64x256.sv",
+      "rtl/common/chert_reset_sync.sv",
+      "rtl/top/*.sv",
+      "tb/chert_rf_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_lane0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=hazards",
+      "+test=constants",
+      "+test=order",
+      "+test=returns",
+      "+test=return_order",
+      "+test=starvation",
+      "+test=slot_request",
+      "+test=link_reset",
+      "+test=resets"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/chert_rf_model.py",
-  "macros": ["fakeram7_256x32"],
+  "macros": [
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/chert_lane/config.mk", "sdc": ["constraints/chert_lane_func.sdc"]},
-  "goal": {"figure": "setup_slack_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/chert_lane/config.mk",
+    "sdc": [
+      "constraints/chert_lane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
