@@ -231,7 +231,8 @@ A write stays pending for at most 20 cycles, so the sequencer keeps such results
 check this, and the value read while both are pending is undefined.
 
 An ALU result is dropped, with ``QUEUE_OVERRUN``, when four older writes of its bank are still pending after edge
-n+3. A dropped result takes no queue entry.
+n+3. A dropped result takes no queue entry and is not a write
+for the visibility rule.
 
 Returns
 -------
@@ -245,12 +246,15 @@ out of reset:
   grows by one for a credit sent and falls by one for a return accepted at edge k.
 
 O grows by one for a return accepted at edge k and falls by one for a return that leaves the buffer at edge k.
-The sender must clear its own count while ``ret_rx_ready`` is low and start a return only while it holds a
-credit. After the link comes up the top therefore sends 64 credits, and the credit numbered 64+j after that
-follows the completion of the j-th return.
+The sender must clear its own count while ``ret_rx_ready`` is low, count a credit only when ``ret_credit`` is
+high in a cycle in which it drives ``ret_tx_ready`` high, and start a return only while it holds a credit. Returns
+that are in the buffer when the link comes up stay there and drain. After the link comes up the top therefore
+sends 64 - H credits, where H is the number of returns held at that moment, and then one for each return that
+leaves. The credit numbered 64 - H + j after the link came up follows the j-th completion since then.
 
 A return is a cycle with ``ret_valid`` high and ``ret_beat`` 0, followed in the next cycle by its second beat,
-which is taken by timing. A first beat that enters while G is zero, or while ``ret_tx_ready`` is low, is
+which is taken by timing. The sender must keep ``ret_tx_ready`` high through both beats. If it drops it
+after a first beat, the return is still taken and written, with undefined data for threads 2 and 3. A first beat that enters while G is zero, or while ``ret_tx_ready`` is low, is
 dropped with ``RETURN_OVERRUN``, and a beat with ``ret_beat`` 1 that does not follow an accepted first beat is
 ignored. Each accepted return uses one credit and one buffer entry.
 
@@ -273,7 +277,8 @@ the next edge.
 Slot request. The wait count is cleared at every edge after which the buffer is empty or at which a return
 completed in the cycle before, and otherwise grows by one at each edge, up to 32. ``ret_slot_req`` is high after
 every edge at which the wait count is 32. While ``ret_slot_req`` is high the sequencer must start no new
-instruction. Bus and banks are then idle together, and the oldest return drains in four to eight cycles.
+instruction. Once the operations and results already issued have passed, bus and banks are idle together and
+the oldest return drains in at most eight cycles.
 Constant sources alone are not a sufficient answer, because every operation with a destination still takes the
 bus.
 
