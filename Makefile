@@ -4,19 +4,32 @@ export TMPDIR ?= /tmp
 SIGNOFF ?= signoff
 CI_OUT ?= build/ci
 
-.PHONY: all test ci function mutants early checks signoff handoff model clean
+.PHONY: all test ci ci-function ci-flow function mutants early checks signoff handoff model clean
 
 all: handoff
 
 include $(wildcard flow/flow.mk flow/top.mk model/murphi/model.mk)
 
-# functional checks of both levels: lock, design description and testbench
-function:
-	$(SIGNOFF) run signoff/chert_rf.toml --only lock,design,bench --out $(CI_OUT)/chert_rf.function
-	$(SIGNOFF) run signoff/chert_lane.toml --only lock,design,bench --out $(CI_OUT)/chert_lane.function
+SIGNOFF_CORES ?= 4
+LANE_GP_ODB = build/chert_lane/results/asap7/chert_lane/base/3_3_place_gp.odb
+TOP_SYNTH_V = build/chert_rf/results/asap7/chert_rf/base/1_synth.v
 
-mutants:
-	$(SIGNOFF) run signoff/chert_rf.toml --only mutants --out $(CI_OUT)/chert_rf.mutants
+# functional checks: lock, design description, testbench, coverage and mutants
+function:
+	$(SIGNOFF) run signoff/chert_rf.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/chert_rf.function
+	$(SIGNOFF) run signoff/chert_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/chert_lane.function
+
+# the lane through global placement with its floorplan checks, then the early sign-off of both levels
+ci-flow:
+	$(MAKE) lane-ci-place
+	$(SIGNOFF) run signoff/chert_lane.toml -j $(SIGNOFF_CORES) --early $(LANE_GP_ODB) --out $(CI_OUT)/chert_lane.early
+	$(MAKE) top-synth LANE_VIEW_SOURCE=$(LANE_GP_ODB)
+	$(SIGNOFF) run signoff/chert_rf.toml -j $(SIGNOFF_CORES) --early $(TOP_SYNTH_V) --out $(CI_OUT)/chert_rf.early
+
+ci-function: function
+
+ci:
+	$(MAKE) -j2 ci-function ci-flow
 
 test: ci
 

@@ -1,0 +1,62 @@
+LANE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(LANE_DIR)/../..)
+include $(PROJECT_DIR)/flow/common/settings.mk
+
+export DESIGN_NAME = chert_lane
+export DESIGN_NICKNAME = chert_lane
+export FLOW_COMMON = $(PROJECT_DIR)/flow/common
+
+# design
+export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/common/chert_pkg.sv \
+                        $(PROJECT_DIR)/rtl/common/chert_sram_256x32.sv \
+                        $(PROJECT_DIR)/rtl/common/chert_clock_gate.sv \
+                        $(sort $(wildcard $(PROJECT_DIR)/rtl/lane/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/chert_lane.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# outline in um: the core on the site and row grid, and a margin to the die for the pins
+export LANE_CORE_WIDTH = 110.16
+export LANE_CORE_HEIGHT = 144.72
+export LANE_CORE_MARGIN = 1.08
+export DIE_AREA = 0 0 $(shell echo "$(LANE_CORE_WIDTH) + 2 * $(LANE_CORE_MARGIN)" | bc) \
+                      $(shell echo "$(LANE_CORE_HEIGHT) + 2 * $(LANE_CORE_MARGIN)" | bc)
+export CORE_AREA = $(LANE_CORE_MARGIN) $(LANE_CORE_MARGIN) \
+                   $(shell echo "$(LANE_CORE_WIDTH) + $(LANE_CORE_MARGIN)" | bc) \
+                   $(shell echo "$(LANE_CORE_HEIGHT) + $(LANE_CORE_MARGIN)" | bc)
+
+# floorplan: pins, then the bank array over the logic strip, then the scan swap
+export FOOTPRINT_TCL = $(LANE_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LANE_DIR)/macros.tcl
+export LANE_STRIP_HEIGHT = 52.0
+export LANE_ROW_GAP = 1.2
+export LANE_CHANNEL_DENSITY = 0.5
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(LANE_DIR)/pdn.tcl
+
+# placement: 46% of the free area at the end leaves the placer room up to 58% in the strip
+export PLACE_DENSITY = 0.58
+export LANE_CHAINS = 4
+export SCAN_CHAINS = $(LANE_CHAINS)
+export SCAN_CHAIN_FILE = $(RESULTS_DIR)/3_3_place_gp_chains.tsv
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/release_blockages.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_COMMON)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
+
+# routing
+export MAX_ROUTING_LAYER = M6
+
+# each stage is rebuilt when one of its own scripts changes
+LANE_RESULTS_DIR = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
+$(LANE_RESULTS_DIR)/2_1_floorplan.odb: $(FLOW_COMMON)/floorplan.tcl $(FLOW_COMMON)/scan_swap.tcl
+$(LANE_RESULTS_DIR)/2_2_floorplan_macro.odb: $(FLOW_COMMON)/floorplan.tcl
+$(LANE_RESULTS_DIR)/2_4_floorplan_pdn.odb: $(FLOW_COMMON)/pdn.tcl
+$(LANE_RESULTS_DIR)/3_3_place_gp.odb: $(FLOW_COMMON)/scan_stitch.tcl
+$(LANE_RESULTS_DIR)/3_5_place_dp.odb: $(FLOW_COMMON)/release_blockages.tcl
+$(LANE_RESULTS_DIR)/4_1_cts.odb: $(FLOW_COMMON)/pre_cts.tcl $(FLOW_COMMON)/post_cts.tcl

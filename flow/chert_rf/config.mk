@@ -1,0 +1,74 @@
+TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(TOP_DIR)/../..)
+include $(PROJECT_DIR)/flow/common/settings.mk
+
+export DESIGN_NAME = chert_rf
+export DESIGN_NICKNAME = chert_rf
+export FLOW_COMMON = $(PROJECT_DIR)/flow/common
+export TOP_DIR
+
+# design
+export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/common/chert_pkg.sv \
+                        $(PROJECT_DIR)/rtl/common/chert_sram_256x128.sv \
+                        $(PROJECT_DIR)/rtl/common/chert_sram_64x256.sv \
+                        $(PROJECT_DIR)/rtl/common/chert_clock_gate.sv \
+                        $(PROJECT_DIR)/rtl/common/chert_reset_sync.sv \
+                        $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/chert_rf.sdc
+export TOP_SDC_FILE = $(SDC_FILE)
+
+# macros: the kit's SRAMs and the lane's abstract
+export LANE_VIEWS_DIR ?= $(PROJECT_DIR)/build/chert_lane_views
+SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export LANE_LEF = $(LANE_VIEWS_DIR)/chert_lane.lef
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(LANE_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(LANE_VIEWS_DIR)/chert_lane_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS_DIR)/chert_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS_DIR)/chert_lane_fast.lib
+
+# outline: four lanes abreast on the south edge under the top's band, lane size from its abstract
+LANE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(LANE_LEF) 2>/dev/null)
+ifeq ($(words $(LANE_SIZE)),2)
+export LANE_WIDTH = $(word 1,$(LANE_SIZE))
+export LANE_HEIGHT = $(word 2,$(LANE_SIZE))
+else
+$(error no SIZE in $(LANE_LEF): write the lane's views first)
+endif
+export TOP_CHANNEL = 6.48
+export TOP_BAND_HEIGHT = 91.8
+export TOP_EDGE_MARGIN = 1.08
+TOP_WIDTH := $(shell echo "4 * $(LANE_WIDTH) + 3 * $(TOP_CHANNEL)" | bc)
+TOP_HEIGHT := $(shell echo "$(LANE_HEIGHT) + $(TOP_BAND_HEIGHT)" | bc)
+export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA = 0 0 $(TOP_WIDTH) $(shell echo "$(TOP_HEIGHT) - $(TOP_EDGE_MARGIN)" | bc)
+
+# macro placement and pins
+export SRAM_GAP = 4.32
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
+export MAX_ROUTING_LAYER = M7
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_DIR)/check_grid.tcl
+export TOP_FEED_PITCH = 21.6
+
+# scan
+export TOP_CHAINS = 4
+export SCAN_CHAINS = $(TOP_CHAINS)
+export SCAN_CHAIN_FILE = $(RESULTS_DIR)/3_3_place_gp_chains.tsv
+export SCAN_NOT_LAST = u_reset_sync
+export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+
+# placement
+export PLACE_DENSITY = 0.40
+export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/operand_stubs.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/check_supplies.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_COMMON)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
+
+# global route
+export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/congestion.tcl

@@ -1,0 +1,32 @@
+source $::env(PLATFORM_TCL)
+
+set view $::env(LANE_VIEW)
+set output $::env(LANE_VIEWS_DIR)
+
+if {$view eq "lef"} {
+  read_db $::env(LANE_ODB)
+  write_abstract_lef -bloat_occupied_layers $output/chert_lane.lef
+  exit
+}
+
+# one corner in this session, so clock-to-output is this corner's own
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(LANE_ODB)
+read_sdc $::env(LANE_VIEWS_SDC)
+source $::env(SET_RC_TCL)
+
+if {$::env(LANE_SPEF) ne ""} {
+  read_spef $::env(LANE_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# the model counts the tree's insertion delay once the lane has a tree, and no source latency
+if {$::env(LANE_CLOCK_BUILT)} {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name chert_lane_$view -cell_name chert_lane $output/chert_lane_$view.lib

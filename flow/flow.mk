@@ -1,0 +1,42 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_THREADS ?= 8
+
+# the platform assigns DONT_USE_CELLS, so only the command line can extend it
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+LANE_WORK_HOME = $(CURDIR)/build/chert_lane
+LANE_RESULTS = $(LANE_WORK_HOME)/results/asap7/chert_lane/base
+LANE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/chert_lane/config.mk \
+	WORK_HOME=$(LANE_WORK_HOME) \
+	NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+LANE_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
+LANE_CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --def $(LANE_RESULTS)/3_3_place_gp.def \
+	$(addprefix --lef ,$(LANE_LEFS)) \
+	--settings flow/common/settings.mk --settings flow/chert_lane/config.mk \
+	--chains $(LANE_RESULTS)/3_3_place_gp_chains.tsv
+
+.PHONY: lane-synth lane-floorplan lane-place lane-ci-place lane-check-floorplan
+
+lane-synth:
+	$(LANE_FLOW) synth
+
+lane-floorplan:
+	$(LANE_FLOW) floorplan
+
+lane-place:
+	$(LANE_FLOW) place
+
+# synthesis through global placement, then the constraint, macro and supply checks
+lane-ci-place:
+	$(LANE_FLOW) $(LANE_RESULTS)/3_3_place_gp.odb
+	CHECK_ODB=$(LANE_RESULTS)/3_3_place_gp.odb CHECK_DEF=$(LANE_RESULTS)/3_3_place_gp.def \
+	CHECK_SDC_FILES='$(CURDIR)/constraints/chert_lane.sdc' \
+	  $(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/check_place.tcl RUN_LOG_NAME_STEM=3_3_check_place
+	$(LANE_CHECK_FLOORPLAN)
+
+lane-check-floorplan:
+	$(LANE_CHECK_FLOORPLAN)

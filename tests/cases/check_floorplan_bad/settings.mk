@@ -1,0 +1,4 @@
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export MAX_ROUTING_LAYER = M7
+export LANE_CHAINS = 2
