@@ -31,7 +31,9 @@ lane-place:
 	$(LANE_FLOW) place
 
 # synthesis through global placement, then the constraint, macro and supply checks
+# the floorplan target first: ORFS has no rule for 2_1_floorplan.sdc in a clean work folder
 lane-ci-place:
+	$(LANE_FLOW) floorplan
 	$(LANE_FLOW) $(LANE_RESULTS)/3_3_place_gp.odb
 	CHECK_ODB=$(LANE_RESULTS)/3_3_place_gp.odb CHECK_DEF=$(LANE_RESULTS)/3_3_place_gp.def \
 	CHECK_SDC_FILES='$(CURDIR)/constraints/chert_lane.sdc' \

@@ -3,7 +3,7 @@ design = "designs/chert_lane.json"
 patience = 3
 
 [files]
-synth = "build/chert_lane/results/asap7/chert_lane/base/1_synth.v"
+synth = "build/chert_lane/results/asap7/chert_lane/base/1_2_yosys.v"
 odb = "build/chert_lane/results/asap7/chert_lane/base/6_final.odb"
 gds = "build/chert_lane/results/asap7/chert_lane/base/6_final.gds"
 

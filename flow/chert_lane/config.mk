@@ -20,11 +20,9 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export LANE_CORE_WIDTH = 110.16
 export LANE_CORE_HEIGHT = 144.72
 export LANE_CORE_MARGIN = 1.08
-export DIE_AREA = 0 0 $(shell echo "$(LANE_CORE_WIDTH) + 2 * $(LANE_CORE_MARGIN)" | bc) \
-                      $(shell echo "$(LANE_CORE_HEIGHT) + 2 * $(LANE_CORE_MARGIN)" | bc)
+export DIE_AREA = 0 0 $(shell awk 'BEGIN { print $(LANE_CORE_WIDTH) + 2 * $(LANE_CORE_MARGIN), $(LANE_CORE_HEIGHT) + 2 * $(LANE_CORE_MARGIN) }')
 export CORE_AREA = $(LANE_CORE_MARGIN) $(LANE_CORE_MARGIN) \
-                   $(shell echo "$(LANE_CORE_WIDTH) + $(LANE_CORE_MARGIN)" | bc) \
-                   $(shell echo "$(LANE_CORE_HEIGHT) + $(LANE_CORE_MARGIN)" | bc)
+                   $(shell awk 'BEGIN { print $(LANE_CORE_WIDTH) + $(LANE_CORE_MARGIN), $(LANE_CORE_HEIGHT) + $(LANE_CORE_MARGIN) }')
 
 # floorplan: pins, then the bank array over the logic strip, then the scan swap
 export FOOTPRINT_TCL = $(LANE_DIR)/pins.tcl
@@ -37,7 +35,8 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(LANE_DIR)/pdn.tcl
 
-# placement: 46% of the free area at the end leaves the placer room up to 58% in the strip
+# placement: the strip takes about two thirds of the cells in 56% of the free area, which at the
+# 46% target puts it near 55%, and the target density leaves it a few points more
 export PLACE_DENSITY = 0.58
 export LANE_CHAINS = 4
 export SCAN_CHAINS = $(LANE_CHAINS)

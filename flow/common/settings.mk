@@ -26,7 +26,6 @@ export SCAN_BUFFER = $(word 1,$(MIN_BUF_CELL_AND_PORTS))
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
-export SRAM_CLOCK_PIN = clk
 
 # routing
 export MIN_CLK_ROUTING_LAYER = M4
