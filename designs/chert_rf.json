@@ -42,7 +42,8 @@
       "+test=starvation",
       "+test=slot_request",
       "+test=link_reset",
-      "+test=resets"
+      "+test=resets",
+      "+test=return_link"
     ]
   },
   "spec": "doc/plan.rst",

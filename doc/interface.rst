@@ -114,7 +114,8 @@ Operations
 ----------
 
 An instruction is four operations in consecutive cycles, slots 0 to 3, with the same fields apart from
-``op_slot`` and ``op_active``. Idle cycles and packets come only between instructions. Every lane runs an
+``op_slot`` and ``op_active``. The instruction's constants are read once, with the fields of its slot-0
+operation. Idle cycles and packets come only between instructions. Every lane runs an
 operation for thread ``op_slot`` of its own copy of the group.
 
 Source s of an active operation gives a 128-bit value V. For a register source, V is register
@@ -253,7 +254,7 @@ sends 64 - H credits, where H is the number of returns held at that moment, and 
 leaves. The credit numbered 64 - H + j after the link came up follows the j-th completion since then.
 
 A return is a cycle with ``ret_valid`` high and ``ret_beat`` 0, followed in the next cycle by its second beat,
-which is taken by timing. The sender must keep ``ret_tx_ready`` high through both beats. If it drops it
+which is taken by timing, whatever ``ret_valid`` and ``ret_beat`` show in that cycle. The sender must keep ``ret_tx_ready`` high through both beats. If it drops it
 after a first beat, the return is still taken and written, with undefined data for threads 2 and 3. A first beat that enters while G is zero, or while ``ret_tx_ready`` is low, is
 dropped with ``RETURN_OVERRUN``, and a beat with ``ret_beat`` 1 that does not follow an accepted first beat is
 ignored. Each accepted return uses one credit and one buffer entry.

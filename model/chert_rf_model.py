@@ -435,11 +435,14 @@ class Model:
         beat = inputs.ret
         second = False
         if self.open_return is not None:
-            self.second_beat(self.open_return, beat, k)
+            self.second_beat(self.open_return, beat, inputs.tx_ready, k)
             self.open_return = None
             second = True
         if not inputs.tx_ready:
             self.credits_held = 0
+            if beat is not None and beat.beat == 0 and not second:
+                new_events |= RETURN_OVERRUN
+                events.append(("drop", "return_not_ready", k))
         else:
             credit = int(self.credits_held + len(self.buffer) < RETURN_ENTRIES)
             if beat is not None and beat.beat == 0 and not second:
@@ -502,11 +505,15 @@ class Model:
     def data_cells(self, data: int, tag) -> list:
         return [((data >> (32 * c)) & MASK32, tag) for c in range(2)]
 
-    def second_beat(self, ret: Return, beat: Beat | None, k: int):
-        # the second beat is taken by timing, whatever ret_valid and ret_beat show
-        if beat is not None:
+    def second_beat(self, ret: Return, beat: Beat | None, tx_ready: int, k: int):
+        # the second beat is taken by timing, whatever ret_valid and ret_beat show; a sender that left the link
+        # after the first beat leaves threads 2 and 3 undefined
+        if beat is not None and tx_ready:
             ret.threads[2] = list(beat.cells[0])
             ret.threads[3] = list(beat.cells[1])
+        else:
+            ret.threads[2] = [UNKNOWN] * COMPONENTS
+            ret.threads[3] = [UNKNOWN] * COMPONENTS
         ret.second = k
 
     def order_check(self, k: int, op: Operation, events: list) -> int:

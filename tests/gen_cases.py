@@ -78,6 +78,7 @@ class Run:
         self.records = []
         self.rst_n = 0
         self.tx_ready = 1
+        self.tx_plan = {}
         self.wb_plan = defaultdict(lambda: [None] * LANES)
         self.history = defaultdict(list)
         self.base = [0] * 16
@@ -101,6 +102,7 @@ class Run:
     def tick(self, op: Operation | None = None, data: int | None = None, beat: Beat | None = None,
              probe: bool = False):
         k = self.k
+        self.tx_ready = self.tx_plan.pop(k, self.tx_ready)
         plan = self.wb_plan.pop(k, [None] * LANES)
         if not self.rst_n:
             # the sequencer and the ALU are held in reset with the block
@@ -465,10 +467,12 @@ class Sender:
         self.count = 0
         self.received = 0
         self.queue = deque()
+        self.timed = {}
         self.second = False
         self.forced = deque()
 
     def update(self, out: Outputs):
+        # a credit counts only in a cycle in which the sender drives ret_tx_ready high
         if not self.run.tx_ready or not out.rx_ready:
             self.count = 0
             self.received = 0
@@ -481,11 +485,18 @@ class Sender:
             raise RuleError(f"{self.run.name}: cycle {self.run.k}: sender holds {self.count}, top counts {held}")
 
     def drive(self) -> Beat | None:
+        # forced beats break the link rules on purpose and are driven as they stand
+        timed = self.timed.pop(self.run.k, None)
+        if timed is not None and (self.second or self.forced or self.count == 0 or not self.run.tx_ready):
+            raise RuleError(f"{self.run.name}: cycle {self.run.k}: the timed return cannot start")
+        if not self.run.tx_ready:
+            self.second = False
+            if self.forced:
+                return self.forced.popleft()
+            return None
         if self.second:
             self.second = False
             return Beat(1)
-        if not self.run.tx_ready:
-            return None
         if self.forced:
             beat = self.forced.popleft()
             if beat.beat == 0:
@@ -493,6 +504,8 @@ class Sender:
                     self.count -= 1
                 self.second = True
             return beat
+        if timed is not None:
+            self.queue.appendleft(timed)
         if self.queue and self.count > 0 and self.run.out.rx_ready:
             lane, addr, mask, active = self.queue.popleft()
             self.count -= 1
@@ -503,6 +516,9 @@ class Sender:
     def send(self, lane: int, addr: int, mask: int = 0xF, active: int = 0xF):
         self.queue.append((lane, addr, mask, active))
 
+    def send_at(self, cycle: int, lane: int, addr: int, mask: int = 0xF, active: int = 0xF):
+        self.timed[cycle] = (lane, addr, mask, active)
+
     def random(self, rng: random.Random, count: int, addresses, partial: float = 0.5, threads: float = 0.5):
         for _ in range(count):
             mask = 0xF if rng.random() > partial else rng.randrange(1, 16)
@@ -510,7 +526,7 @@ class Sender:
             self.send(rng.randrange(LANES), rng.choice(addresses), mask, active)
 
     def idle(self) -> bool:
-        return not self.queue and not self.second and not self.forced
+        return not self.queue and not self.second and not self.forced and not self.timed
 
 
 # runs
@@ -550,7 +566,7 @@ def workload() -> Run:
 def hazards() -> Run:
     run = Run("hazards")
     setup(run, fill=range(0, 64))
-    run.fill(list(range(200, 212)) + list(range(220, 232)), banks=[0])
+    run.fill(list(range(200, 212)) + list(range(220, 232)) + list(range(240, 250)), banks=[0])
     run.fill(range(100, 110), banks=[3])
     run.idle(4)
     address = 0
@@ -615,7 +631,88 @@ def hazards() -> Run:
     run.readback(range(100, 110), slots_active=(0, 0, 0, 1))
     run.idle(12)
     run.require(run.events["drop_queue_overrun"] > 20, "queue overruns")
+
+    visibility_edges(run)
+    dropped_results(run)
+    return_edges(run)
     return run
+
+
+def visibility_edges(run: Run):
+    # two writes to one register with disjoint masks enter in cycles m+s and m+s+1, where m is the entry cycle of
+    # the operation that reads it; lane l takes the writes of one slot, so the other lanes see the old value
+    pairs = ((0b0011, 0b1100), (0b0101, 0b1010), (0b1000, 0b0111))
+    register = 48
+    for busy in (False, True):
+        for s in range(SOURCES):
+            first, second = pairs[(s + busy) % len(pairs)]
+            shift = run.rng.randrange(LANES)
+            start = run.k + (5 if busy else 1)
+            for t in range(SLOTS):
+                lane = (t + shift) % LANES
+                run.inject(start + t + s, t, register, first, lanes=[lane])
+                run.inject(start + t + s + 1, t, register, second, lanes=[lane])
+            run.idle(1)
+            if busy:
+                run.instruction(run.build(src=[run.rng.randrange(16) for _ in range(SOURCES)], dst=0, mask=0))
+            run.instruction(run.build(src=[register, register | 0x100, register], swizzle=[IDENTITY] * 3,
+                                      neg=[0] * 3, absolute=[0] * 3, dst=0, mask=0))
+            if busy:
+                run.instruction(run.build(src=[register, run.rng.randrange(16), register], dst=0, mask=0))
+            else:
+                run.idle(6)
+            register += 1
+    run.idle(12)
+    run.readback(range(48, register))
+    run.idle(12)
+
+
+def dropped_results(run: Run):
+    # results pile into bank 0 under full-rate reads, and source s of each slot-0 operation reads the register
+    # whose result enters in cycle m+s, so a dropped result shows wherever the bypass merges it
+    before = run.events["drop_queue_overrun"]
+    first = run.k + 2
+    for i in range(10):
+        run.inject(first + i, 0, 240 + i, 0xF)
+    while run.k < first + 14:
+        m = run.k
+        src = [240 + (m + s - first) if 0 <= m + s - first < 10 else run.rng.randrange(48) for s in range(SOURCES)]
+        run.instruction(run.build(src=src, swizzle=[IDENTITY] * 3, neg=[0] * 3, absolute=[0] * 3, dst=0, mask=0))
+    run.idle(16)
+    run.readback(range(240, 250), slots_active=(1, 0, 0, 0))
+    run.idle(12)
+    run.require(run.events["drop_queue_overrun"] - before >= 12, "results dropped under reads")
+
+
+def return_edges(run: Run):
+    # a return thread write placed in cycle n and an ALU write with a partial mask in cycle n+1 to one register;
+    # the operation that enters in cycle n-1 reads it as source 0 (cycle n-1) and source 2 (cycle n+1), and its
+    # constant source 1 leaves the bank free at edge n+4, the only free edge in reach of the return
+    run.constant(5)
+    run.wait(lambda: not run.model.returns_held() and not run.queued() and run.sender.count > 8)
+    placed = {}
+
+    def placement(k, out):
+        for event in out.events:
+            if event[0] == "return_write":
+                placed[event[2:5]] = k
+
+    run.watchers.append(placement)
+    for t in range(SLOTS):
+        lane = (3 * t + 1) % LANES
+        register = 60 + t
+        n = run.k + 5 + t
+        run.sender.send_at(n - 3, lane, register, 0b0111, 1 << t)
+        run.inject(n + 1, t, register, 0b0110, lanes=[lane])
+        run.instruction(run.build(src=[register] * 3, dst=0, mask=0))
+        run.instruction(run.build(src=[register, 5, register], const=[0, 1, 0], swizzle=[IDENTITY] * 3,
+                                  neg=[0] * 3, absolute=[0] * 3, dst=0, mask=0))
+        run.instruction(run.build(src=[register] * 3, swizzle=[IDENTITY] * 3, dst=0, mask=0))
+        run.idle(8)
+        run.require(placed.get((lane, t, register)) == n, f"return write of thread {t} placed in cycle {n}")
+    run.watchers.remove(placement)
+    run.readback(range(60, 64))
+    run.idle(14)
 
 
 def constants() -> Run:
@@ -1008,6 +1105,159 @@ def link_reset() -> Run:
     return run
 
 
+def return_link() -> Run:
+    run = Run("return_link")
+    setup(run, fill=())
+    held = {"indices": range(32), "full_mask": 1.0}
+
+    # a credit in a cycle with ret_tx_ready low is not counted: the first of the burst, one in the middle and the
+    # last, then one while returns are held under a full-rate stream
+    run.tx_ready = 0
+    run.idle(3)
+    run.tx_ready = 1
+    for pulse in (1, 30, 64):
+        run.wait(lambda: run.out.credit and run.out.rx_ready and run.sender.received + 1 == pulse)
+        run.tx_ready = 0
+        run.tick()
+        run.tx_ready = 1
+        run.idle(run.rng.randrange(1, 4))
+        run.read(REG_RETURNS)
+    run.fill(range(0, 48))
+    run.wait_credits()
+    run.stream(held, 16)
+    run.sender.random(run.rng, 3, range(32, 40))
+    run.stream(held, 12)
+    run.require(run.model.returns_held() == 3 and run.sender.idle(), "three returns held")
+    restart = run.k + 2
+    run.tx_plan[restart] = 0
+    run.tx_plan[restart + 2] = 1
+    dropped = []
+
+    def drop(k, out):
+        if out.credit and run.tx_ready and run.sender.received + 1 == 10 and not dropped:
+            run.tx_plan[k + 1] = 0
+            run.tx_plan[k + 2] = 1
+            dropped.append(run.model.returns_held())
+
+    run.watchers.append(drop)
+    run.stream(held, 24)
+    run.watchers.remove(drop)
+    run.require(dropped and dropped[0] > 0, "a credit dropped while returns are held")
+    run.wait(run.sender.idle)
+    run.wait(lambda: not run.model.returns_held())
+    run.idle(4)
+    run.read(REG_RETURNS)
+    run.idle(3)
+
+    # then 64 returns back to back raise no RETURN_OVERRUN
+    run.wait_credits()
+    run.sender.random(run.rng, 64, range(32, 48), partial=0.3, threads=0.3)
+    first = run.k
+    run.wait(run.sender.idle)
+    run.require(run.k - first == 128, "64 returns back to back")
+    run.wait(lambda: not run.model.returns_held())
+    run.idle(4)
+    run.read(REG_STATUS)
+    run.read(REG_RETURNS)
+    run.idle(3)
+    run.readback(range(32, 48))
+    run.idle(12)
+
+    # the sender leaves the link after a first beat for one or two cycles: the return is still written, threads 2
+    # and 3 undefined, and credits resume; ALU results then define those threads again
+    for lane, target, low in ((2, 40, 2), (1, 41, 1)):
+        run.wait_credits()
+        run.sender.send(lane, target, 0xF, 0xF)
+        run.wait(lambda: run.sender.second)
+        run.tx_ready = 0
+        run.idle(low)
+        run.tx_ready = 1
+        run.idle(3)
+        run.read(REG_RETURNS)
+        run.wait(lambda: not run.model.returns_held())
+        run.idle(4)
+        run.read(REG_RETURNS)
+        run.readback([target])
+        run.idle(8)
+        first = run.k + 1
+        run.inject(first, 2, target, 0xF, lanes=[lane])
+        run.inject(first + 1, 3, target, 0xF, lanes=[lane])
+        run.idle(8)
+        run.readback([target])
+        run.idle(12)
+
+    # the sender leaves the link while two returns are held: 64 - 2 credits when it comes back, then one as each
+    # held return leaves
+    run.wait_credits()
+    run.stream(held, 16)
+    start = run.k + 2
+    run.sender.send_at(start, 0, 42, 0xF, 0xF)
+    run.sender.send_at(start + 2, 3, 43, 0b1010, 0xF)
+    run.tx_plan[start + 4] = 0
+    run.tx_plan[start + 6] = 1
+    run.stream(held, 12)
+    run.require(run.records[start + 5][0] & F_TX_READY == 0, "the sender leaves the link")
+    rise = start + 6
+    run.require(run.model.returns_held() == 2, "two returns held when the link comes back")
+    run.wait(lambda: not run.model.returns_held())
+    run.wait_credits()
+    run.idle(8)
+    credits = sum(1 for flags, _ in run.records[rise:] if flags & F_CREDIT)
+    run.require(credits == 64, "64 credits after the link came back")
+    run.read(REG_RETURNS)
+    run.idle(3)
+    run.readback([42, 43])
+    run.idle(12)
+
+    # a return that starts in the first cycle in which ret_rx_ready is low is lost with the top's reset: no
+    # RETURN_OVERRUN after reset, no bank write, and the credits start again from zero
+    for delay in (0, 1):
+        run.wait_credits()
+        run.rst_n = 0
+        run.wait(lambda: not run.out.rx_ready)
+        run.idle(delay)
+        run.sender.forced.append(Beat(0, delay + 1, 44 + delay, 0xF, 0xF))
+        run.idle(8 - 3 - delay)
+        run.rst_n = 1
+        run.idle(3)
+        run.base = [0] * 16
+        run.sender.queue.clear()
+        run.read(REG_STATUS)
+        run.read(REG_RETURNS)
+        run.idle(3)
+        run.readback([44 + delay])
+        run.idle(12)
+        run.read(REG_RETURNS)
+
+    # a first beat while ret_tx_ready is low is dropped with RETURN_OVERRUN, and the second beat after it is
+    # ignored; the same beat in the cycle in which ret_tx_ready rises finds no credit
+    for after_rise in (False, True):
+        run.wait_credits()
+        run.tx_ready = 0
+        run.idle(2)
+        if after_rise:
+            run.tx_ready = 1
+        run.sender.forced.append(Beat(0, 3, 46 + after_rise, 0xF, 0xF))
+        run.tick()
+        if not after_rise:
+            run.sender.forced.append(Beat(1))
+            run.tick()
+        run.tx_ready = 1
+        run.idle(2)
+        run.read(REG_STATUS)
+        run.read(REG_RETURNS)
+        run.idle(3)
+        run.readback([46 + after_rise])
+        run.idle(12)
+    run.wait_credits()
+    run.read(REG_STATUS)
+    run.read(REG_RETURNS)
+    run.idle(4)
+    run.require(run.events["drop_return_not_ready"] == 1 and run.events["drop_return_overrun"] == 1,
+                "first beats dropped while ret_tx_ready is low and without a credit")
+    return run
+
+
 def resets() -> Run:
     run = Run("resets")
     full = {"indices": range(32), "full_mask": 0.6, "const": 0.1, "constants": [0, 1]}
@@ -1102,6 +1352,7 @@ RUNS = {
     "slot_request": slot_request,
     "link_reset": link_reset,
     "resets": resets,
+    "return_link": return_link,
 }
 
 
