@@ -5,7 +5,8 @@ The Chert-RF implementation plan was reviewed before design work by working conc
 DR-16 are the faults found in that plan, and rows R2-1 to R2-4 those found in the second review, of the return link
 and its placement rules. Each row gives the failing case, its severity, the fix now in Chert-RF specification and
 Interface (or the reason for none) and the test or run that covers it. Tests are runs of the top-level testbench. A
-row stays open until its test or run exists and passes.
+row stays open until its test or run exists and passes. The closed rows rest on the eleven runs of the
+testbench, which pass in ``signoff run --only bench`` at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,7 @@ row stays open until its test or run exists and passes.
      - Returns use only cycles with no ALU result on their lane and no read of their bank. ``ret_slot_req`` asks
        for such cycles once the oldest return has waited 32 cycles, and is answered by starting no instruction.
      - ``returns``, ``slot_request``
-     - open
+     - closed
    * - DR-2
      - A constant (128 bits and a 9-bit address) does not fit one packet, the SRAM has no write mask, and a
        one-cycle write falls on the edge of the next instruction's constant read.
@@ -33,7 +34,7 @@ row stays open until its test or run exists and passes.
      - Two beats of 64 data bits, staged in the intake and written once at the edge after beat 1, where no
        constant read can fall.
      - ``constants``
-     - open
+     - closed
    * - DR-3
      - Return header valids and write queue valids behind clock gates that open only on a push or a drain get no
        reset edge. Stale entries drain after reset, credits exceed 64 and stale writes reach banks.
@@ -51,7 +52,7 @@ row stays open until its test or run exists and passes.
        a ready signal in each direction (R2-4).
      - ``resets`` (access at edge 4 on ``op_`` and ``wb_``, a return right after the first credit),
        ``link_reset``
-     - open
+     - closed
    * - DR-5
      - Two slot-0 operations in adjacent cycles read bank 0 at the same edges. A packet right after slot 0 writes
        the constant file at that instruction's constant read. Slots issued 1, 2, 3, 0 take the previous
@@ -60,7 +61,7 @@ row stays open until its test or run exists and passes.
      - An order check at the intake (expected slot, packets only between instructions, collector occupancy)
        drops the transfer and sets a sticky STATUS bit.
      - ``order``
-     - open
+     - closed
    * - DR-6
      - A return and an ALU write to one register are pending at once. The merge ORs both values, and the return,
        written last, hides the ALU result from later reads.
@@ -70,7 +71,7 @@ row stays open until its test or run exists and passes.
        placed only into an empty bank queue, in a cycle whose bank is free at its arrival edge. It is written at
        that edge and never waits beside an ALU write. No masking is needed, and the later write wins.
      - ``hazards``, ``returns``
-     - open
+     - closed
    * - DR-7
      - With ``scan_en`` held at 1 on the clock gates' SE pins, the timer passes no edge through the gates, so the
        flow gives most lane flops no shift-mode hold repair while sign-off times them.
@@ -102,19 +103,19 @@ row stays open until its test or run exists and passes.
      - None needed. An entry holds its operation's control fields from edge 4 to edge 9. Four entries then cost one
        idle cycle in five, and eight meet full rate. The specification now says so.
      - ``workload`` (1536 operand bits a cycle at eight entries)
-     - open
+     - closed
    * - DR-11
      - Registering ``opnd_`` in the top puts operands out at edge 10.
      - minor
      - ``opnd_`` leaves straight from the lane's output register.
      - ``workload`` (latency of 9 cycles)
-     - open
+     - closed
    * - DR-12
      - A lane's overrun bit cannot be read, because the lane has no path to ``cfg_``.
      - minor
      - Overrun and order checks live in the top.
      - ``order``
-     - open
+     - closed
    * - DR-13
      - The IR split is upside down. The partition, fed over all its M6 straps, drops about 0.8% from SRAM current,
        while the top carries all partition current along M7 between feed points.
@@ -151,7 +152,7 @@ row stays open until its test or run exists and passes.
      - A return thread write is placed only when its bank queue is empty, and is written at its arrival edge, so
        returns never take queue entries.
      - ``starvation``
-     - open
+     - closed
    * - R2-2
      - Credits carry no identity. If a later return to an idle lane completes before an earlier one to a busy
        lane, a read released by a credit can miss the return that the sender counted on.
@@ -159,20 +160,20 @@ row stays open until its test or run exists and passes.
      - Returns drain and complete in entry order. The credit numbered 64+j therefore follows the completion of the
        j-th return, and a read that enters after it sees that return.
      - ``return_order``
-     - open
+     - closed
    * - R2-3
      - The slot request is answered forever. Instructions with constant sources free the banks but still take
        the write-back bus with their results, so the oldest return never drains and ``ret_slot_req`` stays high.
      - serious
      - ``ret_slot_req`` is answered only by starting no instruction. Bus and banks are then idle together, the
-       return drains in four to eight cycles and its completion clears the wait.
+       return drains and its completion clears the wait.
      - ``slot_request``
-     - open
+     - closed
    * - R2-4
      - Initial credits are lost or duplicated at reset. A sender still in reset misses the 64 pulses, and a
        sender that keeps its count across a reset of the top alone holds 128 credits for 64 entries.
      - serious
      - Receiver-granted credits for free entries, and ``ret_rx_ready`` and ``ret_tx_ready`` in both directions.
        Each end clears its count while the other is not ready.
-     - ``link_reset``, ``resets``
-     - open
+     - ``link_reset``, ``return_link``, ``resets``
+     - closed

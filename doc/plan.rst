@@ -258,7 +258,7 @@ At full rate with three register sources and a result in every operation no cycl
 returns drain only in idle cycles, inactive threads, operations without a destination and constant sources. The top
 asserts ``ret_slot_req`` once the oldest return has waited 32 cycles, and clears the wait when a return completes.
 The sequencer answers by starting no new instruction while ``ret_slot_req`` is high. Bus and banks are then idle
-together and the oldest return drains in four to eight cycles, after which the request falls. Constant sources
+together and the oldest return drains within eight cycles once the operations and results already issued have passed, after which the request falls. Constant sources
 alone are not an answer, because every operation with a destination still takes the bus.
 
 Reset
