@@ -8,7 +8,7 @@ CI_OUT ?= build/ci
 
 all: handoff
 
-include $(wildcard flow/flow.mk flow/top.mk model/murphi/model.mk)
+include $(wildcard flow/flow.mk flow/top.mk model/murphi/model.mk scripts/checks.mk)
 
 SIGNOFF_CORES ?= 4
 LANE_GP_ODB = build/chert_lane/results/asap7/chert_lane/base/3_3_place_gp.odb
@@ -23,10 +23,14 @@ function:
 ci-flow:
 	$(MAKE) lane-ci-place
 	$(SIGNOFF) run signoff/chert_lane.toml -j $(SIGNOFF_CORES) --early $(LANE_GP_ODB) --out $(CI_OUT)/chert_lane.early
+	$(MAKE) check-cells LEVEL=chert_lane PLACED_ODB=$(CURDIR)/$(LANE_GP_ODB)
 	$(MAKE) top-synth LANE_VIEW_SOURCE=$(LANE_GP_ODB)
 	$(SIGNOFF) run signoff/chert_rf.toml -j $(SIGNOFF_CORES) --early $(TOP_SYNTH_V) --out $(CI_OUT)/chert_rf.early
 
+# own checks: four-state reset simulation, and each own check seen to fail on its bad input
 ci-function: function
+	$(MAKE) xcheck
+	$(MAKE) checks-bad
 
 ci:
 	$(MAKE) -j2 ci-function ci-flow
