@@ -39,13 +39,13 @@ set_load 4 [all_outputs]
 set outside [at_mean_arrival $clock_name]
 set operation_inputs [get_ports op_*]
 set result_inputs [get_ports -filter "direction == input" {wb_* ret_*}]
-set other_inputs [get_ports {rst_n scan_en scan_in*}]
+set other_inputs [get_ports {scan_en scan_in*}]
 set return_outputs [get_ports -filter "direction == output" ret_*]
 set operand_outputs [get_ports {opnd_* cfg_*}]
 set other_outputs [get_ports scan_out*]
 
 if {$top_mode eq "shift"} {
-  set_input_delay {*}$outside -max 4000 [all_inputs -no_clocks]
+  set_input_delay {*}$outside -max 4000 [delete_from_list [all_inputs -no_clocks] [get_ports rst_n]]
   set_output_delay {*}$outside -max 4000 [all_outputs]
 } else {
   set_input_delay {*}$outside -max 400 $operation_inputs
@@ -55,11 +55,18 @@ if {$top_mode eq "shift"} {
   set_output_delay {*}$outside -max 400 $operand_outputs
   set_output_delay {*}$outside -max 400 $other_outputs
 }
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 0 [delete_from_list [all_inputs -no_clocks] [get_ports rst_n]]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# rst_n is asynchronous and enters the two-flop synchronizer, so it is bounded by a maximum delay
-# to the first stage and has no hold check there
+# rst_n is asynchronous and enters the two-flop synchronizer, so the specification's 1.0 ns
+# maximum delay bounds it from the pin to the first stage, with no hold check there
+set_input_delay -clock $clock_name 0 [get_ports rst_n]
 set reset_first_stage [get_cells -hierarchical *u_reset_sync*first_stage*]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $reset_first_stage
 set_false_path -hold -from [get_ports rst_n] -to $reset_first_stage
+
+# The flow leaves scan_en free so that shift paths get hold repair, but its setup belongs to mode
+# shift at 100 MHz and is no 1 GHz path. The sign-off modes hold it by case analysis instead.
+if {![info exists scan_en_case]} {
+  set_false_path -setup -from [get_ports scan_en]
+}

@@ -19,7 +19,7 @@ LANE_CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --def $(LANE_RESULTS)/
 	--settings flow/common/settings.mk --settings flow/chert_lane/config.mk \
 	--chains $(LANE_RESULTS)/3_3_place_gp_chains.tsv
 
-.PHONY: lane-synth lane-floorplan lane-place lane-ci-place lane-check-floorplan
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-finish lane-ci-place lane-check-floorplan
 
 lane-synth:
 	$(LANE_FLOW) synth
@@ -29,6 +29,21 @@ lane-floorplan:
 
 lane-place:
 	$(LANE_FLOW) place
+
+lane-cts:
+	$(LANE_FLOW) cts
+
+# global route with timing and antenna repair, 5_1_grt.odb
+lane-grt:
+	$(LANE_FLOW) grt
+
+# detailed route with antenna repair, then fill, 5_2_route.odb and 5_3_fillcell.odb
+lane-route:
+	$(LANE_FLOW) route
+
+# final database, parasitics and GDS, 6_final.odb and 6_final.gds
+lane-finish:
+	$(LANE_FLOW) finish
 
 # synthesis through global placement, then the constraint, macro and supply checks
 # the floorplan target first: ORFS has no rule for 2_1_floorplan.sdc in a clean work folder

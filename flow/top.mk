@@ -65,6 +65,10 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	$(TOP_FLOW) place
+	rm -f $(TOP_REPORTS)/placed_cells.txt
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/chert_rf/cell_count.tcl RUN_LOG_NAME_STEM=3_cell_count \
+	  CELL_COUNT_STAGE=3_place CELL_COUNT_REPORT=$(CURDIR)/$(TOP_REPORTS)/placed_cells.txt
+	test -s $(TOP_REPORTS)/placed_cells.txt
 	$(MAKE) top-timing
 
 # placed timing at the slow corner in mode func, scan_en held by the sign-off SDC

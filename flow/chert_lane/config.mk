@@ -47,6 +47,10 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/release_blockages.tcl
 # clock tree
 export PRE_CTS_TCL = $(FLOW_COMMON)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# hold repair aims at the few picoseconds that flat timing of the block in the top loses
+export HOLD_SLACK_MARGIN = 6
 
 # routing
 export MAX_ROUTING_LAYER = M6

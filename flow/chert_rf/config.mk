@@ -15,7 +15,7 @@ export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/common/chert_pkg.sv \
                         $(PROJECT_DIR)/rtl/common/chert_reset_sync.sv \
                         $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
 export SDC_FILE = $(PROJECT_DIR)/constraints/chert_rf.sdc
-export TOP_SDC_FILE = $(SDC_FILE)
+export FLOW_SDC_FILE = $(SDC_FILE)
 
 # macros: the kit's SRAMs and the lane's abstract
 export LANE_VIEWS_DIR ?= $(PROJECT_DIR)/build/chert_lane_views
@@ -55,6 +55,7 @@ export TOP_FEED_PITCH = 21.6
 
 # scan
 export TOP_CHAINS = 4
+export LANE_CHAINS = 4
 export SCAN_CHAINS = $(TOP_CHAINS)
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/3_3_place_gp_chains.tsv
 export SCAN_NOT_LAST = u_reset_sync

@@ -14,8 +14,19 @@ foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(LANE_ODB)
+
 read_sdc $::env(LANE_VIEWS_SDC)
 source $::env(SET_RC_TCL)
+
+# Until the lane has a tree, its clk pin drives every clock sink of the lane (about 0.7 pF),
+# which no tree at the top can drive or balance against. In this session only, the stock tree
+# builder gives the lane a tree, so that the views carry an estimate of its pin load and
+# insertion delay.
+if {!$::env(LANE_CLOCK_BUILT)} {
+  source $::env(FLOW_COMMON)/pre_cts.tcl
+  set_dont_use $::env(DONT_USE_CELLS)
+  clock_tree_synthesis -sink_clustering_enable -repair_clock_nets
+}
 
 if {$::env(LANE_SPEF) ne ""} {
   read_spef $::env(LANE_SPEF)
@@ -23,10 +34,8 @@ if {$::env(LANE_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
-# the model counts the tree's insertion delay once the lane has a tree, and no source latency
-if {$::env(LANE_CLOCK_BUILT)} {
-  set_propagated_clock [all_clocks]
-}
+# the model counts the tree's insertion delay and no source latency
+set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name chert_lane_$view -cell_name chert_lane $output/chert_lane_$view.lib

@@ -9,14 +9,23 @@ proc expect_macros {instances count what} {
 }
 
 # highest row boundary that keeps a macro under the core's north edge with its pins on
-# their tracks; such boundaries repeat every common period of rows and tracks
+# the tracks of their layer
 proc north_flush_y {master} {
   set block [ord::get_db_block]
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set row [lindex [$block getRows] 0]
+  set row_origin [lindex [$row getOrigin] 1]
+  set row_height [[$row getSite] getHeight]
   set shape [lindex [[lindex [[lindex [$master getMTerms] 0] getMPins] 0] getGeometry] 0]
+  set pin_centre [expr {([$shape yMin] + [$shape yMax]) / 2}]
   lassign [track_grid [[$shape getTechLayer] getName] y] track_offset track_pitch
-  set period [lcm $row_height $track_pitch]
-  return [macro_row_y $master [expr {[[$block getCoreArea] yMax] - [$master getHeight] - $period + 1}]]
+  set y [snap [expr {[[$block getCoreArea] yMax] - [$master getHeight]}] $row_origin $row_height down]
+  for {set i 0} {$i < $track_pitch} {incr i} {
+    if {($y + $pin_centre - $track_offset) % $track_pitch == 0} {
+      return $y
+    }
+    incr y -$row_height
+  }
+  utl::error FLW 946 "no row of [$master getName] puts its pins on tracks"
 }
 
 # lanes abreast on the south edge, u_lane0 west to u_lane3 east, channels between them

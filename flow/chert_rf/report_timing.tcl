@@ -18,3 +18,9 @@ close $summary
 report_checks -path_delay max -scenes slow -group_path_count 20 -format end >> $report
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end >> $report
+
+# boundary paths: from the ports, to the ports and into the lanes
+set lane_inputs [get_pins -of_objects [get_cells u_lane*] -filter "direction == input"]
+report_checks -path_delay max -scenes slow -from [all_inputs] -group_path_count 5 -format end >> $report
+report_checks -path_delay max -scenes slow -to [all_outputs] -group_path_count 5 -format end >> $report
+report_checks -path_delay max -scenes slow -to $lane_inputs -group_path_count 5 -format end >> $report

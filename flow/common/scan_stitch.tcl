@@ -92,30 +92,53 @@ proc serpentine {flops band direction} {
   return [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 2}]
 }
 
-# scan flops, west to east
-set flops {}
+# scan flops by clock branch: the net on their clock pin, the root or a clock gate's output
+set branches {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lappend flops [list [lindex [centre $inst] 0] $inst]
+    dict lappend branches [[$inst findITerm CLK] getNet] $inst
   }
 }
-set flops [lmap entry [lsort -integer -index 0 $flops] {lindex $entry 1}]
-set total [llength $flops]
+set total 0
+dict for {net members} $branches {
+  incr total [llength $members]
+}
 if {$total < 2 * $chains} {
   utl::error FLW 930 "$total scan flops cannot fill $chains chains"
 }
 
-# Chain i takes the i-th of equal vertical stripes, runs down its west half and back up its
-# east half, so that both of its ends lie near the north edge, where the scan ports are.
+# Branches follow each other by the position of their centroids, and each is stitched by
+# location on its own, turning at every branch. A scan hop between a gated and an ungated
+# branch carries their skew as hold, so such hops are kept to one a branch.
 set band [ord::microns_to_dbu 2.16]
+set centres {}
+dict for {net members} $branches {
+  set x 0
+  set y 0
+  foreach inst $members {
+    lassign [centre $inst] ix iy
+    incr x $ix
+    incr y $iy
+  }
+  set count [llength $members]
+  set row [expr {$y / $count / [ord::microns_to_dbu 30.0]}]
+  set along [expr {$row % 2 ? -$x / $count : $x / $count}]
+  lappend centres [list [expr {-$row}] $along $net]
+}
+set centres [lsort -integer -index 1 $centres]
+set flops {}
+set direction down
+foreach entry [lsort -integer -index 0 $centres] {
+  lappend flops {*}[serpentine [dict get $branches [lindex $entry 2]] $band $direction]
+  set direction [expr {$direction eq "down" ? "up" : "down"}]
+}
+
+# chain i takes the i-th equal part of that order
 set order {}
 for {set i 0} {$i < $chains} {incr i} {
   set first [expr {$i * $total / $chains}]
   set last [expr {($i + 1) * $total / $chains - 1}]
-  set stripe [lrange $flops $first $last]
-  set middle [expr {[llength $stripe] / 2}]
-  set chain [concat [serpentine [lrange $stripe 0 [expr {$middle - 1}]] $band down] \
-    [serpentine [lrange $stripe $middle end] $band up]]
+  set chain [lrange $flops $first $last]
 
   # a synchronizer's flop never ends a chain
   if {[info exists ::env(SCAN_NOT_LAST)] && $::env(SCAN_NOT_LAST) ne ""} {
@@ -158,4 +181,4 @@ for {set i 0} {$i < $chains} {incr i} {
   }
 }
 close $file
-utl::info FLW 931 "stitched $total scan flops into $chains chains of [llength [lindex $order 0]] to [llength [lindex $order end]]"
+utl::info FLW 931 "stitched $total scan flops of [dict size $branches] clock branches into $chains chains of [llength [lindex $order 0]] to [llength [lindex $order end]]"
