@@ -6,7 +6,9 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 LANE_WORK_HOME = $(CURDIR)/build/chert_lane
 LANE_RESULTS = $(LANE_WORK_HOME)/results/asap7/chert_lane/base
-LANE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS runs serially: under a parallel make its floorplan rules race, since 2_1_floorplan.sdc has no rule of
+# its own and appears only as a side product of 2_1_floorplan.odb
+LANE_FLOW = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/chert_lane/config.mk \
 	WORK_HOME=$(LANE_WORK_HOME) \
 	NUM_CORES=$(FLOW_THREADS) \
@@ -46,7 +48,6 @@ lane-finish:
 	$(LANE_FLOW) finish
 
 # synthesis through global placement, then the constraint, macro and supply checks
-# the floorplan target first: ORFS has no rule for 2_1_floorplan.sdc in a clean work folder
 lane-ci-place:
 	$(LANE_FLOW) floorplan
 	$(LANE_FLOW) $(LANE_RESULTS)/3_3_place_gp.odb

@@ -9,7 +9,7 @@ TOP_NUM_CORES ?= 4
 # DFFHQx4 has no scan twin, so synthesis may not use it; the platform overwrites a list set elsewhere
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/chert_rf/config.mk \
+TOP_FLOW = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/chert_rf/config.mk \
   WORK_HOME=$(CURDIR)/$(TOP_WORK) FLOW_VARIANT=base NUM_CORES=$(TOP_NUM_CORES) \
   DONT_USE_CELLS='$(TOP_DONT_USE)'
 
@@ -24,7 +24,7 @@ LANE_VIEW_INPUTS = $(LANE_VIEW_SOURCE) flow/chert_rf/lane_views.tcl flow/chert_r
 
 define lane_view
 	rm -f $@
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/chert_lane/config.mk \
+	$(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/chert_lane/config.mk \
 	  WORK_HOME=$(CURDIR)/$(LANE_VIEWS_DIR)/work CORNER=$(2) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/chert_rf/lane_views.tcl RUN_LOG_NAME_STEM=lane_view_$(1) \
 	  LANE_VIEW=$(1) LANE_VIEWS_DIR=$(CURDIR)/$(LANE_VIEWS_DIR) LANE_ODB=$(CURDIR)/$(LANE_VIEW_SOURCE) \

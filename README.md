@@ -6,10 +6,11 @@ absolute value, and delivers three 128-bit sources for every lane in every cycle
 cycles after the decoded operation enters). It is built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C) as four
 hardened lane partitions (`chert_lane`, 16 SRAMs each) under a shared top (`chert_rf`, 4 SRAMs).
 
-![placed lane partition](runs/chert_lane_place.png)
+![placed block](runs/chert_rf_place.png)
 
-The picture is the placed `chert_lane` (110 x 145 um core): four component columns of mirrored SRAM pairs with
-their pin channels, and the logic strip below them.
+The picture is the placed block (468.72 x 238.68 um): the top band along the north edge, with the constant file
+SRAMs at its west end and the return buffer SRAMs at its east end, and the four lanes abreast beneath it, drawn
+as their abstracts with the M7 straps over them. The placed lane is in `runs/chert_lane_place.png`.
 
 The design is **not signed off**. It has been synthesized and placed at both levels. Clock tree, routing, GDS and
 the full `signoff run` are the next work, and every target that has no measured figure below is open.
@@ -18,18 +19,18 @@ the full `signoff run` are the next work, and every target that has no measured 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, mode `func` | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | placed worst setup slack: lane +54 ps, top +102 ps, TNS 0 | `lane_place`, `top_place` |
+| core clock, mode `func` | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | placed worst setup slack: lane +54 ps (TNS 0), top -33.3 ps (TNS -77.1 ps) | `lane_place`, `top_place` |
 | hold at FF, 8 ps uncertainty | met | not yet measured after the clock tree | open |
 | scan shift, mode `shift` | 100 MHz | not yet timed | open |
 | operand throughput | 1536 bits a cycle | 1536 (bench figure `operand_bits_per_cycle`) | `signoff run --only bench` |
 | operand latency | 9 cycles | 9 (bench figure `operand_latency_cycles`) | `signoff run --only bench` |
 | partition utilization | 46% within two points, final database | 47.7% after placement, before the clock tree | `lane_place` |
-| channels between partitions | at most 12 um | see runs/index.rst | `top_place` |
+| channels between partitions | at most 12 um | 6.48 um | `top_place` |
 | routing layers | partitions M1 to M6, top to M7 | set in the flow; routing not yet run | open |
-| SLVT share | at most 35% of cells | lane 28.7% placed, top 16.0% synthesized | `lane_place`, `top_synth` |
+| SLVT share | at most 35% of cells | lane 28.7%, top 7.3% (placed) | `lane_place`, `top_place` |
 | static IR drop | 3% a rail (1.0% partition, 2.0% top) | not yet measured | open |
-| cells, lane | about 24,000 (estimate) | 29,831 synthesized, 19,253 without buffers and inverters | `lane_synth` |
-| cells, top | about 12,000 of its own (estimate) | 13,890 synthesized, 9,554 without buffers, inverters and ties | `top_synth` |
+| cells, lane | about 24,000 (estimate) | 29,835 synthesized, 19,252 without buffers and inverters | `lane_place` |
+| cells, top | about 12,000 of its own (estimate) | 13,890 synthesized, 9,554 without buffers, inverters and ties | `top_place` |
 
 Figures name the record under `runs/` that made them. The SRAM views are typical-only abstracts, so every timing
 figure through an SRAM is an estimate.
