@@ -16,6 +16,7 @@ view.set_config("text-visible", "false")
 view.zoom_fit()
 
 pixels = int(globals().get("width", "800"))
-box = view.box()
+box = view.active_cellview().cell.dbbox()
 height = max(1, int(pixels * box.height() / box.width()))
+view.zoom_box(box)
 view.save_image(out, pixels, height)

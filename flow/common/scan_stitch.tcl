@@ -109,7 +109,7 @@ if {$total < 2 * $chains} {
 
 # Branches follow each other by the position of their centroids, and each is stitched by
 # location on its own, turning at every branch. A scan hop between a gated and an ungated
-# branch carries their skew as hold, so such hops are kept to one a branch.
+# branch carries their skew as hold, so there is one such hop for each branch at most.
 set band [ord::microns_to_dbu 2.16]
 set centres {}
 dict for {net members} $branches {

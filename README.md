@@ -12,15 +12,16 @@ The picture is the placed block (468.72 x 238.68 um): the top band along the nor
 SRAMs at its west end and the return buffer SRAMs at its east end, and the four lanes abreast beneath it, drawn
 as their abstracts with the M7 straps over them. The placed lane is in `runs/chert_lane_place.png`.
 
-The design is **not signed off**. It has been synthesized and placed at both levels. Clock tree, routing, GDS and
-the full `signoff run` are the next work, and every target that has no measured figure below is open.
+The design is **not signed off**. It has been synthesized and placed at both levels. The lane's clock tree closes
+hold and its global route has no overflow (`runs/lane_cts.rst`), but no level has been routed in detail yet, so
+GDS and the full `signoff run` are the next work, and every target that has no measured figure below is open.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, mode `func` | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | placed worst setup slack: lane +54 ps (TNS 0), top -33.3 ps (TNS -77.1 ps) | `lane_place`, `top_place` |
-| hold at FF, 8 ps uncertainty | met | not yet measured after the clock tree | open |
+| hold at FF, 8 ps uncertainty | met | lane +6.0 ps after the tree and global route (estimated parasitics), top not yet | `lane_cts` |
 | scan shift, mode `shift` | 100 MHz | not yet timed | open |
 | operand throughput | 1536 bits a cycle | 1536 (bench figure `operand_bits_per_cycle`) | `signoff run --only bench` |
 | operand latency | 9 cycles | 9 (bench figure `operand_latency_cycles`) | `signoff run --only bench` |
