@@ -6,7 +6,8 @@ DR-16 are the faults found in that plan, and rows R2-1 to R2-4 those found in th
 and its placement rules. Each row gives the failing case, its severity, the fix now in Chert-RF specification and
 Interface (or the reason for none) and the test or run that covers it. Tests are runs of the top-level testbench. A
 row stays open until its test or run exists and passes. The closed rows rest on the eleven runs of the
-testbench, which pass in ``signoff run --only bench`` at both levels.
+testbench, which pass in ``signoff run --only bench`` at both levels, and on the project's own checks named in
+them.
 
 .. list-table::
    :header-rows: 1
@@ -40,8 +41,9 @@ testbench, which pass in ``signoff run --only bench`` at both levels.
        reset edge. Stale entries drain after reset, credits exceed 64 and stale writes reach banks.
      - serious
      - Control state is never behind a clock gate unless the gate's enable includes reset.
-     - ``resets`` (mid-traffic with buffer and queues occupied), four-state simulation after reset
-     - open
+     - ``resets`` (mid-traffic with buffer and queues occupied), the four-state simulation after reset
+       (``make xcheck``)
+     - closed
    * - DR-4
      - The synchronizer's resolution moves the first accepting edge by a cycle, transfers in that window are
        dropped silently, and a dropped return's credit is lost for good.
@@ -128,8 +130,9 @@ testbench, which pass in ``signoff run --only bench`` at both levels.
      - minor
      - A buffering row in the size table. Synthesized and placed counts are reported separately, and the ECOs'
        2% limit counts placed cells.
-     - cell counts at first synthesis and after placement, each level, in the run table
-     - open
+     - cell counts at first synthesis and after placement, each level (``make check-cells``, run records
+       ``lane_place`` and ``top_place``)
+     - closed
    * - DR-15
      - Stitching by location near the north-edge scan pins can end a chain on the synchronizer's first stage,
        which fails the crossing check.
