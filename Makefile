@@ -4,7 +4,7 @@ export TMPDIR ?= /tmp
 SIGNOFF ?= signoff
 CI_OUT ?= build/ci
 
-.PHONY: all test ci ci-function ci-flow function mutants early checks signoff handoff model clean
+.PHONY: all test ci ci-function ci-flow check-floorplan-bad function mutants early checks signoff handoff model clean
 
 all: handoff
 
@@ -31,6 +31,15 @@ ci-flow:
 ci-function: function
 	$(MAKE) xcheck
 	$(MAKE) checks-bad
+	$(MAKE) check-floorplan-bad
+
+FLOORPLAN_BAD = tests/cases/check_floorplan_bad
+
+check-floorplan-bad:
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_BAD)/lane.def --lef $(FLOORPLAN_BAD)/cells.lef \
+	  --settings $(FLOORPLAN_BAD)/settings.mk --chains $(FLOORPLAN_BAD)/chains.tsv; \
+	  test $$? -eq 1 || { echo "check-floorplan-bad: the check did not fail on its bad input"; exit 1; }
+	@echo "check-floorplan-bad: failed on its bad input, as it must"
 
 ci:
 	$(MAKE) -j2 ci-function ci-flow
