@@ -18,7 +18,8 @@ cell area is 2,921 um2 of the 37,396 um2 of rows in the band.
    setup total negative, slow    -77.1 ps
    hold worst slack, fast     -255.6 ps
 
-The worst setup path runs from a lane's operand output through the top's pin stub to an ``opnd_data`` port, and
-hold is repaired only after the clock tree, so the hold figure is not a result yet. An earlier placement of
-the same stage read +102 ps, and the change between the two has not been analysed yet. Setup is within the 50 ps
-allowed at this stage.
+The worst setup paths of this run were the ``scan_in`` ports that pass through the top into lanes 0 and 3, which
+were placed far from those lanes' scan pins. Moving each lane's chain ports next to its scan pins, in a later
+run whose flow settings are not yet part of the repository, gave +140.9 ps with TNS 0, so that figure is not
+claimed here. Hold is repaired only after the clock tree, so the hold figure is not a result yet. Setup is within
+the 50 ps allowed at this stage.
