@@ -99,11 +99,29 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def row_outline(design, sizes):
+    rows = [(x, y, x + length, y + sizes[site][1]) for site, x, y, length in design["rows"]]
+    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
+    return rows, core
+
+
+def utilization_areas(components, sizes, core, macro_boxes):
+    cell_area = 0.0
+    for component in components.values():
+        master = component["master"]
+        if master == SRAM_MASTER or master.startswith(("FILLER", "DECAP")):
+            continue
+        width, height = sizes[master]
+        cell_area += width * height
+    free = (core[2] - core[0]) * (core[3] - core[1]) - sum(
+        (box[2] - box[0]) * (box[3] - box[1]) for box in macro_boxes)
+    return cell_area, free
+
+
 def check(design, sizes, settings, chains_path):
     failures = []
     components = design["components"]
-    rows = [(x, y, x + length, y + sizes[site][1]) for site, x, y, length in design["rows"]]
-    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
+    rows, core = row_outline(design, sizes)
     core_width = core[2] - core[0]
 
     macros = {}
@@ -115,21 +133,16 @@ def check(design, sizes, settings, chains_path):
                             "status": component["status"]}
 
     # utilization: cells and taps over the core less the macros
-    cell_area = 0.0
-    for component in components.values():
-        master = component["master"]
-        if master == SRAM_MASTER or master.startswith(("FILLER", "DECAP")):
-            continue
-        width, height = sizes[master]
-        cell_area += width * height
-    free = (core[2] - core[0]) * (core[3] - core[1]) - sum(
-        (m["box"][2] - m["box"][0]) * (m["box"][3] - m["box"][1]) for m in macros.values())
+    cell_area, free = utilization_areas(components, sizes, core, [m["box"] for m in macros.values()])
     if free <= 0:
         return failures + [f"utilization: the macros fill the core ({free:.0f} um2 free)"]
+    # a placed design is held to the final target less the growth that the clock tree and repair add
     utilization = 100.0 * cell_area / free
-    print(f"utilization {utilization:.1f}% ({cell_area:.0f} um2 of {free:.0f} um2)")
-    if abs(utilization - UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
-        failures.append(f"utilization {utilization:.1f}% is outside {UTILIZATION_PCT} +/- {UTILIZATION_TOLERANCE_PCT}%")
+    growth = float(settings.get("LANE_PLACED_GROWTH", 0))
+    target = UTILIZATION_PCT - growth
+    print(f"utilization {utilization:.1f}% ({cell_area:.0f} um2 of {free:.0f} um2), target {target:.1f}%")
+    if abs(utilization - target) > UTILIZATION_TOLERANCE_PCT:
+        failures.append(f"utilization {utilization:.1f}% is outside {target:.1f} +/- {UTILIZATION_TOLERANCE_PCT}%")
 
     # keep-outs: no row within the halo of a macro
     halo_x = float(settings.get("MACRO_ROWS_HALO_X", 0))

@@ -18,7 +18,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
 # outline in um: the core on the site and row grid, and a margin to the die for the pins
 export LANE_CORE_WIDTH = 110.16
-export LANE_CORE_HEIGHT = 144.72
+export LANE_CORE_HEIGHT = 160.92
 export LANE_CORE_MARGIN = 1.08
 export DIE_AREA = 0 0 $(shell awk 'BEGIN { print $(LANE_CORE_WIDTH) + 2 * $(LANE_CORE_MARGIN), $(LANE_CORE_HEIGHT) + 2 * $(LANE_CORE_MARGIN) }')
 export CORE_AREA = $(LANE_CORE_MARGIN) $(LANE_CORE_MARGIN) \
@@ -28,7 +28,7 @@ export CORE_AREA = $(LANE_CORE_MARGIN) $(LANE_CORE_MARGIN) \
 export FOOTPRINT_TCL = $(LANE_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LANE_DIR)/macros.tcl
-export LANE_STRIP_HEIGHT = 52.0
+export LANE_STRIP_HEIGHT = 68.2
 export LANE_ROW_GAP = 1.2
 export LANE_CHANNEL_DENSITY = 0.5
 export MACRO_ROWS_HALO_X = 1.08
@@ -38,6 +38,11 @@ export PDN_TCL = $(LANE_DIR)/pdn.tcl
 # placement: the strip takes about two thirds of the cells in 56% of the free area, which at the
 # 46% target puts it near 55%, and the target density leaves it a few points more
 export PLACE_DENSITY = 0.58
+
+# The outline is sized for the final area at 46%. The clock tree, hold and timing repair added 5.1
+# points from global placement to global route in the run lane_final, so the placed floorplan check
+# aims 5.1 points lower.
+export LANE_PLACED_GROWTH = 5.1
 export LANE_CHAINS = 4
 export SCAN_CHAINS = $(LANE_CHAINS)
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/3_3_place_gp_chains.tsv
