@@ -4,11 +4,11 @@ export TMPDIR ?= /tmp
 SIGNOFF ?= signoff
 CI_OUT ?= build/ci
 
-.PHONY: all test ci ci-function ci-flow check-floorplan-bad function mutants early checks signoff handoff model clean
+.PHONY: all test ci ci-function ci-flow check-floorplan-bad function signoff signoff-flow signoff-runs own-checks model clean
 
-all: handoff
+all: signoff
 
-include $(wildcard flow/flow.mk flow/top.mk model/murphi/model.mk scripts/checks.mk)
+include $(wildcard flow/flow.mk flow/top.mk model/murphi/model.mk scripts/checks.mk scripts/post_layout.mk)
 
 SIGNOFF_CORES ?= 4
 LANE_GP_ODB = build/chert_lane/results/asap7/chert_lane/base/3_3_place_gp.odb
@@ -24,7 +24,7 @@ ci-flow:
 	$(MAKE) lane-ci-place
 	$(SIGNOFF) run signoff/chert_lane.toml -j $(SIGNOFF_CORES) --early $(LANE_GP_ODB) --out $(CI_OUT)/chert_lane.early
 	$(MAKE) check-cells LEVEL=chert_lane PLACED_ODB=$(CURDIR)/$(LANE_GP_ODB)
-	$(MAKE) top-synth LANE_VIEW_SOURCE=$(LANE_GP_ODB)
+	$(MAKE) top-synth LANE_IMPL_SOURCE=$(LANE_GP_ODB) LANE_IMPL_VIEWS=build/chert_lane_views
 	$(SIGNOFF) run signoff/chert_rf.toml -j $(SIGNOFF_CORES) --early $(TOP_SYNTH_V) --out $(CI_OUT)/chert_rf.early
 
 # own checks: four-state reset simulation, and each own check seen to fail on its bad input
@@ -45,6 +45,33 @@ ci:
 	$(MAKE) -j2 ci-function ci-flow
 
 test: ci
+
+# Sign-off from a clean checkout: both levels to GDS, the lane's views from its routed database,
+# the command at both levels (the lane first, since the top's levels check reads its run), then
+# the own checks. Every step runs, and the target fails if any failed.
+LANE_FINAL_ODB = build/chert_lane/results/asap7/chert_lane/base/6_final.odb
+TOP_FINAL_ODB = build/chert_rf/results/asap7/chert_rf/base/6_final.odb
+
+signoff: signoff-flow
+	$(MAKE) signoff-runs
+
+signoff-flow:
+	$(MAKE) lane-finish
+	$(MAKE) top-finish
+	$(MAKE) lane-views
+
+signoff-runs:
+	status=0; \
+	$(SIGNOFF) run signoff/chert_lane.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/chert_rf.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: xcheck checks-bad check-floorplan-bad post-layout-bad flat-timing check-layout
+	$(MAKE) scan-shift LEVEL=chert_lane
+	$(MAKE) scan-shift LEVEL=chert_rf
+	$(MAKE) check-cells LEVEL=chert_lane
+	$(MAKE) check-cells LEVEL=chert_rf SYNTH_NETLIST=build/chert_rf/results/asap7/chert_rf/base/1_synth.v
 
 clean:
 	rm -rf build/*

@@ -6,49 +6,67 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/chert_rf/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/chert_rf/base
 TOP_NUM_CORES ?= 4
 
-# DFFHQx4 has no scan twin, so synthesis may not use it; the platform overwrites a list set elsewhere
-TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# The platform overwrites a list set elsewhere, so it is extended here. DFFHQx4 has no scan twin.
+# The fractional-drive cells stay barred as the platform has them, except the HB delay cells,
+# because the SRAM inputs each need about 50 ps of hold at every corner.
+TOP_DONT_USE = *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+  INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* AOI31xp67_ASAP7* OAI31xp67_ASAP7* \
+  SDF* ICG* DFFHQx4_ASAP7*
 
 TOP_FLOW = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/chert_rf/config.mk \
-  WORK_HOME=$(CURDIR)/$(TOP_WORK) FLOW_VARIANT=base NUM_CORES=$(TOP_NUM_CORES) \
+  WORK_HOME=$(CURDIR)/$(TOP_WORK) FLOW_VARIANT=base NUM_CORES=$(TOP_NUM_CORES) LANE_VIEWS_DIR=$(CURDIR)/$(LANE_IMPL_VIEWS) \
   DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: lane-views top-synth top-floorplan top-place top-timing top-grt top-congestion top-early
+.PHONY: lane-views lane-impl-views top-synth top-floorplan top-place top-timing top-grt top-congestion top-route top-finish top-early
 
-# lane abstract: LEF and one Liberty a corner, each written in an openroad session of its own
-LANE_VIEWS_DIR = build/chert_lane_views
-LANE_VIEW_SOURCE ?= build/chert_lane/results/asap7/chert_lane/base/3_place.odb
-LANE_VIEW_SPEF ?=
-LANE_VIEW_CLOCK_BUILT = $(if $(filter 4_% 5_% 6_%,$(notdir $(LANE_VIEW_SOURCE))),1,0)
-LANE_VIEW_INPUTS = $(LANE_VIEW_SOURCE) flow/chert_rf/lane_views.tcl flow/chert_rf/lane_views.sdc
+# Lane abstracts: LEF and one Liberty a corner, each written in an openroad session of its own.
+# The top is built against the lane after its clock tree, so that both levels run side by side,
+# and signed off against the routed lane with its extracted parasitics.
+LANE_RESULTS_FINAL = build/chert_lane/results/asap7/chert_lane/base
+LANE_IMPL_VIEWS ?= build/chert_lane_views_cts
+LANE_IMPL_SOURCE ?= $(LANE_RESULTS_FINAL)/4_cts.odb
+LANE_VIEWS_DIR ?= build/chert_lane_views
+LANE_VIEW_SOURCE ?= $(LANE_RESULTS_FINAL)/6_final.odb
+LANE_VIEW_SPEF ?= $(LANE_RESULTS_FINAL)/6_final.spef
+LANE_VIEW_FILES = chert_lane.lef chert_lane_slow.lib chert_lane_typical.lib chert_lane_fast.lib
+
+# rules of one set of views: folder, database, parasitics (empty before routing)
+define lane_view_rules
+$(1)/chert_lane.lef: $(2) $(3) flow/chert_rf/lane_views.tcl flow/chert_rf/lane_views.sdc
+	$$(call lane_view,lef,WC,$(1),$(2),$(3))
+
+$(1)/chert_lane_slow.lib: $(2) $(3) flow/chert_rf/lane_views.tcl flow/chert_rf/lane_views.sdc
+	$$(call lane_view,slow,WC,$(1),$(2),$(3))
+
+$(1)/chert_lane_typical.lib: $(2) $(3) flow/chert_rf/lane_views.tcl flow/chert_rf/lane_views.sdc
+	$$(call lane_view,typical,TC,$(1),$(2),$(3))
+
+$(1)/chert_lane_fast.lib: $(2) $(3) flow/chert_rf/lane_views.tcl flow/chert_rf/lane_views.sdc
+	$$(call lane_view,fast,BC,$(1),$(2),$(3))
+endef
 
 define lane_view
 	rm -f $@
 	$(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/chert_lane/config.mk \
-	  WORK_HOME=$(CURDIR)/$(LANE_VIEWS_DIR)/work CORNER=$(2) run \
+	  WORK_HOME=$(CURDIR)/$(3)/work CORNER=$(2) NUM_CORES=1 run \
 	  RUN_SCRIPT=$(CURDIR)/flow/chert_rf/lane_views.tcl RUN_LOG_NAME_STEM=lane_view_$(1) \
-	  LANE_VIEW=$(1) LANE_VIEWS_DIR=$(CURDIR)/$(LANE_VIEWS_DIR) LANE_ODB=$(CURDIR)/$(LANE_VIEW_SOURCE) \
-	  LANE_VIEWS_SDC=$(CURDIR)/flow/chert_rf/lane_views.sdc LANE_SPEF=$(LANE_VIEW_SPEF) \
-	  LANE_CLOCK_BUILT=$(LANE_VIEW_CLOCK_BUILT)
+	  LANE_VIEW=$(1) LANE_VIEWS_DIR=$(CURDIR)/$(3) LANE_ODB=$(CURDIR)/$(4) \
+	  LANE_VIEWS_SDC=$(CURDIR)/flow/chert_rf/lane_views.sdc LANE_SPEF=$(if $(5),$(CURDIR)/$(5)) \
+	  LANE_CLOCK_BUILT=$(if $(filter 4_% 5_% 6_%,$(notdir $(4))),1,0)
 	test -s $@
 endef
 
-$(LANE_VIEWS_DIR)/chert_lane.lef: $(LANE_VIEW_INPUTS)
-	$(call lane_view,lef,WC)
+$(eval $(call lane_view_rules,$(LANE_IMPL_VIEWS),$(LANE_IMPL_SOURCE),))
+ifneq ($(LANE_VIEWS_DIR),$(LANE_IMPL_VIEWS))
+$(eval $(call lane_view_rules,$(LANE_VIEWS_DIR),$(LANE_VIEW_SOURCE),$(LANE_VIEW_SPEF)))
+endif
 
-$(LANE_VIEWS_DIR)/chert_lane_slow.lib: $(LANE_VIEW_INPUTS)
-	$(call lane_view,slow,WC)
+lane-impl-views: $(addprefix $(LANE_IMPL_VIEWS)/,$(LANE_VIEW_FILES))
 
-$(LANE_VIEWS_DIR)/chert_lane_typical.lib: $(LANE_VIEW_INPUTS)
-	$(call lane_view,typical,TC)
-
-$(LANE_VIEWS_DIR)/chert_lane_fast.lib: $(LANE_VIEW_INPUTS)
-	$(call lane_view,fast,BC)
-
-lane-views: $(addprefix $(LANE_VIEWS_DIR)/,chert_lane.lef chert_lane_slow.lib chert_lane_typical.lib chert_lane_fast.lib)
+lane-views: $(addprefix $(LANE_VIEWS_DIR)/,$(LANE_VIEW_FILES))
 
 # top stages, each leaving its database in the results folder
-top-synth: lane-views
+top-synth: lane-impl-views
 	$(TOP_FLOW) synth
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
 	rm -f $(TOP_REPORTS)/synth_cells.txt
@@ -86,9 +104,21 @@ top-grt: top-place
 	$(TOP_FLOW) grt
 	$(MAKE) top-congestion
 
+# the congestion map exists only in a session with the GUI that ran the global route itself
 top-congestion:
+	rm -f $(TOP_REPORTS)/5_1_congestion.csv
+	QT_QPA_PLATFORM=offscreen $(TOP_FLOW) run OPENROAD_ARGS=-gui \
+	  RUN_SCRIPT=$(CURDIR)/flow/chert_rf/congestion.tcl RUN_LOG_NAME_STEM=5_1_congestion
+	test -s $(TOP_REPORTS)/5_1_congestion.csv
 	$(PYTHON) flow/chert_rf/congestion_image.py $(TOP_REPORTS)/5_1_congestion.csv \
 	  $(TOP_REPORTS)/5_1_macros.csv $(TOP_REPORTS)/congestion.png
+
+# detailed route with antenna repair and fill, then the final database, parasitics and GDS
+top-route: top-grt
+	$(TOP_FLOW) route
+
+top-finish: top-route
+	$(TOP_FLOW) finish
 
 top-early:
 	$(SIGNOFF) run signoff/chert_rf.toml --early $(TOP_RESULTS)/3_place.odb

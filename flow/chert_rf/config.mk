@@ -35,6 +35,10 @@ export LANE_HEIGHT = $(word 2,$(LANE_SIZE))
 else
 $(error no SIZE in $(LANE_LEF): write the lane's views first)
 endif
+
+# The channels make the lane pitch 118.8 um, a whole number of the M5 and M7 strap pitches, so
+# that a strap pair runs down every channel. The band holds the constant file SRAMs (84 um) with
+# margins, in whole rows.
 export TOP_CHANNEL = 6.48
 export TOP_BAND_HEIGHT = 91.8
 export TOP_EDGE_MARGIN = 1.08
@@ -51,7 +55,9 @@ export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
 export MAX_ROUTING_LAYER = M7
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_DIR)/check_grid.tcl
-export TOP_FEED_PITCH = 21.6
+
+# feed points at the widest pitch of the chip's M8 grid that the integration notes allow
+export TOP_FEED_PITCH = 45
 
 # scan
 export TOP_CHAINS = 4
@@ -68,8 +74,6 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/operand_stubs.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/check_supplies.tcl
 
 # clock tree
-export PRE_CTS_TCL = $(FLOW_COMMON)/pre_cts.tcl
-export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
-
-# global route
-export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/congestion.tcl
+export PRE_CTS_TCL = $(TOP_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L

@@ -59,6 +59,15 @@ def main():
     arguments = parser.parse_args()
 
     gcells = read_gcells(arguments.congestion)
+    macros = read_macros(arguments.macros)
+
+    # a macro's own gcells have no routing resource below its top layer, so they are drawn grey
+    # and left out of the figure
+    def inside_macro(cell):
+        x = (cell[0] + cell[2]) / 2
+        y = (cell[1] + cell[3]) / 2
+        return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in macros)
+
     width = int(max(cell[2] for cell in gcells) * SCALE) + 1
     height = int(max(cell[3] for cell in gcells) * SCALE) + 1
     canvas = [[255] * (3 * width) for _ in range(height)]
@@ -67,13 +76,19 @@ def main():
         if 0 <= x < width and 0 <= y < height:
             canvas[height - 1 - y][3 * x:3 * x + 3] = rgb
 
-    for x0, y0, x1, y1, usage in gcells:
-        rgb = colour(usage)
+    open_cells = []
+    for cell in gcells:
+        x0, y0, x1, y1, usage = cell
+        if inside_macro(cell):
+            rgb = (200, 200, 200)
+        else:
+            rgb = colour(usage)
+            open_cells.append(cell)
         for y in range(int(y0 * SCALE), int(y1 * SCALE)):
             for x in range(int(x0 * SCALE), int(x1 * SCALE)):
                 paint(x, y, rgb)
 
-    for x0, y0, x1, y1 in read_macros(arguments.macros):
+    for x0, y0, x1, y1 in macros:
         for x in range(int(x0 * SCALE), int(x1 * SCALE) + 1):
             paint(x, int(y0 * SCALE), (0, 0, 0))
             paint(x, int(y1 * SCALE), (0, 0, 0))
@@ -82,8 +97,11 @@ def main():
             paint(int(x1 * SCALE), y, (0, 0, 0))
 
     write_png(arguments.image, width, height, canvas)
-    worst = max(cell[4] for cell in gcells)
-    print(f"{len(gcells)} gcells, worst usage {worst:.1f}%, picture {arguments.image}")
+    usages = sorted(cell[4] for cell in open_cells)
+    worst = usages[-1]
+    above = sum(1 for usage in usages if usage > 90)
+    print(f"{len(open_cells)} gcells outside the macros, worst usage {worst:.1f}%, "
+          f"{above} above 90%, picture {arguments.image}")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,73 @@
+set block [ord::get_db_block]
+
+proc is_register {inst} {
+  regexp {^(DFF|SDF)} [[$inst getMaster] getName]
+}
+
+# the net reaches the root through tree buffers alone, with no clock gate on the way
+proc ungated_from {net root} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[$net getName] eq $root} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+# leaves of the register tree: buffer outputs that clock registers directly
+set leaves {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set clocks_registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+      set clocks_registers 1
+      break
+    }
+  }
+  if {$clocks_registers} {
+    lappend leaves $net
+  }
+}
+
+# each SRAM joins the nearest ungated leaf of its own root
+foreach entry $::sram_clock_pins {
+  lassign $entry iterm root
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best NULL
+  set best_distance 0
+  foreach net $leaves {
+    if {![ungated_from $net $root]} {
+      continue
+    }
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    utl::error FLW 952 "no register-tree leaf of $root for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  utl::info FLW 953 "[[$iterm getInst] getName] clocked from [$best getName], [expr {$best_distance / 1000.0}] um away"
+}
+
+source $::env(FLOW_COMMON)/post_cts.tcl
