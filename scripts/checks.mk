@@ -16,31 +16,67 @@ xcheck-bad:
 	  test $$? -eq 1 || { echo "xcheck-bad: the check did not fail on its bad input"; exit 1; }
 	@echo "xcheck-bad: failed on its bad input, as it must"
 
-# scan shift simulation of a level's stitched netlist
-ODB_NETLIST ?= $(CHECKS_OUT)/$(LEVEL)/3_place.v
-CHAINS ?= $(LEVEL_RESULTS)/3_3_place_gp_chains.tsv
+# scan shift simulation of a level's final netlist
+# The top's run links in the lane's netlist and shifts through every lane chain by way of the
+# top's ports, numbered after the top's own chains as the port contract gives them.
+SCAN_SOURCE ?= $(LEVEL_RESULTS)/6_final.odb
+SCAN_CHAINS ?= $(LEVEL_RESULTS)/3_3_place_gp_chains.tsv
+SCAN_LANE_RESULTS = build/chert_lane/results/asap7/chert_lane/base
+SCAN_LANE_SOURCE ?= $(SCAN_LANE_RESULTS)/6_final.odb
+SCAN_LANE_CHAINS ?= $(SCAN_LANE_RESULTS)/3_3_place_gp_chains.tsv
+SCAN_LANES = u_lane0 u_lane1 u_lane2 u_lane3
+
+# a database is written as Verilog under the checks folder, a netlist is read as it stands
+scan_netlist = $(if $(filter %.odb,$(1)),$(CHECKS_OUT)/$(2)/$(basename $(notdir $(1))).v,$(1))
+SCAN_NETLIST = $(call scan_netlist,$(SCAN_SOURCE),$(LEVEL))
+SCAN_LANE_NETLIST = $(call scan_netlist,$(SCAN_LANE_SOURCE),chert_lane)
+
 SCAN_MODELS_chert_lane = tb/models/fakeram7_256x32.sv
 SCAN_MODELS_chert_rf = tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv $(SCAN_MODELS_chert_lane) \
-	$(CHECKS_OUT)/chert_lane/3_place.v
+	$(SCAN_LANE_NETLIST)
+SCAN_BLOCKS_chert_rf = $(foreach lane,$(SCAN_LANES),$(lane):$(SCAN_LANE_CHAINS))
 
-$(CHECKS_OUT)/chert_lane/3_place.v: build/chert_lane/results/asap7/chert_lane/base/3_place.odb
-$(CHECKS_OUT)/chert_rf/3_place.v: build/chert_rf/results/asap7/chert_rf/base/3_place.odb
-$(CHECKS_OUT)/chert_lane/3_place.v $(CHECKS_OUT)/chert_rf/3_place.v:
-	mkdir -p $(@D)
-	echo 'read_db $<; write_verilog $@.partial' > $(@D)/write_netlist.tcl
-	timeout 600 openroad -no_init -no_splash -exit -threads 1 $(@D)/write_netlist.tcl
-	mv $@.partial $@
+define scan_netlist_rule
+$(1): $(2)
+	mkdir -p $$(@D)
+	echo 'read_db $$<; write_verilog $$@.partial' > $$@.tcl
+	timeout 600 openroad -no_init -no_splash -exit -threads 1 $$@.tcl
+	mv $$@.partial $$@
+endef
 
-scan-shift: $(ODB_NETLIST) $(SCAN_MODELS_$(LEVEL))
-	python3 scripts/scan_shift.py --level $(LEVEL) --netlist $(ODB_NETLIST) --chains $(CHAINS) \
-	  $(addprefix --models ,$(SCAN_MODELS_$(LEVEL))) --out $(CHECKS_OUT)/$(LEVEL)/scan_shift
+ifneq ($(filter %.odb,$(SCAN_SOURCE)),)
+$(eval $(call scan_netlist_rule,$(SCAN_NETLIST),$(SCAN_SOURCE)))
+endif
+ifeq ($(LEVEL),chert_rf)
+ifneq ($(filter %.odb,$(SCAN_LANE_SOURCE)),)
+$(eval $(call scan_netlist_rule,$(SCAN_LANE_NETLIST),$(SCAN_LANE_SOURCE)))
+endif
+endif
 
-# a small stitched netlist whose chain file has two entries swapped must fail
+scan-shift: $(SCAN_NETLIST) $(SCAN_MODELS_$(LEVEL))
+	python3 scripts/scan_shift.py --level $(LEVEL) --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  $(addprefix --models ,$(SCAN_MODELS_$(LEVEL))) $(addprefix --block ,$(SCAN_BLOCKS_$(LEVEL))) \
+	  --out $(CHECKS_OUT)/$(LEVEL)/scan_shift
+
+# Two small stitched netlists must fail: a block whose chain file has two entries swapped, and
+# a top whose second block has its two scan_in ports swapped, which must fail on exactly the
+# chains of those ports (3 and 4).
+SCAN_BAD = tests/cases/scan_shift_bad
+
 scan-shift-bad:
-	python3 scripts/scan_shift.py --level scan_tiny --netlist tests/cases/scan_shift_bad/scan_tiny.v \
-	  --chains tests/cases/scan_shift_bad/swapped_chains.tsv --out $(CHECKS_OUT)/scan_shift_bad; \
-	  test $$? -eq 1 || { echo "scan-shift-bad: the check did not fail on its bad input"; exit 1; }
-	@echo "scan-shift-bad: failed on its bad input, as it must"
+	mkdir -p $(CHECKS_OUT)/scan_shift_bad
+	python3 scripts/scan_shift.py --level scan_tiny --netlist $(SCAN_BAD)/scan_tiny.v \
+	  --chains $(SCAN_BAD)/swapped_chains.tsv --out $(CHECKS_OUT)/scan_shift_bad/block; \
+	  test $$? -eq 1 || { echo "scan-shift-bad: the check did not fail on the swapped chain file"; exit 1; }
+	python3 scripts/scan_shift.py --level scan_tiny_top --netlist $(SCAN_BAD)/scan_tiny_top.v \
+	  --chains $(SCAN_BAD)/scan_tiny_top_chains.tsv --models $(SCAN_BAD)/scan_tiny.v \
+	  --block u_tiny0:$(SCAN_BAD)/scan_tiny_chains.tsv --block u_tiny1:$(SCAN_BAD)/scan_tiny_chains.tsv \
+	  --out $(CHECKS_OUT)/scan_shift_bad/top > $(CHECKS_OUT)/scan_shift_bad/top.log; \
+	  status=$$?; cat $(CHECKS_OUT)/scan_shift_bad/top.log; \
+	  test $$status -eq 1 || { echo "scan-shift-bad: the check did not fail on the swapped top ports"; exit 1; }
+	test "$$(sed -n 's/^SCAN FAIL chain \([0-9]*\): [0-9]* errors$$/\1/p' $(CHECKS_OUT)/scan_shift_bad/top.log | xargs)" = "3 4" \
+	  || { echo "scan-shift-bad: the swapped top ports failed on other chains than 3 and 4"; exit 1; }
+	@echo "scan-shift-bad: failed on its bad inputs, as it must"
 
 # cell counts and SLVT share of a level, synthesized and placed
 SYNTH_NETLIST ?= $(LEVEL_RESULTS)/1_2_yosys.v
