@@ -1,4 +1,4 @@
-include = "signoff/chert_rf.limits.toml"
+include = ["signoff/chert_rf.limits.toml", "signoff/chert_rf.power.toml"]
 design = "designs/chert_rf.json"
 patience = 4
 
