@@ -32,6 +32,7 @@ ci-function: function
 	$(MAKE) xcheck
 	$(MAKE) checks-bad
 	$(MAKE) check-floorplan-bad
+	$(MAKE) post-layout-bad
 
 FLOORPLAN_BAD = tests/cases/check_floorplan_bad
 
