@@ -13,15 +13,20 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *x
   INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* AOI31xp67_ASAP7* OAI31xp67_ASAP7* \
   SDF* ICG* DFFHQx4_ASAP7*
 
-TOP_FLOW = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/chert_rf/config.mk \
-  WORK_HOME=$(CURDIR)/$(TOP_WORK) FLOW_VARIANT=base NUM_CORES=$(TOP_NUM_CORES) LANE_VIEWS_DIR=$(CURDIR)/$(LANE_IMPL_VIEWS) \
+# Synthesis and placement need the lane's pins and timing only, and read its views after its clock
+# tree. The clock tree on reads the routed lane's views, since the tree arrives early at each lane
+# by the lane's own insertion delay, which grows by tens of picoseconds from its tree to its routing.
+TOP_FLOW_BASE = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/chert_rf/config.mk \
+  WORK_HOME=$(CURDIR)/$(TOP_WORK) FLOW_VARIANT=base NUM_CORES=$(TOP_NUM_CORES) \
   DONT_USE_CELLS='$(TOP_DONT_USE)'
+TOP_PLACE_FLOW = $(TOP_FLOW_BASE) LANE_VIEWS_DIR=$(CURDIR)/$(LANE_IMPL_VIEWS)
+TOP_FLOW = $(TOP_FLOW_BASE) LANE_VIEWS_DIR=$(CURDIR)/$(LANE_VIEWS_DIR)
 
 .PHONY: power-sources power-sources-check lane-views lane-impl-views top-synth top-floorplan top-place top-timing top-grt top-congestion top-route top-finish top-early
 
-# Lane abstracts: LEF and one Liberty a corner, each written in an openroad session of its own.
-# The top is built against the lane after its clock tree, so that both levels run side by side,
-# and signed off against the routed lane with its extracted parasitics.
+# Lane abstracts: LEF and one Liberty a corner, each written in an openroad session of its own,
+# after the lane's clock tree for the top's placement and from the routed lane, with its extracted
+# parasitics, for the top's clock tree, routing and sign-off.
 LANE_RESULTS_FINAL = build/chert_lane/results/asap7/chert_lane/base
 LANE_IMPL_VIEWS ?= build/chert_lane_views_cts
 LANE_IMPL_SOURCE ?= $(LANE_RESULTS_FINAL)/4_cts.odb
@@ -67,17 +72,17 @@ lane-views: $(addprefix $(LANE_VIEWS_DIR)/,$(LANE_VIEW_FILES))
 
 # top stages, each leaving its database in the results folder
 top-synth: lane-impl-views
-	$(TOP_FLOW) synth
+	$(TOP_PLACE_FLOW) synth
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
 	rm -f $(TOP_REPORTS)/synth_cells.txt
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/chert_rf/cell_count.tcl RUN_LOG_NAME_STEM=1_cell_count \
+	$(TOP_PLACE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/chert_rf/cell_count.tcl RUN_LOG_NAME_STEM=1_cell_count \
 	  CELL_COUNT_STAGE=1_synth CELL_COUNT_REPORT=$(CURDIR)/$(TOP_REPORTS)/synth_cells.txt
 	test -s $(TOP_REPORTS)/synth_cells.txt
 
 top-floorplan: top-synth
-	$(TOP_FLOW) floorplan
+	$(TOP_PLACE_FLOW) floorplan
 	rm -f $(TOP_REPORTS)/feed_points.toml
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/chert_rf/feed_points.tcl RUN_LOG_NAME_STEM=2_feed_points \
+	$(TOP_PLACE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/chert_rf/feed_points.tcl RUN_LOG_NAME_STEM=2_feed_points \
 	  FEED_POINTS=$(CURDIR)/$(TOP_REPORTS)/feed_points.toml
 	test -s $(TOP_REPORTS)/feed_points.toml
 	$(MAKE) power-sources-check
@@ -97,9 +102,9 @@ power-sources-check:
 	  { echo "$(POWER_SOURCES) differs from the floorplan's feed points: run make power-sources"; exit 1; }
 
 top-place: top-floorplan
-	$(TOP_FLOW) place
+	$(TOP_PLACE_FLOW) place
 	rm -f $(TOP_REPORTS)/placed_cells.txt
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/chert_rf/cell_count.tcl RUN_LOG_NAME_STEM=3_cell_count \
+	$(TOP_PLACE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/chert_rf/cell_count.tcl RUN_LOG_NAME_STEM=3_cell_count \
 	  CELL_COUNT_STAGE=3_place CELL_COUNT_REPORT=$(CURDIR)/$(TOP_REPORTS)/placed_cells.txt
 	test -s $(TOP_REPORTS)/placed_cells.txt
 	$(MAKE) top-timing
@@ -107,7 +112,7 @@ top-place: top-floorplan
 # placed timing at the slow corner in mode func, scan_en held by the sign-off SDC
 top-timing:
 	rm -f $(TOP_REPORTS)/3_timing_func_slow.txt
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/chert_rf/report_timing.tcl RUN_LOG_NAME_STEM=3_timing \
+	$(TOP_PLACE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/chert_rf/report_timing.tcl RUN_LOG_NAME_STEM=3_timing \
 	  TIMING_STAGE=3_place TIMING_SDC=$(CURDIR)/constraints/chert_rf_func.sdc \
 	  TIMING_REPORT=$(CURDIR)/$(TOP_REPORTS)/3_timing_func_slow.txt
 	test -s $(TOP_REPORTS)/3_timing_func_slow.txt
@@ -115,7 +120,7 @@ top-timing:
 # global route of the band's bus corridor, with a congestion picture
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-top-grt: top-place
+top-grt: top-place lane-views
 	$(TOP_FLOW) grt
 	$(MAKE) top-congestion
 
