@@ -8,7 +8,7 @@ CI_OUT ?= build/ci
 
 all: signoff
 
-include $(wildcard flow/flow.mk flow/top.mk model/murphi/model.mk scripts/checks.mk scripts/post_layout.mk)
+include $(wildcard flow/flow.mk flow/top.mk flow/eco.mk model/murphi/model.mk scripts/checks.mk scripts/post_layout.mk)
 
 SIGNOFF_CORES ?= 4
 LANE_GP_ODB = build/chert_lane/results/asap7/chert_lane/base/3_3_place_gp.odb
