@@ -73,6 +73,9 @@ export PLACE_DENSITY = 0.40
 export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/operand_stubs.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/check_supplies.tcl
 
+# routing
+export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/operand_wires.tcl
+
 # clock tree
 export PRE_CTS_TCL = $(TOP_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
