@@ -371,6 +371,53 @@ The strip beneath the macros is about 55 um tall, or about 6,000 um², and two t
 near 52%, while the pin channels and margins hold the rest below the average. The first routed run measures the
 final area and the strip's density, and the outline is fixed from that run at RTL freeze.
 
+Frozen outline
+~~~~~~~~~~~~~~
+
+The RTL is frozen, and the outline below is fixed from the first full run of the lane (``runs/lane_final.rst``).
+At the planned 110.16 x 144.72 um core the lane reached 53.5% after global route, because the scan, tree, repair
+and SRAM hold buffers took its cell area from 4,870 um² at global placement to 5,526 um². The core is 16.2 um taller
+(three M6 strap pitches), all of it in the logic strip, which measures 45.3% after global route on 12,109 um² of
+free area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - outline, frozen
+     - value
+     - basis
+   * - partition core
+     - 110.16 x 160.92 um
+     - run ``lane_final``
+   * - partition die (1.08 um pin margin on each side)
+     - 112.32 x 163.08 um
+     - derived
+   * - logic strip under the bank rows
+     - 68.2 um
+     - run ``lane_final``
+   * - free area (core less 16 macro outlines of 351.12 um²)
+     - 12,109 um²
+     - derived
+   * - standard-cell area after global route (taps included)
+     - 5,483 um²
+     - run ``lane_final``
+   * - utilization after global route
+     - 45.3%
+     - run ``lane_final``
+   * - channels between partitions
+     - 6.48 um
+     - lane pitch 118.8 um
+   * - top band
+     - 91.8 um
+     - constant SRAMs (84 um) with margins
+   * - block die
+     - 468.72 x 254.88 um, 119,467 um²
+     - derived
+
+The partitions' utilization is measured again on the final database by ``make check-layout``. A later change to
+the outline needs a report that asks for it.
+
 Top band
 ~~~~~~~~
 
@@ -411,10 +458,11 @@ holds their repeaters and hold buffers.
 Block and pins
 ~~~~~~~~~~~~~~
 
-The block's planned outline is about 476 x 237 um (the band's 92 um over the partitions' 145 um), or about 0.113
-mm². Pins are placed by interface. The north edge carries ``op_``, ``wb_``, ``ret_``, ``cfg_``, ``clk``, ``rst_n``
-and the scan ports, 1,075 pins. The south edge carries ``opnd_``, 399 pins under each partition, which connect
-straight to that partition's own ``opnd_`` pins. The order rule is in Integration notes, Pins.
+The block's planned outline was about 476 x 237 um (the band's 92 um over the partitions' 145 um), or about 0.113
+mm², and the frozen one is 468.72 x 254.88 um (Frozen outline). Pins are placed by interface. The north edge carries
+``op_``, ``wb_``, ``ret_``, ``cfg_``, ``clk``, ``rst_n`` and the scan ports, 1,075 pins. The south edge carries
+``opnd_``, 399 pins under each partition, which connect straight to that partition's own ``opnd_`` pins. The order
+rule is in Integration notes, Pins.
 
 Clocking
 --------
