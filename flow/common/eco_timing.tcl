@@ -97,6 +97,7 @@ set pins_before [net_pins $block]
 # stale and stops (RSZ-0074), so it runs after the round, with placement estimates for the nets
 # that it changes. The nets without wires get their routes below.
 set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
 global_route -start_incremental
 est::set_parasitics_src placement
 repair_timing_helper -hold
