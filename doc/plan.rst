@@ -374,11 +374,12 @@ final area and the strip's density, and the outline is fixed from that run at RT
 Frozen outline
 ~~~~~~~~~~~~~~
 
-The RTL is frozen, and the outline below is fixed from the first full run of the lane (``runs/lane_final.rst``).
-At the planned 110.16 x 144.72 um core the lane reached 53.5% after global route, because the scan, tree, repair
-and SRAM hold buffers took its cell area from 4,870 um² at global placement to 5,526 um². The core is 16.2 um taller
-(three M6 strap pitches), all of it in the logic strip, which measures 45.3% after global route on 12,109 um² of
-free area.
+The RTL is frozen as it stood at commit 3f69c1d, since no report of the first full runs asked for a change, and a
+later change needs a reason from a report, a review or a failing test. The outline below is fixed from the first
+full run of the lane (``runs/lane_final.rst``). At the planned 110.16 x 144.72 um core the lane reached 53.5% after
+global route, because the scan, tree, repair and SRAM hold buffers took its cell area to 5,526 um². The core is 16.2
+um taller (three M6 strap pitches), all of it in the logic strip, and the partition measures 45.3% on its final
+database.
 
 .. list-table::
    :header-rows: 1
@@ -399,10 +400,10 @@ free area.
    * - free area (core less 16 macro outlines of 351.12 um²)
      - 12,109 um²
      - derived
-   * - standard-cell area after global route (taps included)
+   * - standard-cell area on the final database (taps included, fill excluded)
      - 5,483 um²
      - run ``lane_final``
-   * - utilization after global route
+   * - utilization on the final database
      - 45.3%
      - run ``lane_final``
    * - channels between partitions

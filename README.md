@@ -8,29 +8,38 @@ hardened lane partitions (`chert_lane`, 16 SRAMs each) under a shared top (`cher
 
 ![placed block](runs/chert_rf_place.png)
 
-The picture is the placed block (468.72 x 238.68 um): the top band along the north edge, with the constant file
-SRAMs at its west end and the return buffer SRAMs at its east end, and the four lanes abreast beneath it, drawn
-as their abstracts with the M7 straps over them. The placed lane is in `runs/chert_lane_place.png`.
+The picture is the placed block at the first outline (468.72 x 238.68 um): the top band along the north edge, with
+the constant file SRAMs at its west end and the return buffer SRAMs at its east end, and the four lanes abreast
+beneath it, drawn as their abstracts with the M7 straps over them. The routed lane is in
+`runs/chert_lane_final.png`, and the top's global-route congestion map in `runs/chert_rf_congestion.png`.
 
-The design is **not signed off**. It has been synthesized and placed at both levels. The lane's clock tree closes
-hold and its global route has no overflow (`runs/lane_cts.rst`), but no level has been routed in detail yet, so
-GDS and the full `signoff run` are the next work, and every target that has no measured figure below is open.
+## Status
+
+The RTL is frozen: `rtl/` is as it was at commit 3f69c1d, and a later change needs a reason from a report, a review
+or a failing test. The outline is frozen from the lane's first full run (Chert-RF specification, Frozen outline):
+partitions of 112.32 x 163.08 um (core 110.16 x 160.92 um), channels of 6.48 um, a top band of 91.8 um and a block
+of 468.72 x 254.88 um (119,467 um²).
+
+The design is **not signed off**. The lane has been taken to GDS and through a whole `signoff run`, which leaves
+setup (-17.0 ps), hold (-6.9 ps at FF) and input slew open (`runs/lane_final.rst`). The top has been routed
+globally without overflow; its detailed route and sign-off are the next work (`runs/top_final.rst`). Every miss is
+a row of `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, mode `func` | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | placed worst setup slack: lane +54 ps (TNS 0), top -33.3 ps (TNS -77.1 ps) | `lane_place`, `top_place` |
-| hold at FF, 8 ps uncertainty | met | lane +6.0 ps after the tree and global route (estimated parasitics), top not yet | `lane_cts` |
-| scan shift, mode `shift` | 100 MHz | not yet timed | open |
-| operand throughput | 1536 bits a cycle | 1536 (bench figure `operand_bits_per_cycle`) | `signoff run --only bench` |
-| operand latency | 9 cycles | 9 (bench figure `operand_latency_cycles`) | `signoff run --only bench` |
-| partition utilization | 46% within two points, final database | 47.7% after placement, before the clock tree | `lane_place` |
-| channels between partitions | at most 12 um | 6.48 um | `top_place` |
-| routing layers | partitions M1 to M6, top to M7 | set in the flow; routing not yet run | open |
-| SLVT share | at most 35% of cells | lane 28.7%, top 7.3% (placed) | `lane_place`, `top_place` |
-| static IR drop | 3% a rail (1.0% partition, 2.0% top) | not yet measured | open |
-| cells, lane | about 24,000 (estimate) | 29,835 synthesized, 19,252 without buffers and inverters | `lane_place` |
+| core clock, mode `func` | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | lane -17.0 ps at sign-off (46 endpoints, TNS -520 ps); top +7.3 ps at global route | `lane_final`, `top_final` |
+| hold, 8 ps uncertainty | met at every corner | lane -6.9 ps at FF, -4.2 ps at TT, -0.2 ps at SS (11 endpoints, one input port's fan-out); top -14.3 ps at FF at global route, on operand ports | `lane_final`, `top_final` |
+| scan shift, mode `shift` | 100 MHz | lane: setup met, hold as in `func`; top not yet timed | `lane_final` |
+| operand throughput | 1536 bits a cycle | 1536 (bench figure `operand_bits_per_cycle`) | `signoff run`, bench |
+| operand latency | 9 cycles | 9 (bench figure `operand_latency_cycles`) | `signoff run`, bench |
+| partition utilization | 46% within two points, final database | 45.3% | `lane_final` |
+| channels between partitions | at most 12 um | 6.48 um | `top_final` |
+| routing layers | partitions M1 to M6, top to M7 | lane routed on M2 to M6 with no router violation | `lane_final` |
+| SLVT share | at most 35% of cells | lane 25.7% (final), top 7.3% (placed) | `lane_final`, `top_place` |
+| static IR drop | 1.0% partition, 2.0% top | lane passes at sign-off; top not yet measured | `lane_final` |
+| cells, lane | about 24,000 (estimate) | 29,835 synthesized, 19,252 without buffers and inverters; 34,443 final without fill | `lane_final` |
 | cells, top | about 12,000 of its own (estimate) | 13,890 synthesized, 9,554 without buffers, inverters and ties | `top_place` |
 
 Figures name the record under `runs/` that made them. The SRAM views are typical-only abstracts, so every timing
@@ -46,8 +55,10 @@ ASAP7 platform, Yosys with its built-in `read_slang`, OpenROAD, Verilator, KLayo
 
 | command | what it does |
 |---|---|
+| `make signoff` | both levels from synthesis to GDS, the lane's views from its routed database, `signoff run` at both levels and the own checks (outside CI) |
 | `make test` | the CI run: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane through global placement with its floorplan and supply checks, the top's synthesis, and `signoff run --early` at both levels |
-| `make lane-place`, `make top-place` | a level through detailed placement, one database a stage under `build/` |
+| `make lane-finish`, `make top-finish` | a level to GDS, one database a stage under `build/` |
+| `make lane-eco`, `make top-eco` | the timing ECO stage on a level's routed database, in its own variant |
 | `make model` | the Murphi models of the return link and a bank's write queue |
 
 `.ci/run` calls `make test`.
