@@ -80,7 +80,9 @@ them.
      - serious
      - The flow's SDC leaves ``scan_en`` free, and only the sign-off SDCs of ``func`` and ``shift`` hold it by
        case analysis.
-     - ``signoff run`` timing in mode ``shift`` at the fast corner, both levels. Scan shift simulation
+     - ``signoff run`` timing in mode ``shift`` at the fast corner, both levels. Scan shift simulation: the
+       lane's shift hold misses by 6.9 ps at FF on the same input-port path as in ``func`` and its chains shift
+       on the final netlist (``lane_final``); the top is not yet run
      - open
    * - DR-8
      - Constant SRAMs at the band's centre leave about 125 M4 tracks past them for about 760 bus wires, and M6
@@ -88,15 +90,17 @@ them.
      - serious
      - Constant SRAMs at the band's west end, return SRAMs at its east end, buses in the band's south half on M4
        and M6.
-     - global route of ``chert_rf`` without overflow, congestion map under ``runs/``
-     - open
+     - global route of ``chert_rf`` without overflow, congestion map under ``runs/``: no overflow on any layer,
+       13.2% of the resource (``top_final``, ``runs/chert_rf_congestion.png``)
+     - closed
    * - DR-9
      - A partition of 110 x 130 um leaves 8,682 um² free, which at 46% holds the synthesized cells and nothing of
        the 8 to 24% growth from scan, tree, repair and hold buffers. It lands at 50 to 57%.
      - serious
      - The core is sized for the final area (110 x 145 um, about 10,300 um² free) and the logic strip for the
        collectors. The outline is fixed at RTL freeze from the first routed run.
-     - placement utilization script on the final partition database (46% within two points)
+     - placement utilization script on the final partition database (46% within two points): 45.3% on the
+       lane's final database (``lane_final``); ``make check-layout`` also needs the top's final database
      - open
    * - DR-10
      - The pipeline table can be read as allowing one collector entry per slot at full rate, since sources reach
@@ -123,7 +127,7 @@ them.
        while the top carries all partition current along M7 between feed points.
      - minor
      - 1.0% for the partition and 2.0% for the top, with feed points at 45 um pitch or less.
-     - ``signoff run`` ir at both levels
+     - ``signoff run`` ir at both levels: the lane drops 0.59% (``lane_final``); the top is not yet run
      - open
    * - DR-14
      - The top's estimate leaves out about 8,000 repeater and hold buffer cells at the top and 1,700 a lane.

@@ -4,7 +4,7 @@ Runs
 Every run below was made by the make targets of this repository at a fixed thread count (8 for the lane, 4 for the
 top). Timing is at SS (0.63 V, 100 C) for setup and FF for hold, in mode ``func``, with placement parasitics, so
 the placement figures are before the clock tree, and every figure rests on the typical-only SRAM views
-(estimates). DRC counts need a detailed route, which no run has finished yet.
+(estimates). From ``lane_final`` on, timing is at sign-off with extracted parasitics where the stage says so.
 
 ==========================  =============  ==========  ==========  ============  ========  =====  =====================
 run                         stage          WNS (ps)    TNS (ps)    hold (ps)     overflow  DRC    area
@@ -13,12 +13,16 @@ run                         stage          WNS (ps)    TNS (ps)    hold (ps)    
 `lane_place`_               placement      +54         0           9 endpoints   n/a       n/a    lane 112.32 x 146.88
 `top_place`_                placement      -33.3       -77.1       -255.6        n/a       n/a    block 468.72 x 238.68
 `lane_cts`_                 global route   +0.5        0           +6.0          0         n/a    lane 112.32 x 146.88
+`lane_final`_               sign-off       -17.0       -520        -6.9          0         0      lane 112.32 x 163.08
+`top_final`_                global route   +7.3        0           -14.3         0         n/a    block 468.72 x 254.88
 ==========================  =============  ==========  ==========  ============  ========  =====  =====================
 
 .. _lane_place_scan_enable: lane_place_scan_enable.rst
 .. _lane_place: lane_place.rst
 .. _top_place: top_place.rst
 .. _lane_cts: lane_cts.rst
+.. _lane_final: lane_final.rst
+.. _top_final: top_final.rst
 
 The first clock-tree trials of the lane stopped with RSZ-0060 (the hold-buffer limit); `lane_cts`_ records the
 cause and the fix. The ``lane_cts`` hold figure is at FF after repair at global route.

@@ -42,3 +42,30 @@ of 1,988 flops on the final netlist (``make scan-shift LEVEL=chert_lane``, 106 s
 
 Clock insertion grew by 79 ps from the tree to the routed database. The top in ``top_final`` was balanced to the
 post-tree figure, which is why the top's clock tree now reads the routed lane's views.
+
+Sign-off
+--------
+
+``signoff run signoff/chert_lane.toml -j 4`` on the final database took 29 min and said FAIL. Apart from the
+pending rows that it asked to remove, because nothing failed under them (they have been removed), three checks
+failed, and each is now a row of ``signoff/pending``.
+
+==============  ==============================================================================================
+check           figure
+==============  ==============================================================================================
+slack           setup -17.0 ps at SS in ``func`` (46 endpoints, -520 ps in all), TT +47.8 ps, FF +76.9 ps;
+                hold -6.9 ps at FF, -4.2 ps at TT, -0.2 ps at SS in both modes (11 endpoints at FF, from the
+                input port ``cst_data[9]``); shift setup +5.58 ns
+electrical      15 input-buffer pins over the 0.32 ns slew limit at SS (worst ``input288/A``, 0.390 ns), one at TT
+record          no row in ``runs/signoff.csv`` yet, since the run was made without ``--record``
+==============  ==============================================================================================
+
+Among the checks that pass: no router or DRC violation (16,654 markers in rules that stock blocks break too,
+which the command does not judge), IR drop 0.59% (4.2 mV), clock latency 341 ps and skew 68 ps at SS, clock-pin
+slew 53.7 ps, port skew 26 ps, 108.6 mW on the workload (93.5 mW of it in the SRAMs), bench, coverage, mutants,
+equivalence and crossings.
+
+The timing ECO stage (``make lane-eco``) was started on this database. Its repair on the extracted parasitics
+stopped with EST-0104 (inconsistent parasitics state), so it now repairs on placement estimates, which read setup
++0.4 ps and hold +6.0 ps after only 2 hold buffers. Those estimates are not the sign-off's, so the stage as it
+stands does not aim at the misses above, and its reroute and a sign-off of its result were not finished.

@@ -1,0 +1,45 @@
+Top at the frozen outline
+=========================
+
+The top at the frozen outline (block 468.72 x 254.88 um), built with the flow of commit 8f44b2e at 4 threads
+(``make top-grt``, ``build/chert_rf``): synthesis through global route against the lane's views written after the
+lane's clock tree (``build/chert_lane_views_cts``), then detailed route. Synthesis through global route and the
+congestion map took 30 min 23 s.
+
+Clock tree
+----------
+
+The four SRAM clock pins were taken off the net before the tree and hung on the nearest ungated leaf of the
+register tree after it (``flow/chert_rf/pre_cts.tcl``, ``post_cts.tcl``), at 6 to 44 um from the leaf buffer. The
+tree is of BUFx12, and each lane's ``clk`` pin is on the builder's macro tree, reached early by the lane's
+insertion delay in its view (268 ps at SS after the lane's tree).
+
+After the tree and the constraints' second reading, repair found no setup violation. Hold repair found 3,772
+endpoints (worst -115.9 ps at the constant SRAMs' ``wd_in``) and inserted 2,440 buffers, with the HB delay cells
+allowed. It left -7.3 ps at ``opnd_data[466]``: each ``opnd_`` port is a do-not-touch stub on its lane pin, so no
+repair reaches it.
+
+Global route
+------------
+
+No overflow on any layer, 13.2% of the resource, M7 at 0.26%, 522,464 um of wire. The band's south edge, where the
+buses drop into the lanes' north pins, is the busiest part (1,652 gcells above 90%, see
+``chert_rf_congestion.png``). Repair after it left setup +7.3 ps at SS and hold -14.3 ps at FF, again on the
+``opnd_`` stubs, after 108 more hold buffers.
+
+A flat run of stand-ins of both levels after global route (``make flat-timing`` on global-route parasitics) put the
+lanes' registers 13 to 46 ps after the top's at every corner, and missed hold by 13.0 ps at FF from
+``u_constant_file`` into ``u_lane0/u_constant_sets``. The routed lane's insertion delay is 347 ps at SS, 79 ps
+above the view that this tree was balanced to. The flow therefore now builds the top's tree on the routed lane's
+views (commit f0b1fff), which has not run yet.
+
+Detailed route
+--------------
+
+The first detailed route reached no violation after three optimization passes (6,219 markers after the first pass,
+4,176, 163, 0), in 2 h 11 min, and then stopped with ``Design has unrouted nets`` before writing its database. The
+log names no net. Each ``opnd_`` port of the top lies on its lane pin on M5 (seen on ``opnd_data[5]``), so the
+router has nothing to draw for these 1,596 stubs, and they are taken to be the nets that the check found.
+``flow/chert_rf/operand_wires.tcl`` now gives each a wire inside the shared pin shape after detailed route, and the
+route was started again from the same global-route database at 8 threads. Whether it passes the check is not known
+yet.
