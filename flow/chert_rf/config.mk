@@ -24,6 +24,7 @@ SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLD
 export LANE_LEF = $(LANE_VIEWS_DIR)/chert_lane.lef
 export ADDITIONAL_LEFS = $(SRAM_LEFS) $(LANE_LEF)
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(LANE_VIEWS_DIR)/chert_lane_slow.lib
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/chert_lane/results/asap7/chert_lane/base/6_final.gds
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS_DIR)/chert_lane_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS_DIR)/chert_lane_fast.lib
 
@@ -75,6 +76,7 @@ export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/check_supplies.tcl
 
 # routing
 export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/operand_wires.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/operand_wires_remove.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(TOP_DIR)/pre_cts.tcl
