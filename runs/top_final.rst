@@ -37,9 +37,31 @@ Detailed route
 --------------
 
 The first detailed route reached no violation after three optimization passes (6,219 markers after the first pass,
-4,176, 163, 0), in 2 h 11 min, and then stopped with ``Design has unrouted nets`` before writing its database. The
-log names no net. Each ``opnd_`` port of the top lies on its lane pin on M5 (seen on ``opnd_data[5]``), so the
-router has nothing to draw for these 1,596 stubs, and they are taken to be the nets that the check found.
-``flow/chert_rf/operand_wires.tcl`` now gives each a wire inside the shared pin shape after detailed route, and the
-route was started again from the same global-route database at 8 threads. Whether it passes the check is not known
-yet.
+4,176, 163, 0), in 2 h 11 min, and then stopped with ``Design has unrouted nets`` before writing its database. Each
+``opnd_`` port of the top lies on its lane pin on M5 (seen on ``opnd_data[5]``), so the router has nothing to draw
+for these 1,596 stubs. ``flow/chert_rf/operand_wires.tcl`` gives each a wire inside the shared pin shape after
+detailed route, and the route was run again from the same global-route database at 8 threads (``build/chert_rf``,
+ORFS ``finish`` with the post-tree lane views). It again reached no violation after the third optimization pass, in
+about 1 h 30 min, and passed the completeness check. Extraction in the final report then stopped on those wires
+(ODB-0420, a wire inside a pin), so ``flow/chert_rf/operand_wires_remove.tcl`` takes them out before it, and the
+lane's GDS was added to the merge.
+
+Final report
+------------
+
+=================================  ==================================================================
+figure                             value (flow's final report, extracted, post-tree lane views)
+=================================  ==================================================================
+router violations                  0
+setup, SS                          met (WNS 0, TNS 0)
+hold, FF                           -8.85 ps, ``u_lane1`` to ``opnd_data[466]``
+clock latency                      552 ps at the top's registers, 174 ps at ``u_lane2/clk``
+IR drop (flow's own analysis)      0.57%, fed over every top strap, not the sign-off's feed points
+=================================  ==================================================================
+
+.. image:: chert_rf_final.png
+   :width: 600
+
+The routed database and GDS (``6_final.odb``, ``6_final.gds``, with the lane's GDS merged) exist, but no
+``signoff run`` of the top was made in this run, so none of these figures is a sign-off figure. The lane views of
+this top are the post-tree ones, so its hold at the lane ports rests on the 268 ps insertion, not the routed 347 ps.

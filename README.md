@@ -11,7 +11,7 @@ hardened lane partitions (`chert_lane`, 16 SRAMs each) under a shared top (`cher
 The picture is the placed block at the first outline (468.72 x 238.68 um): the top band along the north edge, with
 the constant file SRAMs at its west end and the return buffer SRAMs at its east end, and the four lanes abreast
 beneath it, drawn as their abstracts with the M7 straps over them. The routed lane is in
-`runs/chert_lane_final.png`, and the top's global-route congestion map in `runs/chert_rf_congestion.png`.
+`runs/chert_lane_final.png`, the routed top in `runs/chert_rf_final.png`, and the top's global-route congestion map in `runs/chert_rf_congestion.png`.
 
 ## Status
 
@@ -21,22 +21,22 @@ partitions of 112.32 x 163.08 um (core 110.16 x 160.92 um), channels of 6.48 um,
 of 468.72 x 254.88 um (119,467 um²).
 
 The design is **not signed off**. The lane has been taken to GDS and through a whole `signoff run`, which leaves
-setup (-17.0 ps), hold (-6.9 ps at FF) and input slew open (`runs/lane_final.rst`). The top has been routed
-globally without overflow; its detailed route and sign-off are the next work (`runs/top_final.rst`). Every miss is
-a row of `signoff/pending`.
+setup (-17.0 ps), hold (-6.9 ps at FF) and input slew open (`runs/lane_final.rst`). The top has been routed to GDS
+with no router violation, setup met and hold -8.85 ps at an operand port in the flow's final report, but it has not
+been through `signoff run` yet (`runs/top_final.rst`). Every miss is a row of `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, mode `func` | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | lane -17.0 ps at sign-off (46 endpoints, TNS -520 ps); top +7.3 ps at global route | `lane_final`, `top_final` |
-| hold, 8 ps uncertainty | met at every corner | lane -6.9 ps at FF, -4.2 ps at TT, -0.2 ps at SS (11 endpoints, one input port's fan-out); top -14.3 ps at FF at global route, on operand ports | `lane_final`, `top_final` |
+| core clock, mode `func` | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | lane -17.0 ps at sign-off (46 endpoints, TNS -520 ps); top met in the flow's final report | `lane_final`, `top_final` |
+| hold, 8 ps uncertainty | met at every corner | lane -6.9 ps at FF, -4.2 ps at TT, -0.2 ps at SS (11 endpoints, one input port's fan-out); top -8.85 ps at FF in the flow's final report, on an operand port | `lane_final`, `top_final` |
 | scan shift, mode `shift` | 100 MHz | lane: setup met, hold as in `func`; top not yet timed | `lane_final` |
 | operand throughput | 1536 bits a cycle | 1536 (bench figure `operand_bits_per_cycle`) | `signoff run`, bench |
 | operand latency | 9 cycles | 9 (bench figure `operand_latency_cycles`) | `signoff run`, bench |
 | partition utilization | 46% within two points, final database | 45.3% | `lane_final` |
 | channels between partitions | at most 12 um | 6.48 um | `top_final` |
-| routing layers | partitions M1 to M6, top to M7 | lane routed on M2 to M6 with no router violation | `lane_final` |
+| routing layers | partitions M1 to M6, top to M7 | lane routed on M2 to M6, top to M7, with no router violation | `lane_final`, `top_final` |
 | SLVT share | at most 35% of cells | lane 25.7% (final), top 7.3% (placed) | `lane_final`, `top_place` |
 | static IR drop | 1.0% partition, 2.0% top | lane passes at sign-off; top not yet measured | `lane_final` |
 | cells, lane | about 24,000 (estimate) | 29,835 synthesized, 19,252 without buffers and inverters; 34,443 final without fill | `lane_final` |
