@@ -14,7 +14,7 @@ run                         stage          WNS (ps)    TNS (ps)    hold (ps)    
 `top_place`_                placement      -33.3       -77.1       -255.6        n/a       n/a    block 468.72 x 238.68
 `lane_cts`_                 global route   +0.5        0           +6.0          0         n/a    lane 112.32 x 146.88
 `lane_final`_               sign-off       -17.0       -520        -6.9          0         0      lane 112.32 x 163.08
-`top_final`_                final report   0           0           -8.85         0         0      block 468.72 x 254.88
+`top_final`_                sign-off (1)   +32.9       0           -4.0          0         0      block 468.72 x 254.88
 ==========================  =============  ==========  ==========  ============  ========  =====  =====================
 
 .. _lane_place_scan_enable: lane_place_scan_enable.rst
@@ -26,3 +26,5 @@ run                         stage          WNS (ps)    TNS (ps)    hold (ps)    
 
 The first clock-tree trials of the lane stopped with RSZ-0060 (the hold-buffer limit); `lane_cts`_ records the
 cause and the fix. The ``lane_cts`` hold figure is at FF after repair at global route.
+
+(1) ``signoff run --only timing``: the top's other checks have not run.

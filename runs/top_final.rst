@@ -65,3 +65,25 @@ IR drop (flow's own analysis)      0.57%, fed over every top strap, not the sign
 The routed database and GDS (``6_final.odb``, ``6_final.gds``, with the lane's GDS merged) exist, but no
 ``signoff run`` of the top was made in this run, so none of these figures is a sign-off figure. The lane views of
 this top are the post-tree ones, so its hold at the lane ports rests on the 268 ps insertion, not the routed 347 ps.
+
+Partial sign-off
+----------------
+
+``signoff run signoff/chert_rf.toml -j 8 --only timing`` (8 min 28 s, PARTIAL by its nature) timed the routed top
+against the routed lane's views (``build/chert_lane_views``).
+
+==============  ==============================================================================================
+check           figure
+==============  ==============================================================================================
+slack           setup met: func SS +32.9 ps, TT +209.3 ps, FF +284.5 ps; shift SS +920.8 ps, TT +947.9 ps, FF
+                +960.1 ps. Hold -4.0 ps at FF in both modes (2 endpoints, ``u_intake/intake_data[61]`` to the
+                constant SRAM's ``wd_in[125]``), +0.5 ps at SS, +3.9 ps at TT
+clocks          port skew 77 ps at SS against 50 ps (30 of 1,022 port registers, worst
+                ``u_intake/intake_data[51]``), 66 ps at TT; clock-pin slew 76.7 ps at TT against 60 ps (9 pins);
+                latency 487 ps, skew 143 ps at SS
+electrical      119 input-buffer pins over the 0.32 ns slew limit at SS (worst ``input44/A``, 0.447 ns), 3 at TT;
+                one output over its capacitance limit (``place7378/Y``, 94.0 fF against 92.2 fF)
+parasitics      the 1,596 ``opnd_`` stubs have no parasitics, since their wires were taken out before extraction
+==============  ==============================================================================================
+
+The other groups of the top (function, layout, power, IR with the feed points, DRC, LVS, levels) were not run.

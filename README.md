@@ -22,16 +22,16 @@ of 468.72 x 254.88 um (119,467 um²).
 
 The design is **not signed off**. The lane has been taken to GDS and through a whole `signoff run`, which leaves
 setup (-17.0 ps), hold (-6.9 ps at FF) and input slew open (`runs/lane_final.rst`). The top has been routed to GDS
-with no router violation, setup met and hold -8.85 ps at an operand port in the flow's final report, but it has not
-been through `signoff run` yet (`runs/top_final.rst`). Every miss is a row of `signoff/pending`.
+with no router violation, and a partial `signoff run --only timing` meets setup (+32.9 ps at SS) and misses hold by 4.0 ps at FF, port skew and
+clock slew; its other checks have not run yet (`runs/top_final.rst`). Every miss is a row of `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, mode `func` | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | lane -17.0 ps at sign-off (46 endpoints, TNS -520 ps); top met in the flow's final report | `lane_final`, `top_final` |
-| hold, 8 ps uncertainty | met at every corner | lane -6.9 ps at FF, -4.2 ps at TT, -0.2 ps at SS (11 endpoints, one input port's fan-out); top -8.85 ps at FF in the flow's final report, on an operand port | `lane_final`, `top_final` |
-| scan shift, mode `shift` | 100 MHz | lane: setup met, hold as in `func`; top not yet timed | `lane_final` |
+| core clock, mode `func` | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | lane -17.0 ps at sign-off (46 endpoints, TNS -520 ps); top +32.9 ps at sign-off (timing only) | `lane_final`, `top_final` |
+| hold, 8 ps uncertainty | met at every corner | lane -6.9 ps at FF, -4.2 ps at TT, -0.2 ps at SS (11 endpoints, one input port's fan-out); top -4.0 ps at FF (2 endpoints), +0.5 ps at SS, +3.9 ps at TT (timing only) | `lane_final`, `top_final` |
+| scan shift, mode `shift` | 100 MHz | setup met at both levels; hold as in `func` | `lane_final`, `top_final` |
 | operand throughput | 1536 bits a cycle | 1536 (bench figure `operand_bits_per_cycle`) | `signoff run`, bench |
 | operand latency | 9 cycles | 9 (bench figure `operand_latency_cycles`) | `signoff run`, bench |
 | partition utilization | 46% within two points, final database | 45.3% | `lane_final` |
