@@ -8,9 +8,13 @@ CI_OUT ?= build/ci
 
 all: signoff
 
+# the lane's final database: the timing ECO's variant on top of the routed base
+LANE_VARIANT ?= eco
+
 include $(wildcard flow/flow.mk flow/top.mk flow/eco.mk model/murphi/model.mk scripts/checks.mk scripts/post_layout.mk)
 
 SIGNOFF_CORES ?= 4
+
 LANE_GP_ODB = build/chert_lane/results/asap7/chert_lane/base/3_3_place_gp.odb
 TOP_SYNTH_V = build/chert_rf/results/asap7/chert_rf/base/1_synth.v
 
@@ -47,19 +51,17 @@ ci:
 
 test: ci
 
-# Sign-off from a clean checkout: both levels to GDS, the lane's views from its routed database,
-# the command at both levels (the lane first, since the top's levels check reads its run), then
-# the own checks. Every step runs, and the target fails if any failed.
-LANE_FINAL_ODB = build/chert_lane/results/asap7/chert_lane/base/6_final.odb
-TOP_FINAL_ODB = build/chert_rf/results/asap7/chert_rf/base/6_final.odb
-
+# Sign-off from a clean checkout: the lane to GDS and its timing ECO, the lane's views from that
+# database, the top to GDS, the command at both levels (the lane first, since the top's levels
+# check reads its run), then the own checks. Every step runs, and the target fails if any failed.
 signoff: signoff-flow
 	$(MAKE) signoff-runs
 
 signoff-flow:
 	$(MAKE) lane-finish
-	$(MAKE) top-finish
+	$(MAKE) lane-eco
 	$(MAKE) lane-views
+	$(MAKE) top-finish
 
 signoff-runs:
 	status=0; \

@@ -43,7 +43,8 @@ the edge, and the ``ret_`` pins towards the east end, over the return buffer. Wi
 index.
 
 The south edge carries only ``opnd_``, in lane order, lane 0 at the west end. The 399 pins of lane l lie directly
-under partition ``u_laneL`` and connect straight to its own ``opnd_`` pins. Within a lane the operand data is in
+under partition ``u_laneL``, each on the layer and track of the partition's own ``opnd_`` pin above it, and a port
+buffer in the 4.32 um strip between them drives each block pin. Within a lane the operand data is in
 component order, x to w from west to east, so that each component's pins sit under its column of SRAMs. Component c
 of source s of lane l is ``opnd_data[384l+128s+32c+31:384l+128s+32c]``. Within a component the pins keep a fixed
 order by source and bit, and the lane's ``opnd_valid``, ``opnd_slot``, ``opnd_dst_addr`` and ``opnd_dst_mask`` bits

@@ -412,12 +412,21 @@ database.
    * - top band
      - 91.8 um
      - constant SRAMs (84 um) with margins
+   * - operand strip under the partitions
+     - 4.32 um
+     - 16 rows, on the M2, M4 and M6 track grid
    * - block die
-     - 468.72 x 254.88 um, 119,467 um²
+     - 468.72 x 259.2 um, 121,492 um²
      - derived
 
 The partitions' utilization is measured again on the final database by ``make check-layout``. A later change to
 the outline needs a report that asks for it.
+
+The operand strip was added after the top's first whole sign-off run (``runs/top_final.rst``). With the partitions
+on the south edge, each ``opnd_`` port lay on its lane pin, so its net had no wire and no buffer. The electrical
+check found 1,596 ports that meet logic with no buffer between, and the parasitics check 1,596 loaded nets with no
+parasitics. The strip is a whole number of rows and of the horizontal track pitches, so the partitions keep the
+top's grids.
 
 Top band
 ~~~~~~~~
@@ -460,10 +469,12 @@ Block and pins
 ~~~~~~~~~~~~~~
 
 The block's planned outline was about 476 x 237 um (the band's 92 um over the partitions' 145 um), or about 0.113
-mm², and the frozen one is 468.72 x 254.88 um (Frozen outline). Pins are placed by interface. The north edge carries
+mm², and the frozen one is 468.72 x 259.2 um (Frozen outline). Pins are placed by interface. The north edge carries
 ``op_``, ``wb_``, ``ret_``, ``cfg_``, ``clk``, ``rst_n`` and the scan ports, 1,075 pins. The south edge carries
-``opnd_``, 399 pins under each partition, which connect straight to that partition's own ``opnd_`` pins. The order
-rule is in Integration notes, Pins.
+``opnd_``, 399 pins under each partition, each straight under that partition's own ``opnd_`` pin and on its layer.
+The partitions stand on a 4.32 um operand strip along the south edge, where a port buffer joins each lane pin to its
+block pin by two short wires. Every port buffer of the block is placed next to its pin after global placement, and
+repair buffers the net on the inner side. The order rule is in Integration notes, Pins.
 
 Clocking
 --------

@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF ?= signoff
 
-TOP_WORK = build/chert_rf
+TOP_WORK ?= build/chert_rf
 TOP_RESULTS = $(TOP_WORK)/results/asap7/chert_rf/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/chert_rf/base
 TOP_NUM_CORES ?= 4
@@ -13,26 +13,28 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *x
   INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* AOI31xp67_ASAP7* OAI31xp67_ASAP7* \
   SDF* ICG* DFFHQx4_ASAP7*
 
-# Synthesis and placement need the lane's pins and timing only, and read its views after its clock
-# tree. The clock tree on reads the routed lane's views, since the tree arrives early at each lane
-# by the lane's own insertion delay, which grows by tens of picoseconds from its tree to its routing.
+# The tree arrives early at each lane by the lane's own insertion delay, which grows by tens of
+# picoseconds from the lane's tree to its routing, so the top's tree reads the routed lane's views.
 TOP_FLOW_BASE = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/chert_rf/config.mk \
   WORK_HOME=$(CURDIR)/$(TOP_WORK) FLOW_VARIANT=base NUM_CORES=$(TOP_NUM_CORES) \
-  DONT_USE_CELLS='$(TOP_DONT_USE)'
+  DONT_USE_CELLS='$(TOP_DONT_USE)' LANE_VARIANT=$(LANE_VARIANT)
 TOP_PLACE_FLOW = $(TOP_FLOW_BASE) LANE_VIEWS_DIR=$(CURDIR)/$(LANE_IMPL_VIEWS)
 TOP_FLOW = $(TOP_FLOW_BASE) LANE_VIEWS_DIR=$(CURDIR)/$(LANE_VIEWS_DIR)
 
 .PHONY: power-sources power-sources-check lane-views lane-impl-views top-synth top-floorplan top-place top-timing top-grt top-congestion top-route top-finish top-early
 
 # Lane abstracts: LEF and one Liberty a corner, each written in an openroad session of its own,
-# after the lane's clock tree for the top's placement and from the routed lane, with its extracted
-# parasitics, for the top's clock tree, routing and sign-off.
-LANE_RESULTS_FINAL = build/chert_lane/results/asap7/chert_lane/base
-LANE_IMPL_VIEWS ?= build/chert_lane_views_cts
-LANE_IMPL_SOURCE ?= $(LANE_RESULTS_FINAL)/4_cts.odb
+# from the routed lane with its extracted parasitics. The top reads one LEF from floorplan to
+# sign-off, because a top routed against an abstract of the unrouted lane met metal in the lane's
+# GDS that the abstract did not block. An early run of the top may take views of an unrouted lane
+# (LANE_IMPL_SOURCE and LANE_IMPL_VIEWS).
+LANE_RESULTS_FINAL ?= build/chert_lane/results/asap7/chert_lane/$(LANE_VARIANT)
 LANE_VIEWS_DIR ?= build/chert_lane_views
 LANE_VIEW_SOURCE ?= $(LANE_RESULTS_FINAL)/6_final.odb
 LANE_VIEW_SPEF ?= $(LANE_RESULTS_FINAL)/6_final.spef
+LANE_IMPL_VIEWS ?= $(LANE_VIEWS_DIR)
+LANE_IMPL_SOURCE ?= $(LANE_VIEW_SOURCE)
+LANE_IMPL_SPEF = $(if $(filter $(LANE_VIEW_SOURCE),$(LANE_IMPL_SOURCE)),$(LANE_VIEW_SPEF))
 LANE_VIEW_FILES = chert_lane.lef chert_lane_slow.lib chert_lane_typical.lib chert_lane_fast.lib
 
 # rules of one set of views: folder, database, parasitics (empty before routing)
@@ -61,7 +63,7 @@ define lane_view
 	test -s $@
 endef
 
-$(eval $(call lane_view_rules,$(LANE_IMPL_VIEWS),$(LANE_IMPL_SOURCE),))
+$(eval $(call lane_view_rules,$(LANE_IMPL_VIEWS),$(LANE_IMPL_SOURCE),$(LANE_IMPL_SPEF)))
 ifneq ($(LANE_VIEWS_DIR),$(LANE_IMPL_VIEWS))
 $(eval $(call lane_view_rules,$(LANE_VIEWS_DIR),$(LANE_VIEW_SOURCE),$(LANE_VIEW_SPEF)))
 endif

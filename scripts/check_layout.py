@@ -55,12 +55,12 @@ def check_top(design, lane_size):
             failures.append(f"channels: {channel:.3f} um between {west_name} and {east_name} is over "
                             f"{CHANNEL_MAX_UM} um")
 
-    # abreast, each south edge on the block's south edge
-    south = design["die"][1]
+    # abreast, each south edge on the operand strip's north edge, which the westmost lane gives
+    south = lanes[0][0][1]
     for box, name in lanes:
         print(f"{name} at ({box[0]:.3f}, {box[1]:.3f}) to ({box[2]:.3f}, {box[3]:.3f})")
         if abs(box[1] - south) > EDGE_TOLERANCE_UM:
-            failures.append(f"lanes: {name} stands {box[1] - south:.3f} um above the south edge")
+            failures.append(f"lanes: {name} stands {box[1] - south:.3f} um above {lanes[0][1]}")
     return failures
 
 

@@ -24,7 +24,7 @@ SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLD
 export LANE_LEF = $(LANE_VIEWS_DIR)/chert_lane.lef
 export ADDITIONAL_LEFS = $(SRAM_LEFS) $(LANE_LEF)
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(LANE_VIEWS_DIR)/chert_lane_slow.lib
-export ADDITIONAL_GDS = $(PROJECT_DIR)/build/chert_lane/results/asap7/chert_lane/base/6_final.gds
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/chert_lane/results/asap7/chert_lane/$(LANE_VARIANT)/6_final.gds
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS_DIR)/chert_lane_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS_DIR)/chert_lane_fast.lib
 
@@ -39,12 +39,14 @@ endif
 
 # The channels make the lane pitch 118.8 um, a whole number of the M5 and M7 strap pitches, so
 # that a strap pair runs down every channel. The band holds the constant file SRAMs (84 um) with
-# margins, in whole rows.
+# margins, in whole rows. The strip under the lanes holds the operand port buffers and keeps the
+# lanes on the top's row and track grid (16 rows).
 export TOP_CHANNEL = 6.48
 export TOP_BAND_HEIGHT = 91.8
+export TOP_OPERAND_STRIP = 4.32
 export TOP_EDGE_MARGIN = 1.08
 TOP_WIDTH := $(shell echo "4 * $(LANE_WIDTH) + 3 * $(TOP_CHANNEL)" | bc)
-TOP_HEIGHT := $(shell echo "$(LANE_HEIGHT) + $(TOP_BAND_HEIGHT)" | bc)
+TOP_HEIGHT := $(shell echo "$(TOP_OPERAND_STRIP) + $(LANE_HEIGHT) + $(TOP_BAND_HEIGHT)" | bc)
 export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
 export CORE_AREA = 0 0 $(TOP_WIDTH) $(shell echo "$(TOP_HEIGHT) - $(TOP_EDGE_MARGIN)" | bc)
 
@@ -67,18 +69,28 @@ export SCAN_CHAINS = $(TOP_CHAINS)
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/3_3_place_gp_chains.tsv
 export SCAN_NOT_LAST = u_reset_sync
 export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 
-# placement
+# placement: port buffers next to their ports, then the chains by location. Left to choose, port
+# buffering takes the smallest buffer, which is the HB delay cell that hold repair needs here.
 export PLACE_DENSITY = 0.40
-export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/operand_stubs.tcl
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/check_supplies.tcl
 
-# routing
-export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/operand_wires.tcl
-export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/operand_wires_remove.tcl
+# Repair keeps a margin under the limits, since placement estimates read lower slew and load than
+# the routed wires.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 
 # clock tree
+# The builder itself buffers long branches every 60 um and counts them in its balance. Left to the
+# later clock-net repair, a 100 um branch to port registers at the band's west end put them 77 ps
+# after the port registers' mean and over the clock-pin slew limit.
 export PRE_CTS_TCL = $(TOP_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_BUF_DISTANCE = 60
+
+# Flat timing puts top-to-lane hold paths a few picoseconds under the top's own reading, so the top
+# repairs hold with a wider margin than the default.
+export HOLD_SLACK_MARGIN = 15

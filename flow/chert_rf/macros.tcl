@@ -28,17 +28,18 @@ proc north_flush_y {master} {
   utl::error FLW 946 "no row of [$master getName] puts its pins on tracks"
 }
 
-# lanes abreast on the south edge, u_lane0 west to u_lane3 east, channels between them
+# lanes abreast over the operand strip, u_lane0 west to u_lane3 east, channels between them
 set lanes [find_macro_instances chert_lane {^u_lane\d$}]
 expect_macros $lanes 4 "lane partitions"
 set channel [dbu $::env(TOP_CHANNEL)]
+set lane_y [expr {[$die yMin] + [dbu $::env(TOP_OPERAND_STRIP)]}]
 foreach inst $lanes {
   regexp {(\d)$} [$inst getName] -> lane
   set x [expr {[$die xMin] + $lane * ([[$inst getMaster] getWidth] + $channel)}]
-  place_macro_fixed $inst $x [$die yMin] R0
+  place_macro_fixed $inst $x $lane_y R0
 }
 
-# the channels' rows keep off the south edge, where their rails would overhang the die
+# the rows keep off the south edge, where their rails would overhang the die
 set south_margin [expr {[$die yMin] + [dbu $::env(TOP_EDGE_MARGIN)]}]
 foreach row [$block getRows] {
   if {[lindex [$row getOrigin] 1] < $south_margin} {

@@ -2,7 +2,8 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set centre [expr {[um [$die xMin]] + [um [$die dx]] / 2}]
 
-# operands: each port sits on the die edge exactly under the lane pin that drives it
+# operands: each port on the south edge straight under the lane pin that drives it, on that
+# pin's layer and track, so that the port buffer in the strip between them takes two short wires
 foreach port [prefixed_ports opnd_] {
   set net [[$block findBTerm $port] getNet]
   set lane_pin ""
@@ -17,8 +18,8 @@ foreach port [prefixed_ports opnd_] {
   set box [$lane_pin getBBox]
   set layer [[[lindex [[lindex [[$lane_pin getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName]
   place_pin -pin_name $port -layer $layer \
-    -location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]] \
-    -pin_size [list [um [$box dx]] [um [$box dy]]]
+    -location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [$die yMin]]] \
+    -pin_size [list [um [$box dx]] [um [$box dy]]] -force_to_die_boundary
 }
 
 # north pins four M5 tracks apart
