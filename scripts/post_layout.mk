@@ -21,7 +21,7 @@ flat-timing:
 	  --jobs $(FLAT_JOBS) --timeout $(FLAT_TIMEOUT) --out $(POST_LAYOUT_OUT)/flat_timing
 
 # partition utilization on the lane's final layout, channels and lane positions on the top's
-LAYOUT_LANE_DEF ?= build/chert_lane/results/asap7/chert_lane/base/6_final.def
+LAYOUT_LANE_DEF ?= build/chert_lane/results/asap7/chert_lane/$(LANE_VARIANT)/6_final.def
 LAYOUT_TOP_DEF ?= build/chert_rf/results/asap7/chert_rf/base/6_final.def
 
 check-layout:

@@ -2,10 +2,14 @@ include = "signoff/chert_lane.limits.toml"
 design = "designs/chert_lane.json"
 patience = 3
 
+# the final database: eco, the timing ECO on the routed base
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/chert_lane/results/asap7/chert_lane/base/1_2_yosys.v"
-odb = "build/chert_lane/results/asap7/chert_lane/base/6_final.odb"
-gds = "build/chert_lane/results/asap7/chert_lane/base/6_final.gds"
+odb = "build/chert_lane/results/asap7/chert_lane/$variant/6_final.odb"
+gds = "build/chert_lane/results/asap7/chert_lane/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -18,7 +18,7 @@ sdc = ["constraints/chert_rf_shift.sdc"]
 [[macro]]
 name = "chert_lane"
 lef = "build/chert_lane_views/chert_lane.lef"
-gds = "build/chert_lane/results/asap7/chert_lane/base/6_final.gds"
+gds = "build/chert_lane/results/asap7/chert_lane/eco/6_final.gds"
 lib = { slow = "build/chert_lane_views/chert_lane_slow.lib", typical = "build/chert_lane_views/chert_lane_typical.lib", fast = "build/chert_lane_views/chert_lane_fast.lib" }
 
 [[macro]]
@@ -44,3 +44,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched after placement"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_data[16]", "cfg_data[17]", "cfg_data[18]", "cfg_data[19]", "cfg_data[20]", "cfg_data[21]", "cfg_data[22]", "cfg_data[23]", "cfg_data[24]", "cfg_data[25]", "cfg_data[26]", "cfg_data[27]", "cfg_data[28]", "cfg_data[29]", "cfg_data[30]", "cfg_data[31]"]
+reason = "no configuration register is wider than 16 bits, so the upper half of every read response is zero"
