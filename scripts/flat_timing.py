@@ -22,6 +22,10 @@ LINE_PATTERNS = {
 }
 
 
+# the sign-off run's parasitics folder names each file by its corner
+SPEF_NAMES = {"slow": "SS", "typical": "TT", "fast": "FF"}
+
+
 class Unreadable(Exception):
     pass
 
@@ -35,8 +39,8 @@ def run_session(args, corner, mode, sdc):
                FLAT_CORNER=corner, FLAT_MODE=mode, FLAT_SDC=str(sdc), FLAT_OUT=str(out),
                FLAT_LIB_DIR=str(args.lib_dir),
                FLAT_TOP_NETLIST=str(args.top_netlist), FLAT_LANE_NETLIST=str(args.lane_netlist),
-               FLAT_TOP_SPEF=str(args.top_parasitics / f"{corner}.spef"),
-               FLAT_LANE_SPEF=str(args.lane_parasitics / f"{corner}.spef"))
+               FLAT_TOP_SPEF=str(args.top_parasitics / f"{SPEF_NAMES[corner]}.spef"),
+               FLAT_LANE_SPEF=str(args.lane_parasitics / f"{SPEF_NAMES[corner]}.spef"))
     command = [args.sta, "-no_init", "-no_splash", "-exit", str(SCRIPT)]
     with open(out / "sta.log", "w") as log:
         try:
@@ -148,8 +152,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top-netlist", type=Path, required=True)
     parser.add_argument("--lane-netlist", type=Path, required=True)
-    parser.add_argument("--top-parasitics", type=Path, required=True, help="folder of CORNER.spef")
-    parser.add_argument("--lane-parasitics", type=Path, required=True, help="folder of CORNER.spef")
+    parser.add_argument("--top-parasitics", type=Path, required=True, help="folder of SS.spef, TT.spef and FF.spef")
+    parser.add_argument("--lane-parasitics", type=Path, required=True, help="folder of SS.spef, TT.spef and FF.spef")
     parser.add_argument("--sdc", action="append", required=True, metavar="MODE=FILE",
                         help="the top's sign-off SDC of a mode")
     parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"],
@@ -171,7 +175,8 @@ def main():
         modes[mode] = Path(sdc).resolve()
     inputs = [args.top_netlist, args.lane_netlist, *modes.values()]
     for corner in args.corners:
-        inputs += [args.top_parasitics / f"{corner}.spef", args.lane_parasitics / f"{corner}.spef"]
+        inputs += [args.top_parasitics / f"{SPEF_NAMES[corner]}.spef",
+                   args.lane_parasitics / f"{SPEF_NAMES[corner]}.spef"]
     missing = [str(path) for path in inputs if not path.is_file()]
     if missing:
         for path in missing:
