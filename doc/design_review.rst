@@ -80,9 +80,10 @@ them.
      - serious
      - The flow's SDC leaves ``scan_en`` free, and only the sign-off SDCs of ``func`` and ``shift`` hold it by
        case analysis.
-     - ``signoff run`` timing in mode ``shift`` at the fast corner, both levels. Scan shift simulation: the
-       lane's shift hold misses by 6.9 ps at FF on the same input-port path as in ``func`` and its chains shift
-       on the final netlist (``lane_final``); the top is not yet run
+     - ``signoff run`` timing in mode ``shift`` at the fast corner, both levels. Shift hold misses by 2.4 ps at
+       FF in the lane (``lane_eco``) and by 9.8 ps at FF in the top (``top_strip``), on the same paths as in
+       ``func`` (an input port of the lane, a write-back register pair), so no path misses in ``shift`` alone.
+       Every chain shifts on both final netlists (scan shift simulation)
      - open
    * - DR-8
      - Constant SRAMs at the band's centre leave about 125 M4 tracks past them for about 760 bus wires, and M6
@@ -99,9 +100,9 @@ them.
      - serious
      - The core is sized for the final area (110 x 145 um, about 10,300 um² free) and the logic strip for the
        collectors. The outline is fixed at RTL freeze from the first routed run.
-     - placement utilization script on the final partition database (46% within two points): 45.3% on the
-       lane's final database (``lane_final``); ``make check-layout`` also needs the top's final database
-     - open
+     - ``make check-layout`` on the final databases (46% within two points): 45.3% on the lane's
+       (``lane_final``, ``lane_eco``), channels of 6.48 um on the top's (``top_final``, ``top_strip``)
+     - closed
    * - DR-10
      - The pipeline table can be read as allowing one collector entry per slot at full rate, since sources reach
        the entry only at edges 6 to 8.
@@ -127,7 +128,9 @@ them.
        while the top carries all partition current along M7 between feed points.
      - minor
      - 1.0% for the partition and 2.0% for the top, with feed points at 45 um pitch or less.
-     - ``signoff run`` ir at both levels: the lane drops 0.59% (``lane_final``); the top is not yet run
+     - ``signoff run`` ir at both levels: the lane drops 0.59% (``lane_eco``). The top drops 2.46% on VSS
+       (``top_strip``, 2.73% in ``top_final``), at the band's lowest row, whose VSS rail the band's M5 straps do
+       not reach
      - open
    * - DR-14
      - The top's estimate leaves out about 8,000 repeater and hold buffer cells at the top and 1,700 a lane.
@@ -142,8 +145,9 @@ them.
        which fails the crossing check.
      - minor
      - The reset synchronizer is kept off the chains' ends.
-     - ``signoff run`` crossings after layout
-     - open
+     - ``signoff run`` crossings after layout: passes at both levels (``lane_final``, ``top_final``,
+       ``lane_eco``, ``top_strip``)
+     - closed
    * - DR-16
      - Nothing in the base reads an operation's group limit, so synthesis removes the lookup and ECO 2 needs more
        than 70 gates.

@@ -14,7 +14,9 @@ run                         stage          WNS (ps)    TNS (ps)    hold (ps)    
 `top_place`_                placement      -33.3       -77.1       -255.6        n/a       n/a    block 468.72 x 238.68
 `lane_cts`_                 global route   +0.5        0           +6.0          0         n/a    lane 112.32 x 146.88
 `lane_final`_               sign-off       -17.0       -520        -6.9          0         0      lane 112.32 x 163.08
-`top_final`_                sign-off (1)   +32.9       0           -4.0          0         0      block 468.72 x 254.88
+`top_final`_                sign-off       +32.9       0           -4.0          0         0      block 468.72 x 254.88
+`lane_eco`_                 sign-off       +5.2        0           -2.4          n/a       0      lane 112.32 x 163.08
+`top_strip`_                sign-off       +23.3       0           -9.8          0         0      block 468.72 x 259.2
 ==========================  =============  ==========  ==========  ============  ========  =====  =====================
 
 .. _lane_place_scan_enable: lane_place_scan_enable.rst
@@ -23,8 +25,12 @@ run                         stage          WNS (ps)    TNS (ps)    hold (ps)    
 .. _lane_cts: lane_cts.rst
 .. _lane_final: lane_final.rst
 .. _top_final: top_final.rst
+.. _lane_eco: lane_eco.rst
+.. _top_strip: top_strip.rst
 
 The first clock-tree trials of the lane stopped with RSZ-0060 (the hold-buffer limit); `lane_cts`_ records the
 cause and the fix. The ``lane_cts`` hold figure is at FF after repair at global route.
 
-(1) ``signoff run --only timing``: the top's other checks have not run.
+Every sign-off row is a whole ``signoff run`` in both modes at every corner. ``top_final`` was first judged by
+``--only timing`` and then by a whole run, whose misses its record lists. Flat timing of both levels, which the
+command does not make, is in the records: ``top_strip`` misses hold by 53.9 ps at SS there.

@@ -86,4 +86,50 @@ electrical      119 input-buffer pins over the 0.32 ns slew limit at SS (worst `
 parasitics      the 1,596 ``opnd_`` stubs have no parasitics, since their wires were taken out before extraction
 ==============  ==============================================================================================
 
-The other groups of the top (function, layout, power, IR with the feed points, DRC, LVS, levels) were not run.
+Whole sign-off
+--------------
+
+``signoff run signoff/chert_rf.toml -j 4`` (1 h 55 min, 1 h 55 min of it DRC on 245 of 1,222 windows) then judged
+the same database and GDS with every check, both modes and every corner, against the routed lane's views. The
+verdict was FAIL. Ten checks failed only on pending rows written before they had run (gatesim, equiv, rtl,
+crossings, placement, grid, routing, antenna, power, drc), and those rows were removed. The real misses:
+
+==============  ==============================================================================================
+check           figure
+==============  ==============================================================================================
+structure       16 constant outputs, ``cfg_data[16]`` to ``[31]``, which no configuration register reaches (now
+                listed under ``[[allow]]`` with that reason)
+macros          ``lef/chert_lane``: 12 differences from the LEF that the layout was made with (obstructions on the
+                implant and Vt layers and others), because placement read the post-tree lane abstract
+lvs             5 shorts between the top's ``cst_data`` nets and the lane's own ``rd_src_swizzle`` and
+                ``rd_dst_mask`` metal at the lanes' north pins, which that abstract did not block
+ir              VSS 2.73% (19.1 mV) against 2.0%, at the band's lowest row over ``u_lane0`` (2.3, 164.16); VDD met.
+                The band's M5 straps start one row above that row's VSS rail, which is fed only along its length
+parasitics      the 1,596 ``opnd_`` stubs, as above
+electrical      as above, and ``port_buffers``: 1,596 ``opnd_`` ports meet the lane's pins with no buffer between
+slack, clocks   as above
+levels          the lane's run (``lane_final``) has not passed
+record          no row of the top in ``runs/signoff.csv`` (the run was made without ``--record``)
+==============  ==============================================================================================
+
+DRC found no violation of a judged rule (75,979 markers in 15 rules that stock blocks break too). Router
+violations 0, 482,641 um of wire, 214,531 vias. Power 51.0 mW on the workload (35.3 mW in the SRAMs and lanes as
+their views state). The bench's figures held: 1,536 operand bits a cycle and a latency of 9 cycles.
+
+Own checks
+----------
+
+=====================  ==========================================================================================
+check                  result
+=====================  ==========================================================================================
+flat timing            FAIL. Both levels' sign-off netlists and parasitics in one sta session a corner and mode
+                       (``make flat-timing``): setup func SS -16.93 ps (inside the lane, as in ``lane_final``),
+                       TT +181.0, FF +255.7; shift SS +920.8, TT +947.9, FF +960.1. Hold func and shift SS +16.3
+                       (shift +24.2), TT +10.9, FF -9.96 ps. The lanes' registers see the clock 9 to 38 ps after
+                       the top's at SS and 16 to 44 ps at FF, against 30 ps. The 1,596 ``opnd_`` drivers have no
+                       parasitics, so the check cannot judge them either
+scan shift             PASS, 20 chains of 1,129 to 1,988 flops, with the lane netlist linked in (698 s)
+layout                 PASS, lane utilization 45.3%, channels 6.48 um (``make check-layout``)
+cells                  PASS, 13,889 synthesized (9,554 logic), 24,726 placed, SLVT 20.1% synthesized and 13.5%
+                       placed
+=====================  ==========================================================================================

@@ -2,10 +2,14 @@ include = ["signoff/chert_rf.limits.toml", "signoff/chert_rf.power.toml"]
 design = "designs/chert_rf.json"
 patience = 4
 
+# the final database: base, or eco after the timing ECO on the routed base
+[vars]
+variant = "base"
+
 [files]
 synth = "build/chert_rf/results/asap7/chert_rf/base/1_synth.v"
-odb = "build/chert_rf/results/asap7/chert_rf/base/6_final.odb"
-gds = "build/chert_rf/results/asap7/chert_rf/base/6_final.gds"
+odb = "build/chert_rf/results/asap7/chert_rf/$variant/6_final.odb"
+gds = "build/chert_rf/results/asap7/chert_rf/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -6,41 +6,50 @@ absolute value, and delivers three 128-bit sources for every lane in every cycle
 cycles after the decoded operation enters). It is built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C) as four
 hardened lane partitions (`chert_lane`, 16 SRAMs each) under a shared top (`chert_rf`, 4 SRAMs).
 
-![placed block](runs/chert_rf_place.png)
+![routed block](runs/chert_rf_strip.png)
 
-The picture is the placed block at the first outline (468.72 x 238.68 um): the top band along the north edge, with
-the constant file SRAMs at its west end and the return buffer SRAMs at its east end, and the four lanes abreast
-beneath it, drawn as their abstracts with the M7 straps over them. The routed lane is in
-`runs/chert_lane_final.png`, the routed top in `runs/chert_rf_final.png`, and the top's global-route congestion map in `runs/chert_rf_congestion.png`.
+The picture is the routed block (468.72 x 259.2 um, run `top_strip`): the top band along the north edge, with the
+constant file SRAMs at its west end and the return buffer SRAMs at its east end, and the four lanes abreast
+beneath it on the 4.32 um operand strip, drawn as their abstracts under the fill. The routed lane is in
+`runs/chert_lane_final.png`, and the top's global-route congestion maps are in `runs/chert_rf_congestion.png`
+and `runs/chert_rf_strip_congestion.png`.
 
 ## Status
 
 The RTL is frozen: `rtl/` is as it was at commit 3f69c1d, and a later change needs a reason from a report, a review
 or a failing test. The outline is frozen from the lane's first full run (Chert-RF specification, Frozen outline):
-partitions of 112.32 x 163.08 um (core 110.16 x 160.92 um), channels of 6.48 um, a top band of 91.8 um and a block
-of 468.72 x 254.88 um (119,467 um²).
+partitions of 112.32 x 163.08 um (core 110.16 x 160.92 um), channels of 6.48 um, a top band of 91.8 um, an operand
+strip of 4.32 um and a block of 468.72 x 259.2 um (121,492 um²).
 
-The design is **not signed off**. The lane has been taken to GDS and through a whole `signoff run`, which leaves
-setup (-17.0 ps), hold (-6.9 ps at FF) and input slew open (`runs/lane_final.rst`). The top has been routed to GDS
-with no router violation, and a partial `signoff run --only timing` meets setup (+32.9 ps at SS) and misses hold by 4.0 ps at FF, port skew and
-clock slew; its other checks have not run yet (`runs/top_final.rst`). Every miss is a row of `signoff/pending`.
+The design is **not signed off**. Both levels have routed GDS and a whole `signoff run` in both modes at every
+corner. The lane, after its timing ECO, is OPEN: hold misses by 2.4 ps at FF and 14 pins are over the slew limit
+(`runs/lane_eco.rst`). The top's latest whole run (`runs/top_strip.rst`) failed only on pending rows with no miss
+left under them, since removed, and leaves open hold (-9.8 ps at FF), port skew, clock-pin slew, slew at 19 pins,
+IR drop on VSS, and a layout made against the lane's post-tree abstract, which shows as LEF differences and seven
+shorts at the lanes' north pins. Flat timing across both levels misses hold by
+53.9 ps at SS, because the top's registers see the clock 73 to 113 ps after the lanes' registers. Every miss is a
+row of `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, mode `func` | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | lane -17.0 ps at sign-off (46 endpoints, TNS -520 ps); top +32.9 ps at sign-off (timing only) | `lane_final`, `top_final` |
-| hold, 8 ps uncertainty | met at every corner | lane -6.9 ps at FF, -4.2 ps at TT, -0.2 ps at SS (11 endpoints, one input port's fan-out); top -4.0 ps at FF (2 endpoints), +0.5 ps at SS, +3.9 ps at TT (timing only) | `lane_final`, `top_final` |
-| scan shift, mode `shift` | 100 MHz | setup met at both levels; hold as in `func` | `lane_final`, `top_final` |
+| core clock, mode `func` | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | lane +5.2 ps; top +23.3 ps; flat +27.7 ps | `lane_eco`, `top_strip` |
+| hold, 8 ps uncertainty | met at every corner | lane -2.4 ps at FF (2 endpoints), +3.7 ps TT, +8.7 ps SS; top -9.8 ps at FF (107 endpoints), -4.4 ps at TT; flat -53.9 ps at SS, -23.1 ps TT, -20.9 ps FF | `lane_eco`, `top_strip` |
+| scan shift, mode `shift` | 100 MHz | setup met at both levels; hold as in `func`; every chain shifts on the final netlists (20 at the top, 4 in the lane) | `lane_eco`, `top_strip` |
+| clock arrival across levels | lanes' registers within 30 ps of the top's | lanes 73 to 113 ps early at SS (flat timing) | `top_strip` |
+| port skew | 5% of the period at port registers | lane 26 ps; top 61 ps at SS (4 of 1,022 registers) | `lane_eco`, `top_strip` |
+| clock-pin slew | at most 60 ps at TT | lane 53.7 ps; top 80.9 ps (5 pins) | `lane_eco`, `top_strip` |
 | operand throughput | 1536 bits a cycle | 1536 (bench figure `operand_bits_per_cycle`) | `signoff run`, bench |
 | operand latency | 9 cycles | 9 (bench figure `operand_latency_cycles`) | `signoff run`, bench |
-| partition utilization | 46% within two points, final database | 45.3% | `lane_final` |
-| channels between partitions | at most 12 um | 6.48 um | `top_final` |
-| routing layers | partitions M1 to M6, top to M7 | lane routed on M2 to M6, top to M7, with no router violation | `lane_final`, `top_final` |
-| SLVT share | at most 35% of cells | lane 25.7% (final), top 7.3% (placed) | `lane_final`, `top_place` |
-| static IR drop | 1.0% partition, 2.0% top | lane passes at sign-off; top not yet measured | `lane_final` |
-| cells, lane | about 24,000 (estimate) | 29,835 synthesized, 19,252 without buffers and inverters; 34,443 final without fill | `lane_final` |
-| cells, top | about 12,000 of its own (estimate) | 13,890 synthesized, 9,554 without buffers, inverters and ties | `top_place` |
+| partition utilization | 46% within two points, final database | 45.3% | `lane_eco` |
+| channels between partitions | at most 12 um | 6.48 um | `top_strip` |
+| routing layers | partitions M1 to M6, top to M7 | lane on M2 to M6, top to M7, no router violation at either level | `lane_eco`, `top_strip` |
+| DRC | no class of error beyond a stock block's | 0 judged violations at both levels | `lane_eco`, `top_strip` |
+| SLVT share | at most 35% of cells | lane 28.8% placed, 25.3% final; top 12.3% placed | `lane_eco`, `top_strip` |
+| static IR drop | 1.0% partition, 2.0% top | lane 0.59%; top VSS 2.46%, VDD met | `lane_eco`, `top_strip` |
+| cells, lane | about 24,000 (estimate) | 29,835 synthesized, 19,252 without buffers and inverters; 34,443 final without fill | `lane_eco` |
+| cells, top | about 12,000 of its own (estimate) | 13,889 synthesized, 9,554 without buffers, inverters and ties; 26,571 placed | `top_strip` |
 
 Figures name the record under `runs/` that made them. The SRAM views are typical-only abstracts, so every timing
 figure through an SRAM is an estimate.
@@ -55,7 +64,7 @@ ASAP7 platform, Yosys with its built-in `read_slang`, OpenROAD, Verilator, KLayo
 
 | command | what it does |
 |---|---|
-| `make signoff` | both levels from synthesis to GDS, the lane's views from its routed database, `signoff run` at both levels and the own checks (outside CI) |
+| `make signoff` | the lane to GDS and its timing ECO, the lane's views from that database, the top to GDS, `signoff run` at both levels and the own checks (outside CI) |
 | `make test` | the CI run: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane through global placement with its floorplan and supply checks, the top's synthesis, and `signoff run --early` at both levels |
 | `make lane-finish`, `make top-finish` | a level to GDS, one database a stage under `build/` |
 | `make lane-eco`, `make top-eco` | the timing ECO stage on a level's routed database, in its own variant |
