@@ -483,7 +483,9 @@ The block has one clock, ``clk``, timed as ``core_clk`` in mode ``func`` and as 
 The top's tree runs from ``clk`` at the centre of the north edge to the top's registers and SRAMs and to each
 partition's ``clk`` pin at the middle of its north edge. The branch to a partition ends early by that partition's
 insertion delay, which is measured on its routed database and read from its timing view, so that the registers of
-both levels see the clock within 30 ps of each other. SRAM clock pins hang on their level's register tree and not
+both levels see the clock within 30 ps of each other. Since the tree builder balances the partitions' branches
+apart from the register tree, clock buffers are added in front of each partition's pin after the tree until its
+registers meet the top registers' mean arrival at SS. SRAM clock pins hang on their level's register tree and not
 on a separate macro tree, so that they are balanced against the flops at both ends of their paths.
 
 Clock gates are ICGx1 cells behind ``chert_clock_gate``, with SE on ``scan_en``. In the lanes they gate the

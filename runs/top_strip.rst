@@ -99,3 +99,18 @@ cells                  PASS, top 13,889 synthesized and 26,571 placed, SLVT 12.3
 A timing ECO on this top (``make top-eco``, the lane's method) changed the flavour of 123 cells and left hold at FF
 at -9.8 ps (TNS from -400 to -279 ps), because the worst write-back pairs have no cell left to slow. It was not
 taken: these endpoints need delay cells and a new route.
+
+For the next run
+----------------
+
+Two fixes follow from these figures. Neither has been through a whole run.
+
+* ``flow/chert_rf/lane_branches.tcl``, after the tree and before the constraints' second reading, puts BUFx12
+  clock buffers in front of each lane's ``clk`` pin until the lane's registers (the pin's arrival plus the lane's
+  insertion delay from its slow view, 346.9 ps) come within half a buffer of the top registers' mean at SS. Run on
+  this top's tree database at placement estimates, it found the lanes 32 to 69 ps early, added 1 to 3 buffers a
+  lane, and left them between 9.3 ps late and 6.1 ps early. Routing added about 40 ps more to the top's side in
+  this run, which a balance at placement estimates does not see.
+* The band's first row over the lanes is left out (``flow/chert_rf/macros.tcl``). On the floorplan of the next run
+  the lowest band rail is then VDD at 168.75 um, which the VDD straps reach from 168.73 um. The VSS straps start
+  at 169.0 um, on the next VSS rail. The SRAMs' pins (2.16% on VSS) are not addressed.

@@ -39,6 +39,16 @@ foreach inst $lanes {
   place_macro_fixed $inst $x $lane_y R0
 }
 
+# The band's M5 straps stop above the lanes' north pins at the second row, so the VSS rail under
+# the first row would be fed only along its length (2.5% of drop at sign-off). That row is left out.
+set lane_top [expr {$lane_y + [[[lindex $lanes 0] getMaster] getHeight]}]
+set first_band_row [expr {$lane_top + [dbu $::env(MACRO_ROWS_HALO_Y)]}]
+foreach row [$block getRows] {
+  if {[lindex [$row getOrigin] 1] == $first_band_row} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # the rows keep off the south edge, where their rails would overhang the die
 set south_margin [expr {[$die yMin] + [dbu $::env(TOP_EDGE_MARGIN)]}]
 foreach row [$block getRows] {

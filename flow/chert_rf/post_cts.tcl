@@ -70,4 +70,6 @@ foreach entry $::sram_clock_pins {
   utl::info FLW 953 "[[$iterm getInst] getName] clocked from [$best getName], [expr {$best_distance / 1000.0}] um away"
 }
 
+source $::env(TOP_DIR)/lane_branches.tcl
+
 source $::env(FLOW_COMMON)/post_cts.tcl
