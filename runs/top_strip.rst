@@ -114,3 +114,11 @@ Two fixes follow from these figures. Neither has been through a whole run.
 * The band's first row over the lanes is left out (``flow/chert_rf/macros.tcl``). On the floorplan of the next run
   the lowest band rail is then VDD at 168.75 um, which the VDD straps reach from 168.73 um. The VSS straps start
   at 169.0 um, on the next VSS rail. The SRAMs' pins (2.16% on VSS) are not addressed.
+
+A run of the committed flow from synthesis (``build/chert_rf_next``, 8 threads) reached global route in this
+session. Its lane master has the routed abstract's obstructions (0.133 um from the lane's edges). After the tree,
+the balance found the lanes 54 to 81 ps early and added 3 or 4 buffers a lane. At global route, with that stage's
+parasitics, the lanes' registers lie between 13.5 ps after and 17.6 ps before the top registers' mean (722.8 ps at
+SS), against 73 to 113 ps early at ``top_strip``'s sign-off. No overflow (13.21%), setup -1.0 ps (TNS -1.1 ps)
+and hold +15.0 ps on global-route parasitics, 6 slew misses, and 4,223 and 301 hold buffers after the tree and
+after global route. Its detailed route was not started.
