@@ -23,3 +23,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram7_256x32 = 3.0
+
+# frozen outline at 46% partition utilization: die 112.32 x 163.08 um
+[[goal]]
+figure = "die_area_um2"
+max = 18320

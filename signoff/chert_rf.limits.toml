@@ -72,3 +72,8 @@ min = 1536
 figure = "bench_operand_latency_cycles"
 min = 9
 max = 9
+
+# frozen outline: four partitions abreast under the top band, die 468.72 x 259.2 um
+[[goal]]
+figure = "die_area_um2"
+max = 121500
