@@ -188,3 +188,45 @@ them.
        Each end clears its count while the other is not ready.
      - ``link_reset``, ``return_link``, ``resets``
      - closed
+
+Review of the landed design
+---------------------------
+
+Rows R3-1 to R3-11 are the findings of the third review, which worked the requirements through the design as it
+landed, its specification and its run records. The columns are those of the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 27 7 30 22 8
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R3-6
+     - The requirements put each partition's south edge on the block's south edge, but the partitions stand on a
+       4.32 um strip of port buffers above it (``TOP_OPERAND_STRIP`` in the top's flow settings). The
+       specification stated both and gave the strip's cost nowhere.
+     - minor
+     - The strip stays, because no cell of the top can stand between an abutted lane pin and its block pin, and
+       sign-off's electrical check wants a buffer at every port that switches. The specification (Operand strip)
+       and the README's targets table state the departure with its reason, its area (2,025 um² added to the
+       block) and the port buffer's delay (30.0 to 38.0 ps at SS). Integration notes give the pin positions.
+     - ``top_strip``: the 1,596 operand outputs of the routed top meet their 400 ps budget with 398.1 ps of setup
+       slack at SS, and hold by 14.2 ps at SS and 9.7 ps at FF
+     - closed
+   * - R3-7
+     - The pending list held the specification's ``cells`` limits (48,000 for a partition and 24,000 for the top,
+       twice the requirements' estimates) as a miss, while the size table still gave the estimates where
+       measured counts existed.
+     - minor
+     - No miss. The limit is a ceiling set at twice each level's estimate on purpose, since synthesis settings
+       alone move the count by about half (buffers and inverters are 10,582 of a lane's 29,835 synthesized
+       cells), and the count itself is measured by ``make check-cells``. The row was removed. The size table
+       gives the measured counts per unit and per level beside the estimates, and the reason for the difference
+       at ``COLLECTOR_ENTRIES`` = 8, the only legal value that takes one operation a cycle.
+     - ``make check-cells`` on the synthesized netlists and the placed and final databases (``lane_place``,
+       ``lane_final``, ``lane_eco``, ``top_strip``)
+     - closed

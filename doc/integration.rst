@@ -43,12 +43,47 @@ the edge, and the ``ret_`` pins towards the east end, over the return buffer. Wi
 index.
 
 The south edge carries only ``opnd_``, in lane order, lane 0 at the west end. The 399 pins of lane l lie directly
-under partition ``u_laneL``, each on the layer and track of the partition's own ``opnd_`` pin above it, and a port
-buffer in the 4.32 um strip between them drives each block pin. Within a lane the operand data is in
-component order, x to w from west to east, so that each component's pins sit under its column of SRAMs. Component c
-of source s of lane l is ``opnd_data[384l+128s+32c+31:384l+128s+32c]``. Within a component the pins keep a fixed
-order by source and bit, and the lane's ``opnd_valid``, ``opnd_slot``, ``opnd_dst_addr`` and ``opnd_dst_mask`` bits
-sit beside its data pins. The ALU lane l should be placed south of partition l, to keep its 399 wires short.
+under partition ``u_laneL``, each on the layer and track of the partition's own ``opnd_`` pin 4.32 um above it. A
+port buffer (BUFx2_ASAP7_75t_L) in the operand strip between them drives each block pin (Chert-RF specification,
+Operand strip). Within a lane the operand data is in component order, x to w from west to east, so that each
+component's pins sit under its column of SRAMs. Component c of source s of lane l is
+``opnd_data[384l+128s+32c+31:384l+128s+32c]``. From west to east a component's pins carry source 0 bits 0 to 31,
+then sources 1 and 2, and then ``opnd_dst_mask[4l+c]``. The ALU lane l should be placed south of partition l, to
+keep its 399 wires short.
+
+Every ``opnd_`` pin lies on the south edge at y = 0. Its shape reaches 0.084 um into the block on M5 (0.024 um wide)
+or 0.038 um on M3 (0.018 um wide). The table gives the x of the pin centres in lane 0, in um from the block's west
+edge. The pins of lane l lie l x 118.8 um further east, so the lanes span 1.740 to 110.604, 120.540 to 229.404,
+239.340 to 348.204 and 358.140 to 467.004 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 10 26 18
+
+   * - pins of lane l
+     - layer
+     - x in lane 0
+     - pitch
+   * - component x data, ``opnd_dst_mask[4l]``
+     - M5
+     - 1.740 to 27.996
+     - 0.24 or 0.288
+   * - component y data, ``opnd_dst_mask[4l+1]``
+     - M5
+     - 29.244 to 55.500
+     - 0.24 or 0.288
+   * - ``opnd_valid[l]``, ``opnd_slot[2l+1:2l]``, ``opnd_dst_addr[8l+7:8l]``, bit 0 first
+     - M3
+     - 55.449 to 56.889
+     - 0.144
+   * - component z data, ``opnd_dst_mask[4l+2]``
+     - M5
+     - 56.796 to 83.052
+     - 0.24 or 0.288
+   * - component w data, ``opnd_dst_mask[4l+3]``
+     - M5
+     - 84.348 to 110.604
+     - 0.24 or 0.288
 
 The exact position and layer of every pin are those of the block's LEF in the hand-off.
 
@@ -97,7 +132,9 @@ Bits 4l+7 to 4l+4 belong to lane l. Chains shift at 100 MHz with ``scan_en`` hig
 in mode ``func``. While ``scan_en`` is high every clock gate is open. Every scan flop has only an inverting output,
 and each chain inverts once for every flop on it. A bit shifted into a chain of N flops appears at ``scan_out`` N
 cycles later, inverted when N is odd. The chain order and lengths are those of the hand-off netlist, in which every
-chain is stitched. The reset synchronizer is never the last flop of a chain.
+chain is stitched. Revision eco2 adds one flop to one of the top's chains, which makes that chain one flop longer
+than in base and eco1 and flips its inversion, so test patterns are made from each revision's own netlist. The
+reset synchronizer is never the last flop of a chain.
 
 Power
 -----
@@ -120,7 +157,7 @@ the cycle that the chip's logic takes from the clock to the block's pin. An outp
 chip's logic takes from the block's pin to its own capture register, setup included. The block meets its timing
 with a BUFx2_ASAP7_75t_R driving each input and a 4 fF load on each output, so a weaker driver or a heavier load
 must be timed again. The chip's paths need no minimum delay, because the block meets hold with a zero outside delay
-on every port. Every output of the block is driven straight from a register.
+on every port. Every output of the block is driven from a register through buffers only.
 
 Routing layers
 --------------
@@ -134,7 +171,8 @@ Hand-off views
 
 ``make handoff`` builds the views of every revision from its routed database under ``build/handoff/``, in one
 folder for each revision (``base``, ``eco1`` and ``eco2``). ECO 2 is applied to the ECO 1 database, so ``eco2``
-contains both changes.
+contains both changes. The revisions have the same pins and differ at the ports only in the rules that Interface
+states for a named revision.
 
 .. list-table::
    :header-rows: 1
@@ -177,8 +215,11 @@ Write-back and Returns).
    ``op_slot`` and ``op_active``.
 2. Packets come only between instructions. A constant write is beat 0 followed by beat 1 in the next cycle, and an
    instruction that reads the new constant starts after beat 1.
-3. Two ALU results to one register of one lane that have a mask component in common enter at least 20 cycles apart.
-   The block does not check this rule. ECO 1 removes it.
+3. In revision base, two ALU results to one register of one lane that have a mask component in common enter at
+   least 20 cycles apart. The block does not check this rule. From revision eco1 on there is no such rule, and
+   results to one register may enter in any cycles, consecutive ones included. They take effect in the order in
+   which they enter on ``wb_``, so the ALU must return the results to one register in the order in which their
+   instructions were issued.
 4. While ``ret_slot_req`` is high, the sequencer starts no new instruction. It may finish the instruction under way
    and offer packets. Instructions with constant sources are not an answer, because their results still take the
    write-back bus.

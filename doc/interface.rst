@@ -19,6 +19,10 @@ operand or constant bus, source s (0 to 2) occupies bits ``[128s+127:128s]``.
 Sizes used below: 16 groups, 256 registers a bank, 512 constants, ``COLLECTOR_ENTRIES`` = 8, a write queue of
 ``QUEUE_DEPTH`` = 4 entries a bank, a return buffer of 64 entries and a return wait limit of 32 cycles.
 
+The block is delivered in three revisions, base, eco1 and eco2, with the same ports (Chert-RF specification,
+Revisions). A rule below holds in every revision unless it names the revisions in which it holds. A rule that holds
+from revision eco1 on holds in eco2 as well, because eco2 is built on eco1.
+
 Ports of chert_rf
 -----------------
 
@@ -183,7 +187,8 @@ the new constant. Constants are not reset.
 
 A group write takes effect at the edge after it enters, so every operation that enters after it uses the new base
 and limit. The group table resets to base 0 and limit 255 for every group. The limit is the highest register index
-that the group may use. In this revision it is stored and read back but not compared.
+that the group may use. In revisions base and eco1 it is stored and read back but not compared, and from revision
+eco2 on it is compared with the indices of every operation (Range check).
 
 A read packet that enters in cycle k gives ``cfg_valid`` high and ``cfg_data`` after edge k+2, for one cycle.
 
@@ -204,11 +209,46 @@ bit    name                        set by
 2      ``COLLECTOR_OVERRUN``       an instruction that found no free collector entry
 3      ``QUEUE_OVERRUN``           an ALU result dropped because its bank's write queue was full
 4      ``RETURN_OVERRUN``          a return that started with no credit held, dropped
-5      spare                       reads 0 in this revision
+5      ``OUT_OF_RANGE``            from revision eco2 on, an accepted operation with a register index above its
+                                   group's limit (Range check). Spare in revisions base and eco1, where it reads 0
 =====  ==========================  ===========================================================================
 
 A STATUS read that enters in cycle k returns the bits as they stand after edge k, and clears them at edge k+1.
 A bit that an event sets at edge k+1 stays set.
+
+Range check
+-----------
+
+From revision eco2 on, the top compares the register indices of every accepted operation with ``op_active`` high
+against the limit of its group, and sets ``OUT_OF_RANGE`` when an index is above that limit. The indices compared
+are:
+
+- bits 9s+7 to 9s of ``op_src_index`` for each source s whose ``op_src_const`` bit s is 0,
+- ``op_dst_index`` when ``op_dst_mask`` is not zero.
+
+An index is out of range when, as an unsigned number, it is greater than ``limit[op_group]``. The limit is
+inclusive, since it is the highest index that the group may use. The reset limit of 255 therefore passes every
+index, and a limit of 0 passes register 0 alone. The limit compared is the one looked up with the operation's base,
+so a group write that entered before the operation applies to it.
+
+Other indices are left out. A constant source is not compared, because its index addresses the constant file and
+not the group's registers. Bit 9s+8 of a register source is ignored, as it is for the bank address. A destination
+with a zero mask writes nothing and is not compared. An operation with ``op_active`` low is not compared, because an
+inactive thread reads and writes no bank, so its indices cannot reach another group's registers. The four
+operations of an instruction carry the same indices, so an instruction is still reported through any active
+thread, and an instruction without one touches nothing and is not reported. Operations dropped by the order check
+reach no bank and are not compared.
+
+The bit is set at the edge after the operation entered (edge a+1 for an operation that entered in cycle a), as the
+order check's bits are, and reset clears it. A STATUS read reads and clears it as it does the other bits. A read
+that enters in cycle k returns it when an operation that entered in cycle k-1 or before set it, and clears it at
+edge k+1. No operation can set it at edge k+1, because that operation would have to enter in cycle k, which the
+read packet occupies. An operation that enters in cycle k+1 or later sets it at edge k+2 or later, after the clear,
+and the next read returns it. No out-of-range operation is therefore lost or reported twice.
+
+The compare changes nothing else. The operation is carried out as in the other revisions, with its bank addresses
+taken modulo 256, and only the bit reports it. The bank address (base plus index) is not compared, so a group whose
+base plus limit passes 255 wraps into other registers without setting the bit.
 
 Write-back
 ----------
@@ -227,13 +267,114 @@ newest write to that register component among the writes that entered in cycle m
 entered in cycle m+s+1 or later is not seen by that source. An ALU result that enters in the same cycle as a read,
 or earlier, is therefore seen by all three of its sources.
 
-In this revision two writes to one register of one lane with a component in common must not be pending at once.
-A write stays pending for at most 20 cycles, so the sequencer keeps such results 20 cycles apart. The top does not
-check this, and the value read while both are pending is undefined.
+The newest write is the one that entered last. A lane's write-back bus carries one write a cycle, so two writes of
+one bank never enter in the same cycle. A bank's writes become pending and are written into its SRAMs in the order
+in which they entered, so entry, arrival in the write queue and the bank write give one order. The sequencer's
+issue order is not seen. An ALU result takes its place by its entry on ``wb_``, and a return thread write by the
+cycle in which the top places it, not by the cycle in which the return entered on ``ret_``. One register is one
+bank address of one bank of one lane, so writes of two groups whose base plus index give the same bank address are
+writes to one register.
 
 An ALU result is dropped, with ``QUEUE_OVERRUN``, when four older writes of its bank are still pending after edge
 n+3. A dropped result takes no queue entry and is not a write
 for the visibility rule.
+
+In revision base, two writes to one register of one lane with a component in common must not be pending at once.
+A write stays pending for at most 20 cycles, so the sequencer keeps such results 20 cycles apart. The top does not
+check this, and the value read while both are pending is undefined.
+
+From revision eco1 on, any number of writes to one register may be pending at once, with any masks and in any
+cycles, and the visibility rule holds for every source and component. A component comes from the newest write
+that covers it among the writes that the source sees, whether that write is still pending or already in the SRAM,
+and keeps its older value where none of them covers it. A write whose mask leaves out a component never supplies
+that component, however new it is. The outcome is the same while the writes are pending and after the bank has
+written them, so it does not depend on the bank's read schedule. The choice is made per register component before
+the swizzle, so a swizzled source takes each of its input components from that component's own newest write.
+
+The table works through writes A, B and C to register R, entering in the cycles given, and an operation of R's
+slot that enters in cycle m and names R in all three sources with the identity swizzle. Source s sees the writes
+that entered in cycle m+s or before. An entry such as "xy B, zw A" gives components x and y from B and z and w from
+A, and "old" is the value that R held before A.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - ALU writes to R (entry cycle, mask)
+     - operation enters
+     - source 0
+     - source 1
+     - source 2
+   * - A (n, xyzw), B (n+1, xyzw)
+     - m = n-1
+     - old
+     - A
+     - B
+   * -
+     - m = n
+     - A
+     - B
+     - B
+   * -
+     - m ≥ n+1
+     - B
+     - B
+     - B
+   * - A (n, xyzw), B (n+4, xyzw), the writes of one register by consecutive instructions at full rate
+     - m = n+2
+     - A
+     - A
+     - B
+   * -
+     - m ≥ n+4
+     - B
+     - B
+     - B
+   * - A (n, xyzw), B (n+1, xy)
+     - m = n
+     - A
+     - xy B, zw A
+     - xy B, zw A
+   * -
+     - m ≥ n+1
+     - xy B, zw A
+     - xy B, zw A
+     - xy B, zw A
+   * - A (n, xy), B (n+1, zw), which is also allowed in revision base
+     - m = n
+     - xy A, zw old
+     - xy A, zw B
+     - xy A, zw B
+   * -
+     - m ≥ n+1
+     - xy A, zw B
+     - xy A, zw B
+     - xy A, zw B
+   * - A (n, xyzw), B (n+1, xz), C (n+2, x)
+     - m = n
+     - A
+     - xz B, yw A
+     - x C, z B, yw A
+   * -
+     - m ≥ n+2
+     - x C, z B, yw A
+     - x C, z B, yw A
+     - x C, z B, yw A
+   * - A (n, xyzw), B (n+1, y), C (n+2, x) dropped with ``QUEUE_OVERRUN``
+     - m ≥ n+2
+     - y B, xzw A
+     - y B, xzw A
+     - y B, xzw A
+
+Return thread writes take part in the same order. A thread write placed in cycle p is written at edge p+4 as the
+only pending write of its bank (Returns, Draining). Every ALU write of that bank that entered before p is therefore
+in the SRAM before it, and every ALU write that enters after p is newer. With A (n, xyzw), a thread write T to R
+placed in cycle p > n with mask xy, and B (p+1, x), a source that sees T but not B reads xy T, zw A, and a source
+that sees B reads x B, y T, zw A. Two returns to one register take effect in the order in which they entered on
+``ret_``, because returns drain in that order. The credit that follows a return's completion (Returns, Link state)
+orders it against ALU results. An ALU result that enters after that credit is newer than every thread write of the
+return. One that enters before it is older or newer depending on the cycle in which the top places the thread
+write, and the sequencer must not depend on that order.
 
 Returns
 -------
@@ -292,8 +433,8 @@ cycle after the top. ``rst_n`` must be held low for at least 8 cycles of ``clk``
 pointer, counter, credit count and status bit, the order check and the group table. SRAM contents (banks,
 constants, return buffer) are kept but undefined after power-up. Reset in mid-traffic discards every buffered
 return, every operation in flight and every pending write. A register whose write was pending when ``rst_n``
-fell keeps either its old value or, per component, the written one, so the sequencer must treat it as undefined
-until it is written again.
+fell keeps, per component, either its old value or the value of one of the writes pending to it, so the sequencer
+must treat it as undefined until it is written again.
 
 Edge 1 is the first rising edge after ``rst_n`` rises. Depending on how the synchronizer resolves, the top leaves
 reset at edge 3 or 4. Transfers on ``op_`` and ``wb_`` that enter at edge 4 or later are accepted. Transfers
@@ -315,7 +456,9 @@ case                                                     outcome
 ======================================================  ====================================================
 ALU write entering cycle n, read entering cycle m ≥ n    every source sees the write
 ALU write entering cycle n, read entering cycle m < n    source s sees it exactly when m + s ≥ n
-two ALU writes to one register, pending at once          not allowed in this revision (sequencer stall)
+ALU writes to one register, pending at once              not allowed in revision base (sequencer spacing). From
+                                                         eco1 on, each component comes from the newest write
+                                                         that covers it (Write-back)
 return thread write and ALU write to one register        the one that entered later wins; a return is never
                                                          pending together with another write of its bank
 constant write and the instructions around it            instructions whose slot 0 enters after beat 1 read
@@ -323,6 +466,7 @@ constant write and the instructions around it            instructions whose slot
 base or limit write and operations of that group         operations entering after the packet use the new value
 configuration read after a write                         sees the write (packets are taken one a cycle in order)
 STATUS read and an event in the same cycle               the event's bit is returned by the next read
+STATUS read and an out-of-range operation (eco2 on)      never meet at one edge (Range check)
 return that starts with no credit                        dropped, ``RETURN_OVERRUN``
 full return buffer                                       no credit is sent, so no return can start
 ALU result into a full write queue                       dropped, ``QUEUE_OVERRUN``

@@ -5,8 +5,8 @@ Chert-RF is the operand register file of one shader core. It holds 1,024 vec4 re
 core's four ALU lanes, merges writes that are still in flight into reads, applies each source's swizzle, negate and
 absolute value, and delivers three 128-bit sources to every lane in every cycle. At one decoded operation a cycle
 it serves four thread-instructions a cycle, or 1,536 operand bits. The block is built in ASAP7 for 1.0 GHz at the
-SS corner (0.63 V, 100 C) as four hardened lane partitions under a shared top level, with about 108,000 cells and
-68 SRAMs.
+SS corner (0.63 V, 100 C) as four hardened lane partitions under a shared top level, with 68 SRAMs and about
+133,000 standard cells at synthesis.
 
 The ports, the configuration registers and the outcome of every case in which requests meet on one register or
 resource are specified in Interface and are not repeated here. Sizes, outlines and delays below are planned or
@@ -129,8 +129,8 @@ the ALU are timed around. The constant column applies to the slot-0 operation of
      -
 
 Every signal between the top and a lane is registered on both sides, which gives each level a plain budget. The
-operand outputs are the exception. They leave straight from the lane's output register through the block's south
-pins, because a register in the top would make the latency ten cycles.
+operand outputs are the exception. They leave the lane's output register through a port buffer of the top to the
+block's south pins, because a register in the top would make the latency ten cycles.
 
 The constant set that a lane captures at edge 5 is first used at edge 6 (slot 0, source 0) and last at edge 11
 (slot 3, which enters at edge 3, source 2). The next instruction's set arrives at its own edge 5, which is edge 9
@@ -159,7 +159,7 @@ bypass select.
 The top mirrors each bank's pending count and drops an ALU result that would find four older writes still pending
 (``QUEUE_OVERRUN``). An accepted write therefore has at most three writes ahead of it, and since a bank has a free
 edge in every four, it is written by edge n+19. It is pending for at most 16 edges, which is within the 20 cycles
-that the sequencer's spacing rule is based on.
+that the sequencer's spacing rule of revision base is based on.
 
 The bypass compares the read address of each source with the pending writes of its bank (queue entries and the
 lane's capture register) in the cycle before the SRAM read edge. It registers the matching write's data and the
@@ -169,7 +169,7 @@ cycle m+s or before and are not yet in the SRAM. This is the visibility rule of 
 entered in cycle m+s+1 becomes pending at the read edge itself, when the bank cannot write, and is not seen.
 
 In the base revision the sequencer keeps two writes to one register 20 cycles apart. At most one pending write then
-matches a register component, and the merge may OR the hits. ECO 1 removes that assumption.
+matches a register component, and the merge may OR the hits. Revision eco1 removes that assumption (Revisions).
 
 A return thread write is placed only into an empty bank queue and only where its bank is free at its arrival edge
 n+4 (Interface, Returns). It is written at that edge and is never pending beside another write of its bank. Returns
@@ -189,7 +189,7 @@ edge 9 or after. The k instruction spacings between the two must therefore add u
 rate the spacing is four cycles. One entry per slot (four in all) therefore costs one idle cycle in five, and two
 per slot (eight) meet one operation a cycle with three cycles to spare. The parameter must be a multiple of four,
 and in the range 4 to 10 that the architecture accepts, eight is the only value that meets the throughput target.
-The partition is sized for eight, and a miss against the cell estimate corrects the estimate. The intake drops an
+The partition is sized for eight, and its measured cell count replaces the estimate (Size). The intake drops an
 instruction that finds no free entry and sets ``COLLECTOR_OVERRUN`` (Interface, Order check), which a legal stream
 cannot cause at eight entries.
 
@@ -220,12 +220,12 @@ packets.
 
 The group table holds a base and a limit for each of 16 groups, and resets to base 0 and limit 255. A group write
 takes effect at the edge after it enters. The configuration read of a group shares the multiplexer that looks up an
-operation's base and limit, and the limit of every operation's group is thus present in the base netlist for ECO 2.
-In the base revision the limit is stored and read back but not compared.
+operation's base and limit, and the limit of every operation's group is thus present in the base netlist for
+revision eco2. In revisions base and eco1 the limit is stored and read back but not compared.
 
 The order check and every status bit live in the top, because only the top sees the whole stream. A transfer that
 breaks the stream's order is dropped and sets a sticky bit, so that a sequencer fault never reaches a bank as a
-silent collision on a single-port SRAM. STATUS bit 5 is spare and reads 0 in the base revision.
+silent collision on a single-port SRAM. STATUS bit 5 is spare in revisions base and eco1, where it reads 0.
 
 Returns and credits
 -------------------
@@ -310,8 +310,8 @@ Floorplan
 ---------
 
 The block is a wide rectangle. The top forms a band along the north edge, and the four partitions sit abreast
-beneath it, ``u_lane0`` at the west end, with their south edges on the block's south edge and channels of at most
-12 um between them. Everything enters on the north edge, from the sequencer and the result network, and operands
+beneath it, ``u_lane0`` at the west end, on a 4.32 um operand strip along the block's south edge (Operand strip),
+with channels of at most 12 um between them. Everything enters on the north edge, from the sequencer and the result network, and operands
 leave on the south edge to the ALU lanes. The partitions route on M1 to M6. The top routes to M7 and crosses the
 partitions only on M7. Macros are found by master name and by instance path (``bank<b>_comp<c>`` in a lane,
 ``constant_sram<i>`` and ``return_sram<i>`` in the top) and are never rotated by 90 degrees, because their pins are
@@ -422,12 +422,6 @@ database.
 The partitions' utilization is measured again on the final database by ``make check-layout``. A later change to
 the outline needs a report that asks for it.
 
-The operand strip was added after the top's first whole sign-off run (``runs/top_final.rst``). With the partitions
-on the south edge, each ``opnd_`` port lay on its lane pin, so its net had no wire and no buffer. The electrical
-check found 1,596 ports that meet logic with no buffer between, and the parasitics check 1,596 loaded nets with no
-parasitics. The strip is a whole number of rows and of the horizontal track pitches, so the partitions keep the
-top's grids.
-
 Top band
 ~~~~~~~~
 
@@ -472,9 +466,61 @@ The block's planned outline was about 476 x 237 um (the band's 92 um over the pa
 mm², and the frozen one is 468.72 x 259.2 um (Frozen outline). Pins are placed by interface. The north edge carries
 ``op_``, ``wb_``, ``ret_``, ``cfg_``, ``clk``, ``rst_n`` and the scan ports, 1,075 pins. The south edge carries
 ``opnd_``, 399 pins under each partition, each straight under that partition's own ``opnd_`` pin and on its layer.
-The partitions stand on a 4.32 um operand strip along the south edge, where a port buffer joins each lane pin to its
-block pin by two short wires. Every port buffer of the block is placed next to its pin after global placement, and
-repair buffers the net on the inner side. The order rule is in Integration notes, Pins.
+The partitions stand on the operand strip, where a port buffer joins each lane pin to its block pin by two short
+wires. Every port buffer of the block is placed next to its pin after global placement, and repair buffers the net
+on the inner side. The pin positions and the order rule are in Integration notes, Pins.
+
+Operand strip
+~~~~~~~~~~~~~
+
+The requirements put each partition's south edge on the block's south edge. The floorplan departs from that rule.
+The partitions stand 4.32 um above the south edge, on a strip that holds one port buffer (BUFx2_ASAP7_75t_L) for
+each of the 1,596 ``opnd_`` ports. With a partition on the edge, each block pin lies on its lane pin and no cell of
+the top can stand between the two, while sign-off's electrical check wants a buffer at every port that switches.
+The top's first whole sign-off (run ``top_final``) found 1,596 ports that meet the lanes' pins with no buffer
+between and 1,596 nets without parasitics, and the strip was added for them. It is 16 rows tall and a whole number
+of the M2, M4 and M6 track pitches, so the partitions keep the top's row and track grids.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - operand strip
+     - value
+     - basis
+   * - height
+     - 4.32 um
+     - 16 rows
+   * - area under the partitions, 4 x 112.32 x 4.32 um
+     - 1,941 um²
+     - derived
+   * - area added to the block, 468.72 x 4.32 um (1.7% of the block)
+     - 2,025 um²
+     - derived
+   * - port buffer delay at SS, derated, over the 1,596 buffers
+     - 30.0 to 38.0 ps, mean 31.9 ps
+     - run ``top_strip``
+   * - port buffer delay at FF
+     - 15.2 to 18.2 ps
+     - run ``top_strip``
+   * - latest operand at its block pin at SS (``opnd_data[62]``)
+     - 808.9 ps
+     - run ``top_strip``
+   * - required time at SS (next edge at the top registers' mean arrival, less 30 ps of uncertainty and the
+       400 ps output budget)
+     - 1,207.0 ps
+     - run ``top_strip``
+   * - setup slack of the operand outputs at SS
+     - 398.1 ps
+     - run ``top_strip``
+   * - hold slack of the operand outputs at SS and FF
+     - 14.2 ps, 9.7 ps
+     - run ``top_strip``
+
+The figures come from the routed top of run ``top_strip``, timed with its extracted parasitics, the lane's timing
+views and the sign-off constraints of mode ``func``. On the worst path the lane takes 534 ps from its ``clk`` pin
+to its ``opnd_`` pin and the port buffer 30.6 ps, so the buffer costs less than a tenth of the slack. Hold repair
+put a delay cell in front of the port buffer on 327 ports (197 of lane 3 and 130 of lane 1).
 
 Clocking
 --------
@@ -594,7 +640,7 @@ about 0.10 ns from clock to output and 300 um of repeated M6 wire about 0.20 ns,
 hold buffers and the skew between the levels. The lane then has 0.37 ns from its pin to the capture register. A
 partition's ``opnd_`` outputs must reach its pins by 0.45 ns after the clock (an output delay of 0.55 ns). The
 block's own output budget of 0.40 ns lets them reach the block's pins as late as 0.60 ns, which leaves 0.15 ns for
-the top's pin stub and the skew between the levels.
+the top's port buffer (Operand strip) and the skew between the levels.
 
 Read stage
 ~~~~~~~~~~
@@ -626,74 +672,324 @@ slews and loads with the derates.
    * - margin
      - 420 ps
 
-The margin is kept for the ECO 1 merge select, which adds gates on this path in all four lanes, for routing detours
-around the macro columns and for skew between the SRAM clock pins and the read registers.
+The margin is kept for routing detours around the macro columns and for skew between the SRAM clock pins and the
+read registers. The merge select of revision eco1 adds no gate to this path (Revisions, Implementation notes).
 
 Size
 ----
 
-These sizes are estimates, which the first synthesis replaces with counts. Synthesized and placed counts are
-reported separately, and an ECO's limit of 2% moved cells counts placed cells.
+The requirements estimated about 24,000 cells for each partition and 12,000 for the top's own logic, 108,000 in
+all. The counts below replace those estimates. They are standard cells without the SRAMs, measured by ``make
+check-cells`` on each level's synthesized netlist and on its placed and final databases. Placed and final counts
+leave out taps (3,688 in a lane and 8,045 in the top) and fill, as sign-off counts them, and an ECO's limit of 2%
+moved cells counts placed cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 15 35
+   :widths: 22 16 16 16 16 14
+
+   * - level
+     - estimate
+     - synthesized
+     - without buffers and inverters
+     - placed
+     - final
+   * - ``chert_lane``, each
+     - 24,000
+     - 29,835
+     - 19,252
+     - 29,826
+     - 34,443
+   * - ``chert_rf``, own cells
+     - 12,000
+     - 13,889
+     - 9,554
+     - 18,526
+     - 24,129
+   * - block
+     - 108,000
+     - 133,229
+     - 86,562
+     - 137,830
+     - 161,901
+
+The lane was synthesized in run ``lane_place``, placed at the frozen outline in ``lane_final`` and finished in
+``lane_eco``, whose timing ECO changed threshold flavours only. The top's counts are those of ``top_strip``, whose
+placed count includes its 2,646 port buffers. From synthesis to the final database a lane gains 4,608 cells and the
+top 10,240, in clock buffers, repair and hold buffers, against the 1,700 and 8,000 that the plan allowed for.
+
+The units are the synthesized netlist's modules, which keep the hierarchy of the RTL. Their estimates share out the
+requirements' figures for each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 24 12 14 12
 
    * - unit
-     - level
-     - cells, estimate
-   * - intake, group table, packet decode
-     - top
-     - 2,500
-   * - constant file control and broadcast
-     - top
-     - 2,000
-   * - write-back arbiter
-     - top
-     - 3,500
-   * - return buffer control and headers
-     - top
-     - 4,000
-   * - lane broadcast capture, SRAM drivers
-     - lane
+     - modules
+     - estimate
+     - synthesized
+     - flops
+   * - lane broadcast capture, SRAM drivers and pipeline control
+     - ``chert_lane``, ``u_control``
      - 3,000
+     - 1,082
+     - 417
    * - write queues and hazard bypass
-     - lane
+     - ``gen_bank[0:3].u_write_queue``
      - 5,000
-   * - crossbar and read registers
-     - lane
+     - 10,028
+     - 2,816
+   * - crossbar, bank select, bypass merge and read registers
+     - ``gen_source[0:2].u_crossbar``, ``u_read_stage``
      - 3,000
+     - 7,682
+     - 384
    * - operand collectors (eight entries) and output
-     - lane
+     - ``u_collector``
      - 13,000
-   * - repeaters and hold buffers after placement
+     - 9,502
+     - 3,567
+   * - constant sets
+     - ``u_constant_sets``
+     - none
+     - 1,541
+     - 768
+   * - lane
+     -
+     - 24,000
+     - 29,835
+     - 7,952
+   * - intake, group table, packet decode and reset
+     - ``chert_rf``, ``u_intake``, ``u_group_table``, ``u_decode``, ``u_reset``
+     - 2,500
+     - 2,019
+     - 690
+   * - constant file control and broadcast
+     - ``u_constant_file``
+     - 2,000
+     - 1,183
+     - 426
+   * - write-back arbiter
+     - ``gen_writeback[0:3].u_writeback``, ``u_bank_schedule``
+     - 3,500
+     - 4,969
+     - 1,808
+   * - return buffer control and headers
+     - ``u_return_buffer``
+     - 4,000
+     - 5,718
+     - 1,593
+   * - top
+     -
+     - 12,000
+     - 13,889
+     - 4,517
+
+A partition synthesizes to 29,835 cells against the estimate of 24,000. It is sized at ``COLLECTOR_ENTRIES`` = 8,
+the only legal value that takes one operation a cycle (Operand collectors), so the count cannot be traded against
+throughput, and the measured count replaces the estimate. Most of the difference comes from the kit's flop.
+DFFHQNx1 has only an inverting output, and synthesis places an inverter behind nearly every flop (8,431 inverters
+for 7,952 flops in a lane, 3,749 for 4,517 in the top). Without buffers and inverters a partition has 19,252 cells
+and the top 9,554, both under their estimates. Among the units, the write queues and the read path come out at two
+to three times their estimates. Each of the four queues holds four entries of 140 bits and a registered bypass word
+(704 flops a bank). The read stage merges the bypass words into all four banks' 128-bit read data and selects a bank
+for each of the three sources. The collectors come out under theirs.
+
+Revisions
+---------
+
+The block is delivered in three revisions with the same pins. Revision base is the frozen design, which ``make``
+rebuilds from its RTL and scripts, and these stay as they are. Two changes arrived after netlist freeze and are made
+as ECOs on the routed database. Each is a script on that database, with its RTL and test changes as a patch that
+``make`` applies to a copy of the frozen sources, and each has a sign-off configuration of its own with the same
+limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 22 10 24
+
+   * - revision
+     - change
+     - levels
+     - built on
+     - sign-off configurations
+   * - base
+     - none, the frozen design
      - both
-     - about 8,000 at the top and 1,700 a lane, not in the totals
-   * - total
-     - block
-     - 24,000 a lane and 12,000 for the top, 108,000 in all
+     -
+     - ``chert_lane``, ``chert_rf``
+   * - eco1
+     - newest pending write in the hazard bypass
+     - lane, and the top with the new lane
+     - base
+     - ``chert_lane-eco1``, ``chert_rf-eco1``
+   * - eco2
+     - out-of-range flag in STATUS bit 5
+     - top
+     - eco1
+     - ``chert_rf-eco2``
 
-Late changes designed in
-------------------------
+Revision eco2 therefore holds both changes. Revision eco1 is a complete hand-off of its own, because error reporting
+awaits the console customer's approval. A rule in this specification, in Interface or in Integration notes holds in
+every revision unless it names the revisions in which it holds, and a rule that holds from revision eco1 on holds in
+eco2 as well.
 
-After netlist freeze two changes arrive as ECOs on the routed database, and the base and both ECO revisions are
-delivered. Floorplan, macros, pins, power grid and clock tree are frozen. An ECO may add cells and move at most 2%
-of the placed cells of each level, and its new flops join existing clock-gate leaves and scan chains. The frozen
-design's RTL and scripts stay as they are. Each ECO is a script on the routed database, with its RTL and test
-changes as a patch, and has a sign-off configuration of its own with the same limits.
+Floorplan, macros, pins, power grid and clock tree are frozen. An ECO may add cells and move at most 2% of the
+placed cells of each level, and a new flop joins an existing clock leaf and scan chain. The base design was prepared
+for both changes. The floorplan leaves placement room beside the read registers and beside the intake logic. The
+configuration read path and STATUS bit 5 are in the base netlist, because no pin may be added after the freeze, and
+the configuration read of the group table shares the multiplexer that looks up an operation's base and limit, so the
+limit of each operation's group is present for the compare (Design review, DR-16).
 
-ECO 1 follows the sequencer's next stepping, which drops its stall on back-to-back writes to one register. The
-bypass must then pick, per component and per source, the newest pending write whose mask covers that component,
-instead of assuming at most one hit. This is about 100 gates in the merge select, on the SRAM-to-crossbar path, in
-all four lanes. The merge select is a small module of its own, the select signals are decoded a cycle before the
-SRAM read, and the floorplan leaves placement room beside the read registers. With ECO 1 the 20-cycle spacing of
-writes to one register is no longer required.
+Revision eco1
+~~~~~~~~~~~~~
 
-ECO 2 makes the top compare every register source index and the destination index of each accepted operation with
-its group's limit in the intake stage, and set a sticky out-of-range flag in the spare STATUS bit 5, readable by a
-configuration packet. This is about 70 gates and one flop. The limit of each operation's group is already present
-through the shared lookup multiplexer, the configuration read path and the spare bit exist in the base netlist,
-since no pin may be added after the freeze, and the floorplan leaves room beside the intake logic.
+The sequencer's next stepping drops its stall on back-to-back writes to one register, so several writes to one
+register component can be pending in a bank together. The base merge, which ORs every hit, would then return a mix
+of their values. From revision eco1 on, the bypass takes for each source read, and for each register component, the
+newest pending write whose address matches and whose mask covers that component. The outcome at the ports is the
+visibility rule, which does not change. Interface, Write-back, defines the newest write and works through the cases
+of several writes in flight. The 20-cycle spacing of writes to one register holds in revision base only
+(Integration notes, Sequencer and sender obligations).
+
+The newest write is the one that entered last, and the write queue as built keeps that order. A lane's write-back
+bus brings one write a cycle. A bank's write becomes pending in the lane's capture register three edges after it
+entered, joins the queue behind the writes already there, and is written into the SRAM from the head of the queue.
+Entry, arrival in the queue and the bank write therefore follow one order, and every pending write is newer than
+every write of its bank already in the SRAM. The newest pending write that covers a component is thus the newest of
+all the writes that the source sees, and where no pending write covers it the SRAM already holds the newest. The
+sequencer's issue order does not reach the block, so the ALU must keep it for the results to one register
+(Integration notes, Sequencer and sender obligations).
+
+Return thread writes need no change. A return is placed only into an empty bank queue and at a free bank edge
+(Returns and credits), so it is never pending beside another write, and no read compares against it while it is
+pending. Its place in the order is the cycle in which the top places it.
+
+Revision eco2
+~~~~~~~~~~~~~
+
+Pending the console customer's approval of error reporting, the top compares the register indices of each accepted
+operation with the limit of its group, and sets the sticky STATUS bit 5 (``OUT_OF_RANGE``) when one is above it.
+Interface, Range check, gives the indices compared, the compare, the edge at which the bit sets and its read and
+clear. The operation itself runs as in the other revisions. The check is made in the top, which holds the group
+table and sees every operation once, rather than four times in the lanes.
+
+Implementation notes
+~~~~~~~~~~~~~~~~~~~~
+
+In revision eco1 the pick is made in ``chert_lane_merge_select`` of each of the lane's four write queues, over the
+five candidates of the base: the capture register and the queue's four entries. The capture register is newer than
+every entry, and an entry is newer the farther it follows the head pointer in ring order, so the age order comes
+from the queue's existing head pointer, which the merge select takes as a new input. A candidate is selected for a
+component when it matches, covers the component and no newer matching candidate covers it. The selects are then
+one-hot in each component, and the data multiplexers, the hit mask and the bypass registers stay as they are. The
+change adds no flop. The lane is hardened once, so the one ECO serves all four instances. The top's own netlist is
+unchanged in eco1, and its database takes the eco1 lane's abstract and timing views and is signed off again, with
+the flat timing run across both levels.
+
+The pick is decoded in the cycle before the read edge, together with the address compare, and is registered with
+the bypass data at the read edge. It lengthens the path from the pending-write registers and the read address to
+the bypass registers, which holds no SRAM delay. Nothing is added after the SRAM output, where the read stage keeps
+its one merge multiplexer, so the read-stage budget of Timing budgets holds in every revision. The gates are placed
+in the room beside the read registers, in the lane's SRAM-to-crossbar region but not on that path.
+
+The requirements estimate the pick at about 100 gates. Each of the four queues needs its own. It takes six age
+relations decoded from the head pointer, and for each of its 16 entry selects (four entries, four components) a term
+that clears the select on a hit of the capture register or of a newer entry, at about four cells. That is about 70
+cells a queue and 280 a lane, an estimate that the count on the eco1 netlist replaces.
+
+In revision eco2 the compare sits in the intake stage, between the edge at which an operation enters and the next,
+after the group lookup. Its inputs are all in the base netlist: the intake registers (source indices and constant
+flags, destination index and mask, active bit), the order check's accept and the limit from the group table's shared
+lookup. Four 8-bit compares against the limit, their qualification and the OR into the flag come to about 70 cells.
+The compare cannot move to the next stage, where the base additions are made, because the decode register keeps the
+base but not the limit and the ECO has one flop. The base design moved the additions out of the intake stage so that
+it carries the lookup alone, and the compare adds about six gate levels after the lookup there, which the eco2
+timing run checks. The result joins the next state of the STATUS flops as the other events do. The STATUS input of
+bit 5 of the configuration read multiplexer, a constant 0 in base and eco1, takes the flag. That bit of the
+multiplexer exists already, because it carries bit 5 of the GROUP register's base.
+
+The flag's one flop is clocked from the ungated leaf that clocks the other STATUS flops, and has their synchronous
+reset. Each of the top's gated leaves opens only for some transfers (a constant's first beat, a group write, a
+return header, an operation's launch, a write-back), and none opens for both every operation and every STATUS read,
+so a flop on one of them would miss the set or the clear. The ungated leaf is an existing leaf, as the ECO rules
+require, and the new sink on the frozen clock tree is named as an exception in the frozen check of
+``chert_rf-eco2``, with this reason. The flop joins one of the top's existing scan chains beside the STATUS flops
+(Integration notes, Scan).
+
+Verification of the revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each revision keeps every run of the base testbench and adds its own, which are named only in that revision's
+sign-off configurations, so that the base's sign-off does not change. A new run must fail on the revision that it
+is built on, which shows that it reaches the change. The mutants check passes on each revision's configuration, and
+a mutant that survives in the changed logic gets a better test.
+
+For eco1 the write queue model is changed and checked before the RTL patch is written. It drops its assumption that
+two writes to one register component are never pending at once and its check that the merge finds at most one hit,
+and it checks the newest pick against the visibility rule. The reference model takes several pending writes to one
+register, where the base's reports a broken sequencer rule.
+
+Run ``newest_write`` is in ``chert_lane-eco1``, ``chert_rf-eco1`` and ``chert_rf-eco2``. Every outcome is the one
+that Interface, Write-back, gives.
+
+1. Two ALU writes with full masks to one register in consecutive cycles, and an operation that names the register in
+   all three sources entering one cycle before the first write, with it, with the second and two cycles after it.
+2. Consecutive instructions at full rate that each read one register in all three sources and write it with a full
+   mask, once with the results four cycles apart and once with them bunched into consecutive cycles, in every slot.
+3. Overlapping masks (xyzw then xy, and xy then yz), read in every cycle from the first write's entry until both
+   are in the SRAM, so that each source meets the writes in the capture register, in the queue and written.
+4. Disjoint masks (xy then zw). This case passes on revision base as well.
+5. Three writes to one register (xyzw, xz, x) in consecutive cycles, with an operation entering with the first whose
+   three sources see one, two and three of them.
+6. A newer write whose mask leaves out a component, and one with a zero mask, beside an older pending write that
+   covers the component.
+7. Four writes to one register pending at once, the most that the drop rule lets a bank hold, repeated with the
+   queue's head at each of its four entries, so that the age order is checked across the wrap of the ring.
+8. Swizzled sources (reversed and broadcast, with negate and absolute value) over writes with overlapping masks, so
+   that each output component takes its input component's own newest write.
+9. A result dropped with ``QUEUE_OVERRUN`` among writes to one register. Reads see the newest result that was
+   taken.
+10. Writes from two groups whose base plus index give one bank address, and writes to the same index in the other
+    banks and lanes, which stay apart.
+11. A return with a partial mask placed between two ALU writes to its register, reads by all three sources in every
+    cycle from the first ALU write's entry to ten cycles after the last write, and an ALU result entering just after
+    the return's credit.
+12. Two returns to one register, with reads after each completes.
+13. Reset in mid-traffic with three writes to one register pending. The register is undefined until it is written
+    again, and is then written and read correctly.
+14. The full-rate workload with every instruction reading and rewriting the register that the one before wrote, with
+    random masks and bunched results, checked against the reference model, with the operand figures of ``workload``
+    (1536 bits a cycle, 9 cycles).
+
+Cases 1, 3, 5, 6, 7, 8 and 9 must fail on revision base, whose merge ORs the hits.
+
+Run ``range_check`` is in ``chert_rf-eco2``, and ``newest_write`` passes there as well. Every outcome is the one
+that Interface, Range check, gives.
+
+1. After reset, with every limit at 255, instructions that use index 255 in every source and the destination leave
+   the bit at 0.
+2. With a limit of 15, index 15 and then index 16 in each source position and in the destination in turn, each
+   instruction followed at once by a STATUS read that returns the bit and by a second read that returns 0.
+3. Limits of 0 and 254, with the indices on either side of them.
+4. The indices left out: constant sources with addresses 0x0FF and 0x1FF, a register source with bit 8 set and bits
+   7 to 0 within the limit, and a destination index above the limit with a zero mask. None sets the bit.
+5. An instruction with every thread inactive and its indices above the limit, which leaves the bit at 0, and one with
+   only thread 3 active, which sets it at the edge after its slot-3 operation entered.
+6. Operations dropped by the order check with indices above the limit, which set only their own status bits.
+7. A group write that lowers the limit and one that raises it, each followed at once by an instruction with an index
+   between the old and the new limit, and instructions of another group between them, which keep their own limit.
+8. A STATUS read in the cycle after an out-of-range instruction, which returns and clears the bit, and an
+   out-of-range instruction in the cycle after a read, which only the next read returns. Other status events at the
+   read's clear edge, with the bit set.
+9. Out-of-range instructions, whose operands and write-backs match the reference model with bank addresses taken
+   modulo 256, including a group whose base plus limit passes 255, which never sets the bit.
+10. Reset with the bit set, which clears it, and an out-of-range instruction at edge 4 after reset, which sets it.
+11. GROUP and RETURNS reads around out-of-range instructions, with bit 5 of a GROUP read still the base's bit 5.
+
+Run ``range_check`` must fail on revision eco1, where bit 5 reads 0. The scan shift simulation and the four-state
+simulation run on the eco2 netlist as on the others.
 
 Verification
 ------------

@@ -44,15 +44,18 @@ row of `signoff/pending`.
 | operand latency | 9 cycles | 9 (bench figure `operand_latency_cycles`) | `signoff run`, bench |
 | partition utilization | 46% within two points, final database | 45.3% | `lane_eco` |
 | channels between partitions | at most 12 um | 6.48 um | `top_strip` |
+| partitions on the south edge | each partition's south edge on the block's south edge | departs from the requirements. The lanes stand on a 4.32 um strip of operand port buffers (2,025 um², 1.7% of the block), since no cell of the top fits between an abutted lane pin and its block pin and sign-off wants a buffer at every switching port. Each buffer adds 30.0 to 38.0 ps at SS, and the operand outputs keep 398 ps of slack in their 400 ps budget | `top_strip` |
 | routing layers | partitions M1 to M6, top to M7 | lane on M2 to M6, top to M7, no router violation at either level | `lane_eco`, `top_strip` |
 | DRC | no class of error beyond a stock block's | 0 judged violations at both levels | `lane_eco`, `top_strip` |
 | SLVT share | at most 35% of cells | lane 28.8% placed, 25.3% final; top 12.3% placed | `lane_eco`, `top_strip` |
 | static IR drop | 1.0% partition, 2.0% top | lane 0.59%; top VSS 2.46%, VDD met | `lane_eco`, `top_strip` |
-| cells, lane | about 24,000 (estimate) | 29,835 synthesized, 19,252 without buffers and inverters; 34,443 final without fill | `lane_eco` |
-| cells, top | about 12,000 of its own (estimate) | 13,889 synthesized, 9,554 without buffers, inverters and ties; 26,571 placed | `top_strip` |
+| cells, lane | about 24,000 (estimate) | 29,835 synthesized (19,252 without buffers and inverters), 29,826 placed and 34,443 final without taps and fill | `lane_place`, `lane_final`, `lane_eco` |
+| cells, top | about 12,000 of its own (estimate) | 13,889 synthesized (9,554 without buffers, inverters and ties), 18,526 placed and 24,129 final without taps and fill | `top_strip` |
 
 Figures name the record under `runs/` that made them. The SRAM views are typical-only abstracts, so every timing
-figure through an SRAM is an estimate.
+figure through an SRAM is an estimate. Both levels come out above the requirements' cell estimates mainly because
+the kit's flop has only an inverting output, so synthesis adds an inverter behind nearly every flop (Chert-RF
+specification, Size).
 
 ## Tools
 
