@@ -34,3 +34,22 @@ cause and the fix. The ``lane_cts`` hold figure is at FF after repair at global 
 Every sign-off row is a whole ``signoff run`` in both modes at every corner. ``top_final`` was first judged by
 ``--only timing`` and then by a whole run, whose misses its record lists. Flat timing of both levels, which the
 command does not make, is in the records: ``top_strip`` misses hold by 53.9 ps at SS there.
+
+Pictures
+--------
+
+``make pictures`` draws both levels from their final databases with ``scripts/layout_picture.py`` and writes the
+pictures below, which are generated files. ``PICTURE_LANE_DB`` and ``PICTURE_TOP_DB`` name the databases, by
+default the lane's timing ECO variant and the top's base run. Fill and decap cells are left out, and macros, the
+lanes in the top among them, are drawn as named outlines.
+
+==========================  ==============  ==========================================================================
+picture                     run             shows
+==========================  ==============  ==========================================================================
+``chert_lane_units.png``    `lane_eco`_     cells by unit, with port, repair and clock buffers kept apart
+``chert_lane_clock.png``    `lane_eco`_     clock wires (ungated and gated), clock buffers, gates and dummy loads
+``chert_lane_power.png``    `lane_eco`_     supply rails, via patches and straps, coloured by layer
+``chert_rf_units.png``      `top_strip`_    cells by unit, with port, repair and clock buffers kept apart
+``chert_rf_clock.png``      `top_strip`_    clock wires (ungated and gated), clock buffers, gates and dummy loads
+``chert_rf_power.png``      `top_strip`_    supply rails, via patches and straps, coloured by layer
+==========================  ==============  ==========================================================================

@@ -1,6 +1,6 @@
 POST_LAYOUT_OUT = build/post_layout
 
-.PHONY: flat-timing check-layout post-layout-bad
+.PHONY: flat-timing check-layout post-layout-bad pictures
 
 # flat timing of both levels from their sign-off runs' final netlists and parasitics
 LANE_SIGNOFF_OUT ?= build/signoff/chert_lane
@@ -49,3 +49,41 @@ post-layout-bad:
 	    { echo "post-layout-bad: the layout check missed '$$miss'"; exit 1; }; \
 	done
 	@echo "post-layout-bad: flat timing and the layout check failed on their bad inputs, as they must"
+
+# Layout pictures of both levels' final databases, written under runs/. A database is written as
+# DEF under the post-layout folder first, a DEF is read as it stands.
+PICTURES_OUT = $(POST_LAYOUT_OUT)/pictures
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PICTURE_LANE_DB ?= build/chert_lane/results/asap7/chert_lane/$(LANE_VARIANT)/6_final.odb
+PICTURE_TOP_DB ?= build/chert_rf/results/asap7/chert_rf/base/6_final.odb
+PICTURE_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_TECH_LEF = $(PICTURE_LEF_DIR)/asap7_tech_1x_201209.lef
+PICTURE_LANE_ABSTRACT ?= build/chert_lane_views/chert_lane.lef
+PICTURE_LANE_LEFS = $(PICTURE_TECH_LEF) $(LANE_LEFS)
+PICTURE_TOP_LEFS = $(PICTURE_TECH_LEF) $(filter-out %/fakeram7_256x32.lef,$(LANE_LEFS)) \
+	$(PICTURE_LEF_DIR)/fakeram_256x128.lef $(PICTURE_LEF_DIR)/fakeram7_64x256.lef $(PICTURE_LANE_ABSTRACT)
+
+picture_def = $(if $(filter %.odb,$(1)),$(PICTURES_OUT)/$(2).def,$(1))
+PICTURE_LANE_DEF = $(call picture_def,$(PICTURE_LANE_DB),chert_lane)
+PICTURE_TOP_DEF = $(call picture_def,$(PICTURE_TOP_DB),chert_rf)
+
+define picture_def_rule
+$(1): $(2)
+	mkdir -p $$(@D)
+	echo 'read_db $$<; write_def $$@.partial' > $$@.tcl
+	timeout 600 openroad -no_init -no_splash -exit -threads 1 $$@.tcl
+	mv $$@.partial $$@
+endef
+
+ifneq ($(filter %.odb,$(PICTURE_LANE_DB)),)
+$(eval $(call picture_def_rule,$(PICTURE_LANE_DEF),$(PICTURE_LANE_DB)))
+endif
+ifneq ($(filter %.odb,$(PICTURE_TOP_DB)),)
+$(eval $(call picture_def_rule,$(PICTURE_TOP_DEF),$(PICTURE_TOP_DB)))
+endif
+
+pictures: $(PICTURE_LANE_DEF) $(PICTURE_TOP_DEF)
+	$(PICTURE_PYTHON) scripts/layout_picture.py --def $(PICTURE_LANE_DEF) $(addprefix --lef ,$(PICTURE_LANE_LEFS)) \
+	  --units runs/chert_lane_units.png --clock runs/chert_lane_clock.png --power runs/chert_lane_power.png
+	$(PICTURE_PYTHON) scripts/layout_picture.py --def $(PICTURE_TOP_DEF) $(addprefix --lef ,$(PICTURE_TOP_LEFS)) \
+	  --units runs/chert_rf_units.png --clock runs/chert_rf_clock.png --power runs/chert_rf_power.png
