@@ -230,3 +230,95 @@ landed, its specification and its run records. The columns are those of the tabl
      - ``make check-cells`` on the synthesized netlists and the placed and final databases (``lane_place``,
        ``lane_final``, ``lane_eco``, ``top_strip``)
      - closed
+
+Review of the revisions
+-----------------------
+
+Rows E1-1 to E1-3 and E2-1 are the findings of the review of revisions eco1 and eco2. It worked the requirements'
+two changes cycle by cycle through Chert-RF specification (Revisions), Interface (Write-back, Range check,
+Configuration packets and Where requests meet) and Integration notes (Sequencer and sender obligations, Scan), and
+checked them against the frozen RTL and the final databases of both levels. The columns are those of the tables
+above. A row stays open until the specification takes its fix and the run named exists and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 27 7 30 22 8
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - E1-1
+     - The pick lengthens a path that the text does not budget. It runs from the lane's capture registers
+       through the source-0 bank decode, the address compare and the merge select into the bypass data
+       registers. On the lane's final database, timed with its SS parasitics and the sign-off constraints of
+       mode ``func``, that path (``u_control/capture_active`` to ``gen_bank[0].u_write_queue/bypass_data[69]``)
+       has 30.4 ps of setup slack, and 43.3 ps in bank 1. 47 of the 512 bypass data endpoints have less than
+       60 ps. Before the lane's timing ECO it was the lane's worst path, at -17.0 ps (``lane_final``). Each
+       select must wait for the match of every newer candidate, so the pick adds at least one gate level after
+       the match, and the stages already on the path take 22 to 69 ps each. The path from the SRAM to the read
+       register, where the requirements place the gates, has 379 ps of slack. The text's statement that the
+       read-stage budget holds is true, but it does not cover the path that the change lengthens.
+     - serious
+     - Give the compare-to-bypass path a row in Timing budgets, with its measured slack and the depth that the
+       pick adds. State that the gates sit in the merge select, as the requirements say, but off the
+       SRAM-to-crossbar timing path, and give these figures as the reason. Build each select so that the match
+       bits are its only late inputs. The age relations and the newer candidates' masks are registered state
+       and can be combined before the match arrives, which leaves one gate after it. If the eco1 timing run
+       still misses, faster threshold flavours go first on the bank decode ahead of the compare (270 ps from
+       ``capture_active`` to the read address), by the method of the lane's timing ECO.
+     - ``signoff run`` timing of ``chert_lane-eco1`` (setup at SS) and the flat timing run of
+       ``chert_rf-eco1``. ``newest_write`` covers the function
+     - open
+   * - E1-2
+     - Interface, Write-back, allows any number of writes to one register to be pending at once from revision
+       eco1 on, but the drop rule still limits a bank to four. Take six results to R in bank 0 of one lane,
+       entering in cycles c to c+5 while bank 0 is read at three edges in four, with free edges at c+3 and c+7.
+       The first is written at c+7. The sixth then finds four older writes pending after edge c+8 and is
+       dropped with ``QUEUE_OVERRUN``, so R holds the fifth. The table row in which C (n+2, x) is dropped names
+       only A and B as pending. Those two alone cannot cause the drop, which needs four older writes of the bank.
+     - minor
+     - Say in Write-back that from revision eco1 on, writes to one register may enter in any cycles and be
+       pending together within the four pending writes that a bank holds. A result dropped with
+       ``QUEUE_OVERRUN`` is not a write. Add to the row with C dropped that two older writes of the bank, to
+       other registers, are still pending.
+     - ``newest_write`` case 9, with a burst of six results to one register at full rate
+     - open
+   * - E1-3
+     - Cases 6, 7 and 9 of ``newest_write`` must fail on revision base, but they name no masks that overlap.
+       Four pending writes with masks x, y, z and w (case 7), or A (z), B (xyw) and a zero mask (case 6), give
+       disjoint hits, whose OR is the right value, so a run written to the cases' words can pass on base. Case
+       9 passes on base in the same way when the results taken are disjoint.
+     - minor
+     - Name the masks. Case 6 uses A (xyzw), B (xyw) and C with a zero mask, and reads x and z. Case 7 uses
+       xyzw, xyz, xy and x. Case 9 uses A (xyzw), B (y) and C (x) dropped, with two older writes of the bank to
+       other registers pending, as in the Interface row.
+     - ``newest_write`` cases 6, 7 and 9 on revision base (must fail) and on eco1 (must pass)
+     - open
+   * - E2-1
+     - The requirements compare each source and destination index with the group's limit, but Range check leaves
+       out operations with ``op_active`` low. The four operations of an instruction carry the instruction's
+       fields. With a limit of 15, an instruction with every thread inactive and index 16 in source 0 therefore
+       leaves the bit at 0, and ``range_check`` case 5 expects that. The text gives a reason (the thread reaches
+       no bank) but does not state the exclusion as a departure from the requirements.
+     - minor
+     - Compare every accepted operation whatever ``op_active``. This is the requirements' wording and saves the
+       qualifying gate. If the exclusion stays, Range check states it as a reading of the requirements, with
+       its reason, so that the approval of error reporting covers it.
+     - ``range_check`` case 5
+     - open
+
+The review found no fault in the following cases. For eco1 these were writes to one register in consecutive
+cycles and one or two cycles apart, with full, overlapping and disjoint masks, read by all three sources of one
+operation from a cycle before the first write until both were in the SRAM. It also covered three writes (xyzw, xz,
+x) met in the capture register and the queue, and the age order from the head pointer, which holds because a read
+edge never pops. A return placed between two ALU writes never meets a compare, and reset with writes pending drains
+them in order. The count of about 280 cells a lane is needed because up to three banks are read in one cycle, and
+the ALU must keep the issue order because results carry no tag. For eco2 the cases were the compare at the limit,
+one above it and at 255, constant sources, bit 8 of a register source and zero-mask destinations. They also
+included dropped operations, a group write followed at once by an operation, a group whose base plus limit passes
+255, and the STATUS read and clear, which can never meet an out-of-range operation at one edge. The reset value,
+the flop on the ungated leaf and its scan chain were checked too. The intake's lookup paths have 429 to 451 ps of
+setup slack at SS on the top's final database, which leaves room for the compare.
