@@ -4,7 +4,7 @@ FLOW_THREADS ?= 8
 # the platform assigns DONT_USE_CELLS, so only the command line can extend it
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-LANE_WORK_HOME = $(CURDIR)/build/chert_lane
+LANE_WORK_HOME ?= $(CURDIR)/build/chert_lane
 LANE_RESULTS = $(LANE_WORK_HOME)/results/asap7/chert_lane/base
 # ORFS runs serially: under a parallel make its floorplan rules race, since 2_1_floorplan.sdc has no rule of
 # its own and appears only as a side product of 2_1_floorplan.odb

@@ -46,7 +46,9 @@ export LANE_PLACED_GROWTH = 5.1
 export LANE_CHAINS = 4
 export SCAN_CHAINS = $(LANE_CHAINS)
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/3_3_place_gp_chains.tsv
-export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+# Global placement pulls the port buffers towards their loads, and the wire from the port then breaks
+# the input slew limit. Each goes back next to its port before the chains are stitched.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/release_blockages.tcl
 
 # clock tree
@@ -54,8 +56,11 @@ export PRE_CTS_TCL = $(FLOW_COMMON)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 
-# hold repair aims at the few picoseconds that flat timing of the block in the top loses
-export HOLD_SLACK_MARGIN = 6
+# Hold repair aims past the few picoseconds that flat timing of the block in the top loses. At a
+# margin of 6 ps the run lane_final still missed hold at FF by 6.9 ps once routed and extracted,
+# and its setup at SS by 17 ps.
+export HOLD_SLACK_MARGIN = 14
+export SETUP_SLACK_MARGIN = 10
 
 # routing
 export MAX_ROUTING_LAYER = M6
@@ -65,6 +70,7 @@ LANE_RESULTS_DIR = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FL
 $(LANE_RESULTS_DIR)/2_1_floorplan.odb: $(FLOW_COMMON)/floorplan.tcl $(FLOW_COMMON)/scan_swap.tcl
 $(LANE_RESULTS_DIR)/2_2_floorplan_macro.odb: $(FLOW_COMMON)/floorplan.tcl
 $(LANE_RESULTS_DIR)/2_4_floorplan_pdn.odb: $(FLOW_COMMON)/pdn.tcl
-$(LANE_RESULTS_DIR)/3_3_place_gp.odb: $(FLOW_COMMON)/scan_stitch.tcl
+$(LANE_RESULTS_DIR)/3_3_place_gp.odb: $(FLOW_COMMON)/global_place.tcl $(FLOW_COMMON)/port_buffers.tcl \
+	$(FLOW_COMMON)/ports.tcl $(FLOW_COMMON)/scan_stitch.tcl
 $(LANE_RESULTS_DIR)/3_5_place_dp.odb: $(FLOW_COMMON)/release_blockages.tcl
 $(LANE_RESULTS_DIR)/4_1_cts.odb: $(FLOW_COMMON)/pre_cts.tcl $(FLOW_COMMON)/post_cts.tcl

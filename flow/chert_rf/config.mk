@@ -74,13 +74,8 @@ export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
 # buffering takes the smallest buffer, which is the HB delay cell that hold repair needs here.
 export PLACE_DENSITY = 0.40
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
-export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/check_supplies.tcl
-
-# Repair keeps a margin under the limits, since placement estimates read lower slew and load than
-# the routed wires.
-export SLEW_MARGIN = 10
-export CAP_MARGIN = 10
 
 # clock tree
 # The builder itself buffers long branches every 60 um and counts them in its balance. Left to the

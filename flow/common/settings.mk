@@ -23,6 +23,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # scan
 export SCAN_BUFFER = $(word 1,$(MIN_BUF_CELL_AND_PORTS))
 
+# Repair keeps a margin under the limits, since placement estimates read lower slew and load than
+# the routed wires.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
