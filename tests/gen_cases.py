@@ -1290,9 +1290,13 @@ def resets() -> Run:
     run.instruction(run.build(src=[5, 36, 8], dst=0, mask=0))
     run.idle(12)
 
-    # minimum-length resets from random states
+    # minimum-length resets from random states, with every group written away from its reset values. Group 0
+    # keeps base 0 and a limit above the stream's indices, because the stream runs in group 0.
     for round_ in range(4):
         run.wait_credits(run.rng.randrange(8, 64))
+        run.group_write(0, 0, run.rng.randrange(31, 255))
+        for group in range(1, 16):
+            run.group_write(group, run.rng.randrange(1, 256), run.rng.randrange(255))
         run.sender.random(run.rng, 6, range(32, 48))
         run.stream(dict(full, active=0.8), run.rng.randrange(30, 90), gap=0.1, packets=0.05)
         run.rst_n = 0
@@ -1305,6 +1309,12 @@ def resets() -> Run:
         run.instruction(run.build(src=[10 + round_, 1, 2], dst=0, mask=0))
         run.idle(8)
         run.readback(range(0, 12))
+
+        # the group table is back at base 0 and limit 255
+        run.readback(range(12, 18), group=run.rng.randrange(1, 16))
+        for group in range(16):
+            run.read(REG_GROUP, group=group)
+        run.idle(2)
 
     # reset in each cycle of a return: the top's reset edge falls offset cycles after the first beat
     for offset in (-1, 0, 1, 2, 3, 4):
