@@ -18,3 +18,23 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {[llength $::sram_clock_pins] != 4} {
   utl::error FLW 951 "expected 4 top SRAMs, found [llength $::sram_clock_pins]"
 }
+
+# The lanes' clk pins leave the net too: left on it, the builder balances the register tree
+# against the lanes' insertion delay with chains of delay buffers (seventeen in series in the
+# next run at global route, about 700 ps of insertion at SS). They get a trunk of their own
+# after the tree is built (clock_trunk.tcl).
+set ::lane_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "chert_lane"} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 954 "lane [$inst getName] has no clock net"
+  }
+  lappend ::lane_clock_pins [list $iterm [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+if {[llength $::lane_clock_pins] != 4} {
+  utl::error FLW 949 "expected 4 lanes, found [llength $::lane_clock_pins]"
+}
