@@ -11,7 +11,7 @@ all: signoff
 # the lane's final database: the timing ECO's variant on top of the routed base
 LANE_VARIANT ?= eco
 
-include $(wildcard flow/flow.mk flow/top.mk flow/eco.mk model/murphi/model.mk scripts/checks.mk scripts/post_layout.mk)
+include $(wildcard flow/flow.mk flow/top.mk flow/eco.mk model/murphi/model.mk scripts/checks.mk scripts/post_layout.mk eco/eco.mk)
 
 SIGNOFF_CORES ?= 4
 

@@ -262,13 +262,13 @@ above. A row stays open until the specification takes its fix and the run named 
        register, where the requirements place the gates, has 379 ps of slack. The text's statement that the
        read-stage budget holds is true, but it does not cover the path that the change lengthens.
      - serious
-     - Give the compare-to-bypass path a row in Timing budgets, with its measured slack and the depth that the
-       pick adds. State that the gates sit in the merge select, as the requirements say, but off the
-       SRAM-to-crossbar timing path, and give these figures as the reason. Build each select so that the match
-       bits are its only late inputs. The age relations and the newer candidates' masks are registered state
-       and can be combined before the match arrives, which leaves one gate after it. If the eco1 timing run
-       still misses, faster threshold flavours go first on the bank decode ahead of the compare (270 ps from
-       ``capture_active`` to the read address), by the method of the lane's timing ECO.
+     - Timing budgets (Bypass select) gives the path stage by stage as measured in ``lane_eco``, its 30.4 ps
+       of slack, and the one gate level and 29.7 ps that the pick adds on the synthesized lane. Revisions
+       (Implementation notes) states that the gates sit in the merge select, as the requirements say, but off
+       the SRAM-to-crossbar timing path, which keeps 379 ps, and gives these figures as the reason. The age
+       relations and the newer candidates' masks are combined in ``chert_lane_merge_age`` from registered
+       state, so that the match bits are each select's only late inputs. If the eco1 timing run still misses,
+       faster threshold flavours go first on the bank decode ahead of the compare.
      - ``signoff run`` timing of ``chert_lane-eco1`` (setup at SS) and the flat timing run of
        ``chert_rf-eco1``. ``newest_write`` covers the function
      - open
@@ -280,10 +280,10 @@ above. A row stays open until the specification takes its fix and the run named 
        dropped with ``QUEUE_OVERRUN``, so R holds the fifth. The table row in which C (n+2, x) is dropped names
        only A and B as pending. Those two alone cannot cause the drop, which needs four older writes of the bank.
      - minor
-     - Say in Write-back that from revision eco1 on, writes to one register may enter in any cycles and be
-       pending together within the four pending writes that a bank holds. A result dropped with
-       ``QUEUE_OVERRUN`` is not a write. Add to the row with C dropped that two older writes of the bank, to
-       other registers, are still pending.
+     - Write-back says that from revision eco1 on, writes to one register may enter in any cycles and with any
+       masks, and that all the pending writes of a bank, four at most under the drop rule, may be writes to one
+       register. The drop rule already says that a dropped result is not a write. The row with C dropped says
+       that two older writes of the bank, to other registers, are still pending beside A and B.
      - ``newest_write`` case 9, with a burst of six results to one register at full rate
      - open
    * - E1-3
@@ -292,9 +292,10 @@ above. A row stays open until the specification takes its fix and the run named 
        disjoint hits, whose OR is the right value, so a run written to the cases' words can pass on base. Case
        9 passes on base in the same way when the results taken are disjoint.
      - minor
-     - Name the masks. Case 6 uses A (xyzw), B (xyw) and C with a zero mask, and reads x and z. Case 7 uses
-       xyzw, xyz, xy and x. Case 9 uses A (xyzw), B (y) and C (x) dropped, with two older writes of the bank to
-       other registers pending, as in the Interface row.
+     - The cases name their masks. Case 6 uses A (xyzw), B (xyw) and C with a zero mask, and reads x and z.
+       Case 7 uses xyzw, xyz, xy and x. Case 9 uses A (xyzw), B (y) and C (x) dropped, with two older writes
+       of the bank to other registers pending, as in the Interface row, and then six results with overlapping
+       masks, of which the sixth is dropped.
      - ``newest_write`` cases 6, 7 and 9 on revision base (must fail) and on eco1 (must pass)
      - open
    * - E2-1
@@ -304,9 +305,10 @@ above. A row stays open until the specification takes its fix and the run named 
        leaves the bit at 0, and ``range_check`` case 5 expects that. The text gives a reason (the thread reaches
        no bank) but does not state the exclusion as a departure from the requirements.
      - minor
-     - Compare every accepted operation whatever ``op_active``. This is the requirements' wording and saves the
-       qualifying gate. If the exclusion stays, Range check states it as a reading of the requirements, with
-       its reason, so that the approval of error reporting covers it.
+     - Every accepted operation is compared whatever ``op_active``, as the requirements word it, and the
+       compare has no qualifying gate for it. Range check states this with its reason, the implementation notes
+       leave the active bit out of the compare's inputs, and ``range_check`` case 5 expects an instruction with
+       every thread inactive to set the bit.
      - ``range_check`` case 5
      - open
 

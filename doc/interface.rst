@@ -219,9 +219,8 @@ A bit that an event sets at edge k+1 stays set.
 Range check
 -----------
 
-From revision eco2 on, the top compares the register indices of every accepted operation with ``op_active`` high
-against the limit of its group, and sets ``OUT_OF_RANGE`` when an index is above that limit. The indices compared
-are:
+From revision eco2 on, the top compares the register indices of every accepted operation against the limit of its
+group, and sets ``OUT_OF_RANGE`` when an index is above that limit. The indices compared are:
 
 - bits 9s+7 to 9s of ``op_src_index`` for each source s whose ``op_src_const`` bit s is 0,
 - ``op_dst_index`` when ``op_dst_mask`` is not zero.
@@ -233,11 +232,11 @@ so a group write that entered before the operation applies to it.
 
 Other indices are left out. A constant source is not compared, because its index addresses the constant file and
 not the group's registers. Bit 9s+8 of a register source is ignored, as it is for the bank address. A destination
-with a zero mask writes nothing and is not compared. An operation with ``op_active`` low is not compared, because an
-inactive thread reads and writes no bank, so its indices cannot reach another group's registers. The four
-operations of an instruction carry the same indices, so an instruction is still reported through any active
-thread, and an instruction without one touches nothing and is not reported. Operations dropped by the order check
-reach no bank and are not compared.
+with a zero mask writes nothing and is not compared. Operations dropped by the order check reach no bank and are
+not compared. An operation with ``op_active`` low is compared like any other, as the requirements compare every
+source and destination index. Its thread reads and writes no bank, but the four operations of an instruction
+carry the same indices, so an instruction with an index above the limit is reported whichever of its threads are
+active, every thread inactive included.
 
 The bit is set at the edge after the operation entered (edge a+1 for an operation that entered in cycle a), as the
 order check's bits are, and reset clears it. A STATUS read reads and clears it as it does the other bits. A read
@@ -283,8 +282,9 @@ In revision base, two writes to one register of one lane with a component in com
 A write stays pending for at most 20 cycles, so the sequencer keeps such results 20 cycles apart. The top does not
 check this, and the value read while both are pending is undefined.
 
-From revision eco1 on, any number of writes to one register may be pending at once, with any masks and in any
-cycles, and the visibility rule holds for every source and component. A component comes from the newest write
+From revision eco1 on, writes to one register may enter in any cycles, consecutive ones included, and with any
+masks. A bank holds at most four pending writes under the drop rule above, and all of them may be writes to one
+register. The visibility rule holds for every source and component. A component comes from the newest write
 that covers it among the writes that the source sees, whether that write is still pending or already in the SRAM,
 and keeps its older value where none of them covers it. A write whose mask leaves out a component never supplies
 that component, however new it is. The outcome is the same while the writes are pending and after the bank has
@@ -360,7 +360,8 @@ A, and "old" is the value that R held before A.
      - x C, z B, yw A
      - x C, z B, yw A
      - x C, z B, yw A
-   * - A (n, xyzw), B (n+1, y), C (n+2, x) dropped with ``QUEUE_OVERRUN``
+   * - A (n, xyzw), B (n+1, y), C (n+2, x) dropped with ``QUEUE_OVERRUN``, because two older writes of the bank,
+       to other registers, are still pending beside A and B
      - m ≥ n+2
      - y B, xzw A
      - y B, xzw A

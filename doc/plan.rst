@@ -526,13 +526,26 @@ Clocking
 --------
 
 The block has one clock, ``clk``, timed as ``core_clk`` in mode ``func`` and as ``shift_clk`` in mode ``shift``.
-The top's tree runs from ``clk`` at the centre of the north edge to the top's registers and SRAMs and to each
-partition's ``clk`` pin at the middle of its north edge. The branch to a partition ends early by that partition's
-insertion delay, which is measured on its routed database and read from its timing view, so that the registers of
-both levels see the clock within 30 ps of each other. Since the tree builder balances the partitions' branches
-apart from the register tree, clock buffers are added in front of each partition's pin after the tree until its
-registers meet the top registers' mean arrival at SS. SRAM clock pins hang on their level's register tree and not
-on a separate macro tree, so that they are balanced against the flops at both ends of their paths.
+It enters at the centre of the north edge, and each partition's ``clk`` pin lies at the middle of its own north
+edge, so the four pins sit symmetrically under the port at 59.4 um and 178.2 um either side of it. Two trees
+leave the port.
+
+The partitions' trunk is an H of BUFx12 cells placed by the flow: one at the port, one over the middle of the
+four lanes and one over each pair, which drives both pins of its pair. Every pin sees the same wire and the
+same three stages, so the four partitions are balanced by construction. The partition's own insertion delay
+(from its ``clk`` pin to its registers, measured on its routed database and read from its timing view) comes on
+top of the trunk.
+
+The top's registers, SRAMs and clock gates are on the register tree, which the tree builder makes with the
+partitions' pins and the SRAMs' clock pins taken off the net. The SRAMs then join the nearest ungated leaf of
+that tree, so that they are balanced against the flops at both ends of their paths, and the lanes join the
+trunk. Buffers are then added at the register tree's root, one at a time, until the top registers' mean arrival
+at SS is no more than half a buffer earlier than the lanes' registers (trunk plus partition insertion). Both
+trees are built of the same buffer cell with wires of similar length per stage, so they scale alike between
+corners, and the flat timing run checks the match at SS, TT and FF. The lowest insertion delay is thus set by the
+partition: the trunk's three stages plus the partition's own tree, about 570 ps at SS. Balancing the top's
+registers against the partitions' pins inside the tree builder instead gave about 700 ps, with chains of up to
+seventeen delay buffers on both sides.
 
 Clock gates are ICGx1 cells behind ``chert_clock_gate``, with SE on ``scan_en``. In the lanes they gate the
 collector entries, the write queue data, the constant sets, and the read, bypass and output data registers. In the
@@ -673,7 +686,51 @@ slews and loads with the derates.
      - 420 ps
 
 The margin is kept for routing detours around the macro columns and for skew between the SRAM clock pins and the
-read registers. The merge select of revision eco1 adds no gate to this path (Revisions, Implementation notes).
+read registers. The merge select of revision eco1 adds no gate to this path. It lengthens the bypass select path
+below instead (Revisions, Implementation notes).
+
+Bypass select
+~~~~~~~~~~~~~
+
+The bypass select path runs in the cycle before a read edge, from the lane's capture registers through the bank
+decode of the read address, the address compare against the pending writes and the merge select into the bypass
+data registers. It holds no SRAM delay, but it is the longest path into the read stage. The table gives its worst
+endpoint (``gen_bank[0].u_write_queue/bypass_data[69]``, from ``u_control/capture_active``) as measured on the
+lane's final database of revision base (run ``lane_eco``), with its SS parasitics and the sign-off constraints of
+mode ``func``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - bypass select path, revision base, measured
+     - delay
+   * - capture register, clock to output
+     - 110 ps
+   * - bank decode to the read address, three cells and 61 ps of wire
+     - 270 ps
+   * - address compare, three cells
+     - 171 ps
+   * - merge select, a buffer and an AND gate
+     - 123 ps
+   * - bypass data multiplexer, a buffer and two AND-OR cells
+     - 144 ps
+   * - total
+     - 818 ps
+   * - available (1000 ps less 30 ps of setup uncertainty, 24 ps of setup time and the 98 ps by which the bypass
+       registers' clock arrives before the capture register's)
+     - 848 ps
+   * - slack
+     - 30 ps
+
+The slack is 30.4 ps, and 43.3 ps on the worst endpoint of bank 1. 47 of the 512 bypass data endpoints have less
+than 60 ps. Before the lane's timing ECO the same path was the lane's worst, at -17.0 ps (run ``lane_final``).
+
+The newest-write pick of revision eco1 adds one gate level to the merge select, after the match bits, and more
+load on the match bits, which also feed the selects of the older candidates. On the synthesized lane, timed at SS
+without wires, it moves the worst bypass data arrival from 498.2 ps to 527.9 ps, 29.7 ps more than in base, which
+is nearly all of the measured slack. The eco1 timing run checks the path. Where it misses, faster threshold flavours
+go first on the bank decode ahead of the compare (270 ps above), by the method of the lane's timing ECO.
 
 Size
 ----
@@ -888,22 +945,32 @@ change adds no flop. The lane is hardened once, so the one ECO serves all four i
 unchanged in eco1, and its database takes the eco1 lane's abstract and timing views and is signed off again, with
 the flat timing run across both levels.
 
-The pick is decoded in the cycle before the read edge, together with the address compare, and is registered with
-the bypass data at the read edge. It lengthens the path from the pending-write registers and the read address to
-the bypass registers, which holds no SRAM delay. Nothing is added after the SRAM output, where the read stage keeps
-its one merge multiplexer, so the read-stage budget of Timing budgets holds in every revision. The gates are placed
-in the room beside the read registers, in the lane's SRAM-to-crossbar region but not on that path.
+The requirements place the pick in the merge select, on the SRAM-to-crossbar path. Its gates are in the merge
+select, but off that timing path. The pick is decoded in the cycle before the read edge, together with the address
+compare, and is registered with the bypass data at the read edge, so nothing is added after the SRAM output, where
+the read stage keeps its one merge multiplexer and 379 ps of setup slack at SS (run ``lane_eco``). The read-stage
+budget of Timing budgets therefore holds in every revision. The pick lengthens the bypass select path instead, which
+has 30.4 ps (Timing budgets, Bypass select). The gates are placed in the room beside the read registers.
 
-The requirements estimate the pick at about 100 gates. Each of the four queues needs its own. It takes six age
-relations decoded from the head pointer, and for each of its 16 entry selects (four entries, four components) a term
-that clears the select on a hit of the capture register or of a newer entry, at about four cells. That is about 70
-cells a queue and 280 a lane, an estimate that the count on the eco1 netlist replaces.
+Each select is built so that the match bits are its only late inputs. The age relations decoded from the head
+pointer and the masks of the newer candidates are registered state, and ``chert_lane_merge_age`` combines them
+into a term for each entry, component and newer candidate before the match bits arrive. The select of an entry
+then takes its own match bit and mask and the match bits of the newer candidates in two gate levels, one more than
+the base's AND gate. These terms stand in a module of their own because synthesis maps each module apart. In one
+module it balances them against the match bits, which in a trial put two more cells after the match bits and cost
+38 ps more on the synthesized lane.
+
+The requirements estimate the pick at about 100 gates, and each of the four queues needs its own. In the flow's
+synthesis the merge select grows from 28 cells a queue to 145, of which 60 are the age and mask terms, and the lane
+from 29,835 cells to 30,303. The 468 added cells include 72 buffers and inverters.
 
 In revision eco2 the compare sits in the intake stage, between the edge at which an operation enters and the next,
 after the group lookup. Its inputs are all in the base netlist: the intake registers (source indices and constant
-flags, destination index and mask, active bit), the order check's accept and the limit from the group table's shared
-lookup. Four 8-bit compares against the limit, their qualification and the OR into the flag come to about 70 cells.
-The compare cannot move to the next stage, where the base additions are made, because the decode register keeps the
+flags, destination index and mask), the order check's accept and the limit from the group table's shared lookup.
+The active bit is not an input, because every accepted operation is compared (Interface, Range check). Four 8-bit
+compares against the limit, their qualification, the OR into the flag and the flag's flop add 74 cells to the
+intake in the flow's synthesis, and the top's synthesized netlist grows from 13,889 cells to 13,961. The compare
+cannot move to the next stage, where the base additions are made, because the decode register keeps the
 base but not the limit and the ECO has one flop. The base design moved the additions out of the intake stage so that
 it carries the lookup alone, and the compare adds about six gate levels after the lookup there, which the eco2
 timing run checks. The result joins the next state of the STATUS flops as the other events do. The STATUS input of
@@ -943,14 +1010,18 @@ that Interface, Write-back, gives.
 4. Disjoint masks (xy then zw). This case passes on revision base as well.
 5. Three writes to one register (xyzw, xz, x) in consecutive cycles, with an operation entering with the first whose
    three sources see one, two and three of them.
-6. A newer write whose mask leaves out a component, and one with a zero mask, beside an older pending write that
-   covers the component.
-7. Four writes to one register pending at once, the most that the drop rule lets a bank hold, repeated with the
-   queue's head at each of its four entries, so that the age order is checked across the wrap of the ring.
+6. Writes A (xyzw), B (xyw) and C with a zero mask to one register in consecutive cycles, read in components x
+   and z while all three are pending and after they are written, so that x comes from B and z from A.
+7. Four writes to one register with masks xyzw, xyz, xy and x pending at once, the most that the drop rule lets a
+   bank hold, repeated with the queue's head at each of its four entries, so that the age order is checked across
+   the wrap of the ring.
 8. Swizzled sources (reversed and broadcast, with negate and absolute value) over writes with overlapping masks, so
    that each output component takes its input component's own newest write.
-9. A result dropped with ``QUEUE_OVERRUN`` among writes to one register. Reads see the newest result that was
-   taken.
+9. A result dropped with ``QUEUE_OVERRUN`` among writes to one register. A (xyzw), B (y) and C (x) enter in
+   consecutive cycles while two older writes of the bank, to other registers, are still pending, so that C is
+   dropped and reads see y from B and x, z and w from A. Then six results to one register with overlapping masks,
+   entering in consecutive cycles while the bank is read at three edges in four, so that the sixth finds four older
+   writes of the bank pending and is dropped. Reads see the newest result that was taken.
 10. Writes from two groups whose base plus index give one bank address, and writes to the same index in the other
     banks and lanes, which stay apart.
 11. A return with a partial mask placed between two ALU writes to its register, reads by all three sources in every
@@ -975,8 +1046,9 @@ that Interface, Range check, gives.
 3. Limits of 0 and 254, with the indices on either side of them.
 4. The indices left out: constant sources with addresses 0x0FF and 0x1FF, a register source with bit 8 set and bits
    7 to 0 within the limit, and a destination index above the limit with a zero mask. None sets the bit.
-5. An instruction with every thread inactive and its indices above the limit, which leaves the bit at 0, and one with
-   only thread 3 active, which sets it at the edge after its slot-3 operation entered.
+5. An instruction with every thread inactive and an index above the limit, which sets the bit as an instruction
+   with every thread active does, and one with only thread 3 active, which sets it too. The STATUS read after each
+   returns the bit.
 6. Operations dropped by the order check with indices above the limit, which set only their own status bits.
 7. A group write that lowers the limit and one that raises it, each followed at once by an instruction with an index
    between the old and the new limit, and instructions of another group between them, which keep their own limit.

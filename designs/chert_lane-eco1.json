@@ -1,0 +1,74 @@
+{
+  "top": "chert_lane",
+  "files": [
+    "build/eco1/src/rtl/common/chert_pkg.sv",
+    "build/eco1/src/rtl/common/chert_sram_256x32.sv",
+    "build/eco1/src/rtl/common/chert_clock_gate.sv",
+    "build/eco1/src/rtl/lane/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "chert_rf_tb",
+    "files": [
+      "build/eco1/src/rtl/common/chert_sram_256x128.sv",
+      "build/eco1/src/rtl/common/chert_sram_64x256.sv",
+      "build/eco1/src/rtl/common/chert_reset_sync.sv",
+      "build/eco1/src/rtl/top/*.sv",
+      "build/eco1/src/tb/chert_rf_tb.sv"
+    ],
+    "inc": [],
+    "defines": {
+      "CASE_FOLDER": "\"build/eco1/src/tests/cases\""
+    },
+    "data": [
+      "build/eco1/src/tests/cases"
+    ],
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload",
+      "+test=hazards",
+      "+test=constants",
+      "+test=order",
+      "+test=returns",
+      "+test=return_order",
+      "+test=starvation",
+      "+test=slot_request",
+      "+test=link_reset",
+      "+test=resets",
+      "+test=return_link",
+      "+test=newest_write"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/eco1/src/model/chert_rf_model.py",
+  "macros": [
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/chert_lane/config.mk",
+    "sdc": [
+      "constraints/chert_lane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,76 @@
+{
+  "top": "chert_rf",
+  "files": [
+    "build/eco2/src/rtl/common/chert_pkg.sv",
+    "build/eco2/src/rtl/common/chert_sram_256x32.sv",
+    "build/eco2/src/rtl/common/chert_sram_256x128.sv",
+    "build/eco2/src/rtl/common/chert_sram_64x256.sv",
+    "build/eco2/src/rtl/common/chert_clock_gate.sv",
+    "build/eco2/src/rtl/common/chert_reset_sync.sv",
+    "build/eco2/src/rtl/lane/*.sv",
+    "build/eco2/src/rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "chert_rf_tb",
+    "files": [
+      "build/eco2/src/tb/chert_rf_tb.sv"
+    ],
+    "inc": [],
+    "defines": {
+      "CASE_FOLDER": "\"build/eco2/src/tests/cases\""
+    },
+    "data": [
+      "build/eco2/src/tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=hazards",
+      "+test=constants",
+      "+test=order",
+      "+test=returns",
+      "+test=starvation",
+      "+test=slot_request",
+      "+test=link_reset",
+      "+test=resets",
+      "+test=return_link",
+      "+test=newest_write",
+      "+test=range_check"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/eco2/src/model/chert_rf_model.py",
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "chert_lane"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/chert_rf/config.mk",
+    "sdc": [
+      "constraints/chert_rf_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,62 @@
+include = "signoff/chert_lane.limits.toml"
+design = "designs/chert_lane-eco1.json"
+patience = 3
+
+# revision eco1: the newest-write pick, an ECO on the lane's final base database
+[files]
+synth = "build/chert_lane/results/asap7/chert_lane/eco1/1_2_yosys.v"
+odb = "build/chert_lane/results/asap7/chert_lane/eco1/6_final.odb"
+gds = "build/chert_lane/results/asap7/chert_lane/eco1/6_final.gds"
+
+[frozen]
+start = "build/chert_lane/results/asap7/chert_lane/eco/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+
+# at most 2% of the start's 34,443 placed cells move
+[[goal]]
+figure = "cells_moved"
+max = 688
+
+[[mode]]
+name = "func"
+sdc = ["constraints/chert_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/chert_lane_shift.sdc"]
+
+# partition budgets: inputs from the top's launch registers, operands through the top's pin stub
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["build/eco1/src/tb/models/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and chains stitched after placement"
+
+# the lane is tested where it stands, so the top's memories are simulated with it
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/eco1/src/tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["build/eco1/src/tb/models/fakeram7_64x256.sv"]

@@ -1,0 +1,63 @@
+include = ["signoff/chert_rf.limits.toml", "signoff/chert_rf.power.toml"]
+design = "designs/chert_rf-eco1.json"
+patience = 4
+
+# revision eco1: the top's own logic is unchanged and takes the eco1 lane, on the top's final base database
+[files]
+synth = "build/chert_rf/results/asap7/chert_rf/eco1/1_synth.v"
+odb = "build/chert_rf/results/asap7/chert_rf/eco1/6_final.odb"
+gds = "build/chert_rf/results/asap7/chert_rf/eco1/6_final.gds"
+
+[frozen]
+start = "build/chert_rf/results/asap7/chert_rf/base/6_final.odb"
+keep = ["ports", "logic", "pins", "pin_order", "outline", "clock_tree"]
+
+# at most 2% of the start's 24,129 placed cells move
+[[goal]]
+figure = "cells_moved"
+max = 482
+
+[[mode]]
+name = "func"
+sdc = ["constraints/chert_rf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/chert_rf_shift.sdc"]
+
+# the lane of revision eco1, which serves eco2 unchanged
+[[macro]]
+name = "chert_lane"
+lef = "build/chert_lane_views_eco1/chert_lane.lef"
+gds = "build/chert_lane/results/asap7/chert_lane/eco1/6_final.gds"
+lib = { slow = "build/chert_lane_views_eco1/chert_lane_slow.lib", typical = "build/chert_lane_views_eco1/chert_lane_typical.lib", fast = "build/chert_lane_views_eco1/chert_lane_fast.lib" }
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["build/eco1/src/tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/eco1/src/tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["build/eco1/src/tb/models/fakeram7_64x256.sv"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the block reset is asynchronous at the block's pin and enters a two-flop synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and chains stitched after placement"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_data[16]", "cfg_data[17]", "cfg_data[18]", "cfg_data[19]", "cfg_data[20]", "cfg_data[21]", "cfg_data[22]", "cfg_data[23]", "cfg_data[24]", "cfg_data[25]", "cfg_data[26]", "cfg_data[27]", "cfg_data[28]", "cfg_data[29]", "cfg_data[30]", "cfg_data[31]"]
+reason = "no configuration register is wider than 16 bits, so the upper half of every read response is zero"
+
