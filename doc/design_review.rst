@@ -230,6 +230,23 @@ landed, its specification and its run records. The columns are those of the tabl
      - ``make check-cells`` on the synthesized netlists and the placed and final databases (``lane_place``,
        ``lane_final``, ``lane_eco``, ``top_strip``)
      - closed
+   * - R3-8
+     - Three ``chert_rf`` mutants survive: SE stuck at 1 on the constant file's source 2 clock gate, a lost reset
+       of a lane's ``entry_stage``, and lane 2's slot-3 entry pointer advancing on slots 0 to 2.
+     - minor
+     - Each is equivalent at the block's ports for every input the specification allows. Source 2's register is
+       read at edge 3 and loaded at edge 4 in both designs, and the lanes copy the constant broadcast only at edge
+       5, so an extra load before edge 4 is overwritten and one after edge 5 is never seen. An 8-cycle reset
+       holds each lane in reset for 8 edges, and ``entry_stage`` is empty after the sixth while ``leave`` keeps
+       its own reset. Two accepted slot-3 operations always have slots 0 to 2 between them, an odd number of
+       steps, so the mutant's pointer still alternates, and the four-cycle rule puts a reuse at least 8 cycles
+       away where 5 are needed. ``mutants.keep`` names a whole module, which would stop all mutation of the
+       lane's control logic, so no entry is made. A fourth survivor that the redraw showed (a group's clock gate
+       losing its reset, mutant 109) was a real gap: the ``resets`` run now writes every group away from its
+       reset values before each minimum-length reset and reads the group table back after it.
+     - ``resets`` fails on mutant 109 (4 mismatches) and passes on the design; mutants check of both levels
+       passes (``chert_rf`` 29 of 30 and 18 of 20 caught)
+     - closed
 
 Review of the revisions
 -----------------------

@@ -562,8 +562,14 @@ Power
 
 Partitions have M1 and M2 rails, M5 straps, which also run over the SRAMs and reach their M4 supply pins, and M6
 straps, which are the partition's supply pins. The top has rails and M5 and M6 straps in the band, and M7 straps
-over the whole block, which join the partitions' M6 pins. The top is fed at points on its M7 straps where the
-chip's M8 grid crosses them, at a pitch of 45 um or less along every strap (Integration notes, Power).
+over the whole block, which join the partitions' M6 pins. The M7 straps come in VDD and VSS pairs every 5.4 um,
+each pair centred on a channel, so a pair also runs down the middle of every partition. The top's SRAMs have a
+grid of their own: M5 straps every 2.16 um cross each M4 supply bar of the macro, and M6 straps every 5.4 um join
+them to the M7 straps. Its halo is half the rows' halo, so that the band's M5 straps still reach the rails of the
+rows beside each macro. The flow checks after the grid is built that no point of an M2 rail of either net lies
+more than one M5 strap pitch (5.4 um) from a stack up to a strap of its own net. The top is fed at points on its
+M7 straps where the chip's M8 grid crosses them, at a pitch of 45 um or less along every strap (Integration
+notes, Power).
 
 The drops of the two levels add, and the specification's 3% static limit on each rail is shared between them. A
 partition is fed over all its M6 straps from the M7 straps directly above it, and its current runs only down
@@ -1057,7 +1063,8 @@ that Interface, Range check, gives.
    read's clear edge, with the bit set.
 9. Out-of-range instructions, whose operands and write-backs match the reference model with bank addresses taken
    modulo 256, including a group whose base plus limit passes 255, which never sets the bit.
-10. Reset with the bit set, which clears it, and an out-of-range instruction at edge 4 after reset, which sets it.
+10. Reset with the bit set, which clears it. Reset sets every limit to 255, which no 8-bit index exceeds, so a group
+    write at edge 4 after reset lowers a limit and an out-of-range instruction at edge 5 sets the bit.
 11. GROUP and RETURNS reads around out-of-range instructions, with bit 5 of a GROUP read still the base's bit 5.
 
 Run ``range_check`` must fail on revision eco1, where bit 5 reads 0. The scan shift simulation and the four-state

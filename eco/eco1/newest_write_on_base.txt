@@ -5,7 +5,7 @@ that make eco1-sources writes to build/eco1/src (tb/chert_rf_tb.sv, tests/cases/
 was built by Verilator 5.046 with the flags of the sign-off bench check and CASE_FOLDER set to
 build/eco1/src/tests/cases. The run fails at the first read that meets two pending writes to one register:
 
-    test newest_write: 5139 cycles at 1.000 ns
+    test newest_write: 6269 cycles at 1.000 ns
     MISMATCH newest_write cycle 291: lane 0 opnd_data source 2 component 0 expected 3d270d05, got fff79df7
     MISMATCH newest_write cycle 291: lane 0 opnd_data source 2 component 1 expected 473789b6, got 5f37d9bf
     MISMATCH newest_write cycle 292: lane 1 opnd_data source 1 component 0 expected d30988ce, got db99dddf
@@ -29,7 +29,7 @@ fails on base stops at its first read of two overlapping pending writes.
     4   disjoint masks (xy, zw)                                pass                pass
     5   three writes (xyzw, xz, x)                             cycle 293           pass
     6   newer writes that leave components out                 cycle 293           pass
-    7   four pending at every entry of the ring                cycle 297           pass
+    7   four pending at every entry of the ring                cycle 293           pass
     8   swizzles and modifiers over overlapping masks          cycle 293           pass
     9   six results to one register, and C (x) dropped         cycle 293           pass
     10  two groups onto one bank address                       cycle 301           pass
