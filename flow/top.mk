@@ -37,6 +37,9 @@ LANE_IMPL_SOURCE ?= $(LANE_VIEW_SOURCE)
 LANE_IMPL_SPEF = $(if $(filter $(LANE_VIEW_SOURCE),$(LANE_IMPL_SOURCE)),$(LANE_VIEW_SPEF))
 LANE_VIEW_FILES = chert_lane.lef chert_lane_slow.lib chert_lane_typical.lib chert_lane_fast.lib
 
+# the slew limit of the kit's cells, which the lane's data inputs take in its timing views
+LANE_PIN_MAX_TRANSITION ?= 320
+
 # rules of one set of views: folder, database, parasitics (empty before routing)
 define lane_view_rules
 $(1)/chert_lane.lef: $(2) $(3) flow/chert_rf/lane_views.tcl flow/chert_rf/lane_views.sdc
@@ -59,6 +62,7 @@ define lane_view
 	  RUN_SCRIPT=$(CURDIR)/flow/chert_rf/lane_views.tcl RUN_LOG_NAME_STEM=lane_view_$(1) \
 	  LANE_VIEW=$(1) LANE_VIEWS_DIR=$(CURDIR)/$(3) LANE_ODB=$(CURDIR)/$(4) \
 	  LANE_VIEWS_SDC=$(CURDIR)/flow/chert_rf/lane_views.sdc LANE_SPEF=$(if $(5),$(CURDIR)/$(5)) \
+	  LANE_PIN_MAX_TRANSITION=$(LANE_PIN_MAX_TRANSITION) \
 	  LANE_CLOCK_BUILT=$(if $(filter 4_% 5_% 6_%,$(notdir $(4))),1,0)
 	test -s $@
 endef

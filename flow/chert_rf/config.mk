@@ -75,6 +75,10 @@ export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
 export PLACE_DENSITY = 0.40
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/global_place.tcl
+
+# Left to repair, scan_en to its 4,614 pins routed at up to 331 ps of slew (run top_strip). It gets a
+# tree of regions of at most 24 pins instead, built after the chains are stitched.
+export SCAN_ENABLE_TCL = $(TOP_DIR)/scan_enable.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/check_supplies.tcl
 
 # clock tree

@@ -39,3 +39,20 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name chert_lane_$view -cell_name chert_lane $output/chert_lane_$view.lib
+
+# The model gives the lane's inputs no slew limit, so the top's repair would check a net into a
+# lane only at its driver, and a broadcast over several lanes reached their pins at up to 657 ps
+# in run top_strip. Each data input takes the limit of the cells behind it.
+set library $output/chert_lane_$view.lib
+set file [open $library]
+set text [read $file]
+close $file
+set limit [expr {$::env(LANE_PIN_MAX_TRANSITION)}]
+set count [regsub -all {(pin\("(?!clk")[^"]+"\) \{\n(\s+)direction : input;\n)} $text "\\1\\2max_transition : $limit;\n" text]
+if {$count == 0} {
+  utl::error FLW 966 "no input pin in $library"
+}
+set file [open $library w]
+puts -nonewline $file $text
+close $file
+utl::info FLW 967 "$count lane inputs limited to $limit ps"
