@@ -341,3 +341,197 @@ included dropped operations, a group write followed at once by an operation, a g
 255, and the STATUS read and clear, which can never meet an out-of-range operation at one edge. The reset value,
 the flop on the ungated leaf and its scan chain were checked too. The intake's lookup paths have 429 to 451 ps of
 setup slack at SS on the top's final database, which leaves room for the compare.
+
+Review of the clock trunk, SRAM grid and operand strip
+------------------------------------------------------
+
+Rows A3-1 to A3-9 are the findings of the review of three later changes to the specification: the top's lane trunk
+and register-root delay (Clocking), the top's SRAM grid with M7 pairs every 5.4 um and the rail-reach check (Power),
+and the operand strip under the partitions (Floorplan, Operand strip). It worked clock arrivals at SS and FF with
+the 5% derate, static drops and operand timing through Chert-RF specification (Clocking, Power, Operand strip,
+Timing budgets and Partition budgets) and Integration notes, with the figures of runs ``top_clock``, ``top_strip``
+and ``lane_eco``, and checked the text against the top's clock and grid scripts. Clock arrivals of trials B and D
+are read at global route with placement parasitics. The IR trial named below is the grid of Power built on the
+globally routed top of run ``chert_rf_next``, solved as sign-off's ir check solves it, at TT with the top's power
+table of ``top_strip`` and each lane at its sign-off power of 108.6 mW. The columns are those of the tables above. A
+row stays open until the specification takes its fix and the run named exists and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 27 7 30 22 8
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - A3-1
+     - The top's 2.0% does not hold once the lanes' current is counted. Sign-off draws each lane's 108.6 mW (93.5 mW
+       of it SRAM) at the middle of the lane's M6 supply pins, and the top carries it on M7 to the feed points, 0.70
+       A on each rail for the block. In the IR trial the top drops 24.75 mV (3.54%) on VSS and 20.8 mV (2.97%) on
+       VDD at the centre of every lane, against 2.0%. With the lane's own 0.59% the rails drop 4.1% and 3.6%,
+       against the requirements' 3%. The port buffers of the operand strip under each lane's centre drop 19.6 mV
+       (2.8%) on VSS. The worst SRAM pin (0.77%, return SRAMs) and the band's lowest row (0.29% on VSS, 0.92% on
+       VDD) pass. Run ``top_strip`` gave each lane 0 W in its power table (52.8 mW in all), so its 2.46% never held
+       the lanes' current. The text's "up to half the feed pitch away" is not true of VSS, whose first feed point is
+       33.75 um from the south edge and 29.4 um above the lanes' south edge, fed from one side only. Spread over
+       each lane as its SRAMs lie, the current still drops about 2.1 to 2.6% on VSS along M7 by estimate, so the
+       miss is not the solver's alone.
+     - serious
+     - Power gives the current that the top carries as sign-off counts it and derives the top's drop from it. The M7
+       straps become 1.088 um wide, twice the present width (the whole top routes 1,518 um of signal wire on M7),
+       and Integration notes ask for M8 crossings every 22.5 um on each net. A resistive model of the lanes' M6 pins
+       and the M7 straps, scaled to the trial above, gives a second trial with M7 pairs every 2.7 um (2.65% and
+       2.26%) within 0.05 points, and puts this grid at about 1.4% on VSS and 1.5% on VDD. An IR trial with the
+       lanes counted confirms it before the grid is frozen. A top IR figure with a lane at 0 W is not a result.
+     - ``signoff run`` ir of ``chert_rf`` with every lane at its own run's power in the power table, at most 2.0% on
+       both nets, with the lane's at most 1.0%
+     - open
+   * - A3-2
+     - Integration notes (Power) fix only the pitch of the chip's M8 crossings, 45 um or less along every strap.
+       Sign-off places them at one offset, VDD at 11.25 um and VSS at 33.75 um from the south edge and every 45 um
+       on. Each offset that the notes allow gives another drop. By the model of A3-1 the drop at a lane's centre
+       runs from about 2.6% with the first VSS crossing 11.25 um from the south edge to 3.7% with it at 0 or 45 um,
+       so the figure signed off is not the worst that a chip built to the notes can give.
+     - minor
+     - Integration notes (Power) give the positions of the crossings as the top's feed-point script places them
+       for sign-off. The lines alternate between VDD and VSS every 22.5 um, VDD from 11.25 um above the south edge
+       and VSS from 33.75 um, each every 45 um, and the last (VSS) lies 0.45 um below the north edge. A chip grid
+       may add lines but must keep these. The proposal's wording, with the first and last line of each net within
+       a quarter pitch of the edges, does not describe that script, since VSS starts three quarters of a pitch up
+       and VDD ends 22.95 um below the north edge. It holds for the first and last line of the two nets together,
+       which is what the text states. The 45 um pitch is unchanged.
+     - the top's feed points against Integration notes, ``signoff run`` ir as in A3-1
+     - open
+   * - A3-3
+     - Power and Integration notes give the SRAMs' power as the requirements' 3 mW and 6 mW, 216 mW in all. Sign-off
+       adds these figures to each SRAM's own power in its view (2.84 mW for a bank SRAM and 2.82 mW for a top SRAM
+       on the workload), so it draws 5.84 mW and 8.82 mW, 409 mW of SRAM power for the block. The partition's
+       estimate of 0.8% and both shares rest on the current stated, while sign-off judges the other.
+     - minor
+     - Power gives each SRAM's own view power on the workload (2.83 to 2.86 mW for a bank SRAM, 2.82 mW for a top
+       SRAM), the requirements' figure that the sign-off limits add to it, and the sum that sign-off draws, 5.84
+       mW and 8.82 mW, or 409 mW for the 68 SRAMs against 216 mW, as the power and ir runs of ``lane_eco`` and
+       ``top_strip`` show. The shares are derived from that current. A partition draws 155 mA on each rail and
+       drops 0.59%, within 1.0%, and the top carries about 0.70 A on each rail within its 2.0%, which is judged
+       with every partition at its own power (A3-1). Integration notes (Power) give the same figures. The added
+       power in the sign-off limits is unchanged, since it draws more than the requirements' figures alone.
+     - power tables of the ir runs of ``chert_lane`` and ``chert_rf``
+     - open
+   * - A3-4
+     - The register-root delay is chosen once, in the tree step, at SS on placement parasitics, and nothing corrects
+       it later. The text says that both trees scale alike between corners, but the trunk's three stages each drive
+       60 to 120 um of wire (48, 75 and 91 ps at SS, 31, 52 and 64 ps at FF) while a root buffer drives a few
+       microns (about 21 to 26 ps at SS and 13 to 15 ps at FF). From SS to FF the trunk keeps 68% of its delay, the
+       lane's tree 59% and the top's tree 60%, so the lanes move 8 to 17 ps later against the top (trial B from
+       -11.1 to +5.8 ps, trial D from +10.0 to +18.2 ps). Routing moved the top's tree by about 40 ps against the
+       lanes in ``top_strip``, which a balance on placement parasitics cannot see. The rule of the tree step leaves
+       the lanes 0 to 24 ps early at SS, and such a shift puts them 40 to 64 ps early, outside the 30 ps. Under the
+       rule that the text states, the window at FF reaches 29 ps before routing.
+     - serious
+     - The root delay is chosen after global route on its parasitics, at SS and FF together, as the count that
+       leaves the larger of the two mismatches smallest. After detailed route the flat timing run reads the lanes'
+       mean register arrival against the top's at SS and FF from the extracted parasitics, and a mismatch over 20 ps
+       is corrected by adding or removing root buffers on the routed database before sign-off. Clocking gives the
+       measured corner ratios of the trunk and the trees instead of the claim that they scale alike.
+     - flat timing of the routed levels, lanes within 30 ps of the top's mean at SS, TT and FF by the project's skew
+       script
+     - open
+   * - A3-5
+     - Clocking says that root buffers are added until the top's mean is no more than half a buffer earlier than the
+       lanes' registers. That was trial D's rule, which stopped at five buffers with the lanes 10.0 ps late at SS.
+       The tree step adds them until the lanes are no later than the top's mean, which took a sixth in trial B
+       (-11.1 ps) and leaves the lanes up to one stage (about 21 to 26 ps at SS) early. It takes the lanes'
+       registers as the ``clk`` pin's arrival plus the slow view's ``max_clock_tree_path`` (346.9 ps at SS, 204.5 ps
+       at FF), while the port budgets count from the mean, which the lane's sign-off reads as 341.2 ps and 196.2 ps.
+     - minor
+     - Clocking states the tree step's rule (root buffers until the lanes' registers are no later than the top's
+       mean at SS), a root buffer's delay (about 21 to 26 ps at SS and 13 to 15 ps at FF), and that the lane is
+       read as its view's ``max_clock_tree_path`` (346.9 ps at SS, 204.5 ps at FF in ``lane_eco``) while its mean
+       register arrival is 341.2 ps and 196.2 ps, so that by their mean the lanes stop 5.7 to about 32 ps early
+       at SS. In place of "scale alike" it gives the corner ratios (trunk 68%, top's tree 60%) and the trial
+       figures of ``top_clock``. The tree step still compares ``max_clock_tree_path``, and its change to the
+       lane's mean register arrival is still to be made.
+     - the tree step's report of each lane against the top's mean, and the flat timing run of A3-4
+     - open
+   * - A3-6
+     - The root delay rests on the lane's slow view as it stood at the top's tree step. The top's tree database
+       depends only on the placed top, so a lane rebuilt later (a new route, a repair change, revision eco1) changes
+       the views that sign-off reads while the top keeps its delay, and in revisions eco1 and eco2 the top's tree is
+       frozen. A change of the lane's insertion moves the lanes against the top one for one. The lane's views moved
+       by 79 ps at SS and 51 ps at FF between its tree and its routing. Nothing before the flat timing run, which
+       runs outside CI, reads the mismatch. The operand outputs' hold at FF then rests on the port buffer, which
+       leaves about 4 ps beyond the lane's own hold check by estimate (lanes 2.5 ps before the top's mean, 7.6 ps of
+       early derate on the trunk and 14.4 ps of buffer), so a lane a few picoseconds faster at FF needs delay cells
+       in the strip again.
+     - minor
+     - The top's tree step records the lane insertion it balanced against, from the slow and fast views. The top is
+       rebuilt from its tree step when the lane's views change, and the project's flat timing check fails when the
+       views in use differ from the recorded ones by more than 5 ps. Revisions state that the ECOs leave the lane's
+       clock nets and their routes as they are, so its insertion stays within that.
+     - flat timing of ``chert_rf``, ``chert_rf-eco1`` and ``chert_rf-eco2``, lanes against the top's mean at SS and
+       FF
+     - open
+   * - A3-7
+     - Clocking says that the top's SRAMs join the nearest ungated leaf, balanced against the flops at both ends of
+       their paths. The tree step instead gives each SRAM a BUFx12 fed two stages ahead of that leaf, and the flops
+       that drive its inputs are not on that leaf. The constant SRAMs' write data comes from the intake's staging
+       flops on a gated branch, which the tree builder made much earlier than the ungated leaves. In trial D the
+       worst such path (``u_intake/staged_data[16]`` to ``wd_in[16]`` of ``u_constant_sram1``) launches at 488.9 ps
+       at SS and 310.0 ps at FF, while the SRAM's clock arrives at 599.8 ps and 372.6 ps. Against 50 ps of hold and
+       8 ps of uncertainty it misses by 26.4 ps at SS and 45.4 ps at FF before repair, and 292 SRAM input endpoints
+       fall under the 15 ps margin. Setup into and out of the SRAMs has several hundred picoseconds by estimate, so
+       nothing needs the SRAM clock that late.
+     - minor
+     - Each SRAM's clock is fed from the point of the ungated tree whose arrival is at or before the mean arrival of
+       the flops that drive its inputs, and Clocking gives each SRAM's clock arrival against those flops and against
+       the flops that capture its outputs, at SS and FF. The text part is made. Clocking states that each SRAM is fed
+       two stages ahead of its nearest ungated leaf, as the tree step does, and gives trial D's worst SRAM input path
+       (launch at 488.9 ps and 310.0 ps, SRAM clock at 599.8 ps and 372.6 ps, hold missed by 26.4 ps and 45.4 ps
+       before repair, 292 endpoints under the margin) as a remaining hold cost paid by hold repair. The tree step's
+       feed point is unchanged.
+     - ``signoff run`` timing of ``chert_rf``, hold at SS and FF on the SRAM inputs, and the count of SRAM input
+       endpoints under the hold margin after the tree step
+     - open
+   * - A3-8
+     - Operand strip says that the strip is 16 rows tall and a whole number of the M2, M4 and M6 track pitches, so
+       that the partitions keep the top's grids. 4.32 um is 16 rows and 90 M4 pitches of 48 nm, but 67.5 M6 pitches
+       of 64 nm, so each lane's M6 tracks lie 32 nm off the top's. The floorplan removes the rows below 1.08 um and
+       those within 1.08 um of the lanes, so the port buffers stand on 8 rows under each lane. Neither harms the
+       design, since the lanes' pins are on M3 and M5, the top crosses them only on M7 and 8 rows hold about 3,300
+       buffers under a lane, but the reason given for the height is wrong.
+     - minor
+     - Operand strip and the frozen outline table give the height as 16 rows and 90 M4 pitches, which keep the
+       top's rows and its M1 to M5 grids in the lanes, state that the lanes' M6 tracks lie 32 nm off the top's
+       and why that is harmless, and say that 8 of the rows hold cells under each lane. The departure from the
+       requirements stays stated once, in Operand strip, with its reason and cost.
+     - the project's floorplan check (lanes abreast at 4.32 um)
+     - closed
+   * - A3-9
+     - The timing in the Operand strip table comes from ``top_strip``, whose tree reached the lanes through the tree
+       builder's branches and put the top's mean at 637 ps at SS (required time 1,207.0 ps). The trunk moves both
+       sides. At global route the lanes' pins see the clock at 225 ps and the top's mean is 583 ps at SS, so the
+       worst operand (534 ps from the lane's ``clk`` pin and 30.6 ps of buffer) keeps about 363 ps of setup slack,
+       not 398.1 ps, and the hold at FF is the margin of A3-6. The 327 delay cells that hold repair put in the strip
+       were sized for the old tree.
+     - minor
+     - Operand strip marks the table's timing figures and the 327 delay cells as those of ``top_strip``'s previous
+       tree, to be measured again on the next routed top, and gives trial B's estimate of about 363 ps of setup
+       slack at SS. It states the operand hold at FF as the lane's own margin plus the port buffer's delay, less
+       the lanes' lead over the top's mean and the trunk's early derate, about 4 ps in trial B by estimate.
+     - ``signoff run`` timing of ``chert_rf``, operand outputs at SS (setup) and FF (hold)
+     - open
+
+The review found no fault in the following cases. The four lane pins lie 59.4 um and 178.2 um either side of the
+port and see the clock within 1.3 ps of each other, and the lowest insertion is the trunk's 225 ps and the lane's
+347 ps, 572 ps at SS. The two trees share only the ``clk`` port, so a path from a top register to a lane register
+loses about 73 ps at SS to skew and derate (17 ps and 56 ps), within the 0.30 ns that Partition budgets keep, and
+needs about 31 ps of delay beyond hold uncertainty at FF, which trials B and D give with no lane input under the 15
+ps margin. The operand path back to the block's pins needs about 17 ps and the port buffer's 38 ps at most, within
+the 0.15 ns left for them. SRAM outputs reach top registers with the view's 240 ps clock-to-output and hold by its
+196 ps at the early derate. In mode ``shift`` the same tree runs at 10 ns, shift hold equals func hold, and the
+chain ports cross the boundary only through the top's port buffers. The M7 pairs stand on every channel and every
+lane's middle (118.8 um is 22 pitches of 5.4 um), the SRAM grid is built as Power describes, and the rail-reach
+check passes on this grid and fails on the previous one (two VSS rails) and on ``top_strip``'s (three). The strip
+adds 2,025 um² (1.7%) to a block of 121,492 um², and 399 buffers take 29 um² of the 485 um² under a lane.

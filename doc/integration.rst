@@ -139,15 +139,34 @@ reset synchronizer is never the last flop of a chain.
 Power
 -----
 
-``VDD`` and ``VSS`` are the block's supply pins, on M7 straps that run over the whole block. The chip's M8 grid
-must cross every M7 strap, with vias at each crossing, at a pitch of 45 um or less along every strap. These
-crossings are the feed points at which the block's static IR drop is signed off. From them, the block drops at most
-3% of the supply on each rail (1.0% in the partitions and 2.0% in the top), and the drop of the chip's grid to the
-feed points is the chip's own.
+``VDD`` and ``VSS`` are the block's supply pins, on M7 straps that run north and south over the whole block, in a
+VDD and VSS pair every 5.4 um. The chip's M8 grid must cross every M7 strap on horizontal lines at the positions
+in the table, with vias at each crossing. These crossings are the feed points at which the block's static IR drop
+is signed off. The lines alternate between VDD and VSS every 22.5 um, so that each net has a line every 45 um. The
+first line, of VDD, lies a quarter of that pitch (11.25 um) above the block's south edge, and the last, of VSS,
+0.45 um below its north edge.
 
-The SRAMs draw 216 mW at full rate, 3 mW for each of the 64 bank SRAMs and 6 mW for each of the four SRAMs of the
-top. The block's total power is measured by sign-off on the full-rate workload and is reported with the sign-off
-figures of each revision.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - net
+     - y of the M8 lines, in um from the block's south edge
+   * - ``VDD``
+     - 11.25, 56.25, 101.25, 146.25, 191.25, 236.25
+   * - ``VSS``
+     - 33.75, 78.75, 123.75, 168.75, 213.75, 258.75
+
+The chip's grid may add lines of either net, since more feed points can only lower the drop, but it must keep
+these. From these feed points the block drops at most 3% of the supply on each rail (1.0% in the partitions and
+2.0% in the top), and the drop of the chip's grid to the feed points is the chip's own. The x of every strap is
+that of the block's LEF.
+
+The drop is signed off with 409 mW in the 68 SRAMs at full rate. Sign-off counts for each SRAM the power of its
+own timing view on the workload and adds the requirements' figure for its macro, 3 mW for each of the 64 bank
+SRAMs and 6 mW for each of the four SRAMs of the top, which comes to about 5.84 mW and 8.82 mW (Chert-RF
+specification, Power). The block's total power is measured by sign-off on the full-rate workload and is reported
+with the sign-off figures of each revision.
 
 Port timing
 -----------

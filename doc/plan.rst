@@ -414,7 +414,7 @@ database.
      - constant SRAMs (84 um) with margins
    * - operand strip under the partitions
      - 4.32 um
-     - 16 rows, on the M2, M4 and M6 track grid
+     - 16 rows and 90 M4 pitches
    * - block die
      - 468.72 x 259.2 um, 121,492 um²
      - derived
@@ -478,8 +478,12 @@ The partitions stand 4.32 um above the south edge, on a strip that holds one por
 each of the 1,596 ``opnd_`` ports. With a partition on the edge, each block pin lies on its lane pin and no cell of
 the top can stand between the two, while sign-off's electrical check wants a buffer at every port that switches.
 The top's first whole sign-off (run ``top_final``) found 1,596 ports that meet the lanes' pins with no buffer
-between and 1,596 nets without parasitics, and the strip was added for them. It is 16 rows tall and a whole number
-of the M2, M4 and M6 track pitches, so the partitions keep the top's row and track grids.
+between and 1,596 nets without parasitics, and the strip was added for them. It is 16 rows tall, which is also 90
+pitches of the M4 tracks, so the partitions keep the top's rows and its M1 to M5 track grids. It is not a whole
+number of M6 pitches (67.5 of 64 nm), and each lane's M6 tracks lie 32 nm off the top's. That is harmless, because
+the lanes' pins are on M3 and M5 and the top crosses the lanes only on M7. The floorplan removes the rows below
+1.08 um, whose rails would overhang the die, and those within 1.08 um of the lanes, so 8 of the 16 rows hold cells
+under each lane.
 
 .. list-table::
    :header-rows: 1
@@ -491,6 +495,9 @@ of the M2, M4 and M6 track pitches, so the partitions keep the top's row and tra
    * - height
      - 4.32 um
      - 16 rows
+   * - rows that hold cells under a lane
+     - 8, from 1.08 to 3.24 um
+     - floorplan
    * - area under the partitions, 4 x 112.32 x 4.32 um
      - 1,941 um²
      - derived
@@ -499,28 +506,38 @@ of the M2, M4 and M6 track pitches, so the partitions keep the top's row and tra
      - derived
    * - port buffer delay at SS, derated, over the 1,596 buffers
      - 30.0 to 38.0 ps, mean 31.9 ps
-     - run ``top_strip``
+     - run ``top_strip``, previous tree
    * - port buffer delay at FF
      - 15.2 to 18.2 ps
-     - run ``top_strip``
+     - run ``top_strip``, previous tree
    * - latest operand at its block pin at SS (``opnd_data[62]``)
      - 808.9 ps
-     - run ``top_strip``
+     - run ``top_strip``, previous tree
    * - required time at SS (next edge at the top registers' mean arrival, less 30 ps of uncertainty and the
        400 ps output budget)
      - 1,207.0 ps
-     - run ``top_strip``
+     - run ``top_strip``, previous tree
    * - setup slack of the operand outputs at SS
      - 398.1 ps
-     - run ``top_strip``
+     - run ``top_strip``, previous tree
    * - hold slack of the operand outputs at SS and FF
      - 14.2 ps, 9.7 ps
-     - run ``top_strip``
+     - run ``top_strip``, previous tree
 
-The figures come from the routed top of run ``top_strip``, timed with its extracted parasitics, the lane's timing
-views and the sign-off constraints of mode ``func``. On the worst path the lane takes 534 ps from its ``clk`` pin
-to its ``opnd_`` pin and the port buffer 30.6 ps, so the buffer costs less than a tenth of the slack. Hold repair
-put a delay cell in front of the port buffer on 327 ports (197 of lane 3 and 130 of lane 1).
+The figures of run ``top_strip`` come from its routed top, timed with its extracted parasitics, the lane's timing
+views and the sign-off constraints of mode ``func``. That top had the previous clock tree, in which the lanes'
+``clk`` pins hung on the tree builder's branches and the top's registers saw the clock at 637 ps at SS on average.
+The lanes' trunk of Clocking moves both sides of these paths, so the figures hold for that tree only and are
+measured again on the next routed top. On the worst path the lane takes 534 ps from its ``clk`` pin to its
+``opnd_`` pin and the port buffer 30.6 ps, so the buffer costs less than a tenth of the slack. With the trunk, at
+global route in trial B of run ``top_clock``, the lanes' pins see the clock at 225 ps and the top's mean is 583 ps
+at SS, which leaves that path about 363 ps of setup slack by estimate.
+
+At FF the operand outputs meet hold at the block's pins by the lane's own hold margin at its ``opnd_`` pins and the
+port buffer's delay, less the time by which the lanes' registers lead the top's mean and the early derate on the
+trunk. In trial B the lanes lead by 2.5 ps at FF and the derate takes 7.6 ps, against 14.4 ps of derated buffer,
+which leaves about 4 ps beyond the lane's own check by estimate. Hold repair put a delay cell in front of the port
+buffer on 327 ports (197 of lane 3 and 130 of lane 1) of ``top_strip``, sized for the previous tree.
 
 Clocking
 --------
@@ -532,20 +549,43 @@ leave the port.
 
 The partitions' trunk is an H of BUFx12 cells placed by the flow: one at the port, one over the middle of the
 four lanes and one over each pair, which drives both pins of its pair. Every pin sees the same wire and the
-same three stages, so the four partitions are balanced by construction. The partition's own insertion delay
-(from its ``clk`` pin to its registers, measured on its routed database and read from its timing view) comes on
-top of the trunk.
+same three stages, so the four partitions are balanced by construction. The partition's own insertion delay, from
+its ``clk`` pin to its registers, comes on top of the trunk. On the lane's routed database of run ``lane_eco`` its
+registers see the clock 341.2 ps after the pin at SS and 196.2 ps at FF on average, and the port budgets count from
+that mean.
 
-The top's registers, SRAMs and clock gates are on the register tree, which the tree builder makes with the
-partitions' pins and the SRAMs' clock pins taken off the net. The SRAMs then join the nearest ungated leaf of
-that tree, so that they are balanced against the flops at both ends of their paths, and the lanes join the
-trunk. Buffers are then added at the register tree's root, one at a time, until the top registers' mean arrival
-at SS is no more than half a buffer earlier than the lanes' registers (trunk plus partition insertion). Both
-trees are built of the same buffer cell with wires of similar length per stage, so they scale alike between
-corners, and the flat timing run checks the match at SS, TT and FF. The lowest insertion delay is thus set by the
-partition: the trunk's three stages plus the partition's own tree, about 570 ps at SS. Balancing the top's
-registers against the partitions' pins inside the tree builder instead gave about 700 ps, with chains of up to
-seventeen delay buffers on both sides.
+The top's registers and clock gates are on the register tree, which the tree builder makes with the partitions'
+pins and the SRAMs' clock pins taken off the net. Buffers (BUFx12) are then added at the register tree's root, one
+at a time on placement parasitics, until the lanes' registers are no later than the top registers' mean arrival
+at SS. A root buffer adds about 21 to 26 ps at SS and 13 to 15 ps at FF, so the lanes' registers stop up to one
+such stage early at SS. The tree step takes the lanes' registers as the arrival at each lane's ``clk`` pin plus
+the ``max_clock_tree_path`` of the lane's slow timing view, which is 346.9 ps (204.5 ps in the fast view) for
+``lane_eco``. That figure is the lane's latest register and not its mean, so the comparison places the lanes 5.7
+ps later at SS than the port budgets count them. By their mean, the tree step leaves the lanes 5.7 to about 32 ps
+early at SS.
+
+The two trees do not scale alike between corners. Each of the trunk's three stages drives 60 to 120 um of wire
+(48, 75 and 91 ps at SS, 31, 52 and 64 ps at FF) and keeps about 68% of its SS delay at FF, while the top's
+register tree, whose buffers drive a few microns each, keeps about 60% and the lane's own tree 59%. The lanes
+therefore move later against the top's mean at FF. In run ``top_clock``, at global route and counted by the
+views' ``max_clock_tree_path``, they went from 11.1 ps early at SS to 5.8 ps late at FF in trial B, and from 10.0
+ps late to 18.2 ps late in trial D. This is why the balance at SS leans early. The flat timing run checks the
+match at SS, TT and FF.
+
+The lowest insertion delay is thus set by the partition: the trunk's three stages plus the partition's own tree,
+about 570 ps at SS. Balancing the top's registers against the partitions' pins inside the tree builder instead
+gave about 700 ps, with chains of up to seventeen delay buffers on both sides.
+
+Each of the top's four SRAMs gets a BUFx12 at its clock pin, fed from the register tree two stages ahead of the
+nearest ungated leaf, so that it sees the clock before that leaf's registers rather than after them. Hung on the
+leaf itself, the SRAMs saw the clock 85 ps after the registers that feed them. The flops that drive an SRAM's
+inputs are not on that leaf, however. The constant SRAMs' write data comes from the intake's staging flops on a
+gated branch, which the tree builder makes much earlier than the ungated leaves. In trial D the worst such path
+(``u_intake/staged_data[16]`` to ``wd_in[16]`` of ``u_constant_file/u_constant_sram1``) launches at 488.9 ps at
+SS and 310.0 ps at FF, while the SRAM's clock arrives at 599.8 ps and 372.6 ps. Against the SRAM's 50 ps of hold
+and 8 ps of uncertainty it misses by 26.4 ps at SS and 45.4 ps at FF before repair, and 292 SRAM input endpoints
+fall under the 15 ps hold margin. This hold cost remains with the present feed and is paid by hold repair on the
+SRAM inputs.
 
 Clock gates are ICGx1 cells behind ``chert_clock_gate``, with SE on ``scan_en``. In the lanes they gate the
 collector entries, the write queue data, the constant sets, and the read, bypass and output data registers. In the
@@ -567,41 +607,60 @@ each pair centred on a channel, so a pair also runs down the middle of every par
 grid of their own: M5 straps every 2.16 um cross each M4 supply bar of the macro, and M6 straps every 5.4 um join
 them to the M7 straps. Its halo is half the rows' halo, so that the band's M5 straps still reach the rails of the
 rows beside each macro. The flow checks after the grid is built that no point of an M2 rail of either net lies
-more than one M5 strap pitch (5.4 um) from a stack up to a strap of its own net. The top is fed at points on its
-M7 straps where the chip's M8 grid crosses them, at a pitch of 45 um or less along every strap (Integration
-notes, Power).
+more than one M5 strap pitch (5.4 um) from a stack up to a strap of its own net. The top is fed at the points
+where the chip's M8 grid crosses its M7 straps, on lines 45 um apart for each net, at the positions that
+Integration notes, Power, give.
 
-The drops of the two levels add, and the specification's 3% static limit on each rail is shared between them. A
-partition is fed over all its M6 straps from the M7 straps directly above it, and its current runs only down
-through the vias and along rail and strap segments within one strap pitch. Its drop from the SRAM current alone is
-estimated at 0.8%, and the partition gets 1.0%. The top carries every partition's current along M7 from the feed
-points, up to half the feed pitch away, and the band's own current as well, and gets the larger share of 2.0%. Each
-share is that level's sign-off limit. Macro power is the specification's, at full rate.
+The drops of the two levels add, and the specification's 3% static limit on each rail is shared between them, as
+1.0% for the partition and 2.0% for the top. Each share is that level's sign-off limit, and it is judged at the
+current that sign-off draws. For an SRAM, sign-off draws the power of the SRAM's own timing view on the full-rate
+workload, and adds to it the requirements' figure for that macro (3 mW for a 256x32 SRAM, 6 mW for a 256x128 or
+64x256 SRAM), which the sign-off limits name. The requirements give these figures as the power to assume at full
+rate. Added to the views' own power they draw about twice that current for a bank SRAM and 1.5 times for a top
+SRAM, 409 mW for the 68 SRAMs against 216 mW, which errs on the safe side.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 24 12 16 14 16 18
 
    * - macro
-     - power each
+     - requirements
+     - own view on the workload
+     - sign-off draws
      - count
-     - total
+     - drawn in all
    * - 256x32 bank SRAM
      - 3 mW
+     - 2.83 to 2.86 mW
+     - 5.84 mW
      - 64 (16 a lane)
-     - 192 mW
+     - 373.9 mW (93.5 mW a lane)
    * - 256x128 constant SRAM
      - 6 mW
+     - 2.82 mW
+     - 8.82 mW
      - 2
-     - 12 mW
+     - 17.6 mW
    * - 64x256 return SRAM
      - 6 mW
+     - 2.82 mW
+     - 8.82 mW
      - 2
-     - 12 mW
-   * - all macros
+     - 17.6 mW
+   * - all SRAMs
+     - 216 mW
+     -
      -
      - 68
-     - 216 mW
+     - 409 mW
+
+The view figures are those of the sign-off power runs of ``lane_eco`` and ``top_strip``, at TT and 0.7 V. A
+partition draws 108.6 mW, 93.5 mW of it in its SRAMs, or 155 mA on each rail. It is fed over all its M6 straps
+from the M7 straps directly above it, and its current runs only down through the vias and along rail and strap
+segments within one strap pitch. At that current it drops 0.59% on VSS and 0.58% on VDD, within its 1.0%. The top
+carries the current of the four partitions, 620 mA, and its own 75 mA (52.8 mW, 35.3 mW of it in its four SRAMs),
+about 0.70 A on each rail, along M7 from the feed points. It gets the larger share of 2.0%, which holds only when
+its drop is solved with every partition at its own run's power (Design review, A3-1).
 
 Timing budgets
 --------------

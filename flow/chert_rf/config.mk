@@ -40,7 +40,7 @@ endif
 # The channels make the lane pitch 118.8 um, a whole number of the M5 and M7 strap pitches, so
 # that a strap pair runs down every channel. The band holds the constant file SRAMs (84 um) with
 # margins, in whole rows. The strip under the lanes holds the operand port buffers and keeps the
-# lanes on the top's row and track grid (16 rows).
+# lanes on the top's row grid and the M1 to M5 track grids (16 rows).
 export TOP_CHANNEL = 6.48
 export TOP_BAND_HEIGHT = 91.8
 export TOP_OPERAND_STRIP = 4.32
