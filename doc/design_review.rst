@@ -205,6 +205,69 @@ landed, its specification and its run records. The columns are those of the tabl
      - fix
      - covered by
      - status
+   * - R3-1
+     - The top registers' mean clock arrival grew from 487 ps (``top_final``) to 723 ps at SS (the committed
+       flow at global route), and the lanes were padded with three or four buffers each to meet it, so every
+       path across the levels carried about 700 ps of clock path and its 5% derate.
+     - serious
+     - The tree builder balanced the lanes' insertion with chains of up to seventeen delay buffers on both
+       sides. The lanes now leave the net before the tree is built and get an H trunk of three BUFx12 from the
+       port, and the register tree is delayed at its root until it meets them (Chert-RF specification,
+       Clocking). Insertion falls to about 573 ps at SS, set by the trunk (225 ps) and the lane's own tree.
+     - ``top_clock`` trials A to D; run ``top_r3``, flat timing of both final netlists: every lane's registers
+       within -6.7 to +11.3 ps of the top's mean at SS, +2.8 to +19.1 ps at TT and +8.2 to +23.1 ps at FF, top
+       insertion 502 ps at SS against 600 ps in ``top_strip``, flat hold -7.2 ps at SS (one scan input, the top's
+       own miss), +12.3 ps at TT and +2.9 ps at FF, against -53.9, -23.1 and -20.9 ps
+     - closed
+   * - R3-2
+     - The top took 4,223 hold buffers after the tree and 301 after global route, about one placed cell in
+       six, for 3,479 endpoints under the 15 ps margin.
+     - serious
+     - ``scripts/hold_classes.tcl`` sorts the endpoints by class. The deep tree cost most of the function class
+       (1,030 endpoints) through the derate on unshared clock path, and the SRAMs hung on overloaded leaves 85
+       ps after the registers that feed them (792). The trunk (R3-1) took the function class to 432, and an own
+       clock buffer for each SRAM, fed two stages ahead of its leaf, took the SRAM class to 292. The port class
+       (about 1,030) is the price of the 0 ps input budget at the registers' mean arrival plus the derate, and
+       the scan class (about 560) misses mostly the margin, not zero.
+     - ``top_clock`` trials: endpoints 3,479 to 2,310, hold buffers 4,524 to 3,399; run ``top_r3``: 3,129
+       after the tree and 208 at global route, and sign-off hold -5.1 ps at SS on one scan input, +6.0 ps at TT and
+       +4.8 ps at FF (107 endpoints at -9.8 ps at FF in ``top_strip``)
+     - open
+   * - R3-3
+     - Inside the lane's timing ECO session the worst setup slack after the swaps read -972 ps at SS where sign-off
+       read +5.2 ps, and the stage's placement mode never finished its route.
+     - serious
+     - On the rebuilt lane the stage's own figures after the swaps (-9.4 ps hold at SS, -13.3 ps at FF) agree with
+       sign-off's (-9.6 and -13.4 ps) within 0.2 ps. The placement mode (delay cells, moved port buffers,
+       incremental global and detailed route of the changed nets) is being reworked and did not yet finish a
+       route.
+     - run ``lane_r3``
+     - open
+   * - R3-4
+     - Ten of the lane's 14 slew pins were input buffers that placement pulled away from their north ports, and
+       its last hold misses were port paths.
+     - minor
+     - Every lane port buffer is placed next to its pin after global placement (1,003 in the rebuilt lane), and
+       hold repair aims at 14 ps. The input buffers left the slew list, but the port paths now reach their
+       registers through the buffer and one wire, which repair read about 25 ps slower than it routed, so hold
+       misses at FF by 13.4 ps on 14 ports into the constant sets; delay cells there need R3-3's placement mode.
+     - run ``lane_r3``: 5 slew pins (14 in ``lane_eco``), hold -13.4 ps at FF
+     - open
+   * - R3-5
+     - VSS dropped 2.46% at the band's lowest row, whose rail no M5 strap reached, and 2.16% at a return SRAM's
+       pins, against the top's 2.0%.
+     - serious
+     - The SRAMs get M5 straps every 2.16 um across their M4 supply bars and M6 straps every 5.4 um up to the
+       band's M7, whose pairs now run every 5.4 um; the SRAM grid's halo is half the rows' halo, so the band's
+       M5 straps reach the rails beside each macro. The floorplan stage checks that every M2 rail point of each
+       net lies within 5.4 um of a stack to a strap of its own net (``flow/chert_rf/check_grid.tcl``, seen to
+       fail on the ``top_strip`` and previous floorplans). ``scripts/ir_map.py`` draws the drop map of either
+       level and names its worst point.
+     - On the committed placement at global route with the lanes at 0 W, as ``top_strip`` counted them: 0.91%
+       VDD and 0.88% VSS, against 1.79% and 2.15%. With each lane's own 108.6 mW counted, as a whole
+       ``make signoff`` does, the top read about 3% with feed lines 45 um apart (A3-1). Run ``top_r3``: 1.92% with
+       every lane at its own power and the lines 22.5 um apart; lane ``lane_r3`` 0.64%
+     - closed
    * - R3-6
      - The requirements put each partition's south edge on the block's south edge, but the partitions stand on a
        4.32 um strip of port buffers above it (``TOP_OPERAND_STRIP`` in the top's flow settings). The
@@ -247,6 +310,39 @@ landed, its specification and its run records. The columns are those of the tabl
      - ``resets`` fails on mutant 109 (4 mismatches) and passes on the design; mutants check of both levels
        passes (``chert_rf`` 29 of 30 and 18 of 20 caught)
      - closed
+   * - R3-9
+     - The committed picture of the routed block showed fill over the whole block, so neither cells nor wires
+       could be read.
+     - minor
+     - ``make pictures`` (``scripts/layout_picture.py``) draws each routed level without fill and without the
+       lanes' abstracts drawn solid: cells coloured by unit with macros outlined and named, the clock tree over
+       dimmed cells, and the power grid by layer.
+     - ``runs/chert_lane_{units,clock,power}.png`` and ``runs/chert_rf_{units,clock,power}.png``
+     - closed
+   * - R3-10
+     - The top was laid out against the lane's post-tree abstract: the macros check found 12 LEF differences and
+       LVS 7 shorts at the lanes' north pins.
+     - serious
+     - The committed flow reads the routed lane's views from synthesis on, and ``make signoff`` runs the lane's
+       sign-off to its end before the top's. LVS now passes. The LEF of the rebuilt lane differs from the one the
+       top was laid out against in its implant obstructions, which follow the lane's cells, so the top must be laid
+       out again after the lane's final views.
+     - run ``top_r3``: LVS passes, macros 12 differences (implant obstructions), levels read the lane's finished
+       run
+     - open
+   * - R3-11
+     - Slew was over the 0.32 ns limit at 19 pins at SS and 25 at FF, among them ``scan_en`` at the group table,
+       whose repair-built tree routed at up to 2.3 times its placement estimate.
+     - minor
+     - ``scan_en`` gets a planned tree after the chains are stitched (``flow/chert_rf/scan_enable.tcl``): regions
+       of at most 24 pins and 40 um, a buffer at each region's centre, branch buffers and a trunk, kept from
+       repair by dont_touch. The other pins were broadcast and write-back nets into the lanes, whose views gave
+       their inputs no slew limit, so repair checked them only at the driver: the views now give every lane
+       data input the kit's 320 ps limit.
+     - Run ``top_r3``: no ``scan_en`` pin over the limit at any corner; 5 pins over at SS and 1 at TT and FF, all
+       broadcast read-source inputs of ``u_lane3`` (worst 0.368 ns), which the lanes' new input limit shows and
+       which repair read below the limit on global-route estimates
+     - open
 
 Review of the revisions
 -----------------------
@@ -385,6 +481,13 @@ row stays open until the specification takes its fix and the run named exists an
        and the M7 straps, scaled to the trial above, gives a second trial with M7 pairs every 2.7 um (2.65% and
        2.26%) within 0.05 points, and puts this grid at about 1.4% on VSS and 1.5% on VDD. An IR trial with the
        lanes counted confirms it before the grid is frozen. A top IR figure with a lane at 0 W is not a result.
+       Taken: an IR trial in sign-off's own solver steps, on the new grid at global route with every lane at its
+       own power, read 2.97% VDD and 3.53% VSS at 45 um, 2.25% and 2.52% at 30 um and 1.84% and 1.92% at 22.5 um
+       (M7 pairs every 2.7 um instead: 2.26% and 2.65% at 45 um). The feed lines are now 22.5 um apart for each
+       net, and the M7 straps keep their width. The solver ties a lane's 30 M6 pin rectangles together at their
+       middles and draws all of the lane's current there (47% of it through the middle M7 strap over lane 0);
+       a model that spreads it along the pins as the lane's M5 straps do reads 0.83% and 0.77% at 22.5 um, so
+       the solver is stricter than the layout, and at 22.5 um both pass.
      - ``signoff run`` ir of ``chert_rf`` with every lane at its own run's power in the power table, at most 2.0% on
        both nets, with the lane's at most 1.0%
      - open
@@ -401,7 +504,8 @@ row stays open until the specification takes its fix and the run named exists an
        may add lines but must keep these. The proposal's wording, with the first and last line of each net within
        a quarter pitch of the edges, does not describe that script, since VSS starts three quarters of a pitch up
        and VDD ends 22.95 um below the north edge. It holds for the first and last line of the two nets together,
-       which is what the text states. The 45 um pitch is unchanged.
+       which is what the text states. With the pitch of A3-1 the lines alternate every 11.25 um, each net every
+       22.5 um, VDD from 5.625 um to 6.075 um below the north edge; the notes list every line.
      - the top's feed points against Integration notes, ``signoff run`` ir as in A3-1
      - open
    * - A3-3

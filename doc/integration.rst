@@ -142,9 +142,11 @@ Power
 ``VDD`` and ``VSS`` are the block's supply pins, on M7 straps that run north and south over the whole block, in a
 VDD and VSS pair every 5.4 um. The chip's M8 grid must cross every M7 strap on horizontal lines at the positions
 in the table, with vias at each crossing. These crossings are the feed points at which the block's static IR drop
-is signed off. The lines alternate between VDD and VSS every 22.5 um, so that each net has a line every 45 um. The
-first line, of VDD, lies a quarter of that pitch (11.25 um) above the block's south edge, and the last, of VSS,
-0.45 um below its north edge.
+is signed off. The lines alternate between VDD and VSS every 11.25 um, so that each net has a line every 22.5 um.
+The first line, of VDD, lies a quarter of that pitch (5.625 um) above the block's south edge, and the last, also
+of VDD, 6.075 um below its north edge. The block draws about 487 mW over 0.1215 mm² (4.0 W/mm², 0.70 A a rail),
+and with each net's lines 45 um apart its top dropped 2.97% on VDD and 3.53% on VSS against its 2.0% share, with
+every partition at its own power. The drop between feed lines grows with the square of their pitch.
 
 .. list-table::
    :header-rows: 1
@@ -153,9 +155,9 @@ first line, of VDD, lies a quarter of that pitch (11.25 um) above the block's so
    * - net
      - y of the M8 lines, in um from the block's south edge
    * - ``VDD``
-     - 11.25, 56.25, 101.25, 146.25, 191.25, 236.25
+     - 5.625, 28.125, 50.625, 73.125, 95.625, 118.125, 140.625, 163.125, 185.625, 208.125, 230.625, 253.125
    * - ``VSS``
-     - 33.75, 78.75, 123.75, 168.75, 213.75, 258.75
+     - 16.875, 39.375, 61.875, 84.375, 106.875, 129.375, 151.875, 174.375, 196.875, 219.375, 241.875
 
 The chip's grid may add lines of either net, since more feed points can only lower the drop, but it must keep
 these. From these feed points the block drops at most 3% of the supply on each rail (1.0% in the partitions and

@@ -608,7 +608,7 @@ grid of their own: M5 straps every 2.16 um cross each M4 supply bar of the macro
 them to the M7 straps. Its halo is half the rows' halo, so that the band's M5 straps still reach the rails of the
 rows beside each macro. The flow checks after the grid is built that no point of an M2 rail of either net lies
 more than one M5 strap pitch (5.4 um) from a stack up to a strap of its own net. The top is fed at the points
-where the chip's M8 grid crosses its M7 straps, on lines 45 um apart for each net, at the positions that
+where the chip's M8 grid crosses its M7 straps, on lines 22.5 um apart for each net, at the positions that
 Integration notes, Power, give.
 
 The drops of the two levels add, and the specification's 3% static limit on each rail is shared between them, as

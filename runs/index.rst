@@ -17,6 +17,9 @@ run                         stage          WNS (ps)    TNS (ps)    hold (ps)    
 `top_final`_                sign-off       +32.9       0           -4.0          0         0      block 468.72 x 254.88
 `lane_eco`_                 sign-off       +5.2        0           -2.4          n/a       0      lane 112.32 x 163.08
 `top_strip`_                sign-off       +23.3       0           -9.8          0         0      block 468.72 x 259.2
+`top_clock`_                global route   +20.0       0           not read      0         n/a    block 468.72 x 259.2
+`lane_r3`_                  sign-off       +8.5        0           -13.4         0         0      lane 112.32 x 163.08
+`top_r3`_                   sign-off       +31.0       0           -5.1 (SS)     0         (1)    block 468.72 x 259.2
 ==========================  =============  ==========  ==========  ============  ========  =====  =====================
 
 .. _lane_place_scan_enable: lane_place_scan_enable.rst
@@ -27,6 +30,9 @@ run                         stage          WNS (ps)    TNS (ps)    hold (ps)    
 .. _top_final: top_final.rst
 .. _lane_eco: lane_eco.rst
 .. _top_strip: top_strip.rst
+.. _top_clock: top_clock.rst
+.. _lane_r3: lane_r3.rst
+.. _top_r3: top_r3.rst
 
 The first clock-tree trials of the lane stopped with RSZ-0060 (the hold-buffer limit); `lane_cts`_ records the
 cause and the fix. The ``lane_cts`` hold figure is at FF after repair at global route.

@@ -32,15 +32,14 @@ Fix
 Results
 -------
 
-============================  ==========  ============  ============  ============  ==========  =========  ==========
-trial                         insertion   lanes vs top  lanes vs top  setup at GR   hold bufs   hold bufs  endpoints
-                              SS (ps)     SS (ps)       FF (ps)       (ps)          tree        GR         < 15 ps
-============================  ==========  ============  ============  ============  ==========  =========  ==========
-A  committed flow             723         -13.5..+17.6  not read      -1.0          4,223       301        3,479
-B  H trunk, SRAMs on leaves   583         -11.1         +5.8          +25.1         3,659       178        2,822
-C  B with repeaters per 60 um 630         -1.6          not read      not run       3,756       not run    not read
-D  B, SRAMs two stages ahead  562         +10.0         +18.2         +20.0         3,187       212        2,310
-============================  ==========  ============  ============  ============  ==========  =========  ==========
+================================  =================  ====================  ====================  ================  ==============  ============  =================
+trial                             insertion SS (ps)  lanes vs top SS (ps)  lanes vs top FF (ps)  setup at GR (ps)  hold bufs tree  hold bufs GR  endpoints < 15 ps
+================================  =================  ====================  ====================  ================  ==============  ============  =================
+A, committed flow                 723                -13.5 to +17.6        not read              -1.0              4,223           301           3,479
+B, H trunk, SRAMs on leaves       583                -11.1                 +5.8                  +25.1             3,659           178           2,822
+C, B with repeaters every 60 um   630                -1.6                  not read              not run           3,756           not run       not read
+D, B with SRAMs two stages ahead  562                +10.0                 +18.2                 +20.0             3,187           212           2,310
+================================  =================  ====================  ====================  ================  ==============  ============  =================
 
 Insertion is the mean arrival at the top's registers. "Lanes vs top" is the lanes' pin arrival plus their
 insertion, less the top registers' mean; trial A gives the range of the four lanes at global route. Trial C put

@@ -59,8 +59,9 @@ export MAX_ROUTING_LAYER = M7
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_DIR)/check_grid.tcl
 
-# feed points at the widest pitch of the chip's M8 grid that the integration notes allow
-export TOP_FEED_PITCH = 45
+# Feed points where the chip's M8 lines cross the M7 straps, each net every 22.5 um. At 45 um the top
+# dropped 2.97% VDD and 3.53% VSS with every lane at its own power, against its 2.0% share.
+export TOP_FEED_PITCH = 22.5
 
 # scan
 export TOP_CHAINS = 4

@@ -6,13 +6,12 @@ absolute value, and delivers three 128-bit sources for every lane in every cycle
 cycles after the decoded operation enters). It is built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C) as four
 hardened lane partitions (`chert_lane`, 16 SRAMs each) under a shared top (`chert_rf`, 4 SRAMs).
 
-![routed block](runs/chert_rf_strip.png)
+![routed block](runs/chert_rf_units.png)
 
-The picture is the routed block (468.72 x 259.2 um, run `top_strip`): the top band along the north edge, with the
-constant file SRAMs at its west end and the return buffer SRAMs at its east end, and the four lanes abreast
-beneath it on the 4.32 um operand strip, drawn as their abstracts under the fill. The routed lane is in
-`runs/chert_lane_final.png`, and the top's global-route congestion maps are in `runs/chert_rf_congestion.png`
-and `runs/chert_rf_strip_congestion.png`.
+The picture is the routed block (468.72 x 259.2 um, run `top_strip`), with cells coloured by unit: the top band
+along the north edge, with the constant file SRAMs at its west end and the return buffer SRAMs at its east end,
+and the four lanes abreast beneath it on the 4.32 um operand strip, outlined. `make pictures` draws each routed
+level by unit, its clock tree and its power grid (`runs/chert_lane_*.png`, `runs/chert_rf_*.png`).
 
 ## Status
 
@@ -21,34 +20,35 @@ or a failing test. The outline is frozen from the lane's first full run (Chert-R
 partitions of 112.32 x 163.08 um (core 110.16 x 160.92 um), channels of 6.48 um, a top band of 91.8 um, an operand
 strip of 4.32 um and a block of 468.72 x 259.2 um (121,492 um²).
 
-The design is **not signed off**. Both levels have routed GDS and a whole `signoff run` in both modes at every
-corner. The lane, after its timing ECO, is OPEN: hold misses by 2.4 ps at FF and 14 pins are over the slew limit
-(`runs/lane_eco.rst`). The top's latest whole run (`runs/top_strip.rst`) failed only on pending rows with no miss
-left under them, since removed, and leaves open hold (-9.8 ps at FF), port skew, clock-pin slew, slew at 19 pins,
-IR drop on VSS, and a layout made against the lane's post-tree abstract, which shows as LEF differences and seven
-shorts at the lanes' north pins. Flat timing across both levels misses hold by
-53.9 ps at SS, because the top's registers see the clock 73 to 113 ps after the lanes' registers. Every miss is a
-row of `signoff/pending`.
+The design is **not signed off**. Both levels were rebuilt this round and have routed GDS. The lane (run
+`lane_r3`) has a whole `signoff run` in both modes at every corner: SIGNOFF OPEN, with hold missed by 9.6 to 13.4
+ps on 8 to 14 input-port paths into its constant sets and 5 pins over the slew limit (`runs/lane_r3.rst`). The
+top (run `top_r3`) has a `signoff run` of every check but DRC, which ran on its own: hold misses by 5.1 ps at SS
+on one scan input, port skew by 0.3 ps, clock-pin slew at 6 pins, slew at 5 lane inputs, and the lane's LEF
+differs from the one the top was laid out against in its implant obstructions (`runs/top_r3.rst`). Flat timing
+of both final netlists passes setup at every corner and hold at TT and FF, misses hold by 7.2 ps at SS on the same
+scan input, and puts every lane's registers within 23.1 ps of the top's at SS, TT and FF. Every miss is a row of
+`signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, mode `func` | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | lane +5.2 ps; top +23.3 ps; flat +27.7 ps | `lane_eco`, `top_strip` |
-| hold, 8 ps uncertainty | met at every corner | lane -2.4 ps at FF (2 endpoints), +3.7 ps TT, +8.7 ps SS; top -9.8 ps at FF (107 endpoints), -4.4 ps at TT; flat -53.9 ps at SS, -23.1 ps TT, -20.9 ps FF | `lane_eco`, `top_strip` |
-| scan shift, mode `shift` | 100 MHz | setup met at both levels; hold as in `func`; every chain shifts on the final netlists (20 at the top, 4 in the lane) | `lane_eco`, `top_strip` |
-| clock arrival across levels | lanes' registers within 30 ps of the top's | lanes 73 to 113 ps early at SS (flat timing) | `top_strip` |
-| port skew | 5% of the period at port registers | lane 26 ps; top 61 ps at SS (4 of 1,022 registers) | `lane_eco`, `top_strip` |
-| clock-pin slew | at most 60 ps at TT | lane 53.7 ps; top 80.9 ps (5 pins) | `lane_eco`, `top_strip` |
+| core clock, mode `func` | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | lane +8.5 ps; top +31.0 ps; flat +24.6 ps | `lane_r3`, `top_r3` |
+| hold, 8 ps uncertainty | met at every corner | lane -9.6 ps SS, -10.5 ps TT, -13.4 ps FF (8 to 14 input ports into the constant sets); top -5.1 ps at SS (1 scan input), +6.0 ps TT, +4.8 ps FF; flat -7.2 ps at SS (the same scan input), +12.3 ps TT, +2.9 ps FF | `lane_r3`, `top_r3` |
+| scan shift, mode `shift` | 100 MHz | setup met at both levels; hold as in `func`; every chain shifts on the final netlists (20 at the top, 4 in the lane) | `lane_r3`, `top_r3` |
+| clock arrival across levels | lanes' registers within 30 ps of the top's | within -6.7 to +11.3 ps at SS, +2.8 to +19.1 ps at TT, +8.2 to +23.1 ps at FF (flat timing) | `top_r3` |
+| port skew | 5% of the period at port registers | lane 31 ps; top 50.3 ps at SS (1 of 1,022 registers) | `lane_r3`, `top_r3` |
+| clock-pin slew | at most 60 ps at TT | lane 53.4 ps; top 97.2 ps (6 pins on one leaf) | `lane_r3`, `top_r3` |
 | operand throughput | 1536 bits a cycle | 1536 (bench figure `operand_bits_per_cycle`) | `signoff run`, bench |
 | operand latency | 9 cycles | 9 (bench figure `operand_latency_cycles`) | `signoff run`, bench |
-| partition utilization | 46% within two points, final database | 45.3% | `lane_eco` |
+| partition utilization | 46% within two points, final database | 46.3% | `lane_r3` |
 | channels between partitions | at most 12 um | 6.48 um | `top_strip` |
 | partitions on the south edge | each partition's south edge on the block's south edge | departs from the requirements. The lanes stand on a 4.32 um strip of operand port buffers (2,025 um², 1.7% of the block), since no cell of the top fits between an abutted lane pin and its block pin and sign-off wants a buffer at every switching port. Each buffer adds 30.0 to 38.0 ps at SS, and the operand outputs keep 398 ps of slack in their 400 ps budget | `top_strip` |
 | routing layers | partitions M1 to M6, top to M7 | lane on M2 to M6, top to M7, no router violation at either level | `lane_eco`, `top_strip` |
 | DRC | no class of error beyond a stock block's | 0 judged violations at both levels | `lane_eco`, `top_strip` |
-| SLVT share | at most 35% of cells | lane 28.8% placed, 25.3% final; top 12.3% placed | `lane_eco`, `top_strip` |
-| static IR drop | 1.0% partition, 2.0% top | lane 0.59%; top VSS 2.46%, VDD met | `lane_eco`, `top_strip` |
+| SLVT share | at most 35% of cells | lane 28.7% placed; top 11.5% placed | `lane_r3`, `top_r3` |
+| static IR drop | 1.0% partition, 2.0% top | lane 0.64%; top 1.92% with every lane at its own power, fed by M8 lines every 22.5 um on each net (Integration notes, Power) | `lane_r3`, `top_r3` |
 | cells, lane | about 24,000 (estimate) | 29,835 synthesized (19,252 without buffers and inverters), 29,826 placed and 34,443 final without taps and fill | `lane_place`, `lane_final`, `lane_eco` |
 | cells, top | about 12,000 of its own (estimate) | 13,889 synthesized (9,554 without buffers, inverters and ties), 18,526 placed and 24,129 final without taps and fill | `top_strip` |
 
