@@ -52,10 +52,10 @@ lanes in the top among them, are drawn as named outlines.
 ==========================  ==============  ==========================================================================
 picture                     run             shows
 ==========================  ==============  ==========================================================================
-``chert_lane_units.png``    `lane_eco`_     cells by unit, with port, repair and clock buffers kept apart
-``chert_lane_clock.png``    `lane_eco`_     clock wires (ungated and gated), clock buffers, gates and dummy loads
-``chert_lane_power.png``    `lane_eco`_     supply rails, via patches and straps, coloured by layer
-``chert_rf_units.png``      `top_strip`_    cells by unit, with port, repair and clock buffers kept apart
-``chert_rf_clock.png``      `top_strip`_    clock wires (ungated and gated), clock buffers, gates and dummy loads
-``chert_rf_power.png``      `top_strip`_    supply rails, via patches and straps, coloured by layer
+``chert_lane_units.png``    `lane_r3`_      cells by unit, with port, repair and clock buffers kept apart
+``chert_lane_clock.png``    `lane_r3`_      clock wires (ungated and gated), clock buffers, gates and dummy loads
+``chert_lane_power.png``    `lane_r3`_      supply rails, via patches and straps, coloured by layer
+``chert_rf_units.png``      `top_r3`_       cells by unit, with port, repair and clock buffers kept apart
+``chert_rf_clock.png``      `top_r3`_       clock wires (ungated and gated), clock buffers, gates and dummy loads
+``chert_rf_power.png``      `top_r3`_       supply rails, via patches and straps, coloured by layer
 ==========================  ==============  ==========================================================================

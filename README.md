@@ -8,7 +8,7 @@ hardened lane partitions (`chert_lane`, 16 SRAMs each) under a shared top (`cher
 
 ![routed block](runs/chert_rf_units.png)
 
-The picture is the routed block (468.72 x 259.2 um, run `top_strip`), with cells coloured by unit: the top band
+The picture is the routed block (468.72 x 259.2 um, run `top_r3`), with cells coloured by unit: the top band
 along the north edge, with the constant file SRAMs at its west end and the return buffer SRAMs at its east end,
 and the four lanes abreast beneath it on the 4.32 um operand strip, outlined. `make pictures` draws each routed
 level by unit, its clock tree and its power grid (`runs/chert_lane_*.png`, `runs/chert_rf_*.png`).
