@@ -42,7 +42,9 @@ Sign-off
 
 ``signoff run signoff/chert_rf.toml -j 8 --record --only`` every check but DRC (22 min), after the lane's whole
 run. SIGNOFF FAIL: 21 passed; failed ir and lvs only on pending rows with no miss left under them (since
-removed); open macros, slack, clocks, electrical and levels. DRC ran as ``signoff run --only drc`` on its own.
+removed); open macros, slack, clocks, electrical and levels. DRC was started as ``signoff run --only drc`` on
+its own and had judged 96 of its 245 windows when the run ended with this session, so the top's DRC on this
+layout is not judged; ``top_strip``'s was 0.
 
 ===================  ============================  ============================
 figure               ``top_strip``                 ``top_r3``
