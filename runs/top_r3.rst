@@ -42,9 +42,9 @@ Sign-off
 
 ``signoff run signoff/chert_rf.toml -j 8 --record --only`` every check but DRC (22 min), after the lane's whole
 run. SIGNOFF FAIL: 21 passed; failed ir and lvs only on pending rows with no miss left under them (since
-removed); open macros, slack, clocks, electrical and levels. DRC was started as ``signoff run --only drc`` on
-its own and had judged 96 of its 245 windows when the run ended with this session, so the top's DRC on this
-layout is not judged; ``top_strip``'s was 0.
+removed); open macros, slack, clocks, electrical and levels. DRC ran as ``signoff run --only drc`` on its own
+(67 min at -j 5): PASS, 0 judged violations on 245 of the die's 1,222 windows, and 91,277 markers in 16 rules
+that stock blocks break too.
 
 ===================  ============================  ============================
 figure               ``top_strip``                 ``top_r3``
@@ -63,6 +63,7 @@ slew over 0.32 ns    19 pins at SS, 25 at FF       5 pins at SS, 1 at TT and FF
 IR drop              2.46% VSS, lanes at 0 W       1.92%, lanes at their own power
 power                52.8 mW (lanes at 0 W)        487.3 mW
 LVS                  7 shorts                      passes
+DRC                  0 judged                      0 judged (91,277 stock markers)
 macros               12 LEF differences            12 LEF differences
 ===================  ============================  ============================
 

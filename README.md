@@ -23,8 +23,8 @@ strip of 4.32 um and a block of 468.72 x 259.2 um (121,492 um²).
 The design is **not signed off**. Both levels were rebuilt this round and have routed GDS. The lane (run
 `lane_r3`) has a whole `signoff run` in both modes at every corner: SIGNOFF OPEN, with hold missed by 9.6 to 13.4
 ps on 8 to 14 input-port paths into its constant sets and 5 pins over the slew limit (`runs/lane_r3.rst`). The
-top (run `top_r3`) has a `signoff run` of every check but DRC, which was started on its own and did not finish,
-so the top's DRC on this layout is not judged. It leaves hold missed by 5.1 ps at SS on one scan input, port skew
+top (run `top_r3`) has a `signoff run` of every check but DRC, and DRC in a run of its own (0 judged
+violations). It leaves hold missed by 5.1 ps at SS on one scan input, port skew
 0.3 ps over, clock-pin slew at 6 pins, slew at 5 lane inputs, and a lane LEF that differs from the one the top
 was laid out against in its implant obstructions (`runs/top_r3.rst`). Flat timing of both final netlists passes
 setup at every corner and hold at TT and FF, misses hold by 7.2 ps at SS on the same scan input, and puts every
@@ -46,7 +46,7 @@ lane's registers within 23.1 ps of the top's at SS, TT and FF. Every miss is a r
 | channels between partitions | at most 12 um | 6.48 um | `top_strip` |
 | partitions on the south edge | each partition's south edge on the block's south edge | departs from the requirements. The lanes stand on a 4.32 um strip of operand port buffers (2,025 um², 1.7% of the block), since no cell of the top fits between an abutted lane pin and its block pin and sign-off wants a buffer at every switching port. Each buffer adds 30.0 to 38.0 ps at SS, and the operand outputs keep 398 ps of slack in their 400 ps budget | `top_strip` |
 | routing layers | partitions M1 to M6, top to M7 | lane on M2 to M6, top to M7, no router violation at either level | `lane_r3`, `top_r3` |
-| DRC | no class of error beyond a stock block's | lane 0 judged violations; top 0 in `top_strip`, not judged on `top_r3` (its run did not finish) | `lane_r3`, `top_strip` |
+| DRC | no class of error beyond a stock block's | 0 judged violations at both levels (the top's in a run of DRC alone) | `lane_r3`, `top_r3` |
 | SLVT share | at most 35% of cells | lane 28.7% placed; top 11.5% placed | `lane_r3`, `top_r3` |
 | static IR drop | 1.0% partition, 2.0% top | lane 0.64%; top 1.92% with every lane at its own power, fed by M8 lines every 22.5 um on each net (Integration notes, Power) | `lane_r3`, `top_r3` |
 | cells, lane | about 24,000 (estimate) | 29,835 synthesized (19,252 without buffers and inverters), 29,826 placed and 34,443 final without taps and fill | `lane_place`, `lane_final`, `lane_eco` |
