@@ -1,36 +1,81 @@
 FLOW_HOME ?= /opt/orfs/flow
 ECO_VARIANT ?= eco
-ECO_THREADS ?= 4
+ECO_THREADS ?= 8
+
+# The stage times the func mode at sign-off's corners, and stops unless its worst setup and hold
+# at each corner are within ECO_AGREEMENT ps of sign-off's own run on the input database.
+ECO_MODE ?= func
+ECO_CORNERS ?= SS TT FF
+ECO_AGREEMENT ?= 2
+
+# At the top every port budget counts from one reference register, which a session of three
+# corners picks for all of them at once and sign-off for each corner alone. Port paths at the
+# typical corner then read up to 2.6 ps apart (run top_r3), within the hold margin below.
+TOP_ECO_AGREEMENT ?= 3
 
 # Margins in ps on the extracted parasitics. Flat timing reads hold inside a block 4 to 6 ps worse
 # than the block alone, so the hold margin covers that.
 ECO_SETUP_MARGIN ?= 3
 ECO_HOLD_MARGIN ?= 6
 
-# A hold endpoint takes a delay buffer only where its setup slack exceeds the margin by this much,
-# about the buffer's delay at the slow corner.
-ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
-ECO_HOLD_SETUP_ROOM ?= 40
+# An endpoint that hold repair leaves short takes a delay cell only where its setup slack exceeds
+# the margin by this much, about twice the cell's delay at the slow corner.
+ECO_HOLD_BUFFER ?= HB1xp67_ASAP7_75t_R
+ECO_HOLD_SETUP_ROOM ?= 100
+
+# Clock: a register on a port path further than this from the mean clock arrival (sign-off's bound
+# is 5% of the period, 50 ps) has its leaf driver moved one flavour toward the mean; register clock
+# pins over this slew at the typical corner (sign-off's bound is 60 ps) get a buffer next to them.
+ECO_PORT_SKEW ?= 47
+ECO_CLOCK_SLEW ?= 54
+ECO_CLOCK_SLEW_CORNER ?= TT
+
+# detailed route iterations of each route of changed nets
+ECO_ROUTE_ITERATIONS ?= 16
+
+# size of an input buffer moved next to its port, which then drives the long wire to its loads
+ECO_PORT_BUFFER ?= BUFx4f
 
 # 0: changes of flavour alone, which keep every wire and need no router
-# 1: delay buffers and input buffers moved towards their ports as well, which need new placement
-# and a detailed route whose first pass covers the whole block (over an hour at four threads)
-ECO_PLACEMENT ?= 0
+# 1: hold repair, delay cells and port buffers moved next to their ports as well, with legalization
+# of the changed cells alone and an incremental global and detailed route
+ECO_PLACEMENT ?= 1
+
+# With placement changes the stage runs at least twice, each time in a session of its own: moves
+# first, then hold repair on their extracted wires. A round that leaves a router violation, a pin
+# over the slew limit or negative slack is followed by another, up to ECO_MAX_ROUNDS, which routes
+# the nets near the violation again and repairs on the new wires. Router violations left after the
+# last round stop the stage.
+ECO_ROUNDS = $(if $(filter 1,$(ECO_PLACEMENT)),2,1)
+ECO_MAX_ROUNDS ?= 4
 
 # Both repairs read the sign-off SDC of mode func. Its case analysis on scan_en leaves the hold
 # checks of the scan inputs in place, so it also covers the hold paths of mode shift, whose own SDC
 # would hide every flop behind a clock gate. The flow's SDC would add only hold repair on scan_en,
 # which is constant in both modes.
 LANE_ECO_WORK ?= build/chert_lane
-LANE_ECO_INPUT ?= build/chert_lane/results/asap7/chert_lane/base/6_final.odb
-LANE_ECO_SDC ?= constraints/chert_lane_func.sdc
-LANE_ECO_SPEF ?= $(wildcard $(basename $(LANE_ECO_INPUT)).spef)
+LANE_ECO_INPUT_VARIANT ?= base
+LANE_ECO_INPUT ?= build/chert_lane/results/asap7/chert_lane/$(LANE_ECO_INPUT_VARIANT)/6_final.odb
+LANE_ECO_SDC ?= constraints/chert_lane_$(ECO_MODE).sdc
+LANE_ECO_SIGNOFF ?= $(LANE_ECO_WORK)/eco_signoff
+LANE_ECO_SPEF ?= $(LANE_ECO_SIGNOFF)/parasitics
 
 TOP_ECO_WORK ?= build/chert_rf
-TOP_ECO_INPUT ?= build/chert_rf/results/asap7/chert_rf/base/6_final.odb
-TOP_ECO_SDC ?= constraints/chert_rf_func.sdc
-TOP_ECO_SPEF ?= $(wildcard $(basename $(TOP_ECO_INPUT)).spef)
+TOP_ECO_INPUT_VARIANT ?= base
+TOP_ECO_INPUT ?= build/chert_rf/results/asap7/chert_rf/$(TOP_ECO_INPUT_VARIANT)/6_final.odb
+TOP_ECO_SDC ?= constraints/chert_rf_$(ECO_MODE).sdc
+TOP_ECO_SIGNOFF ?= $(TOP_ECO_WORK)/eco_signoff
+TOP_ECO_SPEF ?= $(TOP_ECO_SIGNOFF)/parasitics
 TOP_ECO_LANE_VIEWS ?= $(LANE_VIEWS_DIR)
+
+# Liberty of each corner, in single quotes so that the flow's own make expands them, and the level's own settings
+LANE_ECO_LIBS = 'ECO_LIBS_SS=$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	'ECO_LIBS_TT=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	'ECO_LIBS_FF=$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+TOP_ECO_LIBS = 'ECO_LIBS_SS=$$(WC_NLDM_LIB_FILES) $$(SRAM_LIBS) $$(LANE_VIEWS_DIR)/chert_lane_slow.lib' \
+	'ECO_LIBS_TT=$$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS) $$(LANE_VIEWS_DIR)/chert_lane_typical.lib' \
+	'ECO_LIBS_FF=$$(BC_NLDM_LIB_FILES) $$(SRAM_LIBS) $$(LANE_VIEWS_DIR)/chert_lane_fast.lib' \
+	ECO_AGREEMENT=$(TOP_ECO_AGREEMENT)
 
 LANE_ECO_FLOW = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/chert_lane/config.mk \
@@ -39,24 +84,52 @@ LANE_ECO_FLOW = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 TOP_ECO_FLOW = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/chert_rf/config.mk \
 	WORK_HOME=$(abspath $(TOP_ECO_WORK)) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS) \
-	DONT_USE_CELLS='$(TOP_DONT_USE)' LANE_VIEWS_DIR=$(abspath $(TOP_ECO_LANE_VIEWS)) LANE_VARIANT=$(LANE_VARIANT)
+	DONT_USE_CELLS='$(TOP_DONT_USE)' LANE_VIEWS_DIR=$(abspath $(TOP_ECO_LANE_VIEWS)) LANE_VARIANT=$(LANE_VARIANT) \
+	ECO_HOOK_TCL=$(CURDIR)/flow/chert_rf/lane_abstract.tcl
 
 .PHONY: lane-eco top-eco
 
+# Sign-off's parasitics and timing of the input database. A run with negative slack fails, and it
+# still serves once its report is written.
+$(LANE_ECO_SIGNOFF)/report.json: $(LANE_ECO_INPUT)
+	$(SIGNOFF) run signoff/chert_lane.toml -j $(ECO_THREADS) -D variant=$(LANE_ECO_INPUT_VARIANT) \
+	  --only parasitics,slack --out $(LANE_ECO_SIGNOFF) || test -s $@
+
+$(TOP_ECO_SIGNOFF)/report.json: $(TOP_ECO_INPUT)
+	$(SIGNOFF) run signoff/chert_rf.toml -j $(ECO_THREADS) -D variant=$(TOP_ECO_INPUT_VARIANT) \
+	  --only parasitics,slack --out $(TOP_ECO_SIGNOFF) || test -s $@
+
 # The ECO leaves its database as the fill stage of its own variant, and the flow's final report and
 # GDS follow.
-# Arguments: flow, work folder, design, input database, SDC, and SPEF (a file, or a folder of
-# CORNER.spef such as sign-off writes; empty to extract the input database)
+ECO_STAGE_ARGS = RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl ECO_ROOT=$(CURDIR) \
+	ECO_MODE=$(ECO_MODE) 'ECO_CORNERS=$(ECO_CORNERS)' ECO_AGREEMENT=$(ECO_AGREEMENT) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) ECO_HOLD_SETUP_ROOM=$(ECO_HOLD_SETUP_ROOM) \
+	ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_PLACEMENT=$(ECO_PLACEMENT) ECO_ROUNDS=$(ECO_ROUNDS) \
+	ECO_PORT_SKEW=$(ECO_PORT_SKEW) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_SLEW_CORNER=$(ECO_CLOCK_SLEW_CORNER) \
+	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
+
+# Arguments: flow, work folder, design, input database, SDC, SPEF folder (CORNER.spef),
+# sign-off report of the input database, and the Liberty of each corner with the level's own settings
 define eco_stage
 	test -s $(4)
-	rm -f $(2)/results/asap7/$(3)/$(ECO_VARIANT)/6_1_fill.odb
-	$(1) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_INPUT_ODB=$(abspath $(4)) ECO_SDC=$(abspath $(5)) ECO_SPEF=$(if $(6),$(abspath $(6))) \
-	  ECO_OUTPUT_ODB=$(abspath $(2))/results/asap7/$(3)/$(ECO_VARIANT)/6_1_fill.odb \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) ECO_HOLD_SETUP_ROOM=$(ECO_HOLD_SETUP_ROOM) \
-	  ECO_PLACEMENT=$(ECO_PLACEMENT)
-	grep -e '^eco ' -e 'FLW-09[67]' $(2)/logs/asap7/$(3)/$(ECO_VARIANT)/5_4_eco.log \
+	rm -f $(2)/results/asap7/$(3)/$(ECO_VARIANT)/5_4_eco_* $(2)/results/asap7/$(3)/$(ECO_VARIANT)/6_1_fill.odb \
+	  $(2)/logs/asap7/$(3)/$(ECO_VARIANT)/5_4_eco_*.log
+	results=$(abspath $(2))/results/asap7/$(3)/$(ECO_VARIANT); \
+	input=$(abspath $(4)); spef=$(abspath $(6)); round=1; \
+	while :; do \
+	  $(1) run $(ECO_STAGE_ARGS) $(8) RUN_LOG_NAME_STEM=5_4_eco_$$round ECO_ROUND=$$round \
+	    ECO_INPUT_ODB=$$input ECO_SDC=$(abspath $(5)) ECO_SPEF=$$spef ECO_SIGNOFF_REPORT=$(abspath $(7)) \
+	    ECO_OUTPUT_ODB=$$results/5_4_eco_$$round.odb || exit 1; \
+	  if [ $$round -ge $(ECO_ROUNDS) ] && [ ! -s $$results/5_4_eco_$$round.violations ] && \
+	    [ "$$(cat $$results/5_4_eco_$$round.open 2>/dev/null || echo 0)" = 0 ]; then break; fi; \
+	  if [ $$round -ge $(ECO_MAX_ROUNDS) ] && [ -s $$results/5_4_eco_$$round.violations ]; then \
+	    echo "eco: router violations left after round $$round"; exit 1; fi; \
+	  if [ $$round -ge $(ECO_MAX_ROUNDS) ]; then echo "eco: timing or slew left open after round $$round"; break; fi; \
+	  input=$$results/5_4_eco_$$round.odb; spef=$$results/5_4_eco_$$round.spef; round=$$((round + 1)); \
+	done; \
+	cp $$results/5_4_eco_$$round.odb $$results/6_1_fill.odb
+	grep -h -e '^eco ' -e 'FLW-09[5-9]' $(2)/logs/asap7/$(3)/$(ECO_VARIANT)/5_4_eco_*.log \
 	  > $(2)/reports/asap7/$(3)/$(ECO_VARIANT)/eco_summary.txt
 	cp $(basename $(4)).sdc $(2)/results/asap7/$(3)/$(ECO_VARIANT)/6_1_fill.sdc
 	cp $(basename $(4)).sdc $(2)/results/asap7/$(3)/$(ECO_VARIANT)/6_final.sdc
@@ -64,8 +137,8 @@ define eco_stage
 	test -s $(2)/results/asap7/$(3)/$(ECO_VARIANT)/6_final.gds
 endef
 
-lane-eco:
-	$(call eco_stage,$(LANE_ECO_FLOW),$(LANE_ECO_WORK),chert_lane,$(LANE_ECO_INPUT),$(LANE_ECO_SDC),$(LANE_ECO_SPEF))
+lane-eco: $(LANE_ECO_SIGNOFF)/report.json
+	$(call eco_stage,$(LANE_ECO_FLOW),$(LANE_ECO_WORK),chert_lane,$(LANE_ECO_INPUT),$(LANE_ECO_SDC),$(LANE_ECO_SPEF),$<,$(LANE_ECO_LIBS))
 
-top-eco:
-	$(call eco_stage,$(TOP_ECO_FLOW),$(TOP_ECO_WORK),chert_rf,$(TOP_ECO_INPUT),$(TOP_ECO_SDC),$(TOP_ECO_SPEF))
+top-eco: $(TOP_ECO_SIGNOFF)/report.json
+	$(call eco_stage,$(TOP_ECO_FLOW),$(TOP_ECO_WORK),chert_rf,$(TOP_ECO_INPUT),$(TOP_ECO_SDC),$(TOP_ECO_SPEF),$<,$(TOP_ECO_LIBS))

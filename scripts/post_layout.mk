@@ -22,7 +22,7 @@ flat-timing:
 
 # partition utilization on the lane's final layout, channels and lane positions on the top's
 LAYOUT_LANE_DEF ?= build/chert_lane/results/asap7/chert_lane/$(LANE_VARIANT)/6_final.def
-LAYOUT_TOP_DEF ?= build/chert_rf/results/asap7/chert_rf/base/6_final.def
+LAYOUT_TOP_DEF ?= build/chert_rf/results/asap7/chert_rf/$(TOP_VARIANT)/6_final.def
 
 check-layout:
 	python3 scripts/check_layout.py --lane-def $(LAYOUT_LANE_DEF) $(addprefix --lane-lef ,$(LANE_LEFS)) \
@@ -55,7 +55,7 @@ post-layout-bad:
 PICTURES_OUT = $(POST_LAYOUT_OUT)/pictures
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PICTURE_LANE_DB ?= build/chert_lane/results/asap7/chert_lane/$(LANE_VARIANT)/6_final.odb
-PICTURE_TOP_DB ?= build/chert_rf/results/asap7/chert_rf/base/6_final.odb
+PICTURE_TOP_DB ?= build/chert_rf/results/asap7/chert_rf/$(TOP_VARIANT)/6_final.odb
 PICTURE_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_TECH_LEF = $(PICTURE_LEF_DIR)/asap7_tech_1x_201209.lef
 PICTURE_LANE_ABSTRACT ?= build/chert_lane_views/chert_lane.lef

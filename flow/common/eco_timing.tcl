@@ -1,13 +1,50 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set start_time [clock seconds]
 
+# The placement mode takes two rounds or more, each in a session of its own, since the router's
+# and the incremental global route's state from one route spoils the next. The first round starts
+# from sign-off's own run on the input database, whose slack the session must reproduce. The
+# second decides on the first round's extracted wires, and a round after it routes again the nets
+# near a router violation that the one before left.
+set round $::env(ECO_ROUND)
+set hold_waits [expr {$round == 1 && $::env(ECO_ROUNDS) > 1}]
+if {$round == 1} {
+  set report_file $::env(ECO_SIGNOFF_REPORT)
+  if {![file readable $report_file]} {
+    error "no sign-off report of the input database: $report_file"
+  }
+  set file [open $report_file]
+  set report [read $file]
+  close $file
+  set digest [lindex [exec sha256sum $::env(ECO_INPUT_ODB)] 0]
+  if {[string first "\"$digest\"" $report] < 0} {
+    error "the sign-off report $report_file is of another database than $::env(ECO_INPUT_ODB)"
+  }
+}
+
+# corners as sign-off names them, each with its own Liberty
+set corners $::env(ECO_CORNERS)
+define_corners {*}$corners
+foreach corner $corners {
+  foreach library $::env(ECO_LIBS_$corner) {
+    read_liberty -corner $corner $library
+  }
+}
+set slow [lindex $corners 0]
+set mode $::env(ECO_MODE)
+
 read_db $::env(ECO_INPUT_ODB)
+# a level's own edits of the database before timing
+if {[info exists ::env(ECO_HOOK_TCL)] && $::env(ECO_HOOK_TCL) ne ""} {
+  source $::env(ECO_HOOK_TCL)
+}
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
 source $::env(FASTROUTE_TCL)
 source $::env(SET_RC_TCL)
-set corners [get_scenes]
 
 # extraction of a database in a session of its own
 proc extract_to {odb spef} {
@@ -22,25 +59,109 @@ proc extract_to {odb spef} {
   file delete $script
 }
 
-# SPEF of every corner: one file for all, or a folder of CORNER.spef as sign-off writes them
+# a folder of CORNER.spef, as sign-off writes them, or one file for every corner
 proc read_parasitics {spef} {
   global corners
   foreach corner $corners {
+    set file $spef
     if {[file isdirectory $spef]} {
-      read_spef -corner $corner $spef/$corner.spef
-    } else {
-      read_spef -corner $corner $spef
+      set file $spef/$corner.spef
     }
+    if {![file readable $file]} {
+      error "no parasitics for corner $corner: $file"
+    }
+    read_spef -corner $corner $file
   }
+}
+
+# Timing after swapMaster is only updated incrementally. After a swap and its undo it read the
+# setup slack at SRAM inputs 1 ns too low, so every figure that decides a change comes from a
+# full update.
+proc retime {} {
+  sta::arrivals_invalid
+}
+
+proc worst {corner} {
+  return [list [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
 }
 
 proc report_slack {label} {
   global corners
+  retime
   foreach corner $corners {
-    puts [format "eco %-9s %-5s setup %8.1f ps, total %10.1f ps   hold %8.1f ps, total %10.1f ps" $label $corner \
-      [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
-      [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+    lassign [worst $corner] setup hold
+    puts [format "eco %-9s %-3s setup %7.1f ps, total %9.1f ps   hold %7.1f ps, total %9.1f ps" $label $corner \
+      $setup [sta::total_negative_slack -max -scene $corner] $hold [sta::total_negative_slack -min -scene $corner]]
   }
+}
+
+proc slew_violations {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  return [sta::redirect_string_end]
+}
+
+# Constraints are read as sign-off reads them: parasitics first, since the SDC measures the mean
+# clock arrival, the SDC sourced from the project's root with the tree taken as built, and the
+# parasitics once more, since a port load is timed right only after that.
+set spef $::env(ECO_SPEF)
+read_parasitics $spef
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+set here [pwd]
+cd $::env(ECO_ROOT)
+source $::env(ECO_SDC)
+cd $here
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+read_parasitics $spef
+
+# agreement with sign-off on the same database
+if {$round == 1} {
+  set tolerance $::env(ECO_AGREEMENT)
+  set disagreements 0
+  retime
+  foreach corner $corners {
+    lassign [worst $corner] setup hold
+    foreach {check session} [list setup $setup hold $hold] {
+      set key ${check}_slack_${mode}_${corner}_ns
+      if {![regexp "\"$key\": (\[-+0-9.eE\]+)" $report -> reference]} {
+        error "the sign-off report has no $key"
+      }
+      set reference [expr {$reference * 1000.0}]
+      set difference [expr {$session - $reference}]
+      puts [format "eco agreement %-3s %-5s session %7.1f ps, sign-off %7.1f ps, difference %5.1f ps" \
+        $corner $check $session $reference $difference]
+      if {abs($difference) > $tolerance} {
+        incr disagreements
+      }
+    }
+  }
+  if {$disagreements} {
+    error "$disagreements figures differ from sign-off's by more than $tolerance ps"
+  }
+}
+report_slack "round $round"
+
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set placement_changes $::env(ECO_PLACEMENT)
+
+# master and location of every cell but fill
+proc cell_state {block} {
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+      dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+  }
+  return $state
 }
 
 # pins, footprints and placement of each signal net, to find the nets that the repair touched.
@@ -66,46 +187,6 @@ proc net_pins {block} {
   return $found
 }
 
-# Extraction in this session rewrites the wires in a form that the detailed router then reports
-# as broken (DRT-0206) on nets that were never touched, so the routed database is extracted apart.
-set spef [env_var_or_empty ECO_SPEF]
-if {$spef eq ""} {
-  set spef $::env(RESULTS_DIR)/6_eco_input.spef
-  extract_to $::env(ECO_INPUT_ODB) $spef
-}
-
-# The SDC measures the mean clock arrival when it is read, so the parasitics come first. Its
-# port loads are timed right only once the parasitics are read again.
-estimate_parasitics -placement
-read_parasitics $spef
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
-read_parasitics $spef
-report_slack before
-
-# repair on the routed database
-set slow [lindex $corners 0]
-set fast [lindex $corners end]
-set setup_margin $::env(ECO_SETUP_MARGIN)
-set hold_margin $::env(ECO_HOLD_MARGIN)
-set placement_changes $::env(ECO_PLACEMENT)
-set masters [dict create]
-set locations [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    continue
-  }
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-  dict set locations [$inst getName] [$inst getLocation]
-}
-set placed_cells [dict size $masters]
-set dbu [$block getDbUnitsPerMicron]
-set pins_before [net_pins $block]
-if {$placement_changes} {
-  remove_fillers
-}
-
 # flavours of a cell from slow to fast
 set flavours {R L SL}
 set dont_use_patterns $::env(DONT_USE_CELLS)
@@ -128,16 +209,12 @@ proc flavour_master {inst step} {
 }
 
 # The database keeps the brackets of generate blocks escaped (gen_bank\[0\]), and timing names
-# carry none, so instances are also found by their name without escapes.
-set plain_names [dict create]
-foreach inst [$block getInsts] {
-  dict set plain_names [string map {\\ {}} [$inst getName]] $inst
-}
+# carry none, so a name is also looked up with its brackets escaped.
 proc find_instance {name} {
-  global block plain_names
+  global block
   set inst [$block findInst $name]
-  if {$inst eq "NULL" && [dict exists $plain_names $name]} {
-    set inst [dict get $plain_names $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [regsub -all {([][])} $name {\\\1}]]
   }
   return $inst
 }
@@ -195,9 +272,204 @@ proc path_cells {pins} {
   return $cells
 }
 
+# Shapes of a routed net: wire segments and patches as {layer x1 y1 x2 y2}, vias as
+# {via|techvia name x y}. The decoder gives no patch (RECT) offsets in Tcl, so they are read from
+# the raw wire data, where each follows its opcode (14 under the mask 0x1f) as four operands.
+proc wire_shapes {wire} {
+  set patches {}
+  set length [$wire length]
+  for {set index 0} {$index < $length} {incr index} {
+    if {([$wire getOpcode $index] & 0x1f) == 14} {
+      lappend patches [list [$wire getData $index] [$wire getData [expr {$index + 1}]] \
+        [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
+    }
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set shapes {}
+  set width 0
+  set started 0
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    switch -- $op \
+      $odb::dbWireDecoder_PATH - $odb::dbWireDecoder_JUNCTION - $odb::dbWireDecoder_SHORT - $odb::dbWireDecoder_VWIRE {
+        set width [[$decoder getLayer] getWidth]
+        set started 0
+      } $odb::dbWireDecoder_RULE {
+        set width [[$decoder getRule] getWidth]
+      } $odb::dbWireDecoder_POINT - $odb::dbWireDecoder_POINT_EXT {
+        if {$op == $odb::dbWireDecoder_POINT_EXT} {
+          lassign [$decoder getPoint_ext] x y extension
+        } else {
+          lassign [$decoder getPoint] x y
+          set extension [expr {$width / 2}]
+        }
+        if {$started && ($x != $last_x || $y != $last_y)} {
+          set layer [[$decoder getLayer] getName]
+          set half [expr {$width / 2}]
+          if {$y == $last_y} {
+            set low [expr {$x < $last_x ? $x - $extension : $last_x - $last_extension}]
+            set high [expr {$x < $last_x ? $last_x + $last_extension : $x + $extension}]
+            lappend shapes [list $layer $low [expr {$y - $half}] $high [expr {$y + $half}]]
+          } else {
+            set low [expr {$y < $last_y ? $y - $extension : $last_y - $last_extension}]
+            set high [expr {$y < $last_y ? $last_y + $last_extension : $y + $extension}]
+            lappend shapes [list $layer [expr {$x - $half}] $low [expr {$x + $half}] $high]
+          }
+        }
+        lassign [list $x $y $extension 1] last_x last_y last_extension started
+      } $odb::dbWireDecoder_VIA {
+        lappend shapes [list via [[$decoder getVia] getName] $last_x $last_y]
+      } $odb::dbWireDecoder_TECH_VIA {
+        lappend shapes [list techvia [[$decoder getTechVia] getName] $last_x $last_y]
+      } $odb::dbWireDecoder_RECT {
+        lassign [lindex $patches 0] x1 y1 x2 y2
+        set patches [lrange $patches 1 end]
+        lappend shapes [list [[$decoder getLayer] getName] [expr {$last_x + $x1}] [expr {$last_y + $y1}] \
+          [expr {$last_x + $x2}] [expr {$last_y + $y2}]]
+      }
+  }
+  rename $decoder ""
+  return $shapes
+}
+
+# The detailed router rips up and routes again every net that it finds routed, which on this
+# block takes longer than the whole flow's route. Special nets are fixed for it, so each routed
+# net becomes one for the route, with its wiring copied as special wires. Its own wire is set
+# aside, since the router deletes the wires of special nets, and its guides too, since the router
+# stops on guides of a net that it does not route (DRT-0218). All of it goes back after the
+# route. The old access points go first, because the router crashes writing its own over them.
+proc route_changed_nets {route_args} {
+  global block tech routed_nets
+  set held {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {$wire eq "NULL"} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend routed_nets [$net getName]
+      }
+      continue
+    }
+    set special [odb::dbSWire_create $net ROUTED]
+    foreach shape [wire_shapes $wire] {
+      lassign $shape kind a b c d
+      switch -- $kind {
+        via {
+          odb::dbSBox_create $special [$block findVia $a] $b $c NONE
+        }
+        techvia {
+          odb::dbSBox_create $special [$tech findVia $a] $b $c NONE
+        }
+        default {
+          odb::dbSBox_create $special [$tech findLayer $kind] $a $b $c $d NONE
+        }
+      }
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+        [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    $net clearGuides
+    $wire detach
+    $net setSpecial
+    lappend held [list $net $wire $guides]
+  }
+  # the router leaves the guides of the nets it routes changed, and a second route needs them whole
+  set routed_guides {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+      set guides {}
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+          [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+      }
+      lappend routed_guides [list $net $guides]
+    }
+  }
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+  utl::info FLW 975 "[llength $held] routed nets held, [llength [lsort -unique $routed_nets]] nets to route"
+
+  set failed [catch {detailed_route {*}$route_args} message]
+
+  foreach entry $routed_guides {
+    lassign $entry net guides
+    $net clearGuides
+    foreach guide $guides {
+      lassign $guide layer via_layer x1 y1 x2 y2 congested term jumper
+      set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+      $restored setIsConnectedToTerm $term
+      $restored setIsJumper $jumper
+    }
+  }
+  foreach entry $held {
+    lassign $entry net wire guides
+    $net destroySWires
+    $net clearSpecial
+    $wire attach $net
+    foreach guide $guides {
+      lassign $guide layer via_layer x1 y1 x2 y2 congested term jumper
+      set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+      $restored setIsConnectedToTerm $term
+      $restored setIsJumper $jumper
+    }
+  }
+  if {$failed} {
+    error $message
+  }
+}
+
+# Nets whose guides come within a margin (um) of a box, and so could take part in a violation there
+proc nets_near {box {margin 0.5}} {
+  global block dbu
+  lassign $box x1 y1 x2 y2
+  set margin [expr {$margin * $dbu}]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set rect [$guide getBox]
+      if {[$rect xMin] <= $x2 + $margin && [$rect xMax] >= $x1 - $margin &&
+          [$rect yMin] <= $y2 + $margin && [$rect yMax] >= $y1 - $margin} {
+        lappend found $net
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# Changes are counted against the input of the first round, which that round leaves in a file.
+set round_cells [cell_state $block]
+set round_pins [net_pins $block]
+set input_record $::env(RESULTS_DIR)/5_4_eco_input.tcl
+if {$round == 1} {
+  set file [open $input_record w]
+  puts $file [list set input_cells $round_cells]
+  puts $file [list set rerouted {}]
+  close $file
+}
+source $input_record
+
+if {$placement_changes} {
+  remove_fillers
+  source $::env(FLOW_COMMON)/ports.tcl
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+}
+
 # setup: the cells that carry most delay of the failing paths go one flavour faster
 set faster {}
-for {set round 0} {$round < 60} {incr round} {
+for {set step 0} {$step < 60} {incr step} {
+  retime
   set failing [ends max $slow $setup_margin]
   if {![llength $failing]} {
     break
@@ -208,9 +480,7 @@ for {set round 0} {$round < 60} {incr round} {
       lassign $cell inst input output
       set delay [expr {[arrival $output] - [arrival $input]}]
       if {[flavour_master $inst 1] ne "NULL"} {
-        if {![dict exists $weight $inst]} {
-          dict set weight $inst 0.0
-        }
+        dict incr weight $inst 0
         dict set weight $inst [expr {[dict get $weight $inst] + abs($delay)}]
       }
     }
@@ -218,146 +488,350 @@ for {set round 0} {$round < 60} {incr round} {
   if {![dict size $weight]} {
     break
   }
-  set order [lsort -real -decreasing -stride 2 -index 1 $weight]
-  foreach {inst score} [lrange $order 0 5] {
+  foreach {inst score} [lrange [lsort -real -decreasing -stride 2 -index 1 $weight] 0 5] {
     $inst swapMaster [flavour_master $inst 1]
     lappend faster [$inst getName]
   }
 }
+retime
 utl::info FLW 966 "setup: [llength $faster] cells one flavour faster, [llength [ends max $slow 0]] endpoints below 0 ps"
 
-# hold: cells of the short paths go slower, a flavour a round, where setup keeps its margin
+# hold: the cells of the short paths go one flavour slower, a step at a time, and each change
+# that takes a path below the setup margin is undone
 set slower {}
-for {set round 0} {$round < 2} {incr round} {
+for {set step 0} {$step < 2} {incr step} {
+  retime
   set swapped {}
-  foreach pins [ends min [list $fast $slow] $hold_margin] {
+  set names {}
+  foreach pins [ends min $corners $hold_margin] {
     foreach cell [path_cells $pins] {
       lassign $cell inst input output
       set name [$inst getName]
       set master [flavour_master $inst -1]
-      if {$master eq "NULL" || $name in $faster || $name in $swapped} {
+      if {$master eq "NULL" || $name in $faster || $name in $names} {
         continue
       }
-      set original [$inst getMaster]
+      lappend swapped [list $inst [$inst getMaster] $output]
+      lappend names $name
       $inst swapMaster $master
+    }
+  }
+  while {[llength $swapped]} {
+    retime
+    set kept {}
+    foreach change $swapped {
+      lassign $change inst original output
       if {[get_property $output slack_max] < $setup_margin} {
         $inst swapMaster $original
       } else {
-        lappend swapped $name
+        lappend kept $change
       }
     }
+    if {[llength $kept] == [llength $swapped]} {
+      break
+    }
+    set swapped $kept
   }
-  set slower [lsort -unique [concat $slower $swapped]]
+  foreach change $swapped {
+    lappend slower [[lindex $change 0] getName]
+  }
 }
+set slower [lsort -unique $slower]
 utl::info FLW 967 "hold: [llength $slower] cells slower by one or two flavours"
 
-# Each endpoint still short of the hold margin gets a delay buffer in front of it, up to three in
-# series. Only endpoints whose setup slack can carry the buffer's delay at the slow corner take one.
-# The buffers are joined by odb, because the resizer's insert_buffer stops on read parasitics
-# (EST-0104).
-set hold_cell $::env(ECO_HOLD_BUFFER)
-set hold_master [[ord::get_db] findMaster $hold_cell]
-set hold_room $::env(ECO_HOLD_SETUP_ROOM)
-set delay_buffers 0
-set skipped {}
-if {$placement_changes} {
-  for {set round 0} {$round < 3} {incr round} {
-    foreach pins [ends min [list $fast $slow] $hold_margin] {
-      set pin [lindex $pins end]
-      set name [get_full_name $pin]
-      if {[get_property $pin slack_max] < $setup_margin + $hold_room} {
-        if {$name ni $skipped} {
-          lappend skipped $name
+# clock: a register on a port path whose clock arrives further than ECO_PORT_SKEW ps from the
+# mean at some corner has its leaf driver moved one flavour toward the mean, which keeps the wires
+foreach name {ECO_PORT_SKEW ECO_CLOCK_SLEW ECO_CLOCK_SLEW_CORNER ECO_ROUTE_ITERATIONS} {
+  if {![info exists ::env($name)]} {
+    set ::env($name) ""
+  }
+}
+set skew_leaves {}
+if {$::env(ECO_PORT_SKEW) ne ""} {
+  set bound [expr {$::env(ECO_PORT_SKEW) * 1e-12}]
+
+  # registers on port paths: ends of paths from the inputs and starts of paths to the outputs
+  set port_registers [dict create]
+  foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -group_path_count 100000 -endpoint_path_count 1] {
+    dict set port_registers [get_full_name [[[$path_end vertex] pin] instance]] 1
+  }
+  foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
+    set pins [[$path_end path] pins]
+    set start [lindex $pins 0]
+    if {$start eq [[$path_end vertex] pin]} {
+      set start [lindex $pins end]
+    }
+    if {![$start is_top_level_port]} {
+      dict set port_registers [get_full_name [$start instance]] 1
+    }
+  }
+  utl::info FLW 952 "[dict size $port_registers] registers on port paths"
+  foreach clock [all_clocks] {
+    if {[$clock is_virtual]} {
+      continue
+    }
+    lassign [::clock_arrival::measure [get_name $clock]] name latencies means
+    dict for {pin times} $latencies {
+      set step 0
+      dict for {corner time} $times {
+        set offset [expr {$time - [dict get $means $corner]}]
+        if {$offset > $bound} {
+          set step 1
+        } elseif {$offset < -$bound} {
+          set step -1
         }
+      }
+      if {!$step} {
         continue
       }
-      if {[pin_instance $pin] eq "NULL"} {
+      set register [get_full_name [$pin instance]]
+      if {![dict exists $port_registers $register]} {
         continue
       }
-      set inst [pin_instance $pin]
-      set iterm [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]
-      set net [$iterm getNet]
-      set buffer [odb::dbInst_create $block $hold_master eco_hold_$delay_buffers]
-      set buffer_net [odb::dbNet_create $block eco_hold_net_$delay_buffers]
-      $iterm disconnect
-      $iterm connect $buffer_net
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $buffer_net
-      set box [$iterm getBBox]
-      $buffer setLocation [expr {([$box xMin] + [$box xMax] - [$hold_master getWidth]) / 2}] \
-        [expr {([$box yMin] + [$box yMax] - [$hold_master getHeight]) / 2}]
-      $buffer setPlacementStatus PLACED
-      incr delay_buffers
+      set clock_pin [get_full_name $pin]
+      set clock_pin [string range $clock_pin [expr {[string last / $clock_pin] + 1}] end]
+      set driver [[[find_instance $register] findITerm $clock_pin] getNet]
+      set driver [$driver getFirstOutput]
+      set leaf [$driver getInst]
+      set master [flavour_master $leaf $step]
+      if {[lsearch -exact $skew_leaves [$leaf getName]] >= 0} {
+        continue
+      }
+      if {$master eq "NULL"} {
+        utl::warn FLW 958 "[get_full_name $pin] is [expr {$step > 0 ? "late" : "early"}] and its leaf [$leaf getName] has no other flavour"
+        continue
+      }
+      $leaf swapMaster $master
+      lappend skew_leaves [$leaf getName]
+      lappend [expr {$step > 0 ? "faster" : "slower"}] [$leaf getName]
+      utl::info FLW 959 "[get_full_name $pin] [expr {$step > 0 ? "late" : "early"}] on a port path: leaf [$leaf getName] to [$master getName]"
     }
   }
 }
-utl::info FLW 968 "hold: $delay_buffers delay buffers ($hold_cell), [llength $skipped] endpoints without setup room"
-foreach name $skipped {
-  utl::warn FLW 969 "$name short of hold margin without setup room"
+
+# clock: register clock pins over ECO_CLOCK_SLEW ps at the typical corner, macros apart; with placement changes,
+# the pins of one net over it get a buffer of the net's driver's master next to them
+proc pin_slew {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set scene [sta::find_scene $corner]
+  return [expr {max([$vertex slew_scenes_string rise $scene max 0 3], [$vertex slew_scenes_string fall $scene max 0 3])}]
+}
+set clock_slew_pins [dict create]
+if {$::env(ECO_CLOCK_SLEW) ne ""} {
+  retime
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      continue
+    }
+    set slew [pin_slew $pin $::env(ECO_CLOCK_SLEW_CORNER)]
+    if {$slew > $::env(ECO_CLOCK_SLEW)} {
+      set name [get_full_name $pin]
+      set slash [string last / $name]
+      set iterm [[find_instance [string range $name 0 [expr {$slash - 1}]]] findITerm [string range $name [expr {$slash + 1}] end]]
+      dict lappend clock_slew_pins [[$iterm getNet] getName] $name
+      utl::info FLW 957 "$name clock slew [format %.1f $slew] ps"
+    }
+  }
 }
 
-# slew: drivers of pins over their limit go faster. An input buffer over the limit is far from
-# its port, whose own wire then breaks it, so the buffer moves halfway to the port and the wire
-# is shared between the port and the buffer.
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set slew_report [sta::redirect_string_end]
+# slew: pins over their limit, port buffers apart
+retime
 set port_buffers {}
-foreach line [split $slew_report "\n"] {
+set slew_nets {}
+foreach line [split [slew_violations] "\n"] {
   if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+ \(VIOLATED\)} $line -> name]} {
     continue
   }
-  set name [string map {\\ {}} $name]
   set slash [string last / $name]
   set inst [find_instance [string range $name 0 [expr {$slash - 1}]]]
-  if {$slash < 0 || $inst eq "NULL"} {
-    utl::warn FLW 973 "$name over the slew limit, not repaired"
-    continue
-  }
-  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     utl::warn FLW 973 "$name over the slew limit, not repaired"
     continue
   }
   set net [$iterm getNet]
-  if {[regexp {^input\d+$} [$inst getName]] && [llength [$net getBTerms]] == 1} {
-    lappend port_buffers $inst
-    continue
-  }
-  set driver [$net getFirstOutput]
   utl::info FLW 974 "$name over the slew limit"
-  if {$driver ne "NULL"} {
+  if {[regexp {^(input|output)\d+$} [$inst getName]] && [llength [$net getBTerms]] == 1} {
+    lappend port_buffers $inst
+  } elseif {$net ni $slew_nets} {
+    lappend slew_nets $net
+  }
+}
+
+set hold_buffers 0
+set delay_cells 0
+set skipped {}
+if {!$placement_changes} {
+  # Without placement changes the driver of each net over the limit goes one flavour faster.
+  foreach net $slew_nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
     set master [flavour_master [$driver getInst] 1]
     if {$master ne "NULL"} {
       [$driver getInst] swapMaster $master
       lappend faster [[$driver getInst] getName]
-      utl::info FLW 970 "$name: driver [[$driver getInst] getName] to [$master getName]"
+      utl::info FLW 970 "[$net getName]: driver [[$driver getInst] getName] to [$master getName]"
+    }
+  }
+  utl::info FLW 972 "slew: [llength $port_buffers] port buffers over the limit, which need placement changes"
+  if {[dict size $clock_slew_pins]} {
+    utl::warn FLW 955 "clock pins of [dict size $clock_slew_pins] nets over the clock slew bound, which need placement changes"
+  }
+} else {
+  # The resizer's trial edits and the incremental global route drop the wires of nets that end up
+  # unchanged, so every wire is set aside during the edits, and only unchanged nets get theirs back.
+  set set_aside [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      $wire detach
+      dict set set_aside [$net getName] $wire
+    }
+  }
+  global_route -start_incremental
+
+  # A revision's netlist edits come in the first round, after the incremental global route has
+  # started, so that it sees their nets. The edit script places its new cells near their loads
+  # and sets ::eco_edits to the number of cells that it added or removed.
+  set ::eco_edits 0
+  if {$round == 1 && [info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
+    source $::env(ECO_EDIT_TCL)
+    utl::info FLW 953 "netlist edits: $::eco_edits cells"
+  }
+
+  # Nets near the last round's router violations: a pin taken off and put back marks each for the
+  # incremental global route, which gives it new guides, and its wire goes.
+  set forced {}
+  set previous_violations [file rootname $::env(ECO_INPUT_ODB)].violations
+  if {$round > 1 && [file readable $previous_violations]} {
+    set file [open $previous_violations]
+    foreach name [split [string trim [read $file]] "\n"] {
+      set net [$block findNet $name]
+      if {$name eq "" || $net eq "NULL"} {
+        continue
+      }
+      set iterm [lindex [$net getITerms] 0]
+      if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lappend forced $name
+    }
+    close $file
+    utl::info FLW 951 "[llength $forced] nets near the last round's router violations routed again"
+  }
+
+  # clock pins over the slew bound: a buffer next to them, of the master of the net's driver
+  set clock_buffers 0
+  dict for {name pins} $clock_slew_pins {
+    set net [$block findNet $name]
+    set x 0
+    set y 0
+    foreach pin $pins {
+      set slash [string last / $pin]
+      set inst [find_instance [string range $pin 0 [expr {$slash - 1}]]]
+      lassign [$inst getLocation] px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    set x [expr {double($x) / [llength $pins] / $dbu}]
+    set y [expr {double($y) / [llength $pins] / $dbu}]
+    set master [[[$net getFirstOutput] getInst] getMaster]
+    insert_buffer -load_pins [get_pins $pins] -buffer_cell [$master getName] -location [list $x $y] \
+      -buffer_name eco_clock -net_name eco_clock_net
+    incr clock_buffers
+    utl::info FLW 956 "$name: [llength $pins] clock pins on a new [$master getName] at ([format %.1f $x], [format %.1f $y])"
+  }
+
+  # A port buffer whose port wire breaks the slew limit goes next to its port, and an input buffer
+  # takes a stronger size, since it now drives the long wire to its loads.
+  foreach inst $port_buffers {
+    set input [string match input* [$inst getName]]
+    set net [[$inst findITerm [expr {$input ? "A" : "Y"}]] getNet]
+    lassign [next_to_port $inst [lindex [$net getBTerms] 0]] x y
+    lassign [$inst getLocation] x0 y0
+    $inst setLocation $x $y
+    set size ""
+    if {$input && [regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} {
+      set master [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)_ASAP7_75t_$flavour]
+      if {$master ne "NULL" && [$master getName] ne [[$inst getMaster] getName]} {
+        $inst swapMaster $master
+        set size ", now [$master getName]"
+      }
+    }
+    utl::info FLW 971 "[$inst getName] moved [expr {(abs($x - $x0) + abs($y - $y0)) / $dbu}] um to its port$size"
+  }
+
+  # other nets over the slew limit: the resizer's repair of that net alone
+  foreach net $slew_nets {
+    rsz::repair_net_cmd [sta::find_net [$net getName]] 0 $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
+  }
+  utl::info FLW 972 "slew: [llength $port_buffers] port buffers next to their ports, [llength $slew_nets] nets repaired"
+
+  # hold: the resizer first, then a delay cell in front of each endpoint that it leaves short of
+  # the margin, where setup can carry that cell's delay at the slow corner. The read wires of
+  # moved cells are stale, so after moves hold waits for the next round.
+  if {[llength $port_buffers] + [llength $slew_nets] + [dict size $clock_slew_pins] + $::eco_edits && $hold_waits} {
+    utl::info FLW 976 "hold repair follows in the next round, on the extracted new wires"
+  } else {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+    set hold_buffers [rsz::hold_buffer_count]
+    for {set step 0} {$step < 3} {incr step} {
+      retime
+      set short {}
+      foreach pins [ends min $corners $hold_margin] {
+        set pin [lindex $pins end]
+        lappend short [list [get_full_name $pin] [get_property $pin slack_max]]
+      }
+      set inserted 0
+      foreach end $short {
+        lassign $end name setup
+        if {$setup < $setup_margin + $::env(ECO_HOLD_SETUP_ROOM)} {
+          if {$name ni $skipped} {
+            lappend skipped $name
+          }
+          continue
+        }
+        set load [get_pins -quiet $name]
+        if {![llength $load]} {
+          set load [get_ports $name]
+        }
+        insert_buffer -load_pins $load -buffer_cell $::env(ECO_HOLD_BUFFER) \
+          -buffer_name eco_hold -net_name eco_hold_net
+        incr delay_cells
+        incr inserted
+      }
+      if {!$inserted} {
+        break
+      }
+    }
+    utl::info FLW 968 "hold: $delay_cells delay cells ($::env(ECO_HOLD_BUFFER)), [llength $skipped] endpoints without setup room"
+    foreach name $skipped {
+      utl::warn FLW 969 "$name short of the hold margin without setup room"
     }
   }
 }
-if {$placement_changes} {
-  source $::env(FLOW_COMMON)/ports.tcl
-  foreach inst $port_buffers {
-    lassign [next_to_port $inst [lindex [[[$inst findITerm A] getNet] getBTerms] 0]] x y
-    lassign [$inst getLocation] x0 y0
-    set x [expr {($x + $x0) / 2}]
-    set y [expr {($y + $y0) / 2}]
-    utl::info FLW 971 "[$inst getName] moved towards its port by [expr {(abs($x - $x0) + abs($y - $y0)) / $dbu}] um"
-    $inst setLocation $x $y
-  }
-}
-utl::info FLW 972 "slew: [llength $port_buffers] input buffers over the limit"
 report_slack repaired
 
-# Only new and moved cells move. Where they find no room, their neighbours within a widening
-# window move too.
+set rewired {}
+set routed_nets {}
+set stuck_nets {}
+set violations 0
 if {$placement_changes} {
-  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  # Only new, resized and moved cells move. Where they find no room, their neighbours within a
+  # widening window move too.
   set changed [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $locations $name] ne [$inst getLocation]} {
+    if {![dict exists $round_cells $name]} {
+      dict set changed $name [$inst getLocation]
+      continue
+    }
+    lassign [dict get $round_cells $name] master location
+    regsub {_(R|L|SL)$} $master {} footprint
+    if {$location ne [$inst getLocation] || ![string match ${footprint}_* [[$inst getMaster] getName]]} {
       dict set changed $name [$inst getLocation]
     }
   }
@@ -399,68 +873,69 @@ if {$placement_changes} {
     error $message
   }
   check_placement
-}
 
-# cell changes
-set inserted 0
-set resized 0
-set moved 0
-set names [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  dict set names $name 1
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    continue
+  # A new or moved cell can stand under held wires that leave its pins no access, and the router
+  # cannot move a held wire. Every net routed over such a cell is routed again with it.
+  set over {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $changed $name] && [dict exists $round_cells $name] &&
+        [lindex [dict get $round_cells $name] 1] eq [$inst getLocation]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach net [nets_near [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 0] {
+      if {[$net getName] ni $over && [$net getName] ni $forced && [$net getSigType] ne "CLOCK"} {
+        lappend over [$net getName]
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm ne ""} {
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+    }
   }
-  if {![dict exists $masters $name]} {
-    incr inserted
-    continue
-  }
-  if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-    incr resized
-  }
-  if {[dict get $locations $name] ne [$inst getLocation]} {
-    incr moved
-  }
+  set forced [concat $forced $over]
+  utl::info FLW 950 "[llength $over] nets over new or moved cells routed again"
 }
-set removed 0
-foreach name [dict keys $masters] {
-  if {![dict exists $names $name]} {
-    incr removed
-  }
-}
-utl::info FLW 960 "of $placed_cells cells: $inserted inserted, $resized swapped, $moved moved, $removed removed"
 
 # new wiring for every net whose pins changed or moved
-set pins_after [net_pins $block]
-set rewired 0
-dict for {name pins} $pins_after {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
+if {![info exists forced]} {
+  set forced {}
+}
+dict for {name pins} [net_pins $block] {
+  if {[dict exists $round_pins $name] && [dict get $round_pins $name] eq $pins && $name ni $forced} {
     continue
   }
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  incr rewired
+  if {$placement_changes && [dict exists $set_aside $name]} {
+    odb::dbWire_destroy [dict get $set_aside $name]
+    dict unset set_aside $name
+  }
+  lappend rewired $name
 }
-utl::info FLW 961 "$rewired nets to be routed again"
-if {$rewired && !$placement_changes} {
-  error "a change of flavour changed the pins of $rewired nets"
+utl::info FLW 961 "[llength $rewired] nets to be routed again"
+if {[llength $rewired] && !$placement_changes} {
+  error "a change of flavour changed the pins of [llength $rewired] nets"
 }
 
 # Swaps of flavour alone keep every wire, and the routed database needs no router.
-set violations 0
 if {$placement_changes} {
-  # Guides of an incremental global route miss the pins of nets whose cells the legalizer moved
-  # (DRT-0215, DRT-0218). A plain global route with the flow's settings routes only the nets
-  # without wires and covers their pins.
-  set access_args {}
-  append_env_var access_args dbProcessNode -db_process_node 1
-  append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  pin_access {*}$access_args
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  dict for {name wire} $set_aside {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      odb::dbWire_destroy $wire
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $wire attach $net
+  }
 
   # detailed route with the flow's settings
   set route_args {}
@@ -471,25 +946,31 @@ if {$placement_changes} {
   append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  # A violation that outlasts a few iterations here is between held wires, which only a second
+  # route with its neighbours free clears.
+  if {$::env(ECO_ROUTE_ITERATIONS) ne ""} {
+    set ::env(DETAILED_ROUTE_END_ITERATION) $::env(ECO_ROUTE_ITERATIONS)
+  }
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  lappend route_args -verbose 1 -drc_report_iter_step 5
+  lappend route_args -verbose 1
   if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
     set route_args $::env(DETAILED_ROUTE_ARGS)
   }
-  set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt \
+  set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_eco_route_drc_$round.rpt \
     -output_maze $::env(RESULTS_DIR)/maze_eco.log] $route_args]
 
   # A pin that lost its access point (DRT-1231) can stop the router on a net that the repair
   # did not touch. Its wiring goes too, and the route runs again.
   set attempts 0
-  while 1 {
+  while {[llength $rewired]} {
     utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
+    set failed [catch {route_changed_nets $route_args} message]
     set route_log [utl::teeStringEnd]
+    set stuck {}
     if {!$failed} {
+      set violations [drt::detailed_route_num_drvs]
       break
     }
-    set stuck {}
     foreach line [split $route_log "\n"] {
       if {![string match "*DRT-1231*" $line]} {
         continue
@@ -513,38 +994,97 @@ if {$placement_changes} {
       error "detailed route failed: $message"
     }
     foreach net $stuck {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
       }
+      lappend stuck_nets [$net getName]
       utl::warn FLW 962 "[$net getName] without a pin access point, routed again"
     }
   }
-
-  if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
-    set antenna_rounds 0
-    while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-      if {![repair_antennas]} {
-        break
-      }
-      detailed_route {*}$route_args
-      incr antenna_rounds
-    }
-  }
-  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-  set violations [drt::detailed_route_num_drvs]
   if {![design_is_routed]} {
     error "the ECO left unrouted nets"
   }
-
+  set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$round.log]
   filler_placement $::env(FILL_CELLS)
   check_placement
   global_connect
+
+  # A violation that the router could not clear with its neighbours held goes to the next round,
+  # which routes every net near it again.
+  set near {}
+  if {$violations} {
+    set file [open $::env(REPORTS_DIR)/5_eco_route_drc_$round.rpt]
+    set drc [read $file]
+    close $file
+    foreach {- x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $drc] {
+      set box [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+      foreach net [nets_near $box] {
+        if {[$net getName] ni $near} {
+          lappend near [$net getName]
+        }
+      }
+    }
+  }
+  set file [open [file rootname $::env(ECO_OUTPUT_ODB)].violations w]
+  puts -nonewline $file [join $near "\n"]
+  close $file
 }
 write_db $::env(ECO_OUTPUT_ODB)
 
-# slack on the new wiring
-extract_to $::env(ECO_OUTPUT_ODB) $::env(RESULTS_DIR)/6_eco_output.spef
-read_parasitics $::env(RESULTS_DIR)/6_eco_output.spef
+# slack on the new wiring, which the next round also reads
+set extracted [file rootname $::env(ECO_OUTPUT_ODB)].spef
+extract_to $::env(ECO_OUTPUT_ODB) $extracted
+read_parasitics $extracted
 report_slack routed
-utl::info FLW 963 "router violations $violations, $inserted cells inserted, [expr {[clock seconds] - $start_time}] s"
+set slew_pins [regexp -all {\(VIOLATED\)} [slew_violations]]
+
+# What this round leaves open for the next: pins over the slew limit and endpoints below 0 ps at
+# some corner. New nets are timed without wires until they are routed and extracted, so a repair
+# that adds cells may need a round after it.
+set open $slew_pins
+foreach corner $corners {
+  lassign [worst $corner] setup hold
+  incr open [expr {($setup < 0) + ($hold < 0)}]
+}
+set file [open [file rootname $::env(ECO_OUTPUT_ODB)].open w]
+puts $file $open
+close $file
+
+# changes of this round, and of all rounds against the input
+set routed_nets [lsort -unique $routed_nets]
+set rerouted [lsort -unique [concat $rerouted $routed_nets]]
+set file [open $input_record a]
+puts $file [list set rerouted $rerouted]
+close $file
+set added 0
+set resized 0
+set moved 0
+set final_cells [cell_state $block]
+dict for {name state} $final_cells {
+  if {![dict exists $input_cells $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $input_cells $name] master location
+  if {$master ne [lindex $state 0]} {
+    incr resized
+  }
+  if {$location ne [lindex $state 1]} {
+    incr moved
+  }
+}
+set removed 0
+foreach name [dict keys $input_cells] {
+  if {![dict exists $final_cells $name]} {
+    incr removed
+  }
+}
+set placed_cells [dict size $input_cells]
+puts "eco round $round: [llength $faster] cells faster and [llength $slower] slower by flavour,\
+[llength $port_buffers] port buffers next to their ports, $hold_buffers hold buffers and $delay_cells delay cells,\
+[llength $routed_nets] nets routed again ([llength $rewired] with changed pins) with $violations router violations[expr {$placement_changes ? " and $antenna_nets antenna nets" : ""}],\
+[expr {[clock seconds] - $start_time}] s"
+puts [format "eco cells: of %d placed, %d added, %d resized, %d moved (%.2f%%), %d removed" \
+  $placed_cells $added $resized $moved [expr {100.0 * $moved / $placed_cells}] $removed]
+puts "eco nets: [llength $rerouted] routed again, [llength [lsort -unique $stuck_nets]] in this round without a pin access point"
+puts "eco slew: $slew_pins pins over the limit"
