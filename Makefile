@@ -8,10 +8,12 @@ CI_OUT ?= build/ci
 
 all: signoff
 
-# the lane's final database: the timing ECO's variant on top of the routed base
+# each level's final database: the timing ECO's variant on top of the routed base
 LANE_VARIANT ?= eco
+TOP_VARIANT ?= eco
 
-include $(wildcard flow/flow.mk flow/top.mk flow/eco.mk model/murphi/model.mk scripts/checks.mk scripts/post_layout.mk eco/eco.mk)
+include $(wildcard flow/flow.mk flow/top.mk flow/eco.mk model/murphi/model.mk scripts/checks.mk scripts/post_layout.mk \
+  scripts/handoff.mk eco/eco.mk)
 
 SIGNOFF_CORES ?= 4
 
@@ -52,8 +54,9 @@ ci:
 test: ci
 
 # Sign-off from a clean checkout: the lane to GDS and its timing ECO, the lane's views from that
-# database, the top to GDS, the command at both levels (the lane first, since the top's levels
-# check reads its run), then the own checks. Every step runs, and the target fails if any failed.
+# database, the top to GDS and its timing ECO, the command at both levels (the lane first, since
+# the top's levels check reads its run), then the own checks. Every step runs, and the target
+# fails if any failed.
 signoff: signoff-flow
 	$(MAKE) signoff-runs
 
@@ -62,6 +65,7 @@ signoff-flow:
 	$(MAKE) lane-eco
 	$(MAKE) lane-views
 	$(MAKE) top-finish
+	$(MAKE) top-eco
 
 signoff-runs:
 	status=0; \

@@ -190,36 +190,86 @@ straps.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of every revision from its routed database under ``build/handoff/``, in one
-folder for each revision (``base``, ``eco1`` and ``eco2``). ECO 2 is applied to the ECO 1 database, so ``eco2``
-contains both changes. The revisions have the same pins and differ at the ports only in the rules that Interface
-states for a named revision.
+``make handoff`` builds the views of every revision under ``build/handoff/``, in one folder for each revision
+(``base``, ``eco1`` and ``eco2``). Each revision is built from the final databases and GDS that its two sign-off
+configurations name, and a revision whose database does not exist stops with the list of the missing files. ECO 2
+is applied to the ECO 1 database and leaves the lane as ECO 1 made it, so ``eco2`` contains both changes. The
+revisions have the same pins and differ at the ports only in the rules that Interface states for a named revision.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 40 35
+   :widths: 20 40 40
+
+   * - revision
+     - lane configuration
+     - top configuration
+   * - ``base``
+     - ``signoff/chert_lane.toml``
+     - ``signoff/chert_rf.toml``
+   * - ``eco1``
+     - ``signoff/chert_lane-eco1.toml``
+     - ``signoff/chert_rf-eco1.toml``
+   * - ``eco2``
+     - ``signoff/chert_lane-eco1.toml``
+     - ``signoff/chert_rf-eco2.toml``
+
+Every view comes for both levels, ``chert_rf`` (the block) and ``chert_lane`` (the partition, placed four times in
+it).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
 
    * - view
-     - file in ``build/handoff/REVISION/``
+     - files in ``build/handoff/REVISION/``
      - contents
    * - layout
-     - ``chert_rf.gds``
-     - both levels
+     - ``chert_rf.gds``, ``chert_lane.gds``
+     - the block's GDS holds the lanes merged
+   * - database
+     - ``chert_rf.odb``, ``chert_lane.odb``
+     - the final databases
    * - abstract
-     - ``chert_rf.lef``
-     - outline, pins, obstructions
+     - ``chert_rf.lef``, ``chert_lane.lef``
+     - outline, pins, supply straps, and every occupied layer blocked
    * - timing model
-     - ``chert_rf_slow.lib``, ``chert_rf_typical.lib``, ``chert_rf_fast.lib``
+     - ``chert_rf_slow.lib``, ``chert_rf_typical.lib``, ``chert_rf_fast.lib``, and the same for ``chert_lane``
      - the kit's SS, TT and FF corners
    * - netlist
-     - ``chert_rf.v``
-     - ``chert_rf`` and ``chert_lane``, scan stitched
+     - ``chert_rf.v``, ``chert_lane.v``
+     - each level's final netlist without fill, decap and tap cells, scan stitched. ``chert_rf`` instantiates
+       ``chert_lane`` four times
    * - parasitics
-     - ``chert_rf.spef``, ``chert_lane.spef``
-     - the top's, and the lane's for each instance (read with ``-path u_laneL``)
+     - ``chert_rf_CORNER.spef``, ``chert_lane_CORNER.spef``
+     - the sign-off extraction of each level, the lane's read once for each instance (``-path u_laneL``)
    * - constraints
-     - ``chert_rf_func.sdc``, ``chert_rf_shift.sdc``
-     - one for each mode, ``scan_en`` held by case analysis
+     - ``chert_rf_func.sdc``, ``chert_rf_shift.sdc``, and the same for ``chert_lane``
+     - the sign-off constraints of each mode, written out on the final layout, ``scan_en`` held by case analysis
+   * - pin order
+     - ``chert_rf_pins.rst``, ``chert_lane_pins.rst``
+     - every signal pin of each edge in order, with its layer, position and width
+   * - manifest
+     - ``manifest.tsv``
+     - size and sha256 of every file above, and the commit they were built from (marked dirty when the checkout
+       had changes)
+
+The block's timing model is written from both levels' final netlists and their extracted parasitics, read flat,
+with the clock as the only constraint. Each corner is written in a session of its own, so that every arc is that
+corner's own, clock-to-output included. The arcs count the block's clock insertion delay from ``clk`` (Clock and
+reset), and the model holds no driving cell, load, port budget or on-chip variation, which the chip's timing
+supplies. The lane's views are written by the same sessions that write the views the top is laid out against.
+
+The constraint files set each port budget against the clock pin of one register. It is the register whose clock
+arrival lies nearest the mean arrival of the level's own registers, chosen for the three corners together, where
+sign-off chooses it for each corner alone.
+
+The abstracts, timing models and constraint files of each revision go under ``handoff/REVISION/`` with the
+manifest once the revision is signed off, and the pin tables of both levels once under ``handoff/``, because the
+pins are frozen. Each revision's sign-off configurations then compare them with the ones just built. ``make handoff-views-REVISION`` builds these views
+alone, without a sign-off run, and ``make handoff-update`` copies the built ones into ``handoff/`` together with
+the figures of every level and revision (``handoff/figures.rst``). The figures take the flat timing of both levels
+that ``make handoff`` runs for each revision on its sign-off parasitics. The databases, GDS, netlists and
+parasitics are never committed, and ``make handoff`` builds them again.
 
 The SRAMs are the kit's macros ``fakeram7_256x32``, ``fakeram_256x128`` and ``fakeram7_64x256``. The kit ships no
 layout for them, and the GDS holds them as empty cells. Their timing rests on typical-only views, which makes every
