@@ -39,6 +39,7 @@ ci-function: function
 	$(MAKE) checks-bad
 	$(MAKE) check-floorplan-bad
 	$(MAKE) post-layout-bad
+	$(MAKE) eco-patch-bad
 
 FLOORPLAN_BAD = tests/cases/check_floorplan_bad
 
@@ -74,7 +75,7 @@ signoff-runs:
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: xcheck checks-bad check-floorplan-bad post-layout-bad flat-timing check-layout
+own-checks: xcheck checks-bad check-floorplan-bad post-layout-bad eco-patch-bad flat-timing check-layout
 	$(MAKE) scan-shift LEVEL=chert_lane
 	$(MAKE) scan-shift LEVEL=chert_rf
 	$(MAKE) check-cells LEVEL=chert_lane
