@@ -36,8 +36,9 @@ set laid_out [$db findMaster chert_lane]
 if {$laid_out eq "NULL"} {
   error "the top's database has no chert_lane master"
 }
-# A library takes its file's name, and the top's database already has one named chert_lane.
-set copy $::env(RESULTS_DIR)/chert_lane_final.lef
+# A library takes its file's name, and the top's database already has one named chert_lane. The
+# copy stays out of the results folder, whose LEF files the GDS merge reads as well.
+set copy $::env(OBJECTS_DIR)/chert_lane_final.lef
 file copy -force $lane_lef $copy
 read_lef -library $copy
 set final_lib [$db findLib chert_lane_final]

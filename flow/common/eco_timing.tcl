@@ -425,28 +425,6 @@ proc route_changed_nets {route_args} {
   }
 }
 
-# Nets whose guides come within a margin (um) of a box, and so could take part in a violation there
-proc nets_near {box {margin 0.5}} {
-  global block dbu
-  lassign $box x1 y1 x2 y2
-  set margin [expr {$margin * $dbu}]
-  set found {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    foreach guide [$net getGuides] {
-      set rect [$guide getBox]
-      if {[$rect xMin] <= $x2 + $margin && [$rect xMax] >= $x1 - $margin &&
-          [$rect yMin] <= $y2 + $margin && [$rect yMax] >= $y1 - $margin} {
-        lappend found $net
-        break
-      }
-    }
-  }
-  return $found
-}
-
 # Changes are counted against the input of the first round, which that round leaves in a file.
 set round_cells [cell_state $block]
 set round_pins [net_pins $block]
@@ -701,26 +679,62 @@ if {!$placement_changes} {
     utl::info FLW 953 "netlist edits: $::eco_edits cells"
   }
 
-  # Nets near the last round's router violations: a pin taken off and put back marks each for the
-  # incremental global route, which gives it new guides, and its wire goes.
+  # The last round's router violations. A cell that this stage added on a net of one moves 20 sites
+  # aside and two rows toward the core's middle, since the violation is at its pins and a held wire
+  # along its row can block them, and its nets are routed again. A violation between
+  # nets of old cells alone takes both nets off: a pin taken off and put back marks each for the
+  # incremental global route, which gives it new guides.
   set forced {}
   set previous_violations [file rootname $::env(ECO_INPUT_ODB)].violations
   if {$round > 1 && [file readable $previous_violations]} {
     set file [open $previous_violations]
-    foreach name [split [string trim [read $file]] "\n"] {
-      set net [$block findNet $name]
-      if {$name eq "" || $net eq "NULL"} {
+    set lines [split [string trim [read $file]] "\n"]
+    close $file
+    set site [[lindex [$block getRows] 0] getSpacing]
+    set core [$block getCoreArea]
+    foreach line $lines {
+      set stepped 0
+      foreach name $line {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          continue
+        }
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {[dict exists $input_cells [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+            continue
+          }
+          lassign [$inst getLocation] x y
+          set step [expr {20 * $site}]
+          if {$x + $step + [[$inst getMaster] getWidth] > [$core xMax]} {
+            set step [expr {-$step}]
+          }
+          set rise [expr {2 * [[$inst getMaster] getHeight]}]
+          if {2 * $y > [$core yMin] + [$core yMax]} {
+            set rise [expr {-$rise}]
+          }
+          $inst setLocation [expr {$x + $step}] [expr {$y + $rise}]
+          utl::info FLW 951 "[$inst getName] moved ([expr {$step / double($dbu)}], [expr {$rise / double($dbu)}]) um off a router violation"
+          incr stepped
+        }
+      }
+      if {$stepped} {
         continue
       }
-      set iterm [lindex [$net getITerms] 0]
-      if {$iterm ne ""} {
-        $iterm disconnect
-        $iterm connect $net
+      foreach name $line {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} {
+          continue
+        }
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm ne ""} {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        lappend forced $name
+        utl::info FLW 950 "$name in a router violation between old cells, routed again"
       }
-      lappend forced $name
     }
-    close $file
-    utl::info FLW 951 "[llength $forced] nets near the last round's router violations routed again"
   }
 
   # clock pins over the slew bound: a buffer next to them, of the master of the net's driver
@@ -874,29 +888,6 @@ if {$placement_changes} {
   }
   check_placement
 
-  # A new or moved cell can stand under held wires that leave its pins no access, and the router
-  # cannot move a held wire. Every net routed over such a cell is routed again with it.
-  set over {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $changed $name] && [dict exists $round_cells $name] &&
-        [lindex [dict get $round_cells $name] 1] eq [$inst getLocation]} {
-      continue
-    }
-    set box [$inst getBBox]
-    foreach net [nets_near [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 0] {
-      if {[$net getName] ni $over && [$net getName] ni $forced && [$net getSigType] ne "CLOCK"} {
-        lappend over [$net getName]
-        set iterm [lindex [$net getITerms] 0]
-        if {$iterm ne ""} {
-          $iterm disconnect
-          $iterm connect $net
-        }
-      }
-    }
-  }
-  set forced [concat $forced $over]
-  utl::info FLW 950 "[llength $over] nets over new or moved cells routed again"
 }
 
 # new wiring for every net whose pins changed or moved
@@ -1004,23 +995,75 @@ if {$placement_changes} {
   if {![design_is_routed]} {
     error "the ECO left unrouted nets"
   }
+
+  # The router sees a held net as a special one, against which it skips some rules (corner
+  # spacing among them). The surroundings of every routed net are checked again with all wires in
+  # place, and what the check finds counts as the round's router violations.
+  set checked 0
+  set drc_file $::env(REPORTS_DIR)/5_eco_route_drc_$round.rpt
+  set margin [expr {round(1.0 * $dbu)}]
+  foreach name [lsort -unique $rewired] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set x1 {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend x1 [$box xMin]
+      lappend y1 [$box yMin]
+      lappend x2 [$box xMax]
+      lappend y2 [$box yMax]
+    }
+    if {![llength $x1]} {
+      continue
+    }
+    set check_file $::env(REPORTS_DIR)/5_eco_check_$round.rpt
+    drt::check_drc -box [list [expr {[tcl::mathfunc::min {*}$x1] - $margin}] [expr {[tcl::mathfunc::min {*}$y1] - $margin}] \
+      [expr {[tcl::mathfunc::max {*}$x2] + $margin}] [expr {[tcl::mathfunc::max {*}$y2] + $margin}]] \
+      -output_file $check_file -marker_name eco_check
+    incr checked
+    if {[file size $check_file] == 0} {
+      continue
+    }
+    # markers that the stock route leaves between old wires are no business of the ECO
+    set file [open $check_file]
+    set found {}
+    foreach marker [regexp -all -inline {violation type:[^\n]*\n[^\n]*\n[^\n]*\n?} [read $file]] {
+      set ours 0
+      foreach {- source} [regexp -all -inline {net:(\S+)} $marker] {
+        if {$source in $rewired} {
+          set ours 1
+        }
+      }
+      if {$ours && [string first $marker $found] < 0} {
+        append found $marker
+        incr violations
+      }
+    }
+    close $file
+    set file [open $drc_file a]
+    puts -nonewline $file $found
+    close $file
+  }
+  utl::info FLW 949 "$checked routed nets checked again with every wire in place, $violations violations in all"
   set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$round.log]
   filler_placement $::env(FILL_CELLS)
   check_placement
   global_connect
 
   # A violation that the router could not clear with its neighbours held goes to the next round,
-  # which routes every net near it again.
+  # as the nets between which it stands.
   set near {}
   if {$violations} {
     set file [open $::env(REPORTS_DIR)/5_eco_route_drc_$round.rpt]
     set drc [read $file]
     close $file
-    foreach {- x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $drc] {
-      set box [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
-      foreach net [nets_near $box] {
-        if {[$net getName] ni $near} {
-          lappend near [$net getName]
+    foreach line [split $drc "\n"] {
+      if {[regexp {srcs:} $line]} {
+        set nets [lmap {- name} [regexp -all -inline {net:(\S+)} $line] {set name}]
+        if {[llength $nets] && $nets ni $near} {
+          lappend near $nets
         }
       }
     }
