@@ -20,6 +20,8 @@ run                         stage          WNS (ps)    TNS (ps)    hold (ps)    
 `top_clock`_                global route   +20.0       0           not read      0         n/a    block 468.72 x 259.2
 `lane_r3`_                  sign-off       +8.5        0           -13.4         0         0      lane 112.32 x 163.08
 `top_r3`_                   sign-off       +31.0       0           -5.1 (SS)     0         (1)    block 468.72 x 259.2
+`lane_r4`_                  sign-off       +8.3        0           +6.0          n/a       0      lane 112.32 x 163.08
+`top_r4`_                   sign-off       +31.0       0           +6.1          n/a       (2)    block 468.72 x 259.2
 ==========================  =============  ==========  ==========  ============  ========  =====  =====================
 
 .. _lane_place_scan_enable: lane_place_scan_enable.rst
@@ -33,9 +35,14 @@ run                         stage          WNS (ps)    TNS (ps)    hold (ps)    
 .. _top_clock: top_clock.rst
 .. _lane_r3: lane_r3.rst
 .. _top_r3: top_r3.rst
+.. _lane_r4: lane_r4.rst
+.. _top_r4: top_r4.rst
 
 The first clock-tree trials of the lane stopped with RSZ-0060 (the hold-buffer limit); `lane_cts`_ records the
 cause and the fix. The ``lane_cts`` hold figure is at FF after repair at global route.
+
+DRC at the top ran as a sign-off run of its own: (1) 0 judged violations; (2) on the GDS merged with the lane
+before its last ECO round (``top_r4``). The routing check found 3 corner-spacing markers in ``lane_r4`` and 18 in ``top_r4``.
 
 Every sign-off row is a whole ``signoff run`` in both modes at every corner. ``top_final`` was first judged by
 ``--only timing`` and then by a whole run, whose misses its record lists. Flat timing of both levels, which the
@@ -46,7 +53,8 @@ Pictures
 
 ``make pictures`` draws both levels from their final databases with ``scripts/layout_picture.py`` and writes the
 pictures below, which are generated files. ``PICTURE_LANE_DB`` and ``PICTURE_TOP_DB`` name the databases, by
-default the lane's timing ECO variant and the top's base run. Fill and decap cells are left out, and macros, the
+default each level's timing ECO variant. The pictures are those of ``lane_r3`` and ``top_r3``, since the ECOs of
+``lane_r4`` and ``top_r4`` placed 28 and 10 cells and moved none. Fill and decap cells are left out, and macros, the
 lanes in the top among them, are drawn as named outlines.
 
 ==========================  ==============  ==========================================================================

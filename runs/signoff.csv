@@ -2,31 +2,31 @@ name,figure,value
 chert_lane,bench_cycles,2666
 chert_lane,bench_operand_bits_per_cycle,1536
 chert_lane,bench_operand_latency_cycles,9
-chert_lane,cell_area_um2,5499.52
+chert_lane,cell_area_um2,5501.56
 chert_lane,core_area_um2,17726.9
 chert_lane,die_area_um2,18317.1
 chert_lane,excepted_endpoints,0
 chert_lane,exceptions,1
-chert_lane,hold_slack_ns,-0.013365
+chert_lane,hold_slack_ns,0.006025
 chert_lane,period_ns,1
-chert_lane,power_mw,108.778
-chert_lane,setup_slack_ns,0.008475
+chert_lane,power_mw,108.781
+chert_lane,setup_slack_ns,0.008331
 chert_lane,synth_cells,29835
 chert_lane,timed_endpoints,34074
-chert_lane,wire_length_um,388651
+chert_lane,wire_length_um,388850
 chert_rf,bench_cycles,2666
 chert_rf,bench_operand_bits_per_cycle,1536
 chert_rf,bench_operand_latency_cycles,9
-chert_rf,cell_area_um2,3470.35
+chert_rf,cell_area_um2,3471.61
 chert_rf,core_area_um2,120986
 chert_rf,die_area_um2,121492
 chert_rf,excepted_endpoints,4
 chert_rf,exceptions,3
-chert_rf,hold_slack_ns,-0.005066
+chert_rf,hold_slack_ns,0.006144
 chert_rf,max_delays_ns,1
 chert_rf,period_ns,1
-chert_rf,power_mw,487.288
-chert_rf,setup_slack_ns,0.030972
+chert_rf,power_mw,487.307
+chert_rf,setup_slack_ns,0.03097
 chert_rf,synth_cells,13889
 chert_rf,timed_endpoints,27998
-chert_rf,wire_length_um,494103
+chert_rf,wire_length_um,494224

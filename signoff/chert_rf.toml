@@ -4,7 +4,7 @@ patience = 4
 
 # the final database: base, or eco after the timing ECO on the routed base
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/chert_rf/results/asap7/chert_rf/base/1_synth.v"

@@ -20,35 +20,35 @@ or a failing test. The outline is frozen from the lane's first full run (Chert-R
 partitions of 112.32 x 163.08 um (core 110.16 x 160.92 um), channels of 6.48 um, a top band of 91.8 um, an operand
 strip of 4.32 um and a block of 468.72 x 259.2 um (121,492 um²).
 
-The design is **not signed off**. Both levels were rebuilt this round and have routed GDS. The lane (run
-`lane_r3`) has a whole `signoff run` in both modes at every corner: SIGNOFF OPEN, with hold missed by 9.6 to 13.4
-ps on 8 to 14 input-port paths into its constant sets and 5 pins over the slew limit (`runs/lane_r3.rst`). The
-top (run `top_r3`) has a `signoff run` of every check but DRC, and DRC in a run of its own (0 judged
-violations). It leaves hold missed by 5.1 ps at SS on one scan input, port skew
-0.3 ps over, clock-pin slew at 6 pins, slew at 5 lane inputs, and a lane LEF that differs from the one the top
-was laid out against in its implant obstructions (`runs/top_r3.rst`). Flat timing of both final netlists passes
-setup at every corner and hold at TT and FF, misses hold by 7.2 ps at SS on the same scan input, and puts every
-lane's registers within 23.1 ps of the top's at SS, TT and FF. Every miss is a row of `signoff/pending`.
+The design is **not signed off**. Both levels took the timing ECO in its placement mode on their routed databases
+of this round (runs `lane_r4` and `top_r4`): delay cells, slew repair and clock fixes with only the ECO's own cells
+placed and its nets routed. The lane's whole `signoff run` on its final database passes 27 checks, slack and
+electrical among them (setup +8.3 ps at SS, hold +6.0 ps at FF, no slew pin), and fails routing on 3 corner-spacing
+markers between hold-buffer nets and held wires (`runs/lane_r4.rst`). The top's run of every check but DRC passes slack, clocks, electrical, macros, LVS and the rest at every corner, and
+fails routing on 18 corner-spacing markers between nets that its ECO routed against held wires, which the stage
+did not yet check for (it does now, and moves or routes again what it finds). Its levels check fails while the lane
+is not signed off, and its DRC ran on the GDS with the lane before the lane's last ECO round (`runs/top_r4.rst`). Every miss
+is a row of `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, mode `func` | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | lane +8.5 ps; top +31.0 ps; flat +24.6 ps | `lane_r3`, `top_r3` |
-| hold, 8 ps uncertainty | met at every corner | lane -9.6 ps SS, -10.5 ps TT, -13.4 ps FF (8 to 14 input ports into the constant sets); top -5.1 ps at SS (1 scan input), +6.0 ps TT, +4.8 ps FF; flat -7.2 ps at SS (the same scan input), +12.3 ps TT, +2.9 ps FF | `lane_r3`, `top_r3` |
-| scan shift, mode `shift` | 100 MHz | setup met at both levels; hold as in `func`; every chain shifts on the final netlists (20 at the top, 4 in the lane) | `lane_r3`, `top_r3` |
-| clock arrival across levels | lanes' registers within 30 ps of the top's | within -6.7 to +11.3 ps at SS, +2.8 to +19.1 ps at TT, +8.2 to +23.1 ps at FF (flat timing) | `top_r3` |
-| port skew | 5% of the period at port registers | lane 31 ps; top 50.3 ps at SS (1 of 1,022 registers) | `lane_r3`, `top_r3` |
-| clock-pin slew | at most 60 ps at TT | lane 53.4 ps; top 97.2 ps (6 pins on one leaf) | `lane_r3`, `top_r3` |
+| core clock, mode `func` | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | lane +8.3 ps; top +31.0 ps | `lane_r4`, `top_r4` |
+| hold, 8 ps uncertainty | met at every corner | lane +7.0 ps SS, +11.7 ps TT, +6.0 ps FF; top +9.5 ps SS, +13.5 ps TT, +6.1 ps FF | `lane_r4`, `top_r4` |
+| scan shift, mode `shift` | 100 MHz | setup met at both levels; hold as in `func`; every chain shifted on the final netlists of `lane_r3` and `top_r3` (20 at the top, 4 in the lane), not run again on the ECO databases | `lane_r4`, `top_r4` |
+| clock arrival across levels | lanes' registers within 30 ps of the top's | within -6.7 to +11.3 ps at SS, +2.8 to +19.1 ps at TT, +8.2 to +23.1 ps at FF (flat timing of `top_r3`, not run again after the ECOs, which changed four leaf drivers of the top's tree and added three clock buffers at its intake) | `top_r3` |
+| port skew | 5% of the period at port registers | lane 31.2 ps; top 46.7 ps | `lane_r4`, `top_r4` |
+| clock-pin slew | at most 60 ps at TT | lane 53.4 ps; top 52.0 ps | `lane_r4`, `top_r4` |
 | operand throughput | 1536 bits a cycle | 1536 (bench figure `operand_bits_per_cycle`) | `signoff run`, bench |
 | operand latency | 9 cycles | 9 (bench figure `operand_latency_cycles`) | `signoff run`, bench |
 | partition utilization | 46% within two points, final database | 46.3% | `lane_r3` |
 | channels between partitions | at most 12 um | 6.48 um | `top_strip` |
 | partitions on the south edge | each partition's south edge on the block's south edge | departs from the requirements. The lanes stand on a 4.32 um strip of operand port buffers (2,025 um², 1.7% of the block), since no cell of the top fits between an abutted lane pin and its block pin and sign-off wants a buffer at every switching port. Each buffer adds 30.0 to 38.0 ps at SS, and the operand outputs keep 398 ps of slack in their 400 ps budget | `top_strip` |
-| routing layers | partitions M1 to M6, top to M7 | lane on M2 to M6, top to M7, no router violation at either level | `lane_r3`, `top_r3` |
+| routing layers | partitions M1 to M6, top to M7 | lane on M2 to M6, top to M7; sign-off's routing check finds 3 corner-spacing markers in the lane and 18 at the top, on nets that their ECOs routed again | `lane_r4`, `top_r4` |
 | DRC | no class of error beyond a stock block's | 0 judged violations at both levels (the top's in a run of DRC alone) | `lane_r3`, `top_r3` |
 | SLVT share | at most 35% of cells | lane 28.7% placed; top 11.5% placed | `lane_r3`, `top_r3` |
-| static IR drop | 1.0% partition, 2.0% top | lane 0.64%; top 1.92% with every lane at its own power, fed by M8 lines every 22.5 um on each net (Integration notes, Power) | `lane_r3`, `top_r3` |
+| static IR drop | 1.0% partition, 2.0% top | lane 0.64%; top 1.92% with every lane at its own power, fed by M8 lines every 22.5 um on each net (Integration notes, Power) | `lane_r4`, `top_r4` |
 | cells, lane | about 24,000 (estimate) | 29,835 synthesized (19,252 without buffers and inverters), 29,826 placed and 34,443 final without taps and fill | `lane_place`, `lane_final`, `lane_eco` |
 | cells, top | about 12,000 of its own (estimate) | 13,889 synthesized (9,554 without buffers, inverters and ties), 18,526 placed and 24,129 final without taps and fill | `top_strip` |
 
@@ -67,13 +67,26 @@ ASAP7 platform, Yosys with its built-in `read_slang`, OpenROAD, Verilator, KLayo
 
 | command | what it does |
 |---|---|
-| `make signoff` | the lane to GDS and its timing ECO, the lane's views from that database, the top to GDS, `signoff run` at both levels and the own checks (outside CI) |
+| `make signoff` | the lane to GDS and its timing ECO, the lane's views from that database, the top to GDS and its timing ECO, `signoff run` at both levels and the own checks (outside CI) |
 | `make test` | the CI run: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane through global placement with its floorplan and supply checks, the top's synthesis, and `signoff run --early` at both levels |
 | `make lane-finish`, `make top-finish` | a level to GDS, one database a stage under `build/` |
-| `make lane-eco`, `make top-eco` | the timing ECO stage on a level's routed database, in its own variant |
+| `make lane-eco`, `make top-eco` | the timing ECO stage on a level's routed database, in the variant `eco` |
+| `make handoff`, `make handoff-update` | the hand-off views of each revision under `build/handoff/`, and the committed copies under `handoff/` |
 | `make model` | the Murphi models of the return link and a bank's write queue |
 
 `.ci/run` calls `make test`.
+
+The timing ECO stage (`flow/common/eco_timing.tcl`) works on a routed database in rounds, each an OpenROAD session
+of its own. The first round times the database as sign-off does and stops unless its worst setup and hold at each
+corner agree with sign-off's own run on that database (within 2 ps in the lane; 3 ps at the top, where a session of
+three corners picks one reference register for every port budget). A round swaps threshold flavours on failing
+paths, speeds up or slows down the leaf driver of a port register more than 47 ps from the mean clock arrival,
+gives clock pins over 54 ps of slew at TT a buffer next to them, repairs nets over the slew limit, and, on the wires
+of the round before, repairs hold with a 6 ps margin. Only new, resized and moved cells are legalized. The nets
+whose pins changed, and the nets routed over a new or moved cell, get new guides from the incremental global route,
+and the detailed router routes them with every other net held in place as a special net. A round that leaves a
+router violation, a pin over the slew limit or negative slack is followed by another, up to six, and a router
+violation left after the last one stops the stage.
 
 ## Layout of the repository
 
