@@ -49,8 +49,9 @@ Sign-off
 --------
 
 ``signoff run signoff/chert_rf.toml -j 6 --record --only`` every check but DRC (25 min), on the lane views of
-``lane_r4``, while the lane's last ECO round ran: SIGNOFF FAIL, 26 passed, failed routing and levels. DRC ran as
-``signoff run --only drc`` on its own, on the top's GDS merged with the lane database before its last round.
+``lane_r4``, while the lane's last ECO round ran: SIGNOFF FAIL, 26 passed, failed routing and levels. DRC runs as
+``signoff run --only drc`` on its own, on the top's GDS merged with the lane database before its last round, and
+had not finished when this record was written, so DRC of the top is not judged here.
 
 ===================  ============================  ============================
 figure               ``top_r3``                    ``top_r4``

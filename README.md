@@ -24,11 +24,12 @@ The design is **not signed off**. Both levels took the timing ECO in its placeme
 of this round (runs `lane_r4` and `top_r4`): delay cells, slew repair and clock fixes with only the ECO's own cells
 placed and its nets routed. The lane's whole `signoff run` on its final database passes 27 checks, slack and
 electrical among them (setup +8.3 ps at SS, hold +6.0 ps at FF, no slew pin), and fails routing on 3 corner-spacing
-markers between hold-buffer nets and held wires (`runs/lane_r4.rst`). The top's run of every check but DRC passes slack, clocks, electrical, macros, LVS and the rest at every corner, and
-fails routing on 18 corner-spacing markers between nets that its ECO routed against held wires, which the stage
-did not yet check for (it does now, and moves or routes again what it finds). Its levels check fails while the lane
-is not signed off, and its DRC ran on the GDS with the lane before the lane's last ECO round (`runs/top_r4.rst`). Every miss
-is a row of `signoff/pending`.
+markers between hold-buffer nets and held wires (`runs/lane_r4.rst`). The top's run of every check but DRC passes
+slack, clocks, electrical, macros, LVS and the rest at every corner, and fails routing on 18 corner-spacing markers
+between nets that its ECO routed against held wires. The stage now checks its routed nets again with every wire in
+place, but in the lane that check passed markers that sign-off's routing check finds. The top's levels check fails
+while the lane is not signed off, and its DRC is not judged
+(`runs/top_r4.rst`). Every miss is a row of `signoff/pending`.
 
 ## Targets and results
 
