@@ -47,7 +47,7 @@ while the lane is not signed off, and its DRC is not judged
 | channels between partitions | at most 12 um | 6.48 um | `top_strip` |
 | partitions on the south edge | each partition's south edge on the block's south edge | departs from the requirements. The lanes stand on a 4.32 um strip of operand port buffers (2,025 um², 1.7% of the block), since no cell of the top fits between an abutted lane pin and its block pin and sign-off wants a buffer at every switching port. Each buffer adds 30.0 to 38.0 ps at SS, and the operand outputs keep 398 ps of slack in their 400 ps budget | `top_strip` |
 | routing layers | partitions M1 to M6, top to M7 | lane on M2 to M6, top to M7; sign-off's routing check finds 3 corner-spacing markers in the lane and 18 at the top, on nets that their ECOs routed again | `lane_r4`, `top_r4` |
-| DRC | no class of error beyond a stock block's | 0 judged violations at both levels (the top's in a run of DRC alone) | `lane_r3`, `top_r3` |
+| DRC | no class of error beyond a stock block's | lane 0 judged violations; top 0 judged on `top_r3` in a run of DRC alone, not judged on `top_r4` | `lane_r4`, `top_r3` |
 | SLVT share | at most 35% of cells | lane 28.7% placed; top 11.5% placed | `lane_r3`, `top_r3` |
 | static IR drop | 1.0% partition, 2.0% top | lane 0.64%; top 1.92% with every lane at its own power, fed by M8 lines every 22.5 um on each net (Integration notes, Power) | `lane_r4`, `top_r4` |
 | cells, lane | about 24,000 (estimate) | 29,835 synthesized (19,252 without buffers and inverters), 29,826 placed and 34,443 final without taps and fill | `lane_place`, `lane_final`, `lane_eco` |
