@@ -681,9 +681,10 @@ if {!$placement_changes} {
 
   # The last round's router violations. A cell that this stage added on a net of one moves 20 sites
   # aside and two rows toward the core's middle, since the violation is at its pins and a held wire
-  # along its row can block them, and its nets are routed again. A violation between
-  # nets of old cells alone takes both nets off: a pin taken off and put back marks each for the
-  # incremental global route, which gives it new guides.
+  # along its row can block them, and its nets are routed again. Both nets of the violation are
+  # routed again as well, whether or not a cell moved, since the router checks corner spacing only
+  # between nets that it routes: a pin taken off and put back marks each for the incremental global
+  # route, which gives it new guides.
   set forced {}
   set previous_violations [file rootname $::env(ECO_INPUT_ODB)].violations
   if {$round > 1 && [file readable $previous_violations]} {
@@ -718,9 +719,6 @@ if {!$placement_changes} {
           incr stepped
         }
       }
-      if {$stepped} {
-        continue
-      }
       foreach name $line {
         set net [$block findNet $name]
         if {$net eq "NULL" || [$net isSpecial]} {
@@ -732,7 +730,7 @@ if {!$placement_changes} {
           $iterm connect $net
         }
         lappend forced $name
-        utl::info FLW 950 "$name in a router violation between old cells, routed again"
+        utl::info FLW 950 "$name in a router violation, routed again"
       }
     }
   }
@@ -997,34 +995,78 @@ if {$placement_changes} {
   }
 
   # The router sees a held net as a special one, against which it skips some rules (corner
-  # spacing among them). The surroundings of every routed net are checked again with all wires in
-  # place, and what the check finds counts as the round's router violations.
-  set checked 0
+  # spacing among them), and its check in this session still does after the wires are back (run
+  # lane_r4 passed three markers that sign-off found). The surroundings of every routed net are
+  # checked again in a session of its own, on a copy of the database with all wires in place, and
+  # what the check finds counts as the round's router violations.
   set drc_file $::env(REPORTS_DIR)/5_eco_route_drc_$round.rpt
   set margin [expr {round(1.0 * $dbu)}]
+  set boxes {}
   foreach name [lsort -unique $rewired] {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} {
       continue
     }
-    set x1 {}
+    set xs {}
+    set ys {}
     foreach iterm [$net getITerms] {
       set box [$iterm getBBox]
-      lappend x1 [$box xMin]
-      lappend y1 [$box yMin]
-      lappend x2 [$box xMax]
-      lappend y2 [$box yMax]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
     }
-    if {![llength $x1]} {
-      continue
+    foreach shape [wire_shapes [$net getWire]] {
+      if {[lindex $shape 0] in {via techvia}} {
+        lappend xs [lindex $shape 2]
+        lappend ys [lindex $shape 3]
+      } else {
+        lappend xs [lindex $shape 1] [lindex $shape 3]
+        lappend ys [lindex $shape 2] [lindex $shape 4]
+      }
     }
-    set check_file $::env(REPORTS_DIR)/5_eco_check_$round.rpt
-    drt::check_drc -box [list [expr {[tcl::mathfunc::min {*}$x1] - $margin}] [expr {[tcl::mathfunc::min {*}$y1] - $margin}] \
-      [expr {[tcl::mathfunc::max {*}$x2] + $margin}] [expr {[tcl::mathfunc::max {*}$y2] + $margin}]] \
-      -output_file $check_file -marker_name eco_check
-    incr checked
-    if {[file size $check_file] == 0} {
-      continue
+    lappend boxes [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+      [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+  }
+  # overlapping boxes become one, since each check reads the design again
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set kept {}
+    foreach box $boxes {
+      lassign $box a1 b1 a2 b2
+      set joined 0
+      for {set i 0} {$i < [llength $kept]} {incr i} {
+        lassign [lindex $kept $i] c1 d1 c2 d2
+        if {$a1 <= $c2 && $c1 <= $a2 && $b1 <= $d2 && $d1 <= $b2} {
+          lset kept $i [list [expr {min($a1, $c1)}] [expr {min($b1, $d1)}] [expr {max($a2, $c2)}] [expr {max($b2, $d2)}]]
+          set joined 1
+          set merged 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend kept $box
+      }
+    }
+    set boxes $kept
+  }
+  set checked [llength $boxes]
+  set check_file $::env(REPORTS_DIR)/5_eco_check_$round.rpt
+  file delete $check_file
+  if {$checked} {
+    set check_odb $::env(RESULTS_DIR)/5_4_eco_${round}_check.odb
+    write_db $check_odb
+    set check_boxes $::env(RESULTS_DIR)/5_4_eco_${round}_check.boxes
+    set file [open $check_boxes w]
+    puts $file $boxes
+    close $file
+    set ::env(ECO_CHECK_ODB) $check_odb
+    set ::env(ECO_CHECK_BOXES) $check_boxes
+    set ::env(ECO_CHECK_REPORT) $check_file
+    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+      $::env(ECO_ROOT)/flow/common/eco_check.tcl >& $::env(LOG_DIR)/5_4_eco_${round}_check.log
+    file delete $check_odb $check_boxes
+    if {![file readable $check_file]} {
+      error "the check of the routed nets wrote no report: $check_file"
     }
     # markers that the stock route leaves between old wires are no business of the ECO
     set file [open $check_file]
@@ -1032,7 +1074,7 @@ if {$placement_changes} {
     foreach marker [regexp -all -inline {violation type:[^\n]*\n[^\n]*\n[^\n]*\n?} [read $file]] {
       set ours 0
       foreach {- source} [regexp -all -inline {net:(\S+)} $marker] {
-        if {$source in $rewired} {
+        if {[string map {\\ {}} $source] in $rewired} {
           set ours 1
         }
       }
@@ -1046,7 +1088,7 @@ if {$placement_changes} {
     puts -nonewline $file $found
     close $file
   }
-  utl::info FLW 949 "$checked routed nets checked again with every wire in place, $violations violations in all"
+  utl::info FLW 949 "[llength [lsort -unique $rewired]] routed nets checked again in $checked boxes with every wire in place, $violations violations in all"
   set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$round.log]
   filler_placement $::env(FILL_CELLS)
   check_placement
@@ -1061,7 +1103,7 @@ if {$placement_changes} {
     close $file
     foreach line [split $drc "\n"] {
       if {[regexp {srcs:} $line]} {
-        set nets [lmap {- name} [regexp -all -inline {net:(\S+)} $line] {set name}]
+        set nets [lmap {- name} [regexp -all -inline {net:(\S+)} $line] {string map {\\ {}} $name}]
         if {[llength $nets] && $nets ni $near} {
           lappend near $nets
         }
