@@ -1074,10 +1074,11 @@ if {$placement_changes} {
     foreach marker [regexp -all -inline {violation type:[^\n]*\n[^\n]*\n[^\n]*\n?} [read $file]] {
       set ours 0
       foreach {- source} [regexp -all -inline {net:(\S+)} $marker] {
-        if {[string map {\\ {}} $source] in $rewired} {
+        if {$source in $rewired} {
           set ours 1
         }
       }
+      set marker "[string trimright $marker]\n"
       if {$ours && [string first $marker $found] < 0} {
         append found $marker
         incr violations
@@ -1103,7 +1104,7 @@ if {$placement_changes} {
     close $file
     foreach line [split $drc "\n"] {
       if {[regexp {srcs:} $line]} {
-        set nets [lmap {- name} [regexp -all -inline {net:(\S+)} $line] {string map {\\ {}} $name}]
+        set nets [lmap {- name} [regexp -all -inline {net:(\S+)} $line] {set name}]
         if {[llength $nets] && $nets ni $near} {
           lappend near $nets
         }
