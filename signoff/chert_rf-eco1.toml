@@ -9,7 +9,7 @@ odb = "build/chert_rf/results/asap7/chert_rf/eco1/6_final.odb"
 gds = "build/chert_rf/results/asap7/chert_rf/eco1/6_final.gds"
 
 [frozen]
-start = "build/chert_rf/results/asap7/chert_rf/base/6_final.odb"
+start = "build/chert_rf/results/asap7/chert_rf/eco/6_final.odb"
 keep = ["ports", "logic", "pins", "pin_order", "outline", "clock_tree"]
 
 # at most 2% of the start's 24,129 placed cells move

@@ -681,11 +681,13 @@ if {!$placement_changes} {
 
   # The last round's router violations. A cell that this stage added on a net of one moves 20 sites
   # aside and two rows toward the core's middle, since the violation is at its pins and a held wire
-  # along its row can block them, and its nets are routed again. Both nets of the violation are
-  # routed again as well, whether or not a cell moved, since the router checks corner spacing only
-  # between nets that it routes: a pin taken off and put back marks each for the incremental global
-  # route, which gives it new guides.
+  # along its row can block them, and its nets are routed again. Where no net of a violation was
+  # routed by this stage, both nets are taken off: a pin taken off and put back marks each for the
+  # incremental global route, which gives it new guides. A net of this stage that meets a held
+  # wire is routed again around an obstruction on the marker, since the router skips corner
+  # spacing against held nets and would route the same way again.
   set forced {}
+  set marker_blocks {}
   set previous_violations [file rootname $::env(ECO_INPUT_ODB)].violations
   if {$round > 1 && [file readable $previous_violations]} {
     set file [open $previous_violations]
@@ -719,9 +721,18 @@ if {!$placement_changes} {
           incr stepped
         }
       }
+      set ours {}
       foreach name $line {
+        if {$name in $rerouted} {
+          lappend ours $name
+        }
+      }
+      if {![llength $ours]} {
+        set ours $line
+      }
+      foreach name $ours {
         set net [$block findNet $name]
-        if {$net eq "NULL" || [$net isSpecial]} {
+        if {$net eq "NULL" || [$net isSpecial] || $name in $forced} {
           continue
         }
         set iterm [lindex [$net getITerms] 0]
@@ -732,6 +743,23 @@ if {!$placement_changes} {
         lappend forced $name
         utl::info FLW 950 "$name in a router violation, routed again"
       }
+    }
+    set previous_markers [file rootname $::env(ECO_INPUT_ODB)].markers
+    if {[file readable $previous_markers]} {
+      set file [open $previous_markers]
+      set markers [split [string trim [read $file]] "\n"]
+      close $file
+      foreach marker $markers {
+        lassign $marker layer_name x1 y1 x2 y2
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+          continue
+        }
+        set bloat [$layer getPitch]
+        lappend marker_blocks [list $layer [expr {round($x1 * $dbu) - $bloat}] [expr {round($y1 * $dbu) - $bloat}] \
+          [expr {round($x2 * $dbu) + $bloat}] [expr {round($y2 * $dbu) + $bloat}]]
+      }
+      utl::info FLW 947 "[llength $marker_blocks] router violations blocked for the route"
     }
   }
 
@@ -953,7 +981,11 @@ if {$placement_changes} {
   set attempts 0
   while {[llength $rewired]} {
     utl::teeStringBegin
+    set obstructions [lmap box $marker_blocks {odb::dbObstruction_create $block {*}$box}]
     set failed [catch {route_changed_nets $route_args} message]
+    foreach obstruction $obstructions {
+      odb::dbObstruction_destroy $obstruction
+    }
     set route_log [utl::teeStringEnd]
     set stuck {}
     if {!$failed} {
@@ -1098,21 +1130,28 @@ if {$placement_changes} {
   # A violation that the router could not clear with its neighbours held goes to the next round,
   # as the nets between which it stands.
   set near {}
+  set markers {}
   if {$violations} {
     set file [open $::env(REPORTS_DIR)/5_eco_route_drc_$round.rpt]
     set drc [read $file]
     close $file
-    foreach line [split $drc "\n"] {
-      if {[regexp {srcs:} $line]} {
-        set nets [lmap {- name} [regexp -all -inline {net:(\S+)} $line] {set name}]
-        if {[llength $nets] && $nets ni $near} {
-          lappend near $nets
-        }
+    foreach {- srcs x1 y1 x2 y2 layer} [regexp -all -inline \
+      {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $drc] {
+      set nets [lmap {- name} [regexp -all -inline {net:(\S+)} $srcs] {set name}]
+      if {[llength $nets] && $nets ni $near} {
+        lappend near $nets
       }
+      lappend markers [list $layer $x1 $y1 $x2 $y2]
+    }
+    if {![llength $near]} {
+      error "no net read from the router's violations in 5_eco_route_drc_$round.rpt"
     }
   }
   set file [open [file rootname $::env(ECO_OUTPUT_ODB)].violations w]
   puts -nonewline $file [join $near "\n"]
+  close $file
+  set file [open [file rootname $::env(ECO_OUTPUT_ODB)].markers w]
+  puts -nonewline $file [join [lsort -unique $markers] "\n"]
   close $file
 }
 write_db $::env(ECO_OUTPUT_ODB)
