@@ -47,7 +47,7 @@ ECO_PLACEMENT ?= 1
 # the nets near the violation again and repairs on the new wires. Router violations left after the
 # last round stop the stage.
 ECO_ROUNDS = $(if $(filter 1,$(ECO_PLACEMENT)),2,1)
-ECO_MAX_ROUNDS ?= 6
+ECO_MAX_ROUNDS ?= 8
 
 # Both repairs read the sign-off SDC of mode func. Its case analysis on scan_en leaves the hold
 # checks of the scan inputs in place, so it also covers the hold paths of mode shift, whose own SDC

@@ -681,11 +681,12 @@ if {!$placement_changes} {
 
   # The last round's router violations. A cell that this stage added on a net of one moves 20 sites
   # aside and two rows toward the core's middle, since the violation is at its pins and a held wire
-  # along its row can block them, and its nets are routed again. Where no net of a violation was
+  # along its row can block them, and its nets are routed again. A corner-spacing marker lies on
+  # the route, often far from the pins, so there the cell stays. Where no net of a violation was
   # routed by this stage, both nets are taken off: a pin taken off and put back marks each for the
-  # incremental global route, which gives it new guides. A net of this stage that meets a held
-  # wire is routed again around an obstruction on the marker, since the router skips corner
-  # spacing against held nets and would route the same way again.
+  # incremental global route, which gives it new guides. The route then has an obstruction on
+  # every marker of the earlier rounds, since the router skips corner spacing against held nets
+  # and would route the same way again.
   set forced {}
   set marker_blocks {}
   set previous_violations [file rootname $::env(ECO_INPUT_ODB)].violations
@@ -695,9 +696,18 @@ if {!$placement_changes} {
     close $file
     set site [[lindex [$block getRows] 0] getSpacing]
     set core [$block getCoreArea]
+    set corner_pairs {}
+    set previous_report $::env(REPORTS_DIR)/5_eco_route_drc_[expr {$round - 1}].rpt
+    if {[file readable $previous_report]} {
+      set file [open $previous_report]
+      foreach {- srcs} [regexp -all -inline {violation type: Corner Spacing\n\s*srcs:([^\n]*)} [read $file]] {
+        lappend corner_pairs [lmap {- name} [regexp -all -inline {net:(\S+)} $srcs] {set name}]
+      }
+      close $file
+    }
     foreach line $lines {
       set stepped 0
-      foreach name $line {
+      foreach name [expr {[lrange $line 0 end] in $corner_pairs ? {} : $line}] {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
           continue
@@ -744,12 +754,17 @@ if {!$placement_changes} {
         utl::info FLW 950 "$name in a router violation, routed again"
       }
     }
-    set previous_markers [file rootname $::env(ECO_INPUT_ODB)].markers
-    if {[file readable $previous_markers]} {
+    set markers {}
+    for {set earlier 1} {$earlier < $round} {incr earlier} {
+      set previous_markers [file dirname $::env(ECO_OUTPUT_ODB)]/5_4_eco_$earlier.markers
+      if {![file readable $previous_markers]} {
+        error "no markers of round $earlier: $previous_markers"
+      }
       set file [open $previous_markers]
-      set markers [split [string trim [read $file]] "\n"]
+      lappend markers {*}[split [string trim [read $file]] "\n"]
       close $file
-      foreach marker $markers {
+    }
+    foreach marker [lsort -unique $markers] {
         lassign $marker layer_name x1 y1 x2 y2
         set layer [$tech findLayer $layer_name]
         if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
@@ -758,9 +773,8 @@ if {!$placement_changes} {
         set bloat [$layer getPitch]
         lappend marker_blocks [list $layer [expr {round($x1 * $dbu) - $bloat}] [expr {round($y1 * $dbu) - $bloat}] \
           [expr {round($x2 * $dbu) + $bloat}] [expr {round($y2 * $dbu) + $bloat}]]
-      }
-      utl::info FLW 947 "[llength $marker_blocks] router violations blocked for the route"
     }
+    utl::info FLW 947 "[llength $marker_blocks] router violations of this and earlier rounds blocked for the route"
   }
 
   # clock pins over the slew bound: a buffer next to them, of the master of the net's driver
