@@ -22,6 +22,7 @@ run                         stage          WNS (ps)    TNS (ps)    hold (ps)    
 `top_r3`_                   sign-off       +31.0       0           -5.1 (SS)     0         (1)    block 468.72 x 259.2
 `lane_r4`_                  sign-off       +8.3        0           +6.0          n/a       0      lane 112.32 x 163.08
 `top_r4`_                   sign-off       +31.0       0           +6.1          n/a       (2)    block 468.72 x 259.2
+`lane_r5`_                  sign-off       +8.4        0           +6.0          n/a       0      lane 112.32 x 163.08
 ==========================  =============  ==========  ==========  ============  ========  =====  =====================
 
 .. _lane_place_scan_enable: lane_place_scan_enable.rst
@@ -37,6 +38,7 @@ run                         stage          WNS (ps)    TNS (ps)    hold (ps)    
 .. _top_r3: top_r3.rst
 .. _lane_r4: lane_r4.rst
 .. _top_r4: top_r4.rst
+.. _lane_r5: lane_r5.rst
 
 The first clock-tree trials of the lane stopped with RSZ-0060 (the hold-buffer limit); `lane_cts`_ records the
 cause and the fix. The ``lane_cts`` hold figure is at FF after repair at global route.

@@ -10,10 +10,10 @@ chert_lane,exceptions,1
 chert_lane,hold_slack_ns,0.006025
 chert_lane,period_ns,1
 chert_lane,power_mw,108.781
-chert_lane,setup_slack_ns,0.008331
+chert_lane,setup_slack_ns,0.008436
 chert_lane,synth_cells,29835
 chert_lane,timed_endpoints,34074
-chert_lane,wire_length_um,388850
+chert_lane,wire_length_um,388846
 chert_rf,bench_cycles,2666
 chert_rf,bench_operand_bits_per_cycle,1536
 chert_rf,bench_operand_latency_cycles,9

@@ -19,11 +19,12 @@ xcheck-bad:
 # scan shift simulation of a level's final netlist
 # The top's run links in the lane's netlist and shifts through every lane chain by way of the
 # top's ports, numbered after the top's own chains as the port contract gives them.
-# The lane's final database is its timing ECO's, which changes no chain.
+# The final databases are the timing ECO's, which changes no chain.
 SCAN_LANE_RESULTS = build/chert_lane/results/asap7/chert_lane
 SCAN_LANE_SOURCE ?= $(SCAN_LANE_RESULTS)/$(LANE_VARIANT)/6_final.odb
 SCAN_LANE_CHAINS ?= $(SCAN_LANE_RESULTS)/base/3_3_place_gp_chains.tsv
-SCAN_SOURCE ?= $(if $(filter chert_lane,$(LEVEL)),$(SCAN_LANE_SOURCE),$(LEVEL_RESULTS)/6_final.odb)
+SCAN_TOP_SOURCE ?= build/chert_rf/results/asap7/chert_rf/$(TOP_VARIANT)/6_final.odb
+SCAN_SOURCE ?= $(if $(filter chert_lane,$(LEVEL)),$(SCAN_LANE_SOURCE),$(SCAN_TOP_SOURCE))
 SCAN_CHAINS ?= $(LEVEL_RESULTS)/3_3_place_gp_chains.tsv
 SCAN_LANES = u_lane0 u_lane1 u_lane2 u_lane3
 

@@ -85,9 +85,12 @@ paths, speeds up or slows down the leaf driver of a port register more than 47 p
 gives clock pins over 54 ps of slew at TT a buffer next to them, repairs nets over the slew limit, and, on the wires
 of the round before, repairs hold with a 6 ps margin. Only new, resized and moved cells are legalized. The nets
 whose pins changed, and the nets routed over a new or moved cell, get new guides from the incremental global route,
-and the detailed router routes them with every other net held in place as a special net. A round that leaves a
-router violation, a pin over the slew limit or negative slack is followed by another, up to six, and a router
-violation left after the last one stops the stage.
+and the detailed router routes them with every other net held in place as a special net. The router skips corner
+spacing against a held net, so the routed nets are checked again afterwards in a session of its own with every wire
+in place. A round that leaves a router violation, a pin over the slew limit or negative slack is followed by
+another, up to eight. There an ECO cell at a violation moves 20 sites aside, unless the violation is corner spacing
+on its route, and the route runs with an obstruction on every marker of the earlier rounds. A router violation left
+after the last round stops the stage.
 
 ## Layout of the repository
 
