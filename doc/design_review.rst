@@ -237,12 +237,14 @@ landed, its specification and its run records. The columns are those of the tabl
      - Inside the lane's timing ECO session the worst setup slack after the swaps read -972 ps at SS where sign-off
        read +5.2 ps, and the stage's placement mode never finished its route.
      - serious
-     - On the rebuilt lane the stage's own figures after the swaps (-9.4 ps hold at SS, -13.3 ps at FF) agree with
-       sign-off's (-9.6 and -13.4 ps) within 0.2 ps. The placement mode (delay cells, moved port buffers,
-       incremental global and detailed route of the changed nets) is being reworked and did not yet finish a
-       route.
-     - run ``lane_r3``
-     - open
+     - The stage's first round times the input database as sign-off does and stops unless its worst setup and
+       hold agree with sign-off's within 2 ps (3 ps at the top). Its placement mode places only the ECO's cells,
+       routes only their nets with every other net held, and checks the routed nets again in a session of its
+       own, since the router skips corner spacing against held nets. A marker left goes to the next round, whose
+       route has an obstruction on it.
+     - runs ``lane_r5`` (agreement within 0.2 ps; 3 rounds in 45 min; 28 cells added, none moved; SIGNOFF PASS)
+       and ``top_r5`` (4 rounds; 10 cells added, none moved)
+     - closed
    * - R3-4
      - Ten of the lane's 14 slew pins were input buffers that placement pulled away from their north ports, and
        its last hold misses were port paths.
@@ -251,8 +253,9 @@ landed, its specification and its run records. The columns are those of the tabl
        hold repair aims at 14 ps. The input buffers left the slew list, but the port paths now reach their
        registers through the buffer and one wire, which repair read about 25 ps slower than it routed, so hold
        misses at FF by 13.4 ps on 14 ports into the constant sets; delay cells there need R3-3's placement mode.
-     - run ``lane_r3``: 5 slew pins (14 in ``lane_eco``), hold -13.4 ps at FF
-     - open
+     - run ``lane_r3``: 5 slew pins (14 in ``lane_eco``), hold -13.4 ps at FF; run ``lane_r5`` after the timing
+       ECO's 25 hold buffers on those ports: no slew pin, hold +11.0, +12.4 and +6.0 ps at SS, TT and FF
+     - closed
    * - R3-5
      - VSS dropped 2.46% at the band's lowest row, whose rail no M5 strap reached, and 2.16% at a return SRAM's
        pins, against the top's 2.0%.
@@ -327,9 +330,10 @@ landed, its specification and its run records. The columns are those of the tabl
        sign-off to its end before the top's. LVS now passes. The LEF of the rebuilt lane differs from the one the
        top was laid out against in its implant obstructions, which follow the lane's cells, so the top must be laid
        out again after the lane's final views.
-     - run ``top_r3``: LVS passes, macros 12 differences (implant obstructions), levels read the lane's finished
-       run
-     - open
+     - run ``top_r3``: LVS passes, macros 12 differences (implant obstructions); runs ``top_r4`` and ``top_r5``:
+       the top's timing ECO gives the lanes the master of the lane's final abstract (pins and size checked
+       equal), and the macros check passes; ``top_r5``'s levels check reads ``lane_r5``'s finished run and passes
+     - closed
    * - R3-11
      - Slew was over the 0.32 ns limit at 19 pins at SS and 25 at FF, among them ``scan_en`` at the group table,
        whose repair-built tree routed at up to 2.3 times its placement estimate.
@@ -340,9 +344,9 @@ landed, its specification and its run records. The columns are those of the tabl
        their inputs no slew limit, so repair checked them only at the driver: the views now give every lane
        data input the kit's 320 ps limit.
      - Run ``top_r3``: no ``scan_en`` pin over the limit at any corner; 5 pins over at SS and 1 at TT and FF, all
-       broadcast read-source inputs of ``u_lane3`` (worst 0.368 ns), which the lanes' new input limit shows and
-       which repair read below the limit on global-route estimates
-     - open
+       broadcast read-source inputs of ``u_lane3`` (worst 0.368 ns). Run ``top_r5``: the timing ECO repaired those
+       nets on routed wires, and no pin is over the limit at any corner
+     - closed
 
 Review of the revisions
 -----------------------

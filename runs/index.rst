@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run below was made by the make targets of this repository at a fixed thread count (8 for the lane, 4 for the
-top). Timing is at SS (0.63 V, 100 C) for setup and FF for hold, in mode ``func``, with placement parasitics, so
+top, and 6 for both levels' timing ECOs from ``lane_r4`` on). Timing is at SS (0.63 V, 100 C) for setup and FF for hold, in mode ``func``, with placement parasitics, so
 the placement figures are before the clock tree, and every figure rests on the typical-only SRAM views
 (estimates). From ``lane_final`` on, timing is at sign-off with extracted parasitics where the stage says so.
 
@@ -23,6 +23,7 @@ run                         stage          WNS (ps)    TNS (ps)    hold (ps)    
 `lane_r4`_                  sign-off       +8.3        0           +6.0          n/a       0      lane 112.32 x 163.08
 `top_r4`_                   sign-off       +31.0       0           +6.1          n/a       (2)    block 468.72 x 259.2
 `lane_r5`_                  sign-off       +8.4        0           +6.0          n/a       0      lane 112.32 x 163.08
+`top_r5`_                   sign-off       +31.0       0           +6.1          n/a       0      block 468.72 x 259.2
 ==========================  =============  ==========  ==========  ============  ========  =====  =====================
 
 .. _lane_place_scan_enable: lane_place_scan_enable.rst
@@ -39,12 +40,14 @@ run                         stage          WNS (ps)    TNS (ps)    hold (ps)    
 .. _lane_r4: lane_r4.rst
 .. _top_r4: top_r4.rst
 .. _lane_r5: lane_r5.rst
+.. _top_r5: top_r5.rst
 
 The first clock-tree trials of the lane stopped with RSZ-0060 (the hold-buffer limit); `lane_cts`_ records the
 cause and the fix. The ``lane_cts`` hold figure is at FF after repair at global route.
 
 DRC at the top ran as a sign-off run of its own: (1) 0 judged violations; (2) on the GDS merged with the lane
 before its last ECO round (``top_r4``). The routing check found 3 corner-spacing markers in ``lane_r4`` and 18 in ``top_r4``.
+``lane_r5`` and ``top_r5`` are whole runs that pass every check, DRC included.
 
 Every sign-off row is a whole ``signoff run`` in both modes at every corner. ``top_final`` was first judged by
 ``--only timing`` and then by a whole run, whose misses its record lists. Flat timing of both levels, which the
@@ -55,17 +58,16 @@ Pictures
 
 ``make pictures`` draws both levels from their final databases with ``scripts/layout_picture.py`` and writes the
 pictures below, which are generated files. ``PICTURE_LANE_DB`` and ``PICTURE_TOP_DB`` name the databases, by
-default each level's timing ECO variant. The pictures are those of ``lane_r3`` and ``top_r3``, since the ECOs of
-``lane_r4`` and ``top_r4`` placed 28 and 10 cells and moved none. Fill and decap cells are left out, and macros, the
+default each level's timing ECO variant, here ``lane_r5`` and ``top_r5``. Fill and decap cells are left out, and macros, the
 lanes in the top among them, are drawn as named outlines.
 
 ==========================  ==============  ==========================================================================
 picture                     run             shows
 ==========================  ==============  ==========================================================================
-``chert_lane_units.png``    `lane_r3`_      cells by unit, with port, repair and clock buffers kept apart
-``chert_lane_clock.png``    `lane_r3`_      clock wires (ungated and gated), clock buffers, gates and dummy loads
-``chert_lane_power.png``    `lane_r3`_      supply rails, via patches and straps, coloured by layer
-``chert_rf_units.png``      `top_r3`_       cells by unit, with port, repair and clock buffers kept apart
-``chert_rf_clock.png``      `top_r3`_       clock wires (ungated and gated), clock buffers, gates and dummy loads
-``chert_rf_power.png``      `top_r3`_       supply rails, via patches and straps, coloured by layer
+``chert_lane_units.png``    `lane_r5`_      cells by unit, with port, repair and clock buffers kept apart
+``chert_lane_clock.png``    `lane_r5`_      clock wires (ungated and gated), clock buffers, gates and dummy loads
+``chert_lane_power.png``    `lane_r5`_      supply rails, via patches and straps, coloured by layer
+``chert_rf_units.png``      `top_r5`_       cells by unit, with port, repair and clock buffers kept apart
+``chert_rf_clock.png``      `top_r5`_       clock wires (ungated and gated), clock buffers, gates and dummy loads
+``chert_rf_power.png``      `top_r5`_       supply rails, via patches and straps, coloured by layer
 ==========================  ==============  ==========================================================================

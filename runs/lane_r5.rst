@@ -33,7 +33,7 @@ Rounds
 ------
 
 =====  ======  ====================================================================  ==========
-round  time    changes                                                               violations
+round  time    changes                                                               markers
 =====  ======  ====================================================================  ==========
 1      13 min  26 cells one or two flavours slower, 3 nets over the slew limit       1 (short)
                repaired (3 buffers), 6 nets routed
@@ -43,7 +43,7 @@ round  time    changes                                                          
                obstructions
 =====  ======  ====================================================================  ==========
 
-Of 39,878 placed cells (with taps), 28 were added, 26 changed flavour, none moved and none was removed; 50 nets were
+Markers are those of the router and of the check after it, each counted once. Of 39,878 placed cells (with taps), 28 were added, 26 changed flavour, none moved and none was removed; 50 nets were
 routed again. The first round agreed with sign-off's own run on the base within 0.2 ps at every corner.
 
 Sign-off

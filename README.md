@@ -8,7 +8,7 @@ hardened lane partitions (`chert_lane`, 16 SRAMs each) under a shared top (`cher
 
 ![routed block](runs/chert_rf_units.png)
 
-The picture is the routed block (468.72 x 259.2 um, run `top_r3`), with cells coloured by unit: the top band
+The picture is the routed block (468.72 x 259.2 um, run `top_r5`), with cells coloured by unit: the top band
 along the north edge, with the constant file SRAMs at its west end and the return buffer SRAMs at its east end,
 and the four lanes abreast beneath it on the 4.32 um operand strip, outlined. `make pictures` draws each routed
 level by unit, its clock tree and its power grid (`runs/chert_lane_*.png`, `runs/chert_rf_*.png`).
@@ -20,38 +20,42 @@ or a failing test. The outline is frozen from the lane's first full run (Chert-R
 partitions of 112.32 x 163.08 um (core 110.16 x 160.92 um), channels of 6.48 um, a top band of 91.8 um, an operand
 strip of 4.32 um and a block of 468.72 x 259.2 um (121,492 um²).
 
-The design is **not signed off**. Both levels took the timing ECO in its placement mode on their routed databases
-of this round (runs `lane_r4` and `top_r4`): delay cells, slew repair and clock fixes with only the ECO's own cells
-placed and its nets routed. The lane's whole `signoff run` on its final database passes 27 checks, slack and
-electrical among them (setup +8.3 ps at SS, hold +6.0 ps at FF, no slew pin), and fails routing on 3 corner-spacing
-markers between hold-buffer nets and held wires (`runs/lane_r4.rst`). The top's run of every check but DRC passes
-slack, clocks, electrical, macros, LVS and the rest at every corner, and fails routing on 18 corner-spacing markers
-between nets that its ECO routed against held wires. The stage now checks its routed nets again with every wire in
-place, but in the lane that check passed markers that sign-off's routing check finds. The top's levels check fails
-while the lane is not signed off, and its DRC is not judged
-(`runs/top_r4.rst`). Every miss is a row of `signoff/pending`.
+Both levels are **signed off** in the base revision: `signoff run` says SIGNOFF PASS for `chert_lane` (run
+`lane_r5`, 28 checks) and for `chert_rf` (run `top_r5`, 29 checks, DRC and the levels check among them), each a
+whole run with `--record`. Both final databases come from the timing ECO in its placement mode on the level's
+routed base: delay cells, slew repair and clock fixes, with only the ECO's own cells placed (28 in the lane and 10
+at the top, none moved) and only their nets routed. The project's own checks pass on the same databases: flat
+timing of both levels in both modes at every corner, scan shift through every chain, utilization, channels, the
+SLVT share and the four-state reset. `signoff/pending` is empty.
+
+`make signoff` has not been run from a clean checkout. The top's base (`top_r3`) was laid out against the views of
+`lane_r3`, and its ECO ran on those of `lane_r4`, while a clean run would read `lane_r5`'s views throughout. The
+abstract is the same in all three, and sign-off times the top on `lane_r5`'s views.
+
+The revisions eco1 and eco2 are not signed off: their ECO scripts exist (Use), and they have run on interim
+databases only.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, mode `func` | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | lane +8.3 ps; top +31.0 ps | `lane_r4`, `top_r4` |
-| hold, 8 ps uncertainty | met at every corner | lane +7.0 ps SS, +11.7 ps TT, +6.0 ps FF; top +9.5 ps SS, +13.5 ps TT, +6.1 ps FF | `lane_r4`, `top_r4` |
-| scan shift, mode `shift` | 100 MHz | setup met at both levels; hold as in `func`; every chain shifted on the final netlists of `lane_r3` and `top_r3` (20 at the top, 4 in the lane), not run again on the ECO databases | `lane_r4`, `top_r4` |
-| clock arrival across levels | lanes' registers within 30 ps of the top's | within -6.7 to +11.3 ps at SS, +2.8 to +19.1 ps at TT, +8.2 to +23.1 ps at FF (flat timing of `top_r3`, not run again after the ECOs, which changed four leaf drivers of the top's tree and added three clock buffers at its intake) | `top_r3` |
-| port skew | 5% of the period at port registers | lane 31.2 ps; top 46.7 ps | `lane_r4`, `top_r4` |
-| clock-pin slew | at most 60 ps at TT | lane 53.4 ps; top 52.0 ps | `lane_r4`, `top_r4` |
+| core clock, mode `func` | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | lane +8.4 ps; top +31.0 ps; flat +24.6 ps | `lane_r5`, `top_r5` |
+| hold, 8 ps uncertainty | met at every corner | lane +11.0 ps SS, +12.4 ps TT, +6.0 ps FF; top +9.8 ps SS, +13.5 ps TT, +6.1 ps FF; flat +8.2, +17.8 and +6.1 ps | `lane_r5`, `top_r5` |
+| scan shift, mode `shift` | 100 MHz | setup met at both levels; hold as in `func`; every chain shifted on the final netlists (20 at the top, 4 in the lane) | `lane_r5`, `top_r5` |
+| clock arrival across levels | lanes' registers within 30 ps of the top's | within -6.6 to +11.3 ps at SS, +2.8 to +19.1 ps at TT, +8.2 to +23.1 ps at FF (flat timing) | `top_r5` |
+| port skew | 5% of the period at port registers | lane 31.2 ps; top 46.7 ps | `lane_r5`, `top_r5` |
+| clock-pin slew | at most 60 ps at TT | lane 53.4 ps; top 52.0 ps | `lane_r5`, `top_r5` |
 | operand throughput | 1536 bits a cycle | 1536 (bench figure `operand_bits_per_cycle`) | `signoff run`, bench |
 | operand latency | 9 cycles | 9 (bench figure `operand_latency_cycles`) | `signoff run`, bench |
-| partition utilization | 46% within two points, final database | 46.3% | `lane_r3` |
-| channels between partitions | at most 12 um | 6.48 um | `top_strip` |
+| partition utilization | 46% within two points, final database | 46.3% | `lane_r5` |
+| channels between partitions | at most 12 um | 6.48 um | `top_r5` |
 | partitions on the south edge | each partition's south edge on the block's south edge | departs from the requirements. The lanes stand on a 4.32 um strip of operand port buffers (2,025 um², 1.7% of the block), since no cell of the top fits between an abutted lane pin and its block pin and sign-off wants a buffer at every switching port. Each buffer adds 30.0 to 38.0 ps at SS, and the operand outputs keep 398 ps of slack in their 400 ps budget | `top_strip` |
-| routing layers | partitions M1 to M6, top to M7 | lane on M2 to M6, top to M7; sign-off's routing check finds 3 corner-spacing markers in the lane and 18 at the top, on nets that their ECOs routed again | `lane_r4`, `top_r4` |
-| DRC | no class of error beyond a stock block's | lane 0 judged violations; top 0 judged on `top_r3` in a run of DRC alone, not judged on `top_r4` | `lane_r4`, `top_r3` |
-| SLVT share | at most 35% of cells | lane 28.7% placed; top 11.5% placed | `lane_r3`, `top_r3` |
-| static IR drop | 1.0% partition, 2.0% top | lane 0.64%; top 1.92% with every lane at its own power, fed by M8 lines every 22.5 um on each net (Integration notes, Power) | `lane_r4`, `top_r4` |
-| cells, lane | about 24,000 (estimate) | 29,835 synthesized (19,252 without buffers and inverters), 29,826 placed and 34,443 final without taps and fill | `lane_place`, `lane_final`, `lane_eco` |
-| cells, top | about 12,000 of its own (estimate) | 13,889 synthesized (9,554 without buffers, inverters and ties), 18,526 placed and 24,129 final without taps and fill | `top_strip` |
+| routing layers | partitions M1 to M6, top to M7 | lane on M2 to M6, top to M7; sign-off's routing check passes at both levels | `lane_r5`, `top_r5` |
+| DRC | no class of error beyond a stock block's | 0 judged violations at both levels (17,053 and 91,284 markers in rules that stock blocks break too) | `lane_r5`, `top_r5` |
+| SLVT share | at most 35% of cells | lane 24.5%; top 10.3% (final databases) | `lane_r5`, `top_r5` |
+| static IR drop | 1.0% partition, 2.0% top | lane 0.64%; top 1.92% with every lane at its own power, fed by M8 lines every 22.5 um on each net (Integration notes, Power) | `lane_r5`, `top_r5` |
+| cells, lane | about 24,000 (estimate) | 29,835 synthesized (19,252 without buffers and inverters), 29,826 placed and 36,202 final without taps and fill | `lane_place`, `lane_r5` |
+| cells, top | about 12,000 of its own (estimate) | 13,889 synthesized (9,554 without buffers, inverters and ties), 18,526 placed and 24,182 final without taps and fill | `top_strip`, `top_r5` |
 
 Figures name the record under `runs/` that made them. The SRAM views are typical-only abstracts, so every timing
 figure through an SRAM is an estimate. Both levels come out above the requirements' cell estimates mainly because
