@@ -636,8 +636,65 @@ foreach line [split [slew_violations] "\n"] {
   }
 }
 
+# Setup repair by the resizer, with sizes and buffers only. The clock tree is frozen, so the
+# registers, clock gates, macros, clock nets and their drivers are dont_touch while it runs.
+proc repair_setup {label} {
+  global block slow setup_margin setup_buffers setup_resized
+  retime
+  set failing [ends max $slow $setup_margin]
+  if {![llength $failing]} {
+    utl::info FLW 960 "setup $label: no endpoint below $setup_margin ps at $slow, nothing to repair"
+    return {}
+  }
+  set frozen {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]} {
+      lappend frozen $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend frozen $net
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        lappend frozen [$driver getInst]
+      }
+    }
+  }
+  set held {}
+  foreach object [lsort -unique $frozen] {
+    if {![$object isDoNotTouch]} {
+      $object setDoNotTouch 1
+      lappend held $object
+    }
+  }
+  set before [cell_state $block]
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+  set added 0
+  set resized 0
+  dict for {name state} [cell_state $block] {
+    if {![dict exists $before $name]} {
+      incr added
+    } elseif {[lindex [dict get $before $name] 0] ne [lindex $state 0]} {
+      incr resized
+    }
+  }
+  incr setup_buffers $added
+  incr setup_resized $resized
+  retime
+  set left [lmap pins [ends max $slow $setup_margin] {get_full_name [lindex $pins end]}]
+  utl::info FLW 960 "setup $label: [llength $failing] endpoints below $setup_margin ps at $slow, $added buffers added and $resized cells resized, [llength $left] left below the margin"
+  return $left
+}
+
 set hold_buffers 0
 set delay_cells 0
+set setup_buffers 0
+set setup_resized 0
 set skipped {}
 if {!$placement_changes} {
   # Without placement changes the driver of each net over the limit goes one flavour faster.
@@ -824,12 +881,14 @@ if {!$placement_changes} {
   }
   utl::info FLW 972 "slew: [llength $port_buffers] port buffers next to their ports, [llength $slew_nets] nets repaired"
 
-  # hold: the resizer first, then a delay cell in front of each endpoint that it leaves short of
-  # the margin, where setup can carry that cell's delay at the slow corner. The read wires of
-  # moved cells are stale, so after moves hold waits for the next round.
+  # Setup, then hold: the resizer first, then a delay cell in front of each endpoint that it leaves
+  # short of the margin, where setup can carry that cell's delay at the slow corner. The read wires
+  # of moved cells are stale and new nets have none, so after moves both wait for the next round.
   if {[llength $port_buffers] + [llength $slew_nets] + [dict size $clock_slew_pins] + $::eco_edits && $hold_waits} {
-    utl::info FLW 976 "hold repair follows in the next round, on the extracted new wires"
+    utl::info FLW 976 "setup and hold repair follow in the next round, on the extracted new wires"
   } else {
+    set setup_left [repair_setup repair]
+
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
     set hold_buffers [rsz::hold_buffer_count]
     for {set step 0} {$step < 3} {incr step} {
@@ -864,6 +923,23 @@ if {!$placement_changes} {
     utl::info FLW 968 "hold: $delay_cells delay cells ($::env(ECO_HOLD_BUFFER)), [llength $skipped] endpoints without setup room"
     foreach name $skipped {
       utl::warn FLW 969 "$name short of the hold margin without setup room"
+    }
+
+    # hold repair must not undo setup: an endpoint that it took below the setup margin gets setup
+    # repair again
+    retime
+    set taken {}
+    foreach pins [ends max $slow $setup_margin] {
+      set name [get_full_name [lindex $pins end]]
+      if {$name ni $setup_left} {
+        lappend taken $name
+      }
+    }
+    if {[llength $taken]} {
+      utl::info FLW 963 "hold repair took [llength $taken] endpoints below the setup margin at $slow"
+      repair_setup "after hold"
+    } else {
+      utl::info FLW 963 "hold repair took no endpoint below the setup margin at $slow"
     }
   }
 }
@@ -1220,7 +1296,8 @@ foreach name [dict keys $input_cells] {
 }
 set placed_cells [dict size $input_cells]
 puts "eco round $round: [llength $faster] cells faster and [llength $slower] slower by flavour,\
-[llength $port_buffers] port buffers next to their ports, $hold_buffers hold buffers and $delay_cells delay cells,\
+[llength $port_buffers] port buffers next to their ports, $setup_buffers setup buffers and $setup_resized cells resized by setup repair,\
+$hold_buffers hold buffers and $delay_cells delay cells,\
 [llength $routed_nets] nets routed again ([llength $rewired] with changed pins) with $violations router violations[expr {$placement_changes ? " and $antenna_nets antenna nets" : ""}],\
 [expr {[clock seconds] - $start_time}] s"
 puts [format "eco cells: of %d placed, %d added, %d resized, %d moved (%.2f%%), %d removed" \
