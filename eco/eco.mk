@@ -2,6 +2,9 @@
 # copy under build/REVISION/src with the patches of its folder applied in name order. Revision eco2
 # is built on eco1 and takes eco1's patches first.
 REVISION_SOURCES = rtl tb model tests
+
+# root of the revisions' copies, which a trial run can move out of the way of the real ones
+REVISION_SOURCE_ROOT ?= build
 REVISION_PATCHES_eco1 = $(sort $(wildcard eco/eco1/*.patch))
 REVISION_PATCHES_eco2 = $(REVISION_PATCHES_eco1) $(sort $(wildcard eco/eco2/*.patch))
 
@@ -11,14 +14,14 @@ eco-sources: eco1-sources eco2-sources
 
 # A patch must apply exactly, without fuzz, or the copy is removed and the target fails.
 eco1-sources eco2-sources: %-sources:
-	rm -rf build/$*/src
-	mkdir -p build/$*/src
-	cp -r $(REVISION_SOURCES) build/$*/src/
-	find build/$*/src -name __pycache__ -prune -exec rm -rf {} +
+	rm -rf $(REVISION_SOURCE_ROOT)/$*/src
+	mkdir -p $(REVISION_SOURCE_ROOT)/$*/src
+	cp -r $(REVISION_SOURCES) $(REVISION_SOURCE_ROOT)/$*/src/
+	find $(REVISION_SOURCE_ROOT)/$*/src -name __pycache__ -prune -exec rm -rf {} +
 	for patch in $(REVISION_PATCHES_$*); do \
 	  echo "$*: $$patch"; \
-	  patch -d build/$*/src -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch \
-	    || { echo "$*: $$patch does not apply"; rm -rf build/$*/src; exit 1; }; \
+	  patch -d $(REVISION_SOURCE_ROOT)/$*/src -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch \
+	    || { echo "$*: $$patch does not apply"; rm -rf $(REVISION_SOURCE_ROOT)/$*/src; exit 1; }; \
 	done
 
 # Revision eco1 of the lane: the lane's own synthesis on the revision's sources, then the ECO stage
@@ -37,7 +40,7 @@ revision_lane_files = rtl/common/chert_pkg.sv rtl/common/chert_sram_256x32.sv rt
 
 lane-eco1-synth: eco1-sources
 	rm -f $(ECO1_LANE_RESULTS)/1_*
-	cd build/eco1/src && $(ECO1_LANE_FLOW) synth "VERILOG_FILES=$(revision_lane_files)"
+	cd $(REVISION_SOURCE_ROOT)/eco1/src && $(ECO1_LANE_FLOW) synth "VERILOG_FILES=$(revision_lane_files)"
 	test -s $(ECO1_LANE_RESULTS)/1_2_yosys.v
 
 # The stage starts from the lane's final base database, checked against sign-off's own timing of it.
@@ -113,7 +116,7 @@ revision_top_files = rtl/common/chert_pkg.sv rtl/common/chert_sram_256x128.sv rt
 
 top-eco1-synth top-eco2-synth: top-%-synth: %-sources
 	rm -f $(REVISION_TOP_RESULTS)/$*/1_*
-	cd build/$*/src && $(call revision_top_flow,$*) synth 'VERILOG_FILES=$(revision_top_files)'
+	cd $(REVISION_SOURCE_ROOT)/$*/src && $(call revision_top_flow,$*) synth 'VERILOG_FILES=$(revision_top_files)'
 	cp $(REVISION_TOP_RESULTS)/$*/1_2_yosys.v $(REVISION_TOP_RESULTS)/$*/1_synth.v
 
 # The top's final database, which the top's timing ECO leaves in its own variant
