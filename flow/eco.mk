@@ -37,8 +37,9 @@ ECO_ROUTE_ITERATIONS ?= 16
 ECO_PORT_BUFFER ?= BUFx4f
 
 # 0: changes of flavour alone, which keep every wire and need no router
-# 1: hold repair, delay cells and port buffers moved next to their ports as well, with legalization
-# of the changed cells alone and an incremental global and detailed route
+# 1: setup repair by sizes and buffers, hold repair, delay cells and port buffers moved next to
+# their ports as well, with legalization of the changed cells alone and an incremental global and
+# detailed route
 ECO_PLACEMENT ?= 1
 
 # With placement changes the stage runs at least twice, each time in a session of its own: moves
