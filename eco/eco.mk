@@ -64,10 +64,11 @@ $(ECO1_LANE_SIGNOFF)/report.json: $(ECO1_LANE_INPUT)
 	  --only parasitics,slack --out $(ECO1_LANE_SIGNOFF) || test -s $@
 
 # The patch: the eco1 merge select's cells in place of the base's, in every write queue. Its route
-# came to about 95 violations by the tenth iteration and stayed there, while the router's memory
-# grew past 20 GB in the later ones, so the stage's next round takes over from there.
+# came to 59 violations by the seventh iteration at 11 GB, and the stubborn-tiles iteration after
+# it doubled the router's memory for 37, which with the check of the routed nets ran the machine
+# out of memory. The stage's next round takes over from the seventh.
 lane-eco1-stage: ECO_VARIANT = $(ECO1_LANE_VARIANT)
-lane-eco1-stage: ECO_ROUTE_ITERATIONS = 10
+lane-eco1-stage: ECO_ROUTE_ITERATIONS = 7
 lane-eco1-stage: $(ECO1_LANE_SIGNOFF)/report.json
 	python3 scripts/eco_patch.py --base build/chert_lane/results/asap7/chert_lane/base/1_2_yosys.v \
 	  --revision $(ECO1_LANE_RESULTS)/1_2_yosys.v --top chert_lane --module chert_lane_merge_select \
