@@ -11,6 +11,13 @@ proc escaped {name} {
   regsub -all {([][])} $name {\\\1}
 }
 
+# The database keeps the base's module hierarchy, and a session that reads it finds a SPEF name
+# level by level, so a flattened u_age level in a new name left its cells and nets without
+# parasitics in the stage's rounds. Such a level joins the leaf name with a dot.
+proc local_name {name} {
+  escaped [string map {/ .} $name]
+}
+
 proc is_buffer {inst} {
   regexp {^(BUF|HB)\w*_ASAP7} [[$inst getMaster] getName]
 }
@@ -158,7 +165,7 @@ foreach path [dict keys $eco_patch] {
     if {$library_cell eq "NULL"} {
       error "eco1: no master $master"
     }
-    set inst [odb::dbInst_create $block $library_cell $prefix[escaped $name]]
+    set inst [odb::dbInst_create $block $library_cell $prefix[local_name $name]]
     if {$inst eq "NULL"} {
       error "eco1: $prefix$name already exists"
     }
@@ -166,7 +173,7 @@ foreach path [dict keys $eco_patch] {
       if {[string match port:* $bit]} {
         set net [dict get $port_nets [string range $bit 5 end]]
       } else {
-        set net_name $prefix[escaped $bit]
+        set net_name $prefix[local_name $bit]
         set net [$block findNet $net_name]
         if {$net eq "NULL"} {
           set net [odb::dbNet_create $block $net_name]
