@@ -458,7 +458,9 @@ for {set step 0} {$step < 60} {incr step} {
       lassign $cell inst input output
       set delay [expr {[arrival $output] - [arrival $input]}]
       if {[flavour_master $inst 1] ne "NULL"} {
-        dict incr weight $inst 0
+        if {![dict exists $weight $inst]} {
+          dict set weight $inst 0.0
+        }
         dict set weight $inst [expr {[dict get $weight $inst] + abs($delay)}]
       }
     }
