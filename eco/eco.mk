@@ -68,6 +68,7 @@ $(ECO1_LANE_SIGNOFF)/report.json: $(ECO1_LANE_INPUT)
 # it doubled the router's memory for 37, which with the check of the routed nets ran the machine
 # out of memory. The stage's next round takes over from the seventh.
 lane-eco1-stage: ECO_VARIANT = $(ECO1_LANE_VARIANT)
+lane-eco1-stage: ECO_SETUP_REPAIR = 1
 lane-eco1-stage: ECO_ROUTE_ITERATIONS = 7
 lane-eco1-stage: $(ECO1_LANE_SIGNOFF)/report.json
 	python3 scripts/eco_patch.py --base build/chert_lane/results/asap7/chert_lane/base/1_2_yosys.v \
@@ -157,6 +158,7 @@ TOP_ECO2_FLOW = $(call revision_top_flow,eco2) ECO_EDIT_TCL=$(CURDIR)/flow/chert
 .PHONY: top-eco2 top-eco2-scan-shift
 
 top-eco2: ECO_VARIANT = eco2
+top-eco2: ECO_SETUP_REPAIR = 1
 top-eco2: ECO_PORT_SKEW =
 top-eco2: ECO_CLOCK_SLEW =
 top-eco2: $(REVISION_ECO1_SIGNOFF)/report.json top-eco2-synth

@@ -13,6 +13,10 @@ ECO_AGREEMENT ?= 2
 # typical corner then read up to 2.6 ps apart (run top_r3), within the hold margin below.
 TOP_ECO_AGREEMENT ?= 3
 
+# Setup repair by the resizer in the placement mode, for the functional ECOs, whose new cells miss
+# setup on routed wires. The base's timing ECO ran without it.
+ECO_SETUP_REPAIR ?= 0
+
 # Margins in ps on the extracted parasitics. Flat timing reads hold inside a block 4 to 6 ps worse
 # than the block alone, so the hold margin covers that.
 ECO_SETUP_MARGIN ?= 3
@@ -37,9 +41,9 @@ ECO_ROUTE_ITERATIONS ?= 16
 ECO_PORT_BUFFER ?= BUFx4f
 
 # 0: changes of flavour alone, which keep every wire and need no router
-# 1: setup repair by sizes and buffers, hold repair, delay cells and port buffers moved next to
-# their ports as well, with legalization of the changed cells alone and an incremental global and
-# detailed route
+# 1: hold repair, delay cells, port buffers moved next to their ports and, with ECO_SETUP_REPAIR,
+# setup repair by sizes and buffers as well, with legalization of the changed cells alone and an
+# incremental global and detailed route
 ECO_PLACEMENT ?= 1
 
 # With placement changes the stage runs at least twice, each time in a session of its own: moves
@@ -104,7 +108,7 @@ $(TOP_ECO_SIGNOFF)/report.json: $(TOP_ECO_INPUT)
 # GDS follow.
 ECO_STAGE_ARGS = RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl ECO_ROOT=$(CURDIR) \
 	ECO_MODE=$(ECO_MODE) 'ECO_CORNERS=$(ECO_CORNERS)' ECO_AGREEMENT=$(ECO_AGREEMENT) \
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_REPAIR=$(ECO_SETUP_REPAIR) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) ECO_HOLD_SETUP_ROOM=$(ECO_HOLD_SETUP_ROOM) \
 	ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_PLACEMENT=$(ECO_PLACEMENT) ECO_ROUNDS=$(ECO_ROUNDS) \
 	ECO_PORT_SKEW=$(ECO_PORT_SKEW) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_SLEW_CORNER=$(ECO_CLOCK_SLEW_CORNER) \

@@ -889,7 +889,10 @@ if {!$placement_changes} {
   if {[llength $port_buffers] + [llength $slew_nets] + [dict size $clock_slew_pins] + $::eco_edits && $hold_waits} {
     utl::info FLW 976 "setup and hold repair follow in the next round, on the extracted new wires"
   } else {
-    set setup_left [repair_setup repair]
+    set setup_left {}
+    if {$::env(ECO_SETUP_REPAIR)} {
+      set setup_left [repair_setup repair]
+    }
 
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
     set hold_buffers [rsz::hold_buffer_count]
@@ -929,19 +932,21 @@ if {!$placement_changes} {
 
     # hold repair must not undo setup: an endpoint that it took below the setup margin gets setup
     # repair again
-    retime
-    set taken {}
-    foreach pins [ends max $slow $setup_margin] {
-      set name [get_full_name [lindex $pins end]]
-      if {$name ni $setup_left} {
-        lappend taken $name
+    if {$::env(ECO_SETUP_REPAIR)} {
+      retime
+      set taken {}
+      foreach pins [ends max $slow $setup_margin] {
+        set name [get_full_name [lindex $pins end]]
+        if {$name ni $setup_left} {
+          lappend taken $name
+        }
       }
-    }
-    if {[llength $taken]} {
-      utl::info FLW 963 "hold repair took [llength $taken] endpoints below the setup margin at $slow"
-      repair_setup "after hold"
-    } else {
-      utl::info FLW 963 "hold repair took no endpoint below the setup margin at $slow"
+      if {[llength $taken]} {
+        utl::info FLW 963 "hold repair took [llength $taken] endpoints below the setup margin at $slow"
+        repair_setup "after hold"
+      } else {
+        utl::info FLW 963 "hold repair took no endpoint below the setup margin at $slow"
+      }
     }
   }
 }
