@@ -94,7 +94,8 @@ spacing against a held net, so the routed nets are checked again afterwards in a
 in place. A round that leaves a router violation, a pin over the slew limit or negative slack is followed by
 another, up to eight. There an ECO cell at a violation moves 20 sites aside, unless the violation is corner spacing
 on its route, and the route runs with an obstruction on every marker of the earlier rounds. A router violation left
-after the last round stops the stage.
+after the last round stops the stage. For the revisions' functional ECOs the stage also repairs setup by sizes and
+buffers (`ECO_SETUP_REPAIR`), which the base's timing ECO did not use.
 
 ## Layout of the repository
 
