@@ -69,6 +69,7 @@ $(ECO1_LANE_SIGNOFF)/report.json: $(ECO1_LANE_INPUT)
 # out of memory. The stage's next round takes over from the seventh.
 lane-eco1-stage: ECO_VARIANT = $(ECO1_LANE_VARIANT)
 lane-eco1-stage: ECO_SETUP_REPAIR = 1
+lane-eco1-stage: ECO_CHECK_TILE = 30
 lane-eco1-stage: ECO_ROUTE_ITERATIONS = 7
 lane-eco1-stage: $(ECO1_LANE_SIGNOFF)/report.json
 	python3 scripts/eco_patch.py --base build/chert_lane/results/asap7/chert_lane/base/1_2_yosys.v \

@@ -34,6 +34,11 @@ ECO_PORT_SKEW ?= 47
 ECO_CLOCK_SLEW ?= 54
 ECO_CLOCK_SLEW_CORNER ?= TT
 
+# Tiles in um for the check of routed nets after each route, 0 for one box per group of nets. A
+# revision's patch routes most of the lane again, and its box would not fit in memory beside the
+# router's.
+ECO_CHECK_TILE ?= 0
+
 # detailed route iterations of each route of changed nets
 ECO_ROUTE_ITERATIONS ?= 16
 
@@ -109,6 +114,7 @@ $(TOP_ECO_SIGNOFF)/report.json: $(TOP_ECO_INPUT)
 ECO_STAGE_ARGS = RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl ECO_ROOT=$(CURDIR) \
 	ECO_MODE=$(ECO_MODE) 'ECO_CORNERS=$(ECO_CORNERS)' ECO_AGREEMENT=$(ECO_AGREEMENT) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_REPAIR=$(ECO_SETUP_REPAIR) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_CHECK_TILE=$(ECO_CHECK_TILE) \
 	ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) ECO_HOLD_SETUP_ROOM=$(ECO_HOLD_SETUP_ROOM) \
 	ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_PLACEMENT=$(ECO_PLACEMENT) ECO_ROUNDS=$(ECO_ROUNDS) \
 	ECO_PORT_SKEW=$(ECO_PORT_SKEW) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_SLEW_CORNER=$(ECO_CLOCK_SLEW_CORNER) \

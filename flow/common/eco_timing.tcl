@@ -1179,19 +1179,21 @@ if {$placement_changes} {
     set boxes $kept
   }
   # A box over most of the block took the check past 20 GB while this session still held the
-  # router's 22 GB, and eco1's first round ran out of memory, so a large box is checked in tiles
-  # of 30 um, at about 5 GB each.
-  set tile [expr {30 * $dbu}]
-  set tiles {}
-  foreach box $boxes {
-    lassign $box x1 y1 x2 y2
-    for {set x $x1} {$x < $x2} {incr x $tile} {
-      for {set y $y1} {$y < $y2} {incr y $tile} {
-        lappend tiles [list $x $y [expr {min($x + $tile, $x2)}] [expr {min($y + $tile, $y2)}]]
+  # router's 22 GB, and eco1's first round ran out of memory, so with ECO_CHECK_TILE a box is
+  # checked in tiles of that many um (30 um took about 5 GB each).
+  if {$::env(ECO_CHECK_TILE) > 0} {
+    set tile [expr {round($::env(ECO_CHECK_TILE) * $dbu)}]
+    set tiles {}
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      for {set x $x1} {$x < $x2} {incr x $tile} {
+        for {set y $y1} {$y < $y2} {incr y $tile} {
+          lappend tiles [list $x $y [expr {min($x + $tile, $x2)}] [expr {min($y + $tile, $y2)}]]
+        }
       }
     }
+    set boxes $tiles
   }
-  set boxes $tiles
   set checked [llength $boxes]
   set check_file $::env(REPORTS_DIR)/5_eco_check_$round.rpt
   file delete $check_file
