@@ -55,9 +55,13 @@ ci:
 test: ci
 
 # Sign-off from a clean checkout: the lane to GDS and its timing ECO, the lane's views from that
-# database, the top to GDS and its timing ECO, the command at both levels (the lane first, since
-# the top's levels check reads its run), then the own checks. Every step runs, and the target
-# fails if any failed.
+# database, the top to GDS and its timing ECO, then revision eco1 of the lane (synthesis, ECO stage
+# and views) and the tops of eco1 and eco2. After the flow, the hand-off views that sign-off
+# compares, the command on each level and revision (each lane before its tops, since a top's levels
+# check reads the lane's run), the own checks, the eco2 scan shift and the hand-off with flat timing
+# of each revision. Every step runs, and the target fails if any failed.
+SIGNOFF_CONFIGS = chert_lane chert_rf chert_lane-eco1 chert_rf-eco1 chert_rf-eco2
+
 signoff: signoff-flow
 	$(MAKE) signoff-runs
 
@@ -67,12 +71,19 @@ signoff-flow:
 	$(MAKE) lane-views
 	$(MAKE) top-finish
 	$(MAKE) top-eco
+	$(MAKE) lane-eco1
+	$(MAKE) top-eco1
+	$(MAKE) top-eco2
 
 signoff-runs:
 	status=0; \
-	$(SIGNOFF) run signoff/chert_lane.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(SIGNOFF) run signoff/chert_rf.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) $(addprefix handoff-views-,$(HANDOFF_REVISIONS)) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) || status=1; \
+	done; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) top-eco2-scan-shift || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 own-checks: xcheck checks-bad check-floorplan-bad post-layout-bad eco-patch-bad flat-timing check-layout
