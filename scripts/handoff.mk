@@ -22,9 +22,9 @@ HANDOFF_OPENROAD = openroad -no_init -no_splash -exit -threads 1
 HANDOFF_STA = sta -no_init -no_splash -exit
 
 .PHONY: handoff handoff-update handoff-figures handoff-pins handoff-revision-views handoff-revision-copies \
-  handoff-revision-manifest handoff-revision-flat handoff-revision-update handoff-figures-table \
-  $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision) handoff-views-$(revision) \
-    handoff-inputs-$(revision) handoff-update-$(revision))
+  handoff-revision-manifest handoff-revision-flat handoff-revision-update handoff-revision-update-views \
+  handoff-figures-table $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision) handoff-views-$(revision) \
+    handoff-inputs-$(revision) handoff-update-$(revision) handoff-update-views-$(revision))
 
 # Each revision reads its databases, GDS and modes from its two sign-off configurations. The views
 # that sign-off compares ([[rebuilt]]) need no sign-off run, and make handoff-views-REVISION builds
@@ -48,6 +48,11 @@ handoff-update: $(addprefix handoff-update-,$(HANDOFF_REVISIONS)) handoff-pins h
 
 $(addprefix handoff-update-,$(HANDOFF_REVISIONS)): handoff-update-%: handoff-inputs-%
 	$(MAKE) --no-print-directory handoff-revision-update HANDOFF_REVISION=$*
+
+# The compared views alone, which a revision's sign-off needs before its manifest can exist, since
+# the manifest follows the sign-off run whose parasitics it lists.
+$(addprefix handoff-update-views-,$(HANDOFF_REVISIONS)): handoff-update-views-%: handoff-inputs-%
+	$(MAKE) --no-print-directory handoff-revision-update-views HANDOFF_REVISION=$*
 
 # The pins are frozen, so one table a level serves every revision, and sign-off compares it with
 # each revision's own.
@@ -181,4 +186,8 @@ handoff-revision-update:
 	test -s $(HANDOFF_DIR)/manifest.tsv || { echo "no manifest in $(HANDOFF_DIR): run make handoff-$(HANDOFF_REVISION)"; exit 1; }
 	mkdir -p $(HANDOFF_COMMITTED)/$(HANDOFF_REVISION)
 	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_UPDATED) manifest.tsv) $(HANDOFF_COMMITTED)/$(HANDOFF_REVISION)/
+
+handoff-revision-update-views: handoff-revision-views
+	mkdir -p $(HANDOFF_COMMITTED)/$(HANDOFF_REVISION)
+	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_UPDATED)) $(HANDOFF_COMMITTED)/$(HANDOFF_REVISION)/
 endif

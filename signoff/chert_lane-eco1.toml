@@ -60,3 +60,20 @@ model = ["build/eco1/src/tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["build/eco1/src/tb/models/fakeram7_64x256.sv"]
+
+# hand-off views of revision eco1, against the ones that make handoff-views-eco1 builds
+[[rebuilt]]
+committed = "handoff/eco1/chert_lane.lef"
+built = "build/handoff/eco1/chert_lane.lef"
+
+[[rebuilt]]
+committed = "handoff/eco1/chert_lane_*.lib"
+built = "build/handoff/eco1/chert_lane_*.lib"
+
+[[rebuilt]]
+committed = "handoff/eco1/chert_lane_*.sdc"
+built = "build/handoff/eco1/chert_lane_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/chert_lane_pins.rst"
+built = "build/handoff/eco1/chert_lane_pins.rst"

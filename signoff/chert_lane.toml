@@ -54,3 +54,20 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
+
+# hand-off views of revision base, against the ones that make handoff-views-base builds
+[[rebuilt]]
+committed = "handoff/base/chert_lane.lef"
+built = "build/handoff/base/chert_lane.lef"
+
+[[rebuilt]]
+committed = "handoff/base/chert_lane_*.lib"
+built = "build/handoff/base/chert_lane_*.lib"
+
+[[rebuilt]]
+committed = "handoff/base/chert_lane_*.sdc"
+built = "build/handoff/base/chert_lane_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/chert_lane_pins.rst"
+built = "build/handoff/base/chert_lane_pins.rst"

@@ -61,3 +61,19 @@ what = "constant_output"
 names = ["cfg_data[16]", "cfg_data[17]", "cfg_data[18]", "cfg_data[19]", "cfg_data[20]", "cfg_data[21]", "cfg_data[22]", "cfg_data[23]", "cfg_data[24]", "cfg_data[25]", "cfg_data[26]", "cfg_data[27]", "cfg_data[28]", "cfg_data[29]", "cfg_data[30]", "cfg_data[31]"]
 reason = "no configuration register is wider than 16 bits, so the upper half of every read response is zero"
 
+# hand-off views of revision eco1, against the ones that make handoff-views-eco1 builds
+[[rebuilt]]
+committed = "handoff/eco1/chert_rf.lef"
+built = "build/handoff/eco1/chert_rf.lef"
+
+[[rebuilt]]
+committed = "handoff/eco1/chert_rf_*.lib"
+built = "build/handoff/eco1/chert_rf_*.lib"
+
+[[rebuilt]]
+committed = "handoff/eco1/chert_rf_*.sdc"
+built = "build/handoff/eco1/chert_rf_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/chert_rf_pins.rst"
+built = "build/handoff/eco1/chert_rf_pins.rst"

@@ -71,3 +71,37 @@ top = "chert_rf_tb"
 files = ["build/eco2/src/tb/chert_rf_tb.sv"]
 defines = { CASE_FOLDER = '"build/eco2/src/tests/cases"' }
 plusargs = ["+test=return_order"]
+
+# hand-off views of revision eco2, against the ones that make handoff-views-eco2 builds
+[[rebuilt]]
+committed = "handoff/eco2/chert_rf.lef"
+built = "build/handoff/eco2/chert_rf.lef"
+
+[[rebuilt]]
+committed = "handoff/eco2/chert_rf_*.lib"
+built = "build/handoff/eco2/chert_rf_*.lib"
+
+[[rebuilt]]
+committed = "handoff/eco2/chert_rf_*.sdc"
+built = "build/handoff/eco2/chert_rf_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/chert_rf_pins.rst"
+built = "build/handoff/eco2/chert_rf_pins.rst"
+
+# the eco1 lane's views as revision eco2 hands them off
+[[rebuilt]]
+committed = "handoff/eco2/chert_lane.lef"
+built = "build/handoff/eco2/chert_lane.lef"
+
+[[rebuilt]]
+committed = "handoff/eco2/chert_lane_*.lib"
+built = "build/handoff/eco2/chert_lane_*.lib"
+
+[[rebuilt]]
+committed = "handoff/eco2/chert_lane_*.sdc"
+built = "build/handoff/eco2/chert_lane_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/chert_lane_pins.rst"
+built = "build/handoff/eco2/chert_lane_pins.rst"
