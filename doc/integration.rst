@@ -96,6 +96,25 @@ budgets count from the mean clock arrival at the block's registers, so the chip'
 by that insertion delay, and any skew between the chip's registers and that mean arrival comes out of the chip's
 share of the budget.
 
+The latency to present to the chip's tree is the mean arrival at the top's registers in flat timing of both levels
+(run ``top_r5``): 502 ps at SS, 376 ps at TT and 305 ps at FF. The lanes' registers see the clock within -6.6 to
++11.3 ps of that mean at SS, +2.8 to +19.1 ps at TT and +8.2 to +23.1 ps at FF. The block's timing models give the
+spread of all its sinks as their shortest and longest clock-tree paths: 426.1 and 574.6 ps at SS, 320.6 and 434.2
+ps at TT, 259.9 and 354.4 ps at FF (``handoff/base/chert_rf_*.lib``). The tree is frozen, so these figures hold
+for every revision.
+
+Two trees leave the port at the centre of the north edge (Chert-RF specification, Clocking):
+
+* The lanes' trunk, an H of BUFx12 cells: the first at the port, the second over the middle of the four lanes,
+  and one over each pair of lanes, which drives the ``clk`` pins of its pair at the middles of the partitions'
+  north edges, 59.4 um and 178.2 um either side of the port. Each partition's own tree (about 346 ps at SS in
+  ``lane_r5``) follows its pin.
+* The top's register tree, whose root follows BUFx12 buffers added until the lanes' registers are no later than
+  the top's own at SS. Its leaves clock the top's registers and clock gates, and each of the top's four SRAMs
+  takes a BUFx12 fed two stages ahead of its nearest ungated leaf.
+
+The chip's tree has one sink, ``clk``, and must not tap either tree inside the block.
+
 ``rst_n`` is asynchronous and active low, and may be driven with no timing relation to ``clk``. Its path from the
 pin to the synchronizer is held to 1.0 ns inside the block, so the chip adds no delay constraint. ``clk`` must run
 while ``rst_n`` is low, and every low pulse of ``rst_n`` must last at least 8 cycles of ``clk``, because a shorter

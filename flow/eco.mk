@@ -59,6 +59,14 @@ ECO_PLACEMENT ?= 1
 ECO_ROUNDS = $(if $(filter 1,$(ECO_PLACEMENT)),2,1)
 ECO_MAX_ROUNDS ?= 8
 
+# A stage may start again at a later round, from the database, parasitics and record that the round
+# before it left, when only the later rounds' code has changed. Every round before stays as it was.
+ECO_FIRST_ROUND ?= 1
+
+# Spacing of the non-default rule under which a round routes the nets of the last round's violations
+# again, in place of obstructions on its markers. Empty: obstructions, as the base's timing ECO ran.
+ECO_ROUTE_SPACING ?=
+
 # Both repairs read the sign-off SDC of mode func. Its case analysis on scan_en leaves the hold
 # checks of the scan inputs in place, so it also covers the hold paths of mode shift, whose own SDC
 # would hide every flop behind a clock gate. The flow's SDC would add only hold repair on scan_en,
@@ -118,16 +126,30 @@ ECO_STAGE_ARGS = RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl ECO_ROOT=$(CURD
 	ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) ECO_HOLD_SETUP_ROOM=$(ECO_HOLD_SETUP_ROOM) \
 	ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_PLACEMENT=$(ECO_PLACEMENT) ECO_ROUNDS=$(ECO_ROUNDS) \
 	ECO_PORT_SKEW=$(ECO_PORT_SKEW) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_SLEW_CORNER=$(ECO_CLOCK_SLEW_CORNER) \
-	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
+	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) 'ECO_ROUTE_SPACING=$(ECO_ROUTE_SPACING)'
 
 # Arguments: flow, work folder, design, input database, SDC, SPEF folder (CORNER.spef),
 # sign-off report of the input database, and the Liberty of each corner with the level's own settings
 define eco_stage
 	test -s $(4)
-	rm -f $(2)/results/asap7/$(3)/$(ECO_VARIANT)/5_4_eco_* $(2)/results/asap7/$(3)/$(ECO_VARIANT)/6_1_fill.odb \
-	  $(2)/logs/asap7/$(3)/$(ECO_VARIANT)/5_4_eco_*.log
+	results=$(2)/results/asap7/$(3)/$(ECO_VARIANT); logs=$(2)/logs/asap7/$(3)/$(ECO_VARIANT); \
+	if [ $(ECO_FIRST_ROUND) = 1 ]; then \
+	  rm -f $$results/5_4_eco_* $$logs/5_4_eco_*.log; \
+	else \
+	  for round in $$(seq $(ECO_FIRST_ROUND) $(ECO_MAX_ROUNDS)); do \
+	    rm -f $$results/5_4_eco_$$round.* $$results/5_4_eco_$${round}_* $$logs/5_4_eco_$$round.log $$logs/5_4_eco_$${round}_*.log; \
+	  done; \
+	fi; \
+	rm -f $$results/6_1_fill.odb
 	results=$(abspath $(2))/results/asap7/$(3)/$(ECO_VARIANT); \
-	input=$(abspath $(4)); spef=$(abspath $(6)); round=1; \
+	input=$(abspath $(4)); spef=$(abspath $(6)); round=$(ECO_FIRST_ROUND); \
+	if [ $$round -gt 1 ]; then \
+	  last=$$results/5_4_eco_$$((round - 1)); \
+	  for file in $$last.odb $$last.spef $$last.record.tcl; do \
+	    test -s $$file || { echo "eco: no $$file to start round $$round from"; exit 1; }; \
+	  done; \
+	  cp $$last.record.tcl $$results/5_4_eco_input.tcl; input=$$last.odb; spef=$$last.spef; \
+	fi; \
 	while :; do \
 	  $(1) run $(ECO_STAGE_ARGS) $(8) RUN_LOG_NAME_STEM=5_4_eco_$$round ECO_ROUND=$$round \
 	    ECO_INPUT_ODB=$$input ECO_SDC=$(abspath $(5)) ECO_SPEF=$$spef ECO_SIGNOFF_REPORT=$(abspath $(7)) \

@@ -746,6 +746,12 @@ if {!$placement_changes} {
   # incremental global route, which gives it new guides. The route then has an obstruction on
   # every marker of the earlier rounds, since the router skips corner spacing against held nets
   # and would route the same way again.
+  # With ECO_ROUTE_SPACING (a revision's patch, whose hundreds of nets leave hundreds of markers),
+  # the nets of a violation are routed again under a non-default rule of wider spacing in place of
+  # the obstructions, which on that many markers blocked pins and more than doubled them (eco1,
+  # round 2: 393 to 756). The wider spacing clears corner spacing and end-of-line keep-out against
+  # held wires, which the router cannot see. A cell then moves only off a short.
+  set spacing_rule [env_var_exists_and_non_empty ECO_ROUTE_SPACING]
   set forced {}
   set marker_blocks {}
   set previous_violations [file rootname $::env(ECO_INPUT_ODB)].violations
@@ -756,17 +762,31 @@ if {!$placement_changes} {
     set site [[lindex [$block getRows] 0] getSpacing]
     set core [$block getCoreArea]
     set corner_pairs {}
+    set short_pairs {}
     set previous_report $::env(REPORTS_DIR)/5_eco_route_drc_[expr {$round - 1}].rpt
     if {[file readable $previous_report]} {
       set file [open $previous_report]
-      foreach {- srcs} [regexp -all -inline {violation type: Corner Spacing\n\s*srcs:([^\n]*)} [read $file]] {
-        lappend corner_pairs [lmap {- name} [regexp -all -inline {net:(\S+)} $srcs] {set name}]
+      foreach {- type srcs} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs:([^\n]*)} [read $file]] {
+        set pair [lmap {- name} [regexp -all -inline {net:(\S+)} $srcs] {set name}]
+        if {$type eq "Corner Spacing"} {
+          lappend corner_pairs $pair
+        }
+        if {[string match "*Short" $type]} {
+          lappend short_pairs $pair
+        }
       }
       close $file
+    } elseif {$spacing_rule} {
+      error "no router report of round [expr {$round - 1}]: $previous_report"
     }
     foreach line $lines {
       set stepped 0
-      foreach name [expr {[lrange $line 0 end] in $corner_pairs ? {} : $line}] {
+      if {$spacing_rule} {
+        set movable [expr {[lrange $line 0 end] in $short_pairs}]
+      } else {
+        set movable [expr {[lrange $line 0 end] ni $corner_pairs}]
+      }
+      foreach name [expr {$movable ? $line : {}}] {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
           continue
@@ -813,8 +833,24 @@ if {!$placement_changes} {
         utl::info FLW 950 "$name in a router violation, routed again"
       }
     }
+    if {$spacing_rule} {
+      set rule [$block findNonDefaultRule eco_spacing]
+      if {$rule eq "NULL"} {
+        create_ndr -name eco_spacing -spacing $::env(ECO_ROUTE_SPACING)
+        set rule [$block findNonDefaultRule eco_spacing]
+      }
+      set ruled 0
+      foreach name $forced {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          $net setNonDefaultRule $rule
+          incr ruled
+        }
+      }
+      utl::info FLW 946 "$ruled nets of router violations routed again with spacing $::env(ECO_ROUTE_SPACING)"
+    }
     set markers {}
-    for {set earlier 1} {$earlier < $round} {incr earlier} {
+    for {set earlier 1} {!$spacing_rule && $earlier < $round} {incr earlier} {
       set previous_markers [file dirname $::env(ECO_OUTPUT_ODB)]/5_4_eco_$earlier.markers
       if {![file readable $previous_markers]} {
         error "no markers of round $earlier: $previous_markers"
@@ -1294,6 +1330,8 @@ set rerouted [lsort -unique [concat $rerouted $routed_nets]]
 set file [open $input_record a]
 puts $file [list set rerouted $rerouted]
 close $file
+# the record as this round leaves it, from which a later round can start again (ECO_FIRST_ROUND)
+file copy -force $input_record [file rootname $::env(ECO_OUTPUT_ODB)].record.tcl
 set added 0
 set resized 0
 set moved 0
