@@ -63,9 +63,9 @@ ECO_MAX_ROUNDS ?= 8
 # before it left, when only the later rounds' code has changed. Every round before stays as it was.
 ECO_FIRST_ROUND ?= 1
 
-# Spacing of the non-default rule under which a round routes the nets of the last round's violations
-# again, in place of obstructions on its markers. Empty: obstructions, as the base's timing ECO ran.
-ECO_ROUTE_SPACING ?=
+# 1: a round routes both nets of each violation of the round before again, in place of obstructions
+# on its markers, as the base's timing ECO ran
+ECO_RELEASE_NEIGHBOURS ?= 0
 
 # Both repairs read the sign-off SDC of mode func. Its case analysis on scan_en leaves the hold
 # checks of the scan inputs in place, so it also covers the hold paths of mode shift, whose own SDC
@@ -126,7 +126,7 @@ ECO_STAGE_ARGS = RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl ECO_ROOT=$(CURD
 	ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) ECO_HOLD_SETUP_ROOM=$(ECO_HOLD_SETUP_ROOM) \
 	ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_PLACEMENT=$(ECO_PLACEMENT) ECO_ROUNDS=$(ECO_ROUNDS) \
 	ECO_PORT_SKEW=$(ECO_PORT_SKEW) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_SLEW_CORNER=$(ECO_CLOCK_SLEW_CORNER) \
-	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) 'ECO_ROUTE_SPACING=$(ECO_ROUTE_SPACING)'
+	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_RELEASE_NEIGHBOURS=$(ECO_RELEASE_NEIGHBOURS)
 
 # Arguments: flow, work folder, design, input database, SDC, SPEF folder (CORNER.spef),
 # sign-off report of the input database, and the Liberty of each corner with the level's own settings

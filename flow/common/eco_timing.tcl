@@ -746,12 +746,12 @@ if {!$placement_changes} {
   # incremental global route, which gives it new guides. The route then has an obstruction on
   # every marker of the earlier rounds, since the router skips corner spacing against held nets
   # and would route the same way again.
-  # With ECO_ROUTE_SPACING (a revision's patch, whose hundreds of nets leave hundreds of markers),
-  # the nets of a violation are routed again under a non-default rule of wider spacing in place of
-  # the obstructions, which on that many markers blocked pins and more than doubled them (eco1,
-  # round 2: 393 to 756). The wider spacing clears corner spacing and end-of-line keep-out against
-  # held wires, which the router cannot see. A cell then moves only off a short.
-  set spacing_rule [env_var_exists_and_non_empty ECO_ROUTE_SPACING]
+  # With ECO_RELEASE_NEIGHBOURS (a revision's patch, whose hundreds of nets leave hundreds of
+  # markers against held wires) both nets of a violation are routed again and no marker is
+  # obstructed. On eco1's 393 markers the obstructions blocked pins and more than doubled them
+  # (round 2: 756), and a rule of double spacing found no room among the held wires. Routed
+  # together, the two nets see each other's corners. A cell then moves only off a short.
+  set release_neighbours [expr {[env_var_exists_and_non_empty ECO_RELEASE_NEIGHBOURS] && $::env(ECO_RELEASE_NEIGHBOURS)}]
   set forced {}
   set marker_blocks {}
   set previous_violations [file rootname $::env(ECO_INPUT_ODB)].violations
@@ -776,12 +776,12 @@ if {!$placement_changes} {
         }
       }
       close $file
-    } elseif {$spacing_rule} {
+    } elseif {$release_neighbours} {
       error "no router report of round [expr {$round - 1}]: $previous_report"
     }
     foreach line $lines {
       set stepped 0
-      if {$spacing_rule} {
+      if {$release_neighbours} {
         set movable [expr {[lrange $line 0 end] in $short_pairs}]
       } else {
         set movable [expr {[lrange $line 0 end] ni $corner_pairs}]
@@ -816,12 +816,16 @@ if {!$placement_changes} {
           lappend ours $name
         }
       }
-      if {![llength $ours]} {
+      if {![llength $ours] || $release_neighbours} {
         set ours $line
       }
       foreach name $ours {
         set net [$block findNet $name]
         if {$net eq "NULL" || [$net isSpecial] || $name in $forced} {
+          continue
+        }
+        # the clock tree is frozen, its wires included
+        if {$name ni $rerouted && [$net getSigType] eq "CLOCK"} {
           continue
         }
         set iterm [lindex [$net getITerms] 0]
@@ -833,24 +837,8 @@ if {!$placement_changes} {
         utl::info FLW 950 "$name in a router violation, routed again"
       }
     }
-    if {$spacing_rule} {
-      set rule [$block findNonDefaultRule eco_spacing]
-      if {$rule eq "NULL"} {
-        create_ndr -name eco_spacing -spacing $::env(ECO_ROUTE_SPACING)
-        set rule [$block findNonDefaultRule eco_spacing]
-      }
-      set ruled 0
-      foreach name $forced {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          $net setNonDefaultRule $rule
-          incr ruled
-        }
-      }
-      utl::info FLW 946 "$ruled nets of router violations routed again with spacing $::env(ECO_ROUTE_SPACING)"
-    }
     set markers {}
-    for {set earlier 1} {!$spacing_rule && $earlier < $round} {incr earlier} {
+    for {set earlier 1} {!$release_neighbours && $earlier < $round} {incr earlier} {
       set previous_markers [file dirname $::env(ECO_OUTPUT_ODB)]/5_4_eco_$earlier.markers
       if {![file readable $previous_markers]} {
         error "no markers of round $earlier: $previous_markers"
