@@ -72,6 +72,7 @@ lane-eco1-stage: ECO_SETUP_REPAIR = 1
 lane-eco1-stage: ECO_CHECK_TILE = 30
 lane-eco1-stage: ECO_ROUTE_ITERATIONS = 7
 lane-eco1-stage: ECO_RELEASE_NEIGHBOURS = 1
+lane-eco1-stage: ECO_SLEW_ESTIMATE = 1
 lane-eco1-stage: $(ECO1_LANE_SIGNOFF)/report.json
 	python3 scripts/eco_patch.py --base build/chert_lane/results/asap7/chert_lane/base/1_2_yosys.v \
 	  --revision $(ECO1_LANE_RESULTS)/1_2_yosys.v --top chert_lane --module chert_lane_merge_select \
@@ -164,6 +165,7 @@ top-eco2: ECO_SETUP_REPAIR = 1
 top-eco2: ECO_PORT_SKEW =
 top-eco2: ECO_CLOCK_SLEW =
 top-eco2: ECO_RELEASE_NEIGHBOURS = 1
+top-eco2: ECO_SLEW_ESTIMATE = 1
 top-eco2: $(REVISION_ECO1_SIGNOFF)/report.json top-eco2-synth
 	$(call eco_stage,$(TOP_ECO2_FLOW),$(REVISION_TOP_WORK),chert_rf,$(REVISION_TOP_RESULTS)/eco1/6_final.odb,$(TOP_ECO_SDC),$(REVISION_ECO1_SIGNOFF)/parasitics,$<,$(TOP_ECO_LIBS))
 	test -s $(REVISION_TOP_RESULTS)/eco2/scan_chains.tsv

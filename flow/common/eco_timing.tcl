@@ -901,11 +901,26 @@ if {!$placement_changes} {
     utl::info FLW 971 "[$inst getName] moved [expr {(abs($x - $x0) + abs($y - $y0)) / $dbu}] um to its port$size"
   }
 
-  # other nets over the slew limit: the resizer's repair of that net alone
+  # Other nets over the slew limit: the resizer's repair of that net alone. On extracted parasitics
+  # the resizer sees no wire, so with ECO_SLEW_ESTIMATE it repairs on placement estimates and the
+  # extracted parasitics come back after it. eco1's new select drivers (x1 cells with 19 to 32
+  # loads) reached 495 ps, and a repair without wires left every one of them.
+  set slew_estimate [expr {[env_var_exists_and_non_empty ECO_SLEW_ESTIMATE] && $::env(ECO_SLEW_ESTIMATE)}]
+  if {$slew_estimate && [llength $slew_nets]} {
+    estimate_parasitics -placement
+  }
+  set slew_buffers [llength [$block getInsts]]
   foreach net $slew_nets {
     rsz::repair_net_cmd [sta::find_net [$net getName]] 0 $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
   }
-  utl::info FLW 972 "slew: [llength $port_buffers] port buffers next to their ports, [llength $slew_nets] nets repaired"
+  set slew_buffers [expr {[llength [$block getInsts]] - $slew_buffers}]
+  if {$slew_estimate && [llength $slew_nets]} {
+    read_parasitics $spef
+    if {[llength $slew_nets] && !$slew_buffers} {
+      error "slew repair on estimated wires added no buffer on [llength $slew_nets] nets"
+    }
+  }
+  utl::info FLW 972 "slew: [llength $port_buffers] port buffers next to their ports, [llength $slew_nets] nets repaired with $slew_buffers buffers"
 
   # Setup, then hold: the resizer first, then a delay cell in front of each endpoint that it leaves
   # short of the margin, where setup can carry that cell's delay at the slow corner. The read wires
