@@ -24,6 +24,9 @@ run                         stage          WNS (ps)    TNS (ps)    hold (ps)    
 `top_r4`_                   sign-off       +31.0       0           +6.1          n/a       (2)    block 468.72 x 259.2
 `lane_r5`_                  sign-off       +8.4        0           +6.0          n/a       0      lane 112.32 x 163.08
 `top_r5`_                   sign-off       +31.0       0           +6.1          n/a       0      block 468.72 x 259.2
+`signoff_base`_             sign-off       +8.4        0           +6.0          n/a       0      lane and block
+`lane_eco1`_                ECO round 3    -38.5       -507.1      +6.7          n/a       302    lane 112.32 x 163.08
+`release`_                  lane route     n/a         n/a         n/a           n/a       n/a    lane 112.32 x 163.08
 ==========================  =============  ==========  ==========  ============  ========  =====  =====================
 
 .. _lane_place_scan_enable: lane_place_scan_enable.rst
@@ -41,13 +44,19 @@ run                         stage          WNS (ps)    TNS (ps)    hold (ps)    
 .. _top_r4: top_r4.rst
 .. _lane_r5: lane_r5.rst
 .. _top_r5: top_r5.rst
+.. _signoff_base: signoff_base.rst
+.. _lane_eco1: lane_eco1.rst
+.. _release: release.rst
 
 The first clock-tree trials of the lane stopped with RSZ-0060 (the hold-buffer limit); `lane_cts`_ records the
 cause and the fix. The ``lane_cts`` hold figure is at FF after repair at global route.
 
 DRC at the top ran as a sign-off run of its own: (1) 0 judged violations; (2) on the GDS merged with the lane
 before its last ECO round (``top_r4``). The routing check found 3 corner-spacing markers in ``lane_r4`` and 18 in ``top_r4``.
-``lane_r5`` and ``top_r5`` are whole runs that pass every check, DRC included.
+``lane_r5`` and ``top_r5`` are whole runs that pass every check, DRC included, and ``signoff_base`` passed them again
+with the hand-off views compared (the lane's figures in its row; the top's are those of ``top_r5``). The
+``lane_eco1`` row gives the stage's own timing at the start of round 3, on round 2's extracted wires (setup at SS,
+hold at FF), and the markers left after round 3's route.
 
 Every sign-off row is a whole ``signoff run`` in both modes at every corner. ``top_final`` was first judged by
 ``--only timing`` and then by a whole run, whose misses its record lists. Flat timing of both levels, which the

@@ -63,15 +63,18 @@ handoff-pins:
 	  cp $(HANDOFF_OUT)/base/$${level}_pins.rst $(HANDOFF_COMMITTED)/; \
 	done
 
-handoff-figures: $(addprefix handoff-inputs-,$(HANDOFF_REVISIONS))
+# the revisions whose columns the table has, all of them unless named
+HANDOFF_FIGURE_REVISIONS ?= $(HANDOFF_REVISIONS)
+
+handoff-figures: $(addprefix handoff-inputs-,$(HANDOFF_FIGURE_REVISIONS))
 	$(MAKE) --no-print-directory handoff-figures-table HANDOFF_FIGURES=1
 
 ifdef HANDOFF_FIGURES
-include $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_OUT)/$(revision)/inputs.mk)
+include $(foreach revision,$(HANDOFF_FIGURE_REVISIONS),$(HANDOFF_OUT)/$(revision)/inputs.mk)
 
 handoff-figures-table:
 	mkdir -p $(HANDOFF_COMMITTED)
-	python3 scripts/figures.py $(foreach revision,$(HANDOFF_REVISIONS),--revision $(revision) \
+	python3 scripts/figures.py $(foreach revision,$(HANDOFF_FIGURE_REVISIONS),--revision $(revision) \
 	  $(HANDOFF_OUT)/$(revision) $(HANDOFF_$(revision)_LANE_SIGNOFF) $(HANDOFF_$(revision)_TOP_SIGNOFF)) \
 	  --out $(HANDOFF_COMMITTED)/figures.rst
 endif

@@ -1,0 +1,89 @@
+lane_eco1
+=========
+
+Revision eco1 of the lane: the newest-write merge select as an ECO on the lane's final base database (``lane_r5``),
+``make lane-eco1`` at 8 threads into the variant ``eco1``. The stage is under way and has not yet converged, so no
+eco1 database exists yet.
+
+Patch
+-----
+
+Round 1 puts the eco1 synthesis's merge select in place of the base's in each of the four banks' write queues
+(``eco/eco1``, ``scripts/eco_patch.py``, ``flow/chert_lane/eco1_edit.tcl``)::
+
+    eco edit gen_bank[0].u_write_queue/u_merge_select: 28 base cells out, 145 cells and 121 nets in
+    eco edit: cells placed 5.0 um from their points on average, 198 under routed M2 wires
+    eco edit: 596 cells added, 117 removed
+
+Its first round agreed with sign-off's run on ``lane_r5`` within 0.2 ps at every corner. On the wires of round 1,
+setup at SS read -101.4 ps (TNS -6,515.6 ps) on the SRAM-to-crossbar path, which has one more gate level.
+
+Route
+-----
+
+The stage routes the patch's nets with every other wire held as a special net, and the router does not see corner
+spacing or end-of-line keep-out against held wires. The check of the routed nets in a session of its own finds
+them. Round 1 routed 718 nets with 7 detailed-route iterations and left 393 markers: 51 of the router's and 342 of
+the check's, 295 of them corner spacing on M2 and M3 and 54 end-of-line keep-out on M2.
+
+Round 2 was tried three ways on round 1's database.
+
+=============================================  ==============================================================
+round 2                                        outcome
+=============================================  ==============================================================
+obstruction on every earlier marker, one       the router's own count stuck at 389 after its 7th iteration,
+pitch wider, cells on violations moved         756 markers in all, many of them shorts with the obstructions
+                                               over pins. Stopped
+the violations' nets under a rule of double    13,306 violations at 80% of the first iteration for 147 nets,
+spacing, no obstruction                        since the held wires leave no free neighbour track. Stopped
+both nets of each violation routed again, no   474 nets routed, 10 router violations after 7 iterations and
+obstruction, cells moved only off shorts       260 markers in all (from 393)
+=============================================  ==============================================================
+
+The third way (``ECO_RELEASE_NEIGHBOURS``) is the stage's for eco1. Clock nets are never released.
+
+Slew
+----
+
+After round 1, 222 pins were over the 320 ps slew limit, on 8 nets of the write queues, mostly ``select[N]`` of the
+new merge select, driven by AOI211x1 and AND4x1 cells with 19 to 32 loads each, at up to 495 ps. The stage's repair of
+each net alone added nothing, since the resizer sees no wire on extracted parasitics. With ``ECO_SLEW_ESTIMATE`` it
+repairs on placement estimates of the wires and reads the extracted parasitics again afterwards. Round 3 repaired
+9 nets with 21 buffers, and 2 pins were over the limit after its route.
+
+Rounds
+------
+
+=====  ======  ====================================================================  ==========
+round  time    changes                                                               markers
+=====  ======  ====================================================================  ==========
+1      34 min  the patch (596 cells in, 117 out), 718 nets routed                    393
+2      43 min  54 cells one flavour faster (SS -101.4 to +3.2 ps), 14 hold buffers,  260
+               474 nets routed (147 of the patch's, the rest their neighbours)
+3      42 min  9 slew nets repaired with 21 buffers, 3 cells faster and 3 resized,   302
+               2 setup buffers (SS -38.5 to +4.3 ps), 376 nets routed
+=====  ======  ====================================================================  ==========
+
+Round 1 ran under commit 26d7b27, round 2 under a30c402 and round 3 under 3149187, each started again from the
+database of the round before by ``ECO_FIRST_ROUND``. Round 1's code is that of the committed stage, and round 2's
+differs only in the slew repair, which the estimates change. Of 39,906 placed cells (with taps), 633 were added,
+43 resized, none moved and 117 removed after round 3, and 1,223 nets had been routed again in all.
+
+Round 3 left more markers than round 2. Only 69 of its 302 lay within 0.5 um of one of round 2's, so most were
+new, made by the route itself: each net routed among held wires leaves about 0.7 markers wherever it runs, and
+releasing the neighbours routes more nets. The stage was stopped there.
+
+Holding wires by their guides
+-----------------------------
+
+A probe on round 3's database (not a stage) left every other net a regular net with its wires and took only its
+guides away, instead of making it special, and routed the 188 nets of round 3's violations. The router then routes
+only the nets that have guides and sees the others' wires as it sees its own, corner spacing included.
+PROBE
+
+Open
+----
+
+* The stage has no clean route. Holding the other nets by their guides in place of special nets is the next change
+  to the stage, if the probe bears it out.
+* The lane's eco1 views, the tops of eco1 and eco2 and their sign-off wait for this database.

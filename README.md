@@ -20,20 +20,25 @@ or a failing test. The outline is frozen from the lane's first full run (Chert-R
 partitions of 112.32 x 163.08 um (core 110.16 x 160.92 um), channels of 6.48 um, a top band of 91.8 um, an operand
 strip of 4.32 um and a block of 468.72 x 259.2 um (121,492 um²).
 
-Both levels are **signed off** in the base revision: `signoff run` says SIGNOFF PASS for `chert_lane` (run
-`lane_r5`, 28 checks) and for `chert_rf` (run `top_r5`, 29 checks, DRC and the levels check among them), each a
-whole run with `--record`. Both final databases come from the timing ECO in its placement mode on the level's
-routed base: delay cells, slew repair and clock fixes, with only the ECO's own cells placed (28 in the lane and 10
-at the top, none moved) and only their nets routed. The project's own checks pass on the same databases: flat
-timing of both levels in both modes at every corner, scan shift through every chain, utilization, channels, the
-SLVT share and the four-state reset. `signoff/pending` is empty.
+Both levels are **signed off** in the base revision: `signoff run` says SIGNOFF PASS for `chert_lane` (30 checks)
+and for `chert_rf` (31 checks, DRC, the levels check and the hand-off views among them), each a whole run on the
+final databases of runs `lane_r5` and `top_r5` with the views of `handoff/base` compared (`runs/signoff_base.rst`).
+Both final databases come from the timing ECO in its placement mode on the level's routed base: delay cells, slew
+repair and clock fixes, with only the ECO's own cells placed (28 in the lane and 10 at the top, none moved) and only
+their nets routed. The project's own checks pass on the same databases: flat timing of both levels in both modes at
+every corner, scan shift through every chain, utilization, channels, the SLVT share and the four-state reset.
+`signoff/pending` is empty. The hand-off of the base revision is built (`make handoff-base`) and its manifest is in
+`handoff/base`.
 
-`make signoff` has not been run from a clean checkout. The top's base (`top_r3`) was laid out against the views of
-`lane_r3`, and its ECO ran on those of `lane_r4`, while a clean run would read `lane_r5`'s views throughout. The
-abstract is the same in all three, and sign-off times the top on `lane_r5`'s views.
+`make signoff` has not run to its end from a clean checkout. A run from a clean clone of commit 26d7b27 started this
+session and had reached the lane's detailed route when it was stopped (`runs/release.rst`). The top's base
+(`top_r3`) was laid out against the views of `lane_r3`, and its ECO ran on those of `lane_r4`, while a clean run
+reads `lane_r5`'s views throughout. The abstract is the same in all three, and sign-off times the top on
+`lane_r5`'s views.
 
-The revisions eco1 and eco2 are not signed off: their ECO scripts exist (Use), and they have run on interim
-databases only.
+The revisions eco1 and eco2 are not signed off. The lane's eco1 stage is under way on the lane's final base
+(`runs/lane_eco1.rst`): the patch is placed, setup at SS is back above zero, and its route has not yet converged.
+The tops of eco1 and eco2 wait for the eco1 lane.
 
 ## Targets and results
 
@@ -95,7 +100,10 @@ in place. A round that leaves a router violation, a pin over the slew limit or n
 another, up to eight. There an ECO cell at a violation moves 20 sites aside, unless the violation is corner spacing
 on its route, and the route runs with an obstruction on every marker of the earlier rounds. A router violation left
 after the last round stops the stage. For the revisions' functional ECOs the stage also repairs setup by sizes and
-buffers (`ECO_SETUP_REPAIR`), which the base's timing ECO did not use.
+buffers (`ECO_SETUP_REPAIR`), repairs slew on placement estimates of the wires (`ECO_SLEW_ESTIMATE`), and routes
+both nets of each violation again in place of the obstructions (`ECO_RELEASE_NEIGHBOURS`), which the base's timing
+ECO did not use. A stage can start again at a later round from the database and record that the round before it
+left (`ECO_FIRST_ROUND`).
 
 ## Layout of the repository
 
