@@ -67,6 +67,7 @@ $(ECO1_LANE_SIGNOFF)/report.json: $(ECO1_LANE_INPUT)
 # came to 59 violations by the seventh iteration at 11 GB, and the stubborn-tiles iteration after
 # it doubled the router's memory for 37, which with the check of the routed nets ran the machine
 # out of memory. The stage's next round takes over from the seventh.
+lane-eco1 lane-eco1-synth lane-eco1-stage: ECO_THREADS = 8
 lane-eco1-stage: ECO_VARIANT = $(ECO1_LANE_VARIANT)
 lane-eco1-stage: ECO_SETUP_REPAIR = 1
 lane-eco1-stage: ECO_CHECK_TILE = 30

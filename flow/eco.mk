@@ -1,6 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 ECO_VARIANT ?= eco
-ECO_THREADS ?= 8
+# lane_r5 and top_r5 were made at 6 threads, and a route repeats exactly only at its own count
+ECO_THREADS ?= 6
 
 # The stage times the func mode at sign-off's corners, and stops unless its worst setup and hold
 # at each corner are within ECO_AGREEMENT ps of sign-off's own run on the input database.

@@ -76,10 +76,17 @@ releasing the neighbours routes more nets. The stage was stopped there.
 Holding wires by their guides
 -----------------------------
 
-A probe on round 3's database (not a stage) left every other net a regular net with its wires and took only its
-guides away, instead of making it special, and routed the 188 nets of round 3's violations. The router then routes
-only the nets that have guides and sees the others' wires as it sees its own, corner spacing included.
-PROBE
+A probe on round 3's database (a script of its own, not the stage) left every other net a regular net with its
+wires and took only its guides away, instead of making it special, and routed the 188 nets of round 3's
+violations. The router then assigned tracks to those nets alone (4,217 vertical and 3,086 horizontal wires, against
+tens of thousands for the whole lane), so it does not route a net without guides. Its first iteration took 27
+minutes, against about 6 with special nets, since every other wire now takes part, and it stopped at 90% with
+3,153 violations on::
+
+    [ERROR DRT-1231] Pin gen_bank\[2\].u_write_queue/gen_entry\[3\].data\[4\]$_DFF_P_/SE does not have access point
+
+a pin of the scan enable, which no route had touched. Held as a regular net, every pin needs an access point.
+PROBE2
 
 Open
 ----
