@@ -86,7 +86,10 @@ minutes, against about 6 with special nets, since every other wire now takes par
     [ERROR DRT-1231] Pin gen_bank\[2\].u_write_queue/gen_entry\[3\].data\[4\]$_DFF_P_/SE does not have access point
 
 a pin of the scan enable, which no route had touched. Held as a regular net, every pin needs an access point.
-PROBE2
+A second probe held as regular nets only those of at most 64 pins whose pins lie within 1 um of the extent of a
+routed net's guides (22,813 nets), and the other 14,288 as special nets. Its first iteration stopped at 70% on the
+same pin. That pin's net (``net3529``, a branch of the scan enable) was then held as a special net, and the route
+started again. PROBE2_RESULT
 
 Open
 ----
