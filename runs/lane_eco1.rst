@@ -2,8 +2,8 @@ lane_eco1
 =========
 
 Revision eco1 of the lane: the newest-write merge select as an ECO on the lane's final base database (``lane_r5``),
-``make lane-eco1`` at 8 threads into the variant ``eco1``. The stage is under way and has not yet converged, so no
-eco1 database exists yet.
+``make lane-eco1`` at 8 threads into the variant ``eco1``. The stage ran three rounds and was stopped, since its
+route does not converge, so no eco1 database exists yet.
 
 Patch
 -----
@@ -64,13 +64,13 @@ round  time    changes                                                          
                2 setup buffers (SS -38.5 to +4.3 ps), 376 nets routed
 =====  ======  ====================================================================  ==========
 
-Round 1 ran under commit 26d7b27, round 2 under a30c402 and round 3 under 3149187, each started again from the
+Round 1 ran the code of commit 26d7b27, round 2 that of a30c402 and round 3 that of 3149187, each started again from the
 database of the round before by ``ECO_FIRST_ROUND``. Round 1's code is that of the committed stage, and round 2's
 differs only in the slew repair, which the estimates change. Of 39,906 placed cells (with taps), 633 were added,
 43 resized, none moved and 117 removed after round 3, and 1,223 nets had been routed again in all.
 
 Round 3 left more markers than round 2. Only 69 of its 302 lay within 0.5 um of one of round 2's, so most were
-new, made by the route itself: each net routed among held wires leaves about 0.7 markers wherever it runs, and
+new, made by the route itself: each net routed among held wires leaves 0.5 to 0.8 markers wherever it runs, and
 releasing the neighbours routes more nets. The stage was stopped there.
 
 Holding wires by their guides
@@ -88,12 +88,14 @@ minutes, against about 6 with special nets, since every other wire now takes par
 a pin of the scan enable, which no route had touched. Held as a regular net, every pin needs an access point.
 A second probe held as regular nets only those of at most 64 pins whose pins lie within 1 um of the extent of a
 routed net's guides (22,813 nets), and the other 14,288 as special nets. Its first iteration stopped at 70% on the
-same pin. That pin's net (``net3529``, a branch of the scan enable) was then held as a special net, and the route
-started again. PROBE2_RESULT
+same pin. That pin's net (``net3529``, a branch of the scan enable) was then held as a special net and the route
+started again, and it stopped on the same pin at 70% once more (6,787 violations by 80%). So the pin lacks an
+access point whatever holds its own net, most likely because a neighbour's wire, now regular, covers its access.
+The probe was stopped there. Neither probe reached a finished route or the check after it.
 
 Open
 ----
 
-* The stage has no clean route. Holding the other nets by their guides in place of special nets is the next change
-  to the stage, if the probe bears it out.
+* The stage has no clean route. Holding the nearby nets by their guides in place of special nets still needs a way
+  past DRT-1231 on pins that no route touches, such as keeping the access points of the held nets' pins.
 * The lane's eco1 views, the tops of eco1 and eco2 and their sign-off wait for this database.
