@@ -36,9 +36,10 @@ byte for byte as `lane_r3`'s (netlist and DEF) and was stopped in the lane's tim
 reads `lane_r5`'s views throughout. The abstract is the same in all three, and sign-off times the top on
 `lane_r5`'s views.
 
-The revisions eco1 and eco2 are not signed off. The lane's eco1 stage is under way on the lane's final base
-(`runs/lane_eco1.rst`): the patch is placed, setup at SS is back above zero, and its route has not yet converged.
-The tops of eco1 and eco2 wait for the eco1 lane.
+The revisions eco1 and eco2 are not signed off. The lane's eco1 stage ran three rounds on the lane's final base
+and was stopped (`runs/lane_eco1.rst`). The patch is placed and setup at SS is back above zero, but the route
+leaves 300 or so markers against held wires in every round, which the router does not see. The tops of eco1 and
+eco2 wait for the eco1 lane.
 
 ## Targets and results
 
