@@ -231,8 +231,12 @@ landed, its specification and its run records. The columns are those of the tabl
        the scan class (about 560) misses mostly the margin, not zero.
      - ``top_clock`` trials: endpoints 3,479 to 2,310, hold buffers 4,524 to 3,399; run ``top_r3``: 3,129
        after the tree and 208 at global route, and sign-off hold -5.1 ps at SS on one scan input, +6.0 ps at TT and
-       +4.8 ps at FF (107 endpoints at -9.8 ps at FF in ``top_strip``)
-     - open
+       +4.8 ps at FF (107 endpoints at -9.8 ps at FF in ``top_strip``); run ``top_r5``: 2,324 endpoints before
+       repair on the tree stage that its final base descends from (``top_r3``'s ``4_1_cts.odb``), of which scan
+       526, ports 995, SRAMs 268 and function 535, and in the final base (``6_final.odb`` of variant ``eco``)
+       3,338 hold buffers (3,129 from the tree, 208 from global route, 1 from the timing ECO and no delay cell), one
+       in seven of its 24,182 placed cells without taps, with sign-off hold +9.8, +13.5 and +6.1 ps at SS, TT and FF
+     - closed
    * - R3-3
      - Inside the lane's timing ECO session the worst setup slack after the swaps read -972 ps at SS where sign-off
        read +5.2 ps, and the stage's placement mode never finished its route.

@@ -64,6 +64,15 @@ register through its port buffer in about 30 ps, and the capture register's cloc
 The scan class misses mostly the margin, not zero (40 of 558 below 0 in D). One hold buffer on ``scan_en`` served
 4,615 of the 5,615 endpoints that port buffers served in trial A.
 
+The same count on the tree stage of run ``top_r3`` (its ``4_1_cts.odb``), from which the signed-off base of
+``top_r5`` descends, gives 2,324 endpoints: scan 526, ports 995, SRAMs 268, function 535 and lanes 0. The tree
+stage's own repair found 2,316. The function class is larger than in trial D at the same median skew (61.7 ps
+against 62.6 ps) because its data paths are shorter (median 41.6 ps against 55.0 ps), and 457 of its endpoints are
+below 0. The count read the views of ``lane_r5``, since the ``lane_eco`` views that the tree stage read are no
+longer kept. The final base (``6_final.odb`` of variant ``eco``) contains 3,338 hold buffers, all HB4xp67: 3,129
+from the tree stage, 208 from global route and 1 from the timing ECO, which added no delay cell. They are 13.8% of
+its 24,182 placed cells without taps, against 18.7% (4,524 of 24,188) in ``chert_rf_next`` at global route.
+
 Not checked
 -----------
 
