@@ -71,6 +71,10 @@ ECO_RELEASE_NEIGHBOURS ?= 0
 # 1: slew repair on placement estimates of the wires, as the revisions' new drivers need
 ECO_SLEW_ESTIMATE ?= 0
 
+# From this round on, held nets stay regular nets with their wires in the route, in place of
+# special nets, so that the router sees every rule against them. Empty: never
+ECO_HOLD_REGULAR_ROUND ?=
+
 # Both repairs read the sign-off SDC of mode func. Its case analysis on scan_en leaves the hold
 # checks of the scan inputs in place, so it also covers the hold paths of mode shift, whose own SDC
 # would hide every flop behind a clock gate. The flow's SDC would add only hold repair on scan_en,
@@ -130,7 +134,8 @@ ECO_STAGE_ARGS = RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl ECO_ROOT=$(CURD
 	ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) ECO_HOLD_SETUP_ROOM=$(ECO_HOLD_SETUP_ROOM) \
 	ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_PLACEMENT=$(ECO_PLACEMENT) ECO_ROUNDS=$(ECO_ROUNDS) \
 	ECO_PORT_SKEW=$(ECO_PORT_SKEW) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_SLEW_CORNER=$(ECO_CLOCK_SLEW_CORNER) \
-	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_RELEASE_NEIGHBOURS=$(ECO_RELEASE_NEIGHBOURS) ECO_SLEW_ESTIMATE=$(ECO_SLEW_ESTIMATE)
+	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_RELEASE_NEIGHBOURS=$(ECO_RELEASE_NEIGHBOURS) ECO_SLEW_ESTIMATE=$(ECO_SLEW_ESTIMATE) \
+	ECO_HOLD_REGULAR_ROUND=$(ECO_HOLD_REGULAR_ROUND)
 
 # Arguments: flow, work folder, design, input database, SDC, SPEF folder (CORNER.spef),
 # sign-off report of the input database, and the Liberty of each corner with the level's own settings

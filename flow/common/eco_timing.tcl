@@ -208,6 +208,40 @@ proc flavour_master {inst step} {
   return [[ord::get_db] findMaster $name]
 }
 
+# the next drive strength of the same cell and flavour
+proc larger_master {inst} {
+  global dont_use_patterns
+  if {![regexp {^(.*)x(\d+)(?:p(\d+))?(f?)(_ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> stem whole fraction - suffix]} {
+    return NULL
+  }
+  set drive [expr {$whole + ($fraction eq "" ? 0 : "0.$fraction")}]
+  set best NULL
+  set best_drive {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {![regexp {^(.*)x(\d+)(?:p(\d+))?(f?)(_ASAP7_75t_\w+)$} $name -> other_stem other_whole other_fraction - other_suffix]} {
+        continue
+      }
+      if {$other_stem ne $stem || $other_suffix ne $suffix} {
+        continue
+      }
+      set other_drive [expr {$other_whole + ($other_fraction eq "" ? 0 : "0.$other_fraction")}]
+      set usable 1
+      foreach pattern $dont_use_patterns {
+        if {[string match $pattern $name]} {
+          set usable 0
+        }
+      }
+      if {$usable && $other_drive > $drive && ($best_drive eq "" || $other_drive < $best_drive)} {
+        set best $master
+        set best_drive $other_drive
+      }
+    }
+  }
+  return $best
+}
+
 # The database keeps the brackets of generate blocks escaped (gen_bank\[0\]), and timing names
 # carry none, so a name is also looked up with its brackets escaped.
 proc find_instance {name} {
@@ -423,6 +457,72 @@ proc route_changed_nets {route_args} {
   if {$failed} {
     error $message
   }
+}
+
+# From round ECO_HOLD_REGULAR_ROUND on, the held nets stay regular nets with their wires, so that the
+# router sees corner spacing and end-of-line keep-out against them, and only their guides are set
+# aside, since the router routes no net without guides. It may still rip up a held net that stands
+# in a violation, and a held wire that the route changed counts as routed again. The access points
+# of every pin are found before the guides go, and the route reads them.
+proc route_changed_nets_regular {route_args} {
+  global block routed_nets
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+  pin_access
+  set held {}
+  set routed_guides {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+        [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend routed_nets [$net getName]
+      }
+      lappend routed_guides [list $net $guides]
+      continue
+    }
+    $net clearGuides
+    lappend held [list $net $guides [$wire length] [$wire getLength]]
+  }
+  utl::info FLW 975 "[llength $held] routed nets held by their wires, [llength [lsort -unique $routed_nets]] nets to route"
+
+  set failed [catch {detailed_route -no_pin_access {*}$route_args} message]
+
+  set changed {}
+  foreach entry [concat $routed_guides $held] {
+    lassign $entry net guides entries length
+    $net clearGuides
+    foreach guide $guides {
+      lassign $guide layer via_layer x1 y1 x2 y2 congested term jumper
+      set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+      $restored setIsConnectedToTerm $term
+      $restored setIsJumper $jumper
+    }
+    if {$entries eq ""} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$wire length] != $entries || [$wire getLength] != $length} {
+      lappend changed [$net getName]
+    }
+  }
+  if {$failed} {
+    error $message
+  }
+  if {[llength $changed]} {
+    utl::info FLW 978 "[llength $changed] held wires changed by the route, routed again"
+    lappend routed_nets {*}$changed
+  }
+  return $changed
 }
 
 # Changes are counted against the input of the first round, which that round leaves in a file.
@@ -916,11 +1016,35 @@ if {!$placement_changes} {
   set slew_buffers [expr {[llength [$block getInsts]] - $slew_buffers}]
   if {$slew_estimate && [llength $slew_nets]} {
     read_parasitics $spef
-    if {[llength $slew_nets] && !$slew_buffers} {
-      error "slew repair on estimated wires added no buffer on [llength $slew_nets] nets"
+  }
+
+  # A net that the estimate finds within the limit (two pins 0.3 and 0.9 ps over on eco1's wires)
+  # gets a driver one flavour faster, or one size larger where it is the fastest already.
+  set slew_drivers 0
+  if {$slew_estimate && [llength $slew_nets] && !$slew_buffers} {
+    foreach net $slew_nets {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL" || [[$driver getMaster] isBlock]} {
+        error "slew: no driver to change on [$net getName]"
+      }
+      set master [flavour_master $driver 1]
+      if {$master eq "NULL"} {
+        set master [larger_master $driver]
+      }
+      if {$master eq "NULL"} {
+        error "slew: no faster or larger cell for [$driver getName] ([[$driver getMaster] getName])"
+      }
+      utl::info FLW 977 "slew: [$driver getName] from [[$driver getMaster] getName] to [$master getName]"
+      $driver swapMaster $master
+      incr slew_drivers
     }
   }
-  utl::info FLW 972 "slew: [llength $port_buffers] port buffers next to their ports, [llength $slew_nets] nets repaired with $slew_buffers buffers"
+  utl::info FLW 972 "slew: [llength $port_buffers] port buffers next to their ports, [llength $slew_nets] nets repaired with $slew_buffers buffers and $slew_drivers drivers changed"
 
   # Setup, then hold: the resizer first, then a delay cell in front of each endpoint that it leaves
   # short of the margin, where setup can carry that cell's delay at the slow corner. The read wires
@@ -1114,11 +1238,37 @@ if {$placement_changes} {
 
   # A pin that lost its access point (DRT-1231) can stop the router on a net that the repair
   # did not touch. Its wiring goes too, and the route runs again.
+  # With held nets regular, such a net stops the router 20 minutes or more into its first
+  # iteration, so the nets that stopped an earlier route of this stage lose their wiring up front.
+  set hold_regular [expr {[env_var_exists_and_non_empty ECO_HOLD_REGULAR_ROUND] && $round >= $::env(ECO_HOLD_REGULAR_ROUND)}]
+  set stuck_file $::env(RESULTS_DIR)/5_4_eco_stuck.txt
+  if {$hold_regular && [file readable $stuck_file]} {
+    set file [open $stuck_file]
+    set names [lsort -unique [split [string trim [read $file]]]]
+    close $file
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      lappend rewired $name
+      lappend stuck_nets $name
+      utl::info FLW 979 "$name without a pin access point in an earlier route, routed again"
+    }
+  }
   set attempts 0
   while {[llength $rewired]} {
     utl::teeStringBegin
     set obstructions [lmap box $marker_blocks {odb::dbObstruction_create $block {*}$box}]
-    set failed [catch {route_changed_nets $route_args} message]
+    if {$hold_regular} {
+      set failed [catch {route_changed_nets_regular $route_args} message]
+      if {!$failed} {
+        lappend rewired {*}$message
+      }
+    } else {
+      set failed [catch {route_changed_nets $route_args} message]
+    }
     foreach obstruction $obstructions {
       odb::dbObstruction_destroy $obstruction
     }
@@ -1155,7 +1305,13 @@ if {$placement_changes} {
         odb::dbWire_destroy [$net getWire]
       }
       lappend stuck_nets [$net getName]
+      lappend rewired [$net getName]
       utl::warn FLW 962 "[$net getName] without a pin access point, routed again"
+      if {$hold_regular} {
+        set file [open $stuck_file a]
+        puts $file [$net getName]
+        close $file
+      }
     }
   }
   if {![design_is_routed]} {
