@@ -69,7 +69,7 @@ $(ECO1_LANE_SIGNOFF)/report.json: $(ECO1_LANE_INPUT)
 # out of memory. The stage's next round takes over from the seventh. Rounds 1 to 3 routed among
 # special nets and left 300 or so markers each against held wires, which the router does not see, so
 # from round 4 on the held nets stay regular. That route peaked at 21 GB in its third iteration and
-# takes about 26 minutes an iteration at 8 threads, so it must run alone on this machine.
+# takes about 26 minutes an iteration at 8 threads, so it runs at 14, alone on this machine.
 lane-eco1 lane-eco1-synth lane-eco1-stage: ECO_THREADS = 8
 lane-eco1-stage: ECO_VARIANT = $(ECO1_LANE_VARIANT)
 lane-eco1-stage: ECO_SETUP_REPAIR = 1
@@ -78,6 +78,7 @@ lane-eco1-stage: ECO_ROUTE_ITERATIONS = 7
 lane-eco1-stage: ECO_RELEASE_NEIGHBOURS = 1
 lane-eco1-stage: ECO_SLEW_ESTIMATE = 1
 lane-eco1-stage: ECO_HOLD_REGULAR_ROUND = 4
+lane-eco1-stage: ECO_REGULAR_THREADS = 14
 lane-eco1-stage: $(ECO1_LANE_SIGNOFF)/report.json
 	python3 scripts/eco_patch.py --base build/chert_lane/results/asap7/chert_lane/base/1_2_yosys.v \
 	  --revision $(ECO1_LANE_RESULTS)/1_2_yosys.v --top chert_lane --module chert_lane_merge_select \

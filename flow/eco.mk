@@ -75,6 +75,10 @@ ECO_SLEW_ESTIMATE ?= 0
 # special nets, so that the router sees every rule against them. Empty: never
 ECO_HOLD_REGULAR_ROUND ?=
 
+# threads of the rounds with held nets regular, whose route reads every held wire in every worker;
+# empty: the flow's own
+ECO_REGULAR_THREADS ?=
+
 # Both repairs read the sign-off SDC of mode func. Its case analysis on scan_en leaves the hold
 # checks of the scan inputs in place, so it also covers the hold paths of mode shift, whose own SDC
 # would hide every flop behind a clock gate. The flow's SDC would add only hold repair on scan_en,
@@ -160,7 +164,10 @@ define eco_stage
 	  cp $$last.record.tcl $$results/5_4_eco_input.tcl; input=$$last.odb; spef=$$last.spef; \
 	fi; \
 	while :; do \
-	  $(1) run $(ECO_STAGE_ARGS) $(8) RUN_LOG_NAME_STEM=5_4_eco_$$round ECO_ROUND=$$round \
+	  cores=; \
+	  if [ -n "$(ECO_REGULAR_THREADS)" ] && [ -n "$(ECO_HOLD_REGULAR_ROUND)" ] && [ $$round -ge 0$(ECO_HOLD_REGULAR_ROUND) ]; then \
+	    cores=NUM_CORES=$(ECO_REGULAR_THREADS); fi; \
+	  $(1) run $(ECO_STAGE_ARGS) $(8) $$cores RUN_LOG_NAME_STEM=5_4_eco_$$round ECO_ROUND=$$round \
 	    ECO_INPUT_ODB=$$input ECO_SDC=$(abspath $(5)) ECO_SPEF=$$spef ECO_SIGNOFF_REPORT=$(abspath $(7)) \
 	    ECO_OUTPUT_ODB=$$results/5_4_eco_$$round.odb || exit 1; \
 	  if [ $$round -ge $(ECO_ROUNDS) ] && [ ! -s $$results/5_4_eco_$$round.violations ] && \
