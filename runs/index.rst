@@ -27,6 +27,7 @@ run                         stage          WNS (ps)    TNS (ps)    hold (ps)    
 `signoff_base`_             sign-off       +8.4        0           +6.0          n/a       0      lane and block
 `lane_eco1`_                ECO round 3    -38.5       -507.1      +6.7          n/a       302    lane 112.32 x 163.08
 `release`_                  lane route     n/a         n/a         n/a           n/a       n/a    lane 112.32 x 163.08
+`top_eco2`_                 ECO trial      +31.0       0           +6.1          n/a       n/a    block 468.72 x 259.2
 ==========================  =============  ==========  ==========  ============  ========  =====  =====================
 
 .. _lane_place_scan_enable: lane_place_scan_enable.rst
@@ -47,6 +48,7 @@ run                         stage          WNS (ps)    TNS (ps)    hold (ps)    
 .. _signoff_base: signoff_base.rst
 .. _lane_eco1: lane_eco1.rst
 .. _release: release.rst
+.. _top_eco2: top_eco2.rst
 
 The first clock-tree trials of the lane stopped with RSZ-0060 (the hold-buffer limit); `lane_cts`_ records the
 cause and the fix. The ``lane_cts`` hold figure is at FF after repair at global route.
@@ -56,7 +58,8 @@ before its last ECO round (``top_r4``). The routing check found 3 corner-spacing
 ``lane_r5`` and ``top_r5`` are whole runs that pass every check, DRC included, and ``signoff_base`` passed them again
 with the hand-off views compared (the lane's figures in its row; the top's are those of ``top_r5``). The
 ``lane_eco1`` row gives the stage's own timing at the start of round 3, on round 2's extracted wires (setup at SS,
-hold at FF), and the markers left after round 3's route.
+hold at FF), and the markers left after round 3's route. The ``top_eco2`` row is the stage's timing on the base top before the
+trial's route, which was stopped.
 
 Every sign-off row is a whole ``signoff run`` in both modes at every corner. ``top_final`` was first judged by
 ``--only timing`` and then by a whole run, whose misses its record lists. Flat timing of both levels, which the

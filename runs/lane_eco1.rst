@@ -2,8 +2,9 @@ lane_eco1
 =========
 
 Revision eco1 of the lane: the newest-write merge select as an ECO on the lane's final base database (``lane_r5``),
-``make lane-eco1`` at 8 threads into the variant ``eco1``. The stage ran three rounds and was stopped, since its
-route does not converge, so no eco1 database exists yet.
+``make lane-eco1`` at 8 threads into the variant ``eco1``. The stage ran three rounds with held nets as special nets,
+whose route does not converge, and a fourth with held nets as regular nets, which the kernel stopped for want of
+memory in its third router iteration. No eco1 database exists yet.
 
 Patch
 -----
@@ -93,9 +94,53 @@ started again, and it stopped on the same pin at 70% once more (6,787 violations
 access point whatever holds its own net, most likely because a neighbour's wire, now regular, covers its access.
 The probe was stopped there. Neither probe reached a finished route or the check after it.
 
+Held nets as regular nets
+-------------------------
+
+A third probe ran the router's pin access alone on round 3's database (``pin_access``). It found one access point
+for the scan-enable pin that stopped both probes, so the pin does not lack one in the database. A fourth probe
+then read those access points into the route (``detailed_route -no_pin_access``) with every other net held as in
+the first probe, and the router stopped on the same pin at 70% of its first iteration once more. The pin's net
+stands in no violation and was routed by no round. The router evidently takes such a net up in a worker whose box
+holds its wire but none of its pin's access points, and a net without guides cannot be routed there.
+
+The stage therefore holds the other nets as regular nets with their wires from round 4 on (``ECO_HOLD_REGULAR_ROUND``)
+and sets only their guides aside for the route. A net that stops the router for want of an access point loses its
+wiring and is routed from its guides, as the stage already did with special nets, and it is listed
+(``5_4_eco_stuck.txt``) so that a later route takes it up front. A held wire that the route changes counts as
+routed again. Round 4 also repairs the two slew pins of round 3, which placement estimates find within the limit,
+by their drivers::
+
+    [INFO FLW-0977] slew: place3146 from BUFx5_ASAP7_75t_L to BUFx5_ASAP7_75t_SL
+    [INFO FLW-0977] slew: gen_bank\[1\].u_write_queue/_3809_ from AND4x1_ASAP7_75t_SL to AND4x2_ASAP7_75t_SL
+
+(0.9 and 0.3 ps over the 320 ps limit on round 3's wires). Setup at SS stood at +4.9 ps and hold at FF at
++6.6 ps before the route, and 380 nets were to be routed.
+
+Round 4 ran twice from round 3's database (``ECO_FIRST_ROUND=4``), at the code of commit cfbd67c apart from the
+list of stuck nets and the messages. The first run stopped on a repair that added no buffer (the driver change
+above came in then). In the second, the router's first attempt stopped on the same scan-enable pin (net
+``net3529``) after 21 minutes, and the second attempt, with that net routed as well, passed:
+
+=========  ==========  ==========  ======
+iteration  violations  time        memory
+=========  ==========  ==========  ======
+0          4,877       29 min      19.8 GB
+1          1,257       27 min      20.7 GB
+2          1,072 at    12 min to   20.7 GB
+           90%         90%
+=========  ==========  ==========  ======
+
+The router now counts the corner spacing and end-of-line keep-out against held wires that the check found after
+rounds 1 to 3, so its counts are higher than with special nets (3,033 and 895 after the same iterations of round 3),
+and every worker reads the held wires, so an iteration takes about 26 minutes in place of 6. In its third
+iteration the kernel stopped the router for want of memory (20.7 GB resident), because a trial of the top's eco2
+stage (14.6 GB) and the clean-clone ``make signoff`` (13.6 GB) were running beside it. No round 4 database exists,
+and whether seven iterations clear the route is not known.
+
 Open
 ----
 
-* The stage has no clean route. Holding the nearby nets by their guides in place of special nets still needs a way
-  past DRT-1231 on pins that no route touches, such as keeping the access points of the held nets' pins.
+* The stage has no clean route. Round 4 must run again with held nets regular, alone on the machine, for about
+  three hours at 8 threads. The stuck list of this build holds ``net3529``, the net that the second run found.
 * The lane's eco1 views, the tops of eco1 and eco2 and their sign-off wait for this database.

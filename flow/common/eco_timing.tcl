@@ -1254,7 +1254,7 @@ if {$placement_changes} {
       odb::dbWire_destroy [$net getWire]
       lappend rewired $name
       lappend stuck_nets $name
-      utl::info FLW 979 "$name without a pin access point in an earlier route, routed again"
+      utl::info FLW 995 "$name without a pin access point in an earlier route, routed again"
     }
   }
   set attempts 0

@@ -1,0 +1,22 @@
+top_eco2
+========
+
+Revision eco2 of the top: the range check and the sticky flag (STATUS bit 5) as an ECO on the top of revision eco1.
+The eco1 top does not exist yet, since it waits for the eco1 lane (``lane_eco1``), so the stage has only been tried.
+
+Trial on the base top
+---------------------
+
+``make top-eco2`` ran in a work folder of its own with the top's final base database (``top_r5``) in place of the
+eco1 top, sign-off's parasitics and report of that database, the base lane's views and held nets as regular nets from
+round 1 (``ECO_HOLD_REGULAR_ROUND=1``), at 4 threads and a lower priority, beside the lane's eco1 round 4. Its first
+round agreed with sign-off within 2.6 ps (setup at TT) and applied the edit::
+
+    [INFO FLW-0979] eco2: 44 cells added; u_intake/status\[5\]$_SDFF_PN0_ on clknet_leaf_20_clk_regs, after u_intake/status\[0\]$_SDFF_PN0_ in scan chain 0
+    [INFO FLW-0961] 100 nets to be routed again
+    [INFO FLW-0975] 27179 routed nets held by their wires, 100 nets to route
+
+Timing before the route was that of the base (setup +31.0, +189.0 and +276.0 ps at SS, TT and FF, hold +9.6, +13.9
+and +6.1 ps). The router reached 514 violations at 60% of its first iteration after 21 minutes, and the trial was
+stopped there to leave the machine's memory to the lane's round 4, which the kernel had stopped once with the
+trial beside it. Nothing of the route, the timing after it or the scan shift was read.
