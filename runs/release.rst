@@ -22,6 +22,24 @@ lane timing ECO       started, not finished
 the rest              not reached: the lane's views, the top, the revisions, sign-off and the hand-off
 ====================  ==================================================================================
 
+On the next day the clone was brought to commit 42364f8 in place, and ``make signoff`` started again at 12:50 at
+the lower priority, beside the lane's eco1 round 4. It was stopped at 16:46, in the first round of the top's timing
+ECO, to leave the machine's memory to that round.
+
+====================  ==================================================================================
+stage                 result
+====================  ==================================================================================
+lane timing ECO       three rounds, as in ``lane_r5`` (26 cells slower by flavour, then 25 hold buffers).
+                      ``6_final.v``, ``6_final.def`` and ``6_final.odb`` equal ``lane_r5``'s byte for
+                      byte; the GDS differs
+lane views            equal the build's views of ``lane_r5`` apart from their generated-file line, and
+                      the abstract equals ``handoff/base/chert_lane.lef``
+top base to GDS       done. The router's counts (5,912, 582, 254, 7 and 0) differ from ``top_r3``'s
+                      (6,403, 672, 227, 6 and 0), since ``top_r3`` was laid out against ``lane_r3``'s
+                      views and this run reads those of ``lane_r5``
+top timing ECO        started, stopped in its first round
+====================  ==================================================================================
+
 The lane's base thus rebuilds exactly from the repository at its fixed thread count. The whole run takes about 17
 hours by the records of its stages (``lane_r3`` took 223 minutes to GDS, the top's route 137 minutes, and each
 level's ECO and sign-off one to two hours), so it cannot end within one working day.

@@ -37,9 +37,12 @@ reads `lane_r5`'s views throughout. The abstract is the same in all three, and s
 `lane_r5`'s views.
 
 The revisions eco1 and eco2 are not signed off. The lane's eco1 stage ran three rounds on the lane's final base
-and was stopped (`runs/lane_eco1.rst`). The patch is placed and setup at SS is back above zero, but the route
-leaves 300 or so markers against held wires in every round, which the router does not see. The tops of eco1 and
-eco2 wait for the eco1 lane.
+with every other net held as a special net (`runs/lane_eco1.rst`). The patch is placed and setup at SS is back
+above zero, but that route left 300 or so markers against held wires in every round, which the router does not
+see. From round 4 on the stage holds the other nets as regular nets with their wires, so that the router sees every
+rule against them. Round 4 got past the router's stop on a pin without an access point and was stopped by the
+kernel for want of memory in its third iteration (1,257 violations after the second). The tops of eco1 and eco2
+wait for the eco1 lane; a trial of the eco2 stage on the base top placed its 44 cells (`runs/top_eco2.rst`).
 
 ## Targets and results
 
@@ -103,7 +106,8 @@ on its route, and the route runs with an obstruction on every marker of the earl
 after the last round stops the stage. For the revisions' functional ECOs the stage also repairs setup by sizes and
 buffers (`ECO_SETUP_REPAIR`), repairs slew on placement estimates of the wires (`ECO_SLEW_ESTIMATE`), and routes
 both nets of each violation again in place of the obstructions (`ECO_RELEASE_NEIGHBOURS`), which the base's timing
-ECO did not use. A stage can start again at a later round from the database and record that the round before it
+ECO did not use. From a given round on (`ECO_HOLD_REGULAR_ROUND`) the other nets stay regular nets with their
+wires and lose only their guides for the route, at a thread count of their own (`ECO_REGULAR_THREADS`). A stage can start again at a later round from the database and record that the round before it
 left (`ECO_FIRST_ROUND`).
 
 ## Layout of the repository
