@@ -23,7 +23,7 @@ the rest              not reached: the lane's views, the top, the revisions, sig
 ====================  ==================================================================================
 
 On the next day the clone was brought to commit 42364f8 in place, and ``make signoff`` started again at 12:50 at
-the lower priority, beside the lane's eco1 round 4. It was stopped at 16:46, in the first round of the top's timing
+the lower priority, beside the lane's eco1 round 4. It was stopped at 16:44, in the first round of the top's timing
 ECO, to leave the machine's memory to that round.
 
 ====================  ==================================================================================
