@@ -2,9 +2,9 @@ lane_eco1
 =========
 
 Revision eco1 of the lane: the newest-write merge select as an ECO on the lane's final base database (``lane_r5``),
-``make lane-eco1`` at 8 threads into the variant ``eco1``. The stage ran three rounds with held nets as special nets,
-whose route does not converge, and a fourth with held nets as regular nets, which the kernel stopped for want of
-memory in its third router iteration. No eco1 database exists yet.
+``make lane-eco1`` into the variant ``eco1``. The stage ran three rounds with held nets as special nets, whose route
+does not converge, and a fourth with held nets as regular nets, which left 823 router violations, most of them
+against the clock nets' wider spacing. No eco1 database exists yet.
 
 Patch
 -----
@@ -117,30 +117,56 @@ by their drivers::
 (0.9 and 0.3 ps over the 320 ps limit on round 3's wires). Setup at SS stood at +4.9 ps and hold at FF at
 +6.6 ps before the route, and 380 nets were to be routed.
 
-Round 4 ran twice from round 3's database (``ECO_FIRST_ROUND=4``), at the code of commit cfbd67c apart from the
-list of stuck nets and the messages. The first run stopped on a repair that added no buffer (the driver change
-above came in then). In the second, the router's first attempt stopped on the same scan-enable pin (net
-``net3529``) after 21 minutes, and the second attempt, with that net routed as well, passed:
+Round 4 ran three times from round 3's database (``ECO_FIRST_ROUND=4``). The first run stopped on a repair that
+added no buffer (the driver change above came in then). In the second, at 8 threads, the router's first attempt
+stopped on the same scan-enable pin (net ``net3529``) after 21 minutes, and its second attempt, with that net routed
+as well, passed its first iteration. In its third iteration the kernel stopped it for want of memory (20.7 GB
+resident), because a trial of the top's eco2 stage (14.6 GB) and the clean-clone ``make signoff`` (13.6 GB) were
+running beside it. The third run, at 14 threads (``ECO_REGULAR_THREADS``) and alone apart from the clean-clone run
+for its first 20 minutes, took ``net3529`` from the stuck list up front and ran to its end in 90 minutes:
 
-=========  ==========  ==========  ======
-iteration  violations  time        memory
-=========  ==========  ==========  ======
-0          4,877       29 min      19.8 GB
-1          1,257       27 min      20.7 GB
-2          1,072 at    12 min to   20.7 GB
-           90%         90%
-=========  ==========  ==========  ======
+=========  ==========  ===========  ===========
+iteration  violations  8 threads    14 threads
+=========  ==========  ===========  ===========
+0          4,877       29 min       14 min
+1          1,257       27 min       14 min
+2          837         stopped      9 min
+3          824                      9 min
+4          823                      8 min
+5          823                      7 min
+6          823                      7 min
+=========  ==========  ===========  ===========
 
-The router now counts the corner spacing and end-of-line keep-out against held wires that the check found after
-rounds 1 to 3, so its counts are higher than with special nets (3,033 and 895 after the same iterations of round 3),
-and every worker reads the held wires, so an iteration takes about 26 minutes in place of 6. In its third
-iteration the kernel stopped the router for want of memory (20.7 GB resident), because a trial of the top's eco2
-stage (14.6 GB) and the clean-clone ``make signoff`` (13.6 GB) were running beside it. No round 4 database exists,
-and whether seven iterations clear the route is not known.
+Peak memory was 22.1 GB. The router now counts the rules against held wires that the check found after rounds 1 to 3,
+so its counts are higher than with special nets (3,033 and 895 after the same iterations of round 3), and every
+worker reads the held wires.
+
+The last 823 do not move. Of the 1,128 markers in the round's report (the router's 823 and 305 of the check), 845
+name a clock net (``clk``, ``clknet_0_clk`` or a leaf), 356 of them together with a supply rail. The router's are
+mostly metal spacing between a new wire and a clock wire at the layer's minimum spacing, for example::
+
+    violation type: Metal Spacing
+        srcs: net:clk net:gen_bank\[1\].u_write_queue/u_merge_select/u_age._04_
+        bbox = (67.8130, 86.8080) - (68.1950, 86.8320) on Layer M4
+
+a gap of 24 nm on M4, the minimum of the kit's rules, so they most likely stand against the clock nets' double-spacing rule,
+which the router enforces on regular nets and which the kit's DRC deck does not check. The check's 305 are mostly
+end-of-line keep-out on a single net (199), among them clock leaves and nets that no round routed.
+
+The stage also counted all 36,908 held wires as routed again, because it compares each wire's encoding and length,
+and the router writes every wire back in its own encoding. The round's figure of 37,289 nets routed again is
+therefore an upper bound, and the check covered the whole lane (24 boxes), so it read markers on nets that the
+route may not have changed. The frozen check's other figures after round 4 are 633 cells added, 45 resized, none
+moved and 117 removed of 39,906 placed cells. Setup at SS on round 4's extracted wires is +5.2 ps, hold at FF +6.7
+ps, and no pin is over the slew limit. The stage went on to round 5, which was stopped at its start; the database,
+parasitics and record of round 4 are in the build.
 
 Open
 ----
 
-* The stage has no clean route. Round 4 must run again with held nets regular, alone on the machine, for about
-  three hours at 8 threads. The stuck list of this build holds ``net3529``, the net that the second run found.
+* The stage has no clean route. Three causes are left to settle from round 4's database: the clock nets' double
+  spacing against new wires, which the route does not clear with clock wires held (free the clock nets' neighbours,
+  or judge those markers by the kit's rules and say so), the end-of-line markers of single nets, which need a
+  comparison with the base's own, and the count of changed held wires, which needs a comparison of shapes.
+* No sign-off DRC has read a round's layout, so how many of the markers the kit's deck would flag is not known.
 * The lane's eco1 views, the tops of eco1 and eco2 and their sign-off wait for this database.
