@@ -141,17 +141,18 @@ Peak memory was 22.1 GB. The router now counts the rules against held wires that
 so its counts are higher than with special nets (3,033 and 895 after the same iterations of round 3), and every
 worker reads the held wires.
 
-The last 823 do not move. Of the 1,128 markers in the round's report (the router's 823 and 305 of the check), 845
-name a clock net (``clk``, ``clknet_0_clk`` or a leaf), 356 of them together with a supply rail. The router's are
-mostly metal spacing between a new wire and a clock wire at the layer's minimum spacing, for example::
+The last 823 do not move, and 822 of them name a clock net. Most are metal spacing at the layer's minimum (24 nm on
+M4, 27 nm on M2) between a clock net and a new wire or a supply rail, for example::
 
     violation type: Metal Spacing
         srcs: net:clk net:gen_bank\[1\].u_write_queue/u_merge_select/u_age._04_
         bbox = (67.8130, 86.8080) - (68.1950, 86.8320) on Layer M4
 
-a gap of 24 nm on M4, the minimum of the kit's rules, so they most likely stand against the clock nets' double-spacing rule,
-which the router enforces on regular nets and which the kit's DRC deck does not check. The check's 305 are mostly
-end-of-line keep-out on a single net (199), among them clock leaves and nets that no round routed.
+The clock tree's nets carry a non-default rule of double spacing (``CTS_NDR_0``: 48 nm on M4, 36 nm on M2 and M3,
+on 126 nets, ``clk`` and ``clknet_0_clk`` among them), which the router enforces on regular nets and the kit's DRC
+deck does not check. Whether the base's route had left some of them as well is not known, since no route of the
+base read them. The check's 305 markers are mostly end-of-line keep-out on a single net (199), among them clock
+leaves and nets that no round routed.
 
 The stage also counted all 36,908 held wires as routed again, because it compares each wire's encoding and length,
 and the router writes every wire back in its own encoding. The round's figure of 37,289 nets routed again is

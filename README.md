@@ -41,8 +41,8 @@ with every other net held as a special net (`runs/lane_eco1.rst`). The patch is 
 above zero, but that route left 300 or so markers against held wires in every round, which the router does not
 see. From round 4 on the stage holds the other nets as regular nets with their wires, so that the router sees every
 rule against them. Round 4 routed to its end at 14 threads, with setup at SS +5.2 ps and hold at FF +6.7 ps on its
-wires, but the router stayed at 823 violations from its fourth iteration on, most of them against the clock nets'
-double spacing, which the kit's DRC deck does not check. The tops of eco1 and eco2
+wires, but the router stayed at 823 violations from its fourth iteration on, nearly all of them at a clock net under
+the clock tree's rule of double spacing, which the kit's DRC deck does not check. The tops of eco1 and eco2
 wait for the eco1 lane; a trial of the eco2 stage on the base top placed its 44 cells (`runs/top_eco2.rst`).
 
 ## Targets and results
