@@ -154,10 +154,12 @@ deck does not check. Whether the base's route had left some of them as well is n
 base read them. The check's 305 markers are mostly end-of-line keep-out on a single net (199), among them clock
 leaves and nets that no round routed.
 
-The stage also counted all 36,908 held wires as routed again, because it compares each wire's encoding and length,
-and the router writes every wire back in its own encoding. The round's figure of 37,289 nets routed again is
-therefore an upper bound, and the check covered the whole lane (24 boxes), so it read markers on nets that the
-route may not have changed. The frozen check's other figures after round 4 are 633 cells added, 45 resized, none
+The stage also counted all 36,908 held wires as routed again, because it compared each wire's encoding and length,
+and the router writes every wire back in its own encoding. A comparison of every net's shapes between the databases
+of rounds 3 and 4 (sorted shape lists, in two sessions of their own) finds 353 nets changed by round 4, 159 of them
+routed by no earlier round, so 1,382 nets have been routed again in all. The stage now compares shapes in the same
+way. The round's check covered the whole lane (24 boxes), since it took every held wire for a routed one, so it
+read markers on nets that the route did not change. The frozen check's other figures after round 4 are 633 cells added, 45 resized, none
 moved and 117 removed of 39,906 placed cells. Setup at SS on round 4's extracted wires is +5.2 ps, hold at FF +6.7
 ps, and no pin is over the slew limit. The stage went on to round 5, which was stopped at its start; the database,
 parasitics and record of round 4 are in the build.
@@ -168,6 +170,6 @@ Open
 * The stage has no clean route. Three causes are left to settle from round 4's database: the clock nets' double
   spacing against new wires, which the route does not clear with clock wires held (free the clock nets' neighbours,
   or judge those markers by the kit's rules and say so), the end-of-line markers of single nets, which need a
-  comparison with the base's own, and the count of changed held wires, which needs a comparison of shapes.
+  comparison with the base's own.
 * No sign-off DRC has read a round's layout, so how many of the markers the kit's deck would flag is not known.
 * The lane's eco1 views, the tops of eco1 and eco2 and their sign-off wait for this database.

@@ -462,7 +462,8 @@ proc route_changed_nets {route_args} {
 # From round ECO_HOLD_REGULAR_ROUND on, the held nets stay regular nets with their wires, so that the
 # router sees corner spacing and end-of-line keep-out against them, and only their guides are set
 # aside, since the router routes no net without guides. It may still rip up a held net that stands
-# in a violation, and a held wire that the route changed counts as routed again. The access points
+# in a violation, and a held wire whose shapes the route changed counts as routed again (the router
+# writes every wire back in its own encoding, so only the shapes tell). The access points
 # of every pin are found before the guides go, and the route reads them.
 proc route_changed_nets_regular {route_args} {
   global block routed_nets
@@ -491,7 +492,7 @@ proc route_changed_nets_regular {route_args} {
       continue
     }
     $net clearGuides
-    lappend held [list $net $guides [$wire length] [$wire getLength]]
+    lappend held [list $net $guides [lsort [wire_shapes $wire]]]
   }
   utl::info FLW 975 "[llength $held] routed nets held by their wires, [llength [lsort -unique $routed_nets]] nets to route"
 
@@ -499,7 +500,7 @@ proc route_changed_nets_regular {route_args} {
 
   set changed {}
   foreach entry [concat $routed_guides $held] {
-    lassign $entry net guides entries length
+    lassign $entry net guides shapes
     $net clearGuides
     foreach guide $guides {
       lassign $guide layer via_layer x1 y1 x2 y2 congested term jumper
@@ -507,11 +508,11 @@ proc route_changed_nets_regular {route_args} {
       $restored setIsConnectedToTerm $term
       $restored setIsJumper $jumper
     }
-    if {$entries eq ""} {
+    if {$shapes eq ""} {
       continue
     }
     set wire [$net getWire]
-    if {$wire eq "NULL" || [$wire length] != $entries || [$wire getLength] != $length} {
+    if {$wire eq "NULL" || [lsort [wire_shapes $wire]] ne $shapes} {
       lappend changed [$net getName]
     }
   }
