@@ -152,7 +152,11 @@ The clock tree's nets carry a non-default rule of double spacing (``CTS_NDR_0``:
 on 126 nets, ``clk`` and ``clknet_0_clk`` among them), which the router enforces on regular nets and the kit's DRC
 deck does not check. Whether the base's route had left some of them as well is not known, since no route of the
 base read them. The check's 305 markers are mostly end-of-line keep-out on a single net (199), among them clock
-leaves and nets that no round routed.
+leaves and nets that no round routed. The same check (``flow/common/eco_check.tcl``, 24 boxes of 30 um over the
+whole lane) on the signed-off base database of ``lane_r5`` finds 314 markers, 208 of them end-of-line keep-out, and
+282 of round 4's 305 are among them with the same type, nets and box. Sign-off's DRC passed that base, so these
+are the router's own rules beyond the kit's deck. Round 4 added 23: 12 end-of-line keep-out, 3 minimum width, 3
+corner spacing, 3 metal spacing and 2 shorts.
 
 The stage also counted all 36,908 held wires as routed again, because it compared each wire's encoding and length,
 and the router writes every wire back in its own encoding. A comparison of every net's shapes between the databases
@@ -167,9 +171,9 @@ parasitics and record of round 4 are in the build.
 Open
 ----
 
-* The stage has no clean route. Three causes are left to settle from round 4's database: the clock nets' double
+* The stage has no clean route. Two causes are left to settle from round 4's database: the clock nets' double
   spacing against new wires, which the route does not clear with clock wires held (free the clock nets' neighbours,
-  or judge those markers by the kit's rules and say so), the end-of-line markers of single nets, which need a
-  comparison with the base's own.
+  or judge those markers by the kit's rules and say so), and the 23 markers of the check that the base does not
+  have.
 * No sign-off DRC has read a round's layout, so how many of the markers the kit's deck would flag is not known.
 * The lane's eco1 views, the tops of eco1 and eco2 and their sign-off wait for this database.
