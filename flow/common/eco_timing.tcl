@@ -366,6 +366,26 @@ proc wire_shapes {wire} {
   return $shapes
 }
 
+# a net's guides as a list, and back
+proc saved_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+      [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  return $guides
+}
+
+proc restore_guides {net guides} {
+  foreach guide $guides {
+    lassign $guide layer via_layer x1 y1 x2 y2 congested term jumper
+    set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+    $restored setIsConnectedToTerm $term
+    $restored setIsJumper $jumper
+  }
+}
+
 # The detailed router rips up and routes again every net that it finds routed, which on this
 # block takes longer than the whole flow's route. Special nets are fixed for it, so each routed
 # net becomes one for the route, with its wiring copied as special wires. Its own wire is set
@@ -401,12 +421,7 @@ proc route_changed_nets {route_args} {
         }
       }
     }
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
-        [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-    }
+    set guides [saved_guides $net]
     $net clearGuides
     $wire detach
     $net setSpecial
@@ -416,12 +431,7 @@ proc route_changed_nets {route_args} {
   set routed_guides {}
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL"} {
-      set guides {}
-      foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
-          [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-      }
+      set guides [saved_guides $net]
       lappend routed_guides [list $net $guides]
     }
   }
@@ -435,24 +445,14 @@ proc route_changed_nets {route_args} {
   foreach entry $routed_guides {
     lassign $entry net guides
     $net clearGuides
-    foreach guide $guides {
-      lassign $guide layer via_layer x1 y1 x2 y2 congested term jumper
-      set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
-      $restored setIsConnectedToTerm $term
-      $restored setIsJumper $jumper
-    }
+    restore_guides $net $guides
   }
   foreach entry $held {
     lassign $entry net wire guides
     $net destroySWires
     $net clearSpecial
     $wire attach $net
-    foreach guide $guides {
-      lassign $guide layer via_layer x1 y1 x2 y2 congested term jumper
-      set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
-      $restored setIsConnectedToTerm $term
-      $restored setIsJumper $jumper
-    }
+    restore_guides $net $guides
   }
   if {$failed} {
     error $message
@@ -477,12 +477,7 @@ proc route_changed_nets_regular {route_args} {
     if {[$net isSpecial]} {
       continue
     }
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
-        [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-    }
+    set guides [saved_guides $net]
     set wire [$net getWire]
     if {$wire eq "NULL"} {
       if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -502,12 +497,7 @@ proc route_changed_nets_regular {route_args} {
   foreach entry [concat $routed_guides $held] {
     lassign $entry net guides shapes
     $net clearGuides
-    foreach guide $guides {
-      lassign $guide layer via_layer x1 y1 x2 y2 congested term jumper
-      set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
-      $restored setIsConnectedToTerm $term
-      $restored setIsJumper $jumper
-    }
+    restore_guides $net $guides
     if {$shapes eq ""} {
       continue
     }
