@@ -65,15 +65,38 @@ SIGNOFF_CONFIGS = chert_lane chert_rf chert_lane-eco1 chert_rf-eco1 chert_rf-eco
 signoff: signoff-flow
 	$(MAKE) signoff-runs
 
+# A stage of the flow runs again only when the content of its inputs has changed since it last ran
+# to its end: the committed sources of the layout and the databases that it starts from, whose
+# checksum its stamp under build/stamps keeps. A checkout laid anew gives every file a new date,
+# and a stop ends every run, so stages judged by dates would start the whole flow again each time,
+# and the ECO stages, which are phony, would run again in any case. Arguments: stage, the files
+# that it starts from, and the file that it leaves last.
+STAGE_STAMPS = build/stamps
+STAGE_SOURCES = $(shell git ls-files rtl flow constraints eco scripts designs 2>/dev/null)
+LANE_FINAL_DIR = build/chert_lane/results/asap7/chert_lane
+TOP_FINAL_DIR = build/chert_rf/results/asap7/chert_rf
+define stage_once
+	@mkdir -p $(STAGE_STAMPS); \
+	sum=$$( { cat $(STAGE_SOURCES); for file in $(2); do test -s $$file && cat $$file || echo "no $$file"; done; } \
+	  | sha256sum | cut -d' ' -f1); \
+	if [ -s $(STAGE_STAMPS)/$(1) ] && [ "$$(cat $(STAGE_STAMPS)/$(1))" = $$sum ] && [ -s $(3) ]; then \
+	  echo "$(1): its inputs are as at its last whole run, whose results stand"; \
+	else \
+	  rm -f $(STAGE_STAMPS)/$(1); $(MAKE) $(1) && echo $$sum > $(STAGE_STAMPS)/$(1); \
+	fi
+endef
+LANE_VIEW_STAMP_FILES = $(addprefix $(LANE_VIEWS_DIR)/,$(LANE_VIEW_FILES))
+LANE_ECO1_VIEW_FILES = $(addprefix build/chert_lane_views_eco1/,$(LANE_VIEW_FILES))
+
 signoff-flow:
-	$(MAKE) lane-finish
-	$(MAKE) lane-eco
-	$(MAKE) lane-views
-	$(MAKE) top-finish
-	$(MAKE) top-eco
-	$(MAKE) lane-eco1
-	$(MAKE) top-eco1
-	$(MAKE) top-eco2
+	$(call stage_once,lane-finish,,$(LANE_FINAL_DIR)/base/6_final.gds)
+	$(call stage_once,lane-eco,$(LANE_FINAL_DIR)/base/6_final.odb,$(LANE_FINAL_DIR)/eco/6_final.gds)
+	$(call stage_once,lane-views,$(LANE_FINAL_DIR)/eco/6_final.odb $(LANE_FINAL_DIR)/eco/6_final.spef,$(LANE_VIEWS_DIR)/chert_lane_fast.lib)
+	$(call stage_once,top-finish,$(LANE_VIEW_STAMP_FILES) $(LANE_FINAL_DIR)/eco/6_final.gds,$(TOP_FINAL_DIR)/base/6_final.gds)
+	$(call stage_once,top-eco,$(TOP_FINAL_DIR)/base/6_final.odb $(LANE_VIEW_STAMP_FILES) $(LANE_FINAL_DIR)/eco/6_final.gds,$(TOP_FINAL_DIR)/eco/6_final.gds)
+	$(call stage_once,lane-eco1,$(LANE_FINAL_DIR)/eco/6_final.odb,build/chert_lane_views_eco1/chert_lane_fast.lib)
+	$(call stage_once,top-eco1,$(TOP_FINAL_DIR)/eco/6_final.odb $(LANE_ECO1_VIEW_FILES) $(LANE_FINAL_DIR)/eco1/6_final.gds,$(TOP_FINAL_DIR)/eco1/6_final.gds)
+	$(call stage_once,top-eco2,$(TOP_FINAL_DIR)/eco1/6_final.odb,$(TOP_FINAL_DIR)/eco2/6_final.gds)
 
 signoff-runs:
 	status=0; \
