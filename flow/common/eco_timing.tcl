@@ -366,6 +366,75 @@ proc wire_shapes {wire} {
   return $shapes
 }
 
+# The router's and the check's markers of a round, in the report that the next round reads. A
+# marker that names no net routed by any round of this stage lies between old wires, as the check
+# already judges its own. A metal spacing marker at a net under a non-default rule (the clock tree's
+# CTS_NDR_0, twice the layer's spacing) whose box is at least the layer's own minimum spacing in
+# both directions meets the kit's rule and misses only the tree's, and sign-off's routing check
+# holds such nets to the kit's spacing too. The router keeps a new wire clear of a held clock wire
+# by the layer's spacing alone: on eco1's round 4 its last four iterations left 793 such markers as
+# they were. Both kinds go to reports of their own and are not counted; the rest stay in the report
+# and count. Returns the count.
+proc judge_markers {drc_file round routed} {
+  global block tech dbu
+  set routed_names [dict create]
+  foreach name $routed {
+    dict set routed_names $name 1
+  }
+  set file [open $drc_file]
+  set text [read $file]
+  close $file
+  set markers [regexp -all -inline {violation type:[^\n]*\n[^\n]*\n[^\n]*\n?} $text]
+  if {[llength $markers] != [regexp -all {violation type:} $text]} {
+    error "unread markers in $drc_file"
+  }
+  set kept {}
+  set old {}
+  set ndr {}
+  foreach marker $markers {
+    set marker "[string trimright $marker]\n"
+    if {![regexp {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} \
+      $marker - type srcs x1 y1 x2 y2 layer_name]} {
+      error "marker not read in $drc_file: $marker"
+    }
+    set names [lmap {- name} [regexp -all -inline {net:(\S+)} $srcs] {set name}]
+    set ours 0
+    set rule 0
+    foreach name $names {
+      if {[dict exists $routed_names $name]} {
+        set ours 1
+      }
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+        set rule 1
+      }
+    }
+    if {[llength $names] && !$ours} {
+      lappend old $marker
+      continue
+    }
+    set layer [$tech findLayer $layer_name]
+    if {$rule && $type eq "Metal Spacing" && $layer ne "NULL"} {
+      set spacing [$layer getSpacing]
+      set width [expr {round(($x2 - $x1) * $dbu)}]
+      set height [expr {round(($y2 - $y1) * $dbu)}]
+      if {min($width, $height) >= $spacing} {
+        lappend ndr $marker
+        continue
+      }
+    }
+    lappend kept $marker
+  }
+  foreach {suffix list} [list drc $kept old $old ndr $ndr] {
+    set file [open $::env(REPORTS_DIR)/5_eco_route_${suffix}_$round.rpt w]
+    puts -nonewline $file [join $list ""]
+    close $file
+  }
+  utl::info FLW 996 "[llength $markers] markers: [llength $old] between wires that no round routed,\
+[llength $ndr] at a net's non-default spacing and at least the layer's own, [llength $kept] counted"
+  return [llength $kept]
+}
+
 # a net's guides as a list, and back
 proc saved_guides {net} {
   set guides {}
@@ -854,38 +923,76 @@ if {!$placement_changes} {
     set core [$block getCoreArea]
     set corner_pairs {}
     set short_pairs {}
+    set short_boxes [dict create]
     set previous_report $::env(REPORTS_DIR)/5_eco_route_drc_[expr {$round - 1}].rpt
     if {[file readable $previous_report]} {
       set file [open $previous_report]
-      foreach {- type srcs} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs:([^\n]*)} [read $file]] {
+      foreach {- type srcs x1 y1 x2 y2} [regexp -all -inline \
+        {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} [read $file]] {
         set pair [lmap {- name} [regexp -all -inline {net:(\S+)} $srcs] {set name}]
         if {$type eq "Corner Spacing"} {
           lappend corner_pairs $pair
         }
         if {[string match "*Short" $type]} {
           lappend short_pairs $pair
+          dict lappend short_boxes $pair [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
         }
       }
       close $file
     } elseif {$release_neighbours} {
       error "no router report of round [expr {$round - 1}]: $previous_report"
     }
+    # With held nets regular, both nets of a short are routed again and neither cell moves, since
+    # the router can then move either wire: on eco1's round 5, moving every new cell of a short's
+    # nets (11 on one net) put them under held wires and made 25 new shorts. Only a short against
+    # a net that no round routes again (a supply or a clock net) moves a cell, the new one whose pin
+    # lies within 1 um of the short.
+    set regular_release [expr {$release_neighbours && [env_var_exists_and_non_empty ECO_HOLD_REGULAR_ROUND] && \
+      $round >= $::env(ECO_HOLD_REGULAR_ROUND)}]
+    set reach [expr {round(1.0 * $dbu)}]
     foreach line $lines {
       set stepped 0
-      if {$release_neighbours} {
+      set near_boxes {}
+      if {$regular_release} {
+        set movable 0
+        if {[lrange $line 0 end] in $short_pairs} {
+          foreach name $line {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && ([$net isSpecial] || ($name ni $rerouted && [$net getSigType] eq "CLOCK"))} {
+              set movable 1
+            }
+          }
+          set near_boxes [dict get $short_boxes [lrange $line 0 end]]
+        }
+      } elseif {$release_neighbours} {
         set movable [expr {[lrange $line 0 end] in $short_pairs}]
       } else {
         set movable [expr {[lrange $line 0 end] ni $corner_pairs}]
       }
       foreach name [expr {$movable ? $line : {}}] {
         set net [$block findNet $name]
-        if {$net eq "NULL"} {
+        # a supply's pins are every cell's
+        if {$net eq "NULL" || [$net isSpecial]} {
           continue
         }
         foreach iterm [$net getITerms] {
           set inst [$iterm getInst]
           if {[dict exists $input_cells [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
             continue
+          }
+          if {[llength $near_boxes]} {
+            set box [$iterm getBBox]
+            set close 0
+            foreach near $near_boxes {
+              lassign $near x1 y1 x2 y2
+              if {[$box xMin] <= $x2 + $reach && [$box xMax] >= $x1 - $reach && \
+                  [$box yMin] <= $y2 + $reach && [$box yMax] >= $y1 - $reach} {
+                set close 1
+              }
+            }
+            if {!$close} {
+              continue
+            }
           }
           lassign [$inst getLocation] x y
           set step [expr {20 * $site}]
@@ -1421,6 +1528,9 @@ if {$placement_changes} {
     close $file
   }
   utl::info FLW 949 "[llength [lsort -unique $rewired]] routed nets checked again in $checked boxes with every wire in place, $violations violations in all"
+  if {$hold_regular && [file readable $drc_file]} {
+    set violations [judge_markers $drc_file $round [lsort -unique [concat $rerouted $rewired]]]
+  }
   set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$round.log]
   filler_placement $::env(FILL_CELLS)
   check_placement

@@ -82,7 +82,7 @@ ASAP7 platform, Yosys with its built-in `read_slang`, OpenROAD, Verilator, KLayo
 
 | command | what it does |
 |---|---|
-| `make signoff` | the lane to GDS and its timing ECO, the lane's views from that database, the top to GDS and its timing ECO, `signoff run` at both levels and the own checks (outside CI) |
+| `make signoff` | the lane to GDS and its timing ECO, the lane's views from that database, the top to GDS and its timing ECO, the revisions' ECO stages, `signoff run` on each level and revision and the own checks (outside CI). A flow stage whose sources and start databases have the same content as at its last whole run is kept (checksums under `build/stamps`), so a stopped run goes on where it stopped |
 | `make test` | the CI run: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane through global placement with its floorplan and supply checks, the top's synthesis, and `signoff run --early` at both levels |
 | `make lane-finish`, `make top-finish` | a level to GDS, one database a stage under `build/` |
 | `make lane-eco`, `make top-eco` | the timing ECO stage on a level's routed database, in the variant `eco` |
@@ -108,7 +108,7 @@ after the last round stops the stage. For the revisions' functional ECOs the sta
 buffers (`ECO_SETUP_REPAIR`), repairs slew on placement estimates of the wires (`ECO_SLEW_ESTIMATE`), and routes
 both nets of each violation again in place of the obstructions (`ECO_RELEASE_NEIGHBOURS`), which the base's timing
 ECO did not use. From a given round on (`ECO_HOLD_REGULAR_ROUND`) the other nets stay regular nets with their
-wires and lose only their guides for the route, at a thread count of their own (`ECO_REGULAR_THREADS`). A stage can start again at a later round from the database and record that the round before it
+wires and lose only their guides for the route, at a thread count of their own (`ECO_REGULAR_THREADS`). In those rounds two kinds of marker are listed in reports of their own (`5_eco_route_old_N.rpt`, `5_eco_route_ndr_N.rpt`) and not counted: one that names no net routed by the stage, which lies between the base's wires, and metal spacing at a net under a non-default rule (the clock tree's double spacing) where the gap meets the layer's own spacing, which sign-off's routing check also holds to the kit's spacing. A stage can start again at a later round from the database and record that the round before it
 left (`ECO_FIRST_ROUND`).
 
 ## Layout of the repository
