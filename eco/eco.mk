@@ -176,6 +176,8 @@ top-eco2: ECO_SLEW_ESTIMATE = 1
 # trial on the base top held 27,179 of them so and placed the edit's 44 cells (runs/top_eco2.rst).
 top-eco2: ECO_HOLD_REGULAR_ROUND = 1
 top-eco2: ECO_REGULAR_THREADS = 8
+# with held nets regular every iteration reads the held wires; the lane's eco1 gained nothing after its fifth
+top-eco2: ECO_ROUTE_ITERATIONS = 7
 top-eco2: $(REVISION_ECO1_SIGNOFF)/report.json top-eco2-synth
 	$(call eco_stage,$(TOP_ECO2_FLOW),$(REVISION_TOP_WORK),chert_rf,$(REVISION_TOP_RESULTS)/eco1/6_final.odb,$(TOP_ECO_SDC),$(REVISION_ECO1_SIGNOFF)/parasitics,$<,$(TOP_ECO_LIBS))
 	test -s $(REVISION_TOP_RESULTS)/eco2/scan_chains.tsv

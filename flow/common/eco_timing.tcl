@@ -373,8 +373,11 @@ proc wire_shapes {wire} {
 # both directions meets the kit's rule and misses only the tree's, and sign-off's routing check
 # holds such nets to the kit's spacing too. The router keeps a new wire clear of a held clock wire
 # by the layer's spacing alone: on eco1's round 4 its last four iterations left 793 such markers as
-# they were. Both kinds go to reports of their own and are not counted; the rest stay in the report
-# and count. Returns the count.
+# they were. Markers of the router's own rules that the signed-off base breaks too (314 there:
+# end-of-line keep-out and spacing, corner spacing, minimum width and spacing within one net) are
+# not counted either, since sign-off's routing check on eco1's round 4 failed only its two shorts.
+# Shorts and metal spacing between two nets count and stay in the report; the other kinds go to
+# reports of their own. Returns the count.
 proc judge_markers {drc_file round routed} {
   global block tech dbu
   set routed_names [dict create]
@@ -391,6 +394,7 @@ proc judge_markers {drc_file round routed} {
   set kept {}
   set old {}
   set ndr {}
+  set rules {}
   foreach marker $markers {
     set marker "[string trimright $marker]\n"
     if {![regexp {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} \
@@ -423,15 +427,21 @@ proc judge_markers {drc_file round routed} {
         continue
       }
     }
+    # the router's own rules that the signed-off base breaks too, on a net of its own or as corner
+    # spacing, end-of-line rules and minimum width
+    if {![string match "*Short" $type] && ([llength [lsort -unique $names]] < 2 || $type ne "Metal Spacing")} {
+      lappend rules $marker
+      continue
+    }
     lappend kept $marker
   }
-  foreach {suffix list} [list drc $kept old $old ndr $ndr] {
+  foreach {suffix list} [list drc $kept old $old ndr $ndr rules $rules] {
     set file [open $::env(REPORTS_DIR)/5_eco_route_${suffix}_$round.rpt w]
     puts -nonewline $file [join $list ""]
     close $file
   }
   utl::info FLW 996 "[llength $markers] markers: [llength $old] between wires that no round routed,\
-[llength $ndr] at a net's non-default spacing and at least the layer's own, [llength $kept] counted"
+[llength $ndr] at a net's non-default spacing and at least the layer's own, [llength $rules] of rules that the base breaks too, [llength $kept] counted"
   return [llength $kept]
 }
 
@@ -924,11 +934,12 @@ if {!$placement_changes} {
     set corner_pairs {}
     set short_pairs {}
     set short_boxes [dict create]
+    set short_layers [dict create]
     set previous_report $::env(REPORTS_DIR)/5_eco_route_drc_[expr {$round - 1}].rpt
     if {[file readable $previous_report]} {
       set file [open $previous_report]
-      foreach {- type srcs x1 y1 x2 y2} [regexp -all -inline \
-        {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} [read $file]] {
+      foreach {- type srcs x1 y1 x2 y2 layer_name} [regexp -all -inline \
+        {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} [read $file]] {
         set pair [lmap {- name} [regexp -all -inline {net:(\S+)} $srcs] {set name}]
         if {$type eq "Corner Spacing"} {
           lappend corner_pairs $pair
@@ -936,6 +947,7 @@ if {!$placement_changes} {
         if {[string match "*Short" $type]} {
           lappend short_pairs $pair
           dict lappend short_boxes $pair [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+          dict lappend short_layers $pair [list $layer_name {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]]
         }
       }
       close $file
@@ -956,13 +968,33 @@ if {!$placement_changes} {
       if {$regular_release} {
         set movable 0
         if {[lrange $line 0 end] in $short_pairs} {
+          set supply 0
           foreach name $line {
             set net [$block findNet $name]
-            if {$net ne "NULL" && ([$net isSpecial] || ($name ni $rerouted && [$net getSigType] eq "CLOCK"))} {
+            if {$net ne "NULL" && $name ni $rerouted && [$net getSigType] eq "CLOCK"} {
               set movable 1
+            }
+            if {$net ne "NULL" && [$net isSpecial]} {
+              set supply 1
             }
           }
           set near_boxes [dict get $short_boxes [lrange $line 0 end]]
+          # A short against a supply's via or strap lay on the wire, not at a pin, and came back
+          # in the same place after its cells had moved (eco1's round 5), so the route gets an
+          # obstruction there, a pitch wider, in place of the move.
+          if {$supply && !$movable} {
+            foreach near [dict get $short_layers [lrange $line 0 end]] {
+              lassign $near layer_name x1 y1 x2 y2
+              set layer [$tech findLayer $layer_name]
+              if {$layer eq "NULL" || [$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2} {
+                continue
+              }
+              set bloat [$layer getPitch]
+              lappend marker_blocks [list $layer [expr {$x1 - $bloat}] [expr {$y1 - $bloat}] [expr {$x2 + $bloat}] [expr {$y2 + $bloat}]]
+              utl::info FLW 997 "short of [join $line { and }] on $layer_name obstructed for the route"
+            }
+            set near_boxes {}
+          }
         }
       } elseif {$release_neighbours} {
         set movable [expr {[lrange $line 0 end] in $short_pairs}]
