@@ -395,6 +395,7 @@ proc judge_markers {drc_file round routed} {
   set old {}
   set ndr {}
   set rules {}
+  set blocked {}
   foreach marker $markers {
     set marker "[string trimright $marker]\n"
     if {![regexp {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} \
@@ -402,6 +403,13 @@ proc judge_markers {drc_file round routed} {
       error "marker not read in $drc_file: $marker"
     }
     set names [lmap {- name} [regexp -all -inline {net:(\S+)} $srcs] {set name}]
+    # The route's obstructions at earlier shorts are taken away after it, so where the block has no
+    # other, a marker against one is gone: on eco1's round 6 one a pitch wider than its short lay
+    # over a held wire.
+    if {[string match "*obstruction:*" $srcs] && ![llength [$block getObstructions]]} {
+      lappend blocked $marker
+      continue
+    }
     set ours 0
     set rule 0
     foreach name $names {
@@ -435,13 +443,13 @@ proc judge_markers {drc_file round routed} {
     }
     lappend kept $marker
   }
-  foreach {suffix list} [list drc $kept old $old ndr $ndr rules $rules] {
+  foreach {suffix list} [list drc $kept old $old ndr $ndr rules $rules blocked $blocked] {
     set file [open $::env(REPORTS_DIR)/5_eco_route_${suffix}_$round.rpt w]
     puts -nonewline $file [join $list ""]
     close $file
   }
   utl::info FLW 996 "[llength $markers] markers: [llength $old] between wires that no round routed,\
-[llength $ndr] at a net's non-default spacing and at least the layer's own, [llength $rules] of rules that the base breaks too, [llength $kept] counted"
+[llength $ndr] at a net's non-default spacing and at least the layer's own, [llength $rules] of rules that the base breaks too, [llength $blocked] against the route's obstructions, [llength $kept] counted"
   return [llength $kept]
 }
 
