@@ -3,8 +3,9 @@ lane_eco1
 
 Revision eco1 of the lane: the newest-write merge select as an ECO on the lane's final base database (``lane_r5``),
 ``make lane-eco1`` into the variant ``eco1``. The stage ran three rounds with held nets as special nets, whose route
-does not converge, and a fourth with held nets as regular nets, which left 823 router violations, most of them
-against the clock nets' wider spacing. No eco1 database exists yet.
+does not converge, and from the fourth on with held nets as regular nets. Sign-off's checks on round 4's layout
+failed only its two shorts, and the stage now judges the router's markers as sign-off does in the signed-off
+base. After round 6 one short is left; setup at SS is +5.3 ps and hold at FF +6.7 ps. No eco1 database exists yet.
 
 Patch
 -----
@@ -168,12 +169,113 @@ moved and 117 removed of 39,906 placed cells. Setup at SS on round 4's extracted
 ps, and no pin is over the slew limit. The stage went on to round 5, which was stopped at its start; the database,
 parasitics and record of round 4 are in the build.
 
+Round 4 at sign-off
+-------------------
+
+To learn which of round 4's markers the kit's rules flag, round 4's database was finished as the stage finishes its
+last round (``do-6_report do-gds`` in a variant of its own, ``eco1r4``) and sign-off's ``drc``, ``lvs`` and
+``routing`` checks ran on it, with the revision's configuration pointed at that database and GDS (``--only``, so
+the verdict is PARTIAL by design)::
+
+    FAIL  lvs          6 of 7 items passed, 158 s
+            fail shorts: 2 shorts: VDD to gen_bank[1].u_write_queue/u_merge_select/_059_,
+              clknet_4_12__leaf_gen_bank[2].u_write_queue/gen_entry[0].entry_clk to gen_bank[3].u_write_queue/u_merge_select/_060_
+    FAIL  routing      4 of 7 items passed, 821 s
+            fail rules/Short/M2: 1 ... fail rules/Short/M3: 1 ... fail shorts: 2 shorts ...
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  drc          3 of 3 items passed, 1221 s
+            note: the deck ran on 41 of the die's 204 windows; --seed draws others
+            note: 17925 markers lie in 13 rules that stock blocks break too, and are not judged
+
+So the two shorts at cells of the patch are the only faults that sign-off finds in round 4's layout. Its routing
+check holds the clock nets to the layer's spacing, as the kit's deck does, and not to the tree's double spacing.
+The deck read 41 windows of 204, drawn by sign-off, so a fault in the other windows would not show in this run.
+
+Judging the router's markers
+----------------------------
+
+The stage now judges the markers of a round with held nets regular before it counts them (``judge_markers``). A
+marker that names no net routed by any round of the stage lies between the base's wires, as the check already
+judged its own markers. A metal spacing marker at a net under a non-default rule whose box is at least the layer's
+own minimum spacing in both directions meets the kit's rule and misses only the clock tree's double spacing. Both
+kinds go to reports of their own (``5_eco_route_old_N.rpt``, ``5_eco_route_ndr_N.rpt``) and are not counted; the rest
+stay in ``5_eco_route_drc_N.rpt`` and count. Round 4 wrote its record and its list of violations before the stage
+judged markers, and counted every held net as rerouted (the encoding comparison above). Before round 5 the three
+were brought by hand to what the stage now writes: a last line of the record set its list of rerouted nets to round
+3's (1,223) and the 353 that round 4 changed (1,382 in all), and ``judge_markers`` on round 4's database and
+report, with that list, rewrote the report and the list of violations. Of round 4's 1,128 markers, 729 lie between
+old wires (440 of the router's, the clock nets' markers against the supply rails and within their own pins on
+wires that no round changed, and 289 of the check's, among them all 282 that the base has), 380 of the router's are
+at the clock tree's double spacing only, and 19 count (7 pairs of nets): the two shorts, one M3 spacing of
+``select[6]`` against a clock root, two corner spacings and two nets' notches (``net3293`` on M2, ``_0419_`` on
+M3).
+
+Round 5
+-------
+
+Round 5 started from round 4's database three times (``ECO_FIRST_ROUND=5``). The first start read round 4's list
+of violations as round 4 had written it, before the judging, and took 400 nets to route again, most of them at
+markers between old wires; it was stopped before its route and the list brought to the judged one (above).
+
+The second start routed 68 nets: the seven pairs of round 4's counted markers, the stuck ``net3529``, and the nets
+of the cells that it moved off the two shorts. As the stage then did, every new cell on a net of a short moved 20
+sites aside and two rows toward the middle, 11 of them on ``_059_`` of bank 1's merge select alone. The router went
+1,424, 886, 886, 841, 824, 805, 800, 800 over its iterations (90 minutes at 14 threads), and the judging counted
+66 of its 835 markers (440 between old wires, 329 at the clock tree's double spacing only): 25 shorts, nearly all
+between a net of the moved cells and a held wire in the two places where they moved (bank 3's merge select near
+(66, 56) um and bank 1's near (67, 87) um), and the notch of ``net3293`` again. Setup at SS read +4.2 ps on its
+wires and hold at FF +6.7 ps. Moving every new cell of a short's nets had put them under held wires, which the
+router cannot move. The stage was stopped at the start of round 6.
+
+So from the round on which held nets are regular, the stage now routes both nets of a short again and moves no cell
+for it, since the router can then move either wire; only a short against a net that no round routes again (a
+supply or a clock net) moves a cell, the new one whose pin lies within 1 um of the short. The third start ran
+that code from round 4's database (106 minutes): it moved 3 new cells (one at the clock short, two at the supply
+short), routed 18 nets, and the router went 1,054, 849, 843, 826, 823, 819, 819. The judging counted 13 of 828
+markers (440 between old wires, 375 at the double spacing only): the clock short was gone, the supply short of
+``_059_`` was back in the same place (a 3 nm overlap of its M3 wire with a VDD via's M3 pad at (66.33, 87.21) um,
+on the wire and not at a pin, so the moves did not reach it), three new shorts against held signal wires
+(``sram_read_data[350]`` on M6, ``sram_read_data[329]`` and ``u_read_stage/_0765_`` on M2), the notch of ``net3293``
+(8 nm within its own M2 shapes, where a via's pad meets its wire) and one corner spacing. Setup at SS was +5.3 ps,
+hold at FF +6.7 ps, and no pin over the slew limit.
+
+Round 6
+-------
+
+Two changes followed from round 5 (commit 5e23eed). A short against a supply now gets an obstruction on its layer,
+a pitch wider than the marker, for the next route, in place of cell moves. And the stage counts only shorts and
+metal spacing between two nets: the router's other rules (end-of-line keep-out and spacing, corner spacing,
+minimum width, and spacing within one net) go to ``5_eco_route_rules_N.rpt``, since the signed-off base breaks
+them 314 times (the check on ``lane_r5`` above, 44 of them spacing within one net) and sign-off's routing check on
+round 4's layout failed only its two shorts. Round 6 starts from round 5's database with the four shorts' nets
+released, the supply short obstructed, and the notch's and the corner spacing's nets routed again as well.
+
+Round 6 routed 11 nets in 106 minutes at 14 threads; the router went 993, 844, 836, 829, 824, 824, 824. The
+judging counted 4 of 830 markers (442 between old wires, 375 at the double spacing only, 9 of the base's kinds),
+which are two, each reported by the router and again by the check:
+
+* the supply short of ``_059_`` is gone, but ``_059_`` now shorts the held net ``gen_bank[1].u_write_queue/_0000_``
+  on M3 at (66.89, 87.12) um;
+* the obstruction, a pitch wider than the old short, lay over the held wire of ``gen_entry[0].mask[1]`` on M3,
+  which the router reported as a short against the obstruction. The obstruction is taken away after the route,
+  so that marker does not stand in the layout; the stage now lists such markers apart (commit c23ff33).
+
+The three shorts against held signal wires of round 5 are gone. Setup at SS is +5.3 ps, TT +86.5 ps and FF
++127.7 ps on round 6's wires, hold +10.8, +12.3 and +6.7 ps, and no pin is over the slew limit. The frozen-check
+figures of the stage after round 6 are 633 cells added, 45 resized, none of the base's cells moved and 117 removed
+of 39,906 placed cells (bound 688 moved), and 1,384 nets routed again. Round 7, which routes both nets of the last
+short again, started after it and was stopped with the session; its database is not kept.
+
 Open
 ----
 
-* The stage has no clean route. Two causes are left to settle from round 4's database: the clock nets' double
-  spacing against new wires, which the route does not clear with clock wires held (free the clock nets' neighbours,
-  or judge those markers by the kit's rules and say so), and the 23 markers of the check that the base does not
-  have.
-* No sign-off DRC has read a round's layout, so how many of the markers the kit's deck would flag is not known.
+* One short is left after round 6 (``_059_`` against ``_0000_`` on M3). Next: round 7 from round 6's database
+  (``make lane-eco1-stage ECO_FIRST_ROUND=7``), which routes both nets again, then the stage's finish and GDS.
+* Sign-off's ``drc``, ``lvs`` and ``routing`` have read round 4's layout only (above); no sign-off run has read a
+  later round's.
+* The clock tree's double spacing: 375 markers at round 6 where a new wire runs at the layer's minimum spacing
+  beside a clock wire. The kit's deck and sign-off's routing check hold clock nets to the kit's spacing, so they
+  are not faults by sign-off's rules, but they are a weakness against the tree's own rule (more coupling on the
+  clock than the tree was built for). Timing reads the extracted coupling as grounded capacitance; no crosstalk
+  analysis ran.
 * The lane's eco1 views, the tops of eco1 and eco2 and their sign-off wait for this database.

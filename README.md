@@ -37,13 +37,15 @@ reads `lane_r5`'s views throughout. The abstract is the same in all three, and s
 `lane_r5`'s views.
 
 The revisions eco1 and eco2 are not signed off. The lane's eco1 stage ran three rounds on the lane's final base
-with every other net held as a special net (`runs/lane_eco1.rst`). The patch is placed and setup at SS is back
-above zero, but that route left 300 or so markers against held wires in every round, which the router does not
-see. From round 4 on the stage holds the other nets as regular nets with their wires, so that the router sees every
-rule against them. Round 4 routed to its end at 14 threads, with setup at SS +5.2 ps and hold at FF +6.7 ps on its
-wires, but the router stayed at 823 violations from its fourth iteration on, nearly all of them at a clock net under
-the clock tree's rule of double spacing, which the kit's DRC deck does not check. The tops of eco1 and eco2
-wait for the eco1 lane; a trial of the eco2 stage on the base top placed its 44 cells (`runs/top_eco2.rst`).
+with every other net held as a special net, and from round 4 on holds them as regular nets with their wires
+(`runs/lane_eco1.rst`). Sign-off's `drc`, `lvs` and `routing` on round 4's layout failed only on two shorts at
+cells of the patch; its routing check holds the clock nets to the kit's spacing, not to the clock tree's double
+spacing. The stage therefore counts only shorts and metal spacing between two nets, and lists the router's other
+markers apart. After round 6 one short is left, with setup at SS +5.3 ps, hold at FF +6.7 ps and no slew pin on
+its wires, and 633 cells added, 45 resized and none of the base's moved. A weakness stays: 375 of round 6's markers
+are new wires at the layer's minimum spacing beside clock wires, where the tree's own rule asks for double. The tops of eco1
+and eco2 wait for the eco1 lane; a trial of the eco2 stage on the base top placed its 44 cells
+(`runs/top_eco2.rst`).
 
 ## Targets and results
 
@@ -108,7 +110,7 @@ after the last round stops the stage. For the revisions' functional ECOs the sta
 buffers (`ECO_SETUP_REPAIR`), repairs slew on placement estimates of the wires (`ECO_SLEW_ESTIMATE`), and routes
 both nets of each violation again in place of the obstructions (`ECO_RELEASE_NEIGHBOURS`), which the base's timing
 ECO did not use. From a given round on (`ECO_HOLD_REGULAR_ROUND`) the other nets stay regular nets with their
-wires and lose only their guides for the route, at a thread count of their own (`ECO_REGULAR_THREADS`). In those rounds two kinds of marker are listed in reports of their own (`5_eco_route_old_N.rpt`, `5_eco_route_ndr_N.rpt`) and not counted: one that names no net routed by the stage, which lies between the base's wires, and metal spacing at a net under a non-default rule (the clock tree's double spacing) where the gap meets the layer's own spacing, which sign-off's routing check also holds to the kit's spacing. A stage can start again at a later round from the database and record that the round before it
+wires and lose only their guides for the route, at a thread count of their own (`ECO_REGULAR_THREADS`). In those rounds only shorts and metal spacing between two nets count. The other markers are listed in reports of their own (`5_eco_route_old_N.rpt`, `_ndr_`, `_rules_`, `_blocked_`): those that name no net routed by the stage, which lie between the base's wires; metal spacing at a net under a non-default rule (the clock tree's double spacing) where the gap meets the layer's own spacing, which sign-off's routing check also holds to the kit's spacing; the router's other rules, which the signed-off base breaks 314 times; and markers against the route's own obstructions, which are taken away after it. A stage can start again at a later round from the database and record that the round before it
 left (`ECO_FIRST_ROUND`).
 
 ## Layout of the repository
