@@ -43,3 +43,7 @@ top timing ECO        started, stopped in its first round
 The lane's base thus rebuilds exactly from the repository at its fixed thread count. The whole run takes about 17
 hours by the records of its stages (``lane_r3`` took 223 minutes to GDS, the top's route 137 minutes, and each
 level's ECO and sign-off one to two hours), so it cannot end within one working day.
+
+From commit 1b9a813 on, ``make signoff`` keeps a flow stage whose committed sources and start databases have the
+same content as at its last whole run (checksums under ``build/stamps``), so a stopped run goes on at the stage where
+it stopped; before, the phony ECO stages ran again at every start. No clean-clone run has used it yet.
