@@ -79,6 +79,10 @@ lane-eco1-stage: ECO_RELEASE_NEIGHBOURS = 1
 lane-eco1-stage: ECO_SLEW_ESTIMATE = 1
 lane-eco1-stage: ECO_HOLD_REGULAR_ROUND = 4
 lane-eco1-stage: ECO_REGULAR_THREADS = 14
+# Rounds 5 to 7 each left a short within 1 um of the one before, at one crowded spot beside the
+# lane's clock root; from round 8 the new cells there move to the least crowded spot nearby, and
+# two more rounds are allowed for it.
+lane-eco1-stage: ECO_MAX_ROUNDS = 10
 lane-eco1-stage: $(ECO1_LANE_SIGNOFF)/report.json
 	python3 scripts/eco_patch.py --base build/chert_lane/results/asap7/chert_lane/base/1_2_yosys.v \
 	  --revision $(ECO1_LANE_RESULTS)/1_2_yosys.v --top chert_lane --module chert_lane_merge_select \

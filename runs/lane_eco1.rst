@@ -263,14 +263,50 @@ which are two, each reported by the router and again by the check:
 The three shorts against held signal wires of round 5 are gone. Setup at SS is +5.3 ps, TT +86.5 ps and FF
 +127.7 ps on round 6's wires, hold +10.8, +12.3 and +6.7 ps, and no pin is over the slew limit. The frozen-check
 figures of the stage after round 6 are 633 cells added, 45 resized, none of the base's cells moved and 117 removed
-of 39,906 placed cells (bound 688 moved), and 1,384 nets routed again. Round 7, which routes both nets of the last
-short again, started after it and was stopped with the session; its database is not kept.
+of 39,906 placed cells (bound 688 moved), and 1,384 nets routed again. A first start of round 7 was stopped with
+the session, before its route.
+
+Round 7
+-------
+
+Round 7 (``make lane-eco1-stage ECO_FIRST_ROUND=7``) started from round 6's database and routed both nets of the
+short, ``gen_entry[0].mask[1]`` (the obstruction's marker) and ``net3529``: 4 nets, in 114 minutes at 14 threads.
+The router went 867, 829, 830, 824, 821, 819, 819, and the check of the routed nets found 823 markers, of which
+the stage counted 6: three shorts, each reported twice, all on M3 within 0.6 um of round 6's short:
+
+* ``write_data[87]`` against ``_0000_`` at (66.85, 87.12) um, both nets of the base;
+* ``VDD`` against ``gen_entry[0].mask[1]`` at (66.33, 87.19) um;
+* ``_059_`` against ``newer_cover[5]`` at (66.38, 86.97) um, both new nets of the merge select.
+
+Timing on round 7's wires was that of round 6. Rounds 5, 6 and 7 have thus each left shorts at one spot, the
+output pin of the base cell ``gen_bank[1].u_write_queue/_2660_`` (AOI211x1, net ``_0000_``). A look at the
+database (an OpenROAD session on round 7's database, cells and pins within 2 um) found the cause there: the cell
+stands in the lane's column of logic between the SRAMs, a row above the lane's clock root buffer
+``clkbuf_0_clk``, whose trunk runs north and south beside it on the tree's double spacing, and among the eco1 merge
+select's new cells of bank 1, which the edit placed beside their loads. The cells cover 77% of the 2 um window
+there, against 35 to 50% in the windows east of it, and ``_059_`` (11 sinks), ``newer_cover[5]`` and
+``gen_entry[0].mask[1]`` cross the row on M3 to new cells on either side of it. Routing the same nets again cannot
+make room, and the fixed step of 20 sites used before put moved cells into other crowded rows.
+
+Round 8
+-------
+
+A round with held nets regular now moves the new cells whose pins lie within 1 um of a short between two signal
+nets, when the round before the last also left a short within 2 um of it, to the least crowded 2 um window within
+4 um of the cell (cells, macros, the area outside the rows and earlier picks counted as covered), at least 2 um from
+every short, the nearest of the windows within 10 points of the least. The legalizer then places the cell on the
+nearest free sites, with every other cell fixed. A clock short's cell goes the same way in these rounds. The stage
+may run two more rounds for it (10 in all). Tried on round 7's database, the four cells' own windows are 74 to 86%
+covered and the chosen one 16 to 19%.
+
+Round 8 started from round 7's database: ``_126_``, ``_124_``, ``_091_`` and ``_128_`` of bank 1's merge select moved
+toward windows 2.3 to 4.1 um north-east before legalization; the supply short got its obstruction; 16 nets were
+routed.
 
 Open
 ----
 
-* One short is left after round 6 (``_059_`` against ``_0000_`` on M3). Next: round 7 from round 6's database
-  (``make lane-eco1-stage ECO_FIRST_ROUND=7``), which routes both nets again, then the stage's finish and GDS.
+* Round 8's result (above), then the stage's finish and GDS.
 * Sign-off's ``drc``, ``lvs`` and ``routing`` have read round 4's layout only (above); no sign-off run has read a
   later round's.
 * The clock tree's double spacing: 375 markers at round 6 where a new wire runs at the layer's minimum spacing

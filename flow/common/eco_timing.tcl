@@ -453,6 +453,125 @@ proc judge_markers {drc_file round routed} {
   return [llength $kept]
 }
 
+# The least crowded spot near a cell, for a new cell that leaves a spot where routing has failed
+# twice. On eco1's rounds 5 to 7 the shorts came back within 1 um of one another, at a base cell
+# between the lane's clock root and the merge select's new cells, where the cells cover 77% of a
+# 2 um window, and a fixed step of 20 sites had put moved cells into other crowded rows (round 5's
+# second start: 25 new shorts). The spot is the 2 um window within ECO_MOVE_REACH um (4) of the
+# cell whose cells, macros and earlier picks cover the least of it, and that lies at least 2 um
+# from every box of avoid; of windows within 10 points of the least, the nearest wins. Area outside
+# the rows counts as covered. Returns the cell's new origin, which the legalizer then snaps.
+proc least_crowded {inst avoid} {
+  global block dbu
+  set row [lindex [$block getRows] 0]
+  set bin [[$row getSite] getHeight]
+  set reach [expr {round(([env_var_exists_and_non_empty ECO_MOVE_REACH] ? $::env(ECO_MOVE_REACH) : 4.0) * $dbu)}]
+  set span [expr {round(2.0 * $dbu / $bin)}]
+  set clear [expr {round(2.0 * $dbu)}]
+  set box [$inst getBBox]
+  set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x0 [expr {$cx - $reach - $span * $bin}]
+  set y0 [expr {$cy - $reach - $span * $bin}]
+  set count [expr {2 * ($reach / $bin + $span) + 2}]
+  set x1 [expr {$x0 + $count * $bin}]
+  set y1 [expr {$y0 + $count * $bin}]
+  # covered area of each bin: cells and macros, then the part of each bin that no row covers
+  set covered [dict create]
+  set rowed [dict create]
+  set shapes {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [[$other getMaster] isFiller]} {
+      continue
+    }
+    set b [$other getBBox]
+    if {[$b xMax] <= $x0 || [$b xMin] >= $x1 || [$b yMax] <= $y0 || [$b yMin] >= $y1} {
+      continue
+    }
+    lappend shapes [list covered [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+  }
+  foreach claim $::crowd_claims {
+    lappend shapes [list covered {*}$claim]
+  }
+  foreach r [$block getRows] {
+    set b [$r getBBox]
+    if {[$b xMax] <= $x0 || [$b xMin] >= $x1 || [$b yMax] <= $y0 || [$b yMin] >= $y1} {
+      continue
+    }
+    lappend shapes [list rowed [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+  }
+  foreach shape $shapes {
+    lassign $shape kind sx1 sy1 sx2 sy2
+    for {set i [expr {max(0, ($sx1 - $x0) / $bin)}]} {$i < min($count, ($sx2 - $x0 + $bin - 1) / $bin)} {incr i} {
+      set bx [expr {$x0 + $i * $bin}]
+      set w [expr {min($sx2, $bx + $bin) - max($sx1, $bx)}]
+      if {$w <= 0} { continue }
+      for {set j [expr {max(0, ($sy1 - $y0) / $bin)}]} {$j < min($count, ($sy2 - $y0 + $bin - 1) / $bin)} {incr j} {
+        set by [expr {$y0 + $j * $bin}]
+        set h [expr {min($sy2, $by + $bin) - max($sy1, $by)}]
+        if {$h <= 0} { continue }
+        dict incr $kind [list $i $j] [expr {$w * $h}]
+      }
+    }
+  }
+  set area [expr {$bin * $bin}]
+  set full [dict create]
+  for {set i 0} {$i < $count} {incr i} {
+    for {set j 0} {$j < $count} {incr j} {
+      set c [expr {[dict exists $covered [list $i $j]] ? [dict get $covered [list $i $j]] : 0}]
+      set r [expr {[dict exists $rowed [list $i $j]] ? [dict get $rowed [list $i $j]] : 0}]
+      dict set full [list $i $j] [expr {min(1.0, (double($c) + $area - min($r, $area)) / $area)}]
+    }
+  }
+  set windows {}
+  for {set i 0} {$i + $span <= $count} {incr i} {
+    for {set j 0} {$j + $span <= $count} {incr j} {
+      set wx [expr {$x0 + $i * $bin + $span * $bin / 2}]
+      set wy [expr {$y0 + $j * $bin + $span * $bin / 2}]
+      if {abs($wx - $cx) > $reach || abs($wy - $cy) > $reach} {
+        continue
+      }
+      set near 0
+      foreach a $avoid {
+        lassign $a ax1 ay1 ax2 ay2
+        set dx [expr {max(0, max($ax1 - $wx, $wx - $ax2))}]
+        set dy [expr {max(0, max($ay1 - $wy, $wy - $ay2))}]
+        if {hypot($dx, $dy) < $clear} {
+          set near 1
+        }
+      }
+      if {$near} {
+        continue
+      }
+      set sum 0.0
+      for {set a 0} {$a < $span} {incr a} {
+        for {set b 0} {$b < $span} {incr b} {
+          set sum [expr {$sum + [dict get $full [list [expr {$i + $a}] [expr {$j + $b}]]]}]
+        }
+      }
+      lappend windows [list [expr {$sum / ($span * $span)}] [expr {hypot($wx - $cx, $wy - $cy)}] $wx $wy]
+    }
+  }
+  if {![llength $windows]} {
+    return {}
+  }
+  set least [lindex [lsort -real -index 0 $windows] 0 0]
+  foreach window [lsort -real -index 1 $windows] {
+    if {[lindex $window 0] <= $least + 0.10} {
+      set best $window
+      break
+    }
+  }
+  lassign $best fill distance wx wy
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set nx [expr {$wx - $width / 2}]
+  set ny [expr {$wy - $height / 2}]
+  lappend ::crowd_claims [list $nx $ny [expr {$nx + $width}] [expr {$ny + $height}]]
+  return [list $nx $ny [format %.0f [expr {100 * $fill}]]]
+}
+set ::crowd_claims {}
+
 # a net's guides as a list, and back
 proc saved_guides {net} {
   set guides {}
@@ -969,6 +1088,23 @@ if {!$placement_changes} {
     # lies within 1 um of the short.
     set regular_release [expr {$release_neighbours && [env_var_exists_and_non_empty ECO_HOLD_REGULAR_ROUND] && \
       $round >= $::env(ECO_HOLD_REGULAR_ROUND)}]
+    # the shorts that the round before the last one left, where a short that comes back marks a
+    # spot that routing again has not cleared
+    set persistent_boxes {}
+    set older_report $::env(REPORTS_DIR)/5_eco_route_drc_[expr {$round - 2}].rpt
+    if {$regular_release && $round - 2 >= $::env(ECO_HOLD_REGULAR_ROUND)} {
+      if {![file readable $older_report]} {
+        error "no router report of round [expr {$round - 2}]: $older_report"
+      }
+      set file [open $older_report]
+      foreach {- type x1 y1 x2 y2} [regexp -all -inline \
+        {violation type: ([^\n]*)\n\s*srcs:[^\n]*\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} [read $file]] {
+        if {[string match "*Short" $type]} {
+          lappend persistent_boxes [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+        }
+      }
+      close $file
+    }
     set reach [expr {round(1.0 * $dbu)}]
     foreach line $lines {
       set stepped 0
@@ -987,6 +1123,24 @@ if {!$placement_changes} {
             }
           }
           set near_boxes [dict get $short_boxes [lrange $line 0 end]]
+          # A short between two signal nets at a spot where the round before the last also left
+          # one moves the new cells there to the least crowded spot nearby.
+          if {!$movable && !$supply} {
+            foreach near $near_boxes {
+              lassign $near x1 y1 x2 y2
+              foreach older $persistent_boxes {
+                lassign $older ox1 oy1 ox2 oy2
+                set dx [expr {max(0, max($ox1 - $x2, $x1 - $ox2))}]
+                set dy [expr {max(0, max($oy1 - $y2, $y1 - $oy2))}]
+                if {hypot($dx, $dy) <= 2.0 * $dbu} {
+                  set movable 1
+                }
+              }
+            }
+            if {$movable} {
+              utl::info FLW 998 "short of [join $line { and }] where round [expr {$round - 2}] left one too"
+            }
+          }
           # A short against a supply's via or strap lay on the wire, not at a pin, and came back
           # in the same place after its cells had moved (eco1's round 5), so the route gets an
           # obstruction there, a pitch wider, in place of the move.
@@ -1033,6 +1187,23 @@ if {!$placement_changes} {
             if {!$close} {
               continue
             }
+          }
+          if {$regular_release} {
+            set avoid {}
+            foreach near [dict values $short_boxes] {
+              lappend avoid {*}$near
+            }
+            set spot [least_crowded $inst $avoid]
+            if {![llength $spot]} {
+              utl::warn FLW 999 "[$inst getName]: no spot within reach, left in place"
+              continue
+            }
+            lassign [$inst getLocation] x y
+            lassign $spot nx ny fill
+            $inst setLocation $nx $ny
+            utl::info FLW 951 "[$inst getName] moved ([expr {($nx - $x) / double($dbu)}], [expr {($ny - $y) / double($dbu)}]) um off a router violation, to a 2 um window $fill% covered"
+            incr stepped
+            continue
           }
           lassign [$inst getLocation] x y
           set step [expr {20 * $site}]

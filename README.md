@@ -104,13 +104,13 @@ whose pins changed, and the nets routed over a new or moved cell, get new guides
 and the detailed router routes them with every other net held in place as a special net. The router skips corner
 spacing against a held net, so the routed nets are checked again afterwards in a session of its own with every wire
 in place. A round that leaves a router violation, a pin over the slew limit or negative slack is followed by
-another, up to eight. There an ECO cell at a violation moves 20 sites aside, unless the violation is corner spacing
+another, up to eight (`ECO_MAX_ROUNDS`). There an ECO cell at a violation moves 20 sites aside, unless the violation is corner spacing
 on its route, and the route runs with an obstruction on every marker of the earlier rounds. A router violation left
 after the last round stops the stage. For the revisions' functional ECOs the stage also repairs setup by sizes and
 buffers (`ECO_SETUP_REPAIR`), repairs slew on placement estimates of the wires (`ECO_SLEW_ESTIMATE`), and routes
 both nets of each violation again in place of the obstructions (`ECO_RELEASE_NEIGHBOURS`), which the base's timing
 ECO did not use. From a given round on (`ECO_HOLD_REGULAR_ROUND`) the other nets stay regular nets with their
-wires and lose only their guides for the route, at a thread count of their own (`ECO_REGULAR_THREADS`). In those rounds only shorts and metal spacing between two nets count. The other markers are listed in reports of their own (`5_eco_route_old_N.rpt`, `_ndr_`, `_rules_`, `_blocked_`): those that name no net routed by the stage, which lie between the base's wires; metal spacing at a net under a non-default rule (the clock tree's double spacing) where the gap meets the layer's own spacing, which sign-off's routing check also holds to the kit's spacing; the router's other rules, which the signed-off base breaks 314 times; and markers against the route's own obstructions, which are taken away after it. A stage can start again at a later round from the database and record that the round before it
+wires and lose only their guides for the route, at a thread count of their own (`ECO_REGULAR_THREADS`). In those rounds only shorts and metal spacing between two nets count, and a short moves cells only against a clock net, or where the round before the last also left a short within 2 um: then the new cells with a pin within 1 um of it go to the least crowded 2 um window within 4 um (`ECO_MOVE_REACH`), at least 2 um from every short, and the lane's eco1 stage may run ten rounds. The other markers are listed in reports of their own (`5_eco_route_old_N.rpt`, `_ndr_`, `_rules_`, `_blocked_`): those that name no net routed by the stage, which lie between the base's wires; metal spacing at a net under a non-default rule (the clock tree's double spacing) where the gap meets the layer's own spacing, which sign-off's routing check also holds to the kit's spacing; the router's other rules, which the signed-off base breaks 314 times; and markers against the route's own obstructions, which are taken away after it. A stage can start again at a later round from the database and record that the round before it
 left (`ECO_FIRST_ROUND`).
 
 ## Layout of the repository
