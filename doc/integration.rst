@@ -294,6 +294,34 @@ The SRAMs are the kit's macros ``fakeram7_256x32``, ``fakeram_256x128`` and ``fa
 layout for them, and the GDS holds them as empty cells. Their timing rests on typical-only views, which makes every
 SRAM figure an estimate.
 
+Revisions
+---------
+
+The three revisions have the same pins, pin order, outline, power grid and clock tree, and differ at the ports only
+in two rules (Chert-RF specification, Revisions).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - revision
+     - what changes for the chip
+     - what the ECO changes in the layout
+   * - ``eco1``
+     - writes to one register may enter in any cycles (rule 3 below); reads see the newest pending write per
+       component (Interface, Write-back)
+     - the merge select of each of the lane's four write queues, in the lane's routed database; the top's own
+       layout is that of ``base`` with the eco1 lane's views
+   * - ``eco2``
+     - STATUS bit 5 is the sticky out-of-range flag, read and cleared as the other STATUS bits (Interface, Range
+       check); one top chain is one flop longer (Scan)
+     - the range compare beside the intake logic and one flop on the ungated leaf of the STATUS flops, in the top's
+       eco1 database; the lanes are those of ``eco1``
+
+The counts of cells added, moved and resized and of nets routed again come from the frozen check of each revision's
+sign-off run, and go with the revision's figures (``handoff/figures.rst``). Neither ECO revision is signed off yet,
+so no revision's hand-off beyond ``base`` is built; the layout state of the ECOs is in the project's run records.
+
 Sequencer and sender obligations
 --------------------------------
 

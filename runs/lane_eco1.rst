@@ -300,16 +300,58 @@ may run two more rounds for it (10 in all). Tried on round 7's database, the fou
 covered and the chosen one 16 to 19%.
 
 Round 8 started from round 7's database: ``_126_``, ``_124_``, ``_091_`` and ``_128_`` of bank 1's merge select moved
-toward windows 2.3 to 4.1 um north-east before legalization; the supply short got its obstruction; 16 nets were
-routed.
+toward windows 2.3 to 4.1 um north-east, and the legalizer placed them at most 0.5 um from there; the supply short
+got its obstruction; 17 nets were routed (the moved cells' nets, both nets of each short and ``net3529``). The
+route took 143 minutes at 14 threads, beside a trial of the top's eco2 stage at a lower priority
+(``top_eco2``), and the router went 1,055, 864, 838, 820, 819, 819, 819, 819 over its eight iterations.
+
+The check of the routed nets found 825 markers: 440 between old wires, 372 at the clock tree's double spacing
+only, 5 of the base's kinds, 6 against the route's own obstructions and 2 counted, which are one short, reported
+twice:
+
+* ``gen_entry[3].mask[2]`` against ``_022_`` (the moved ``_128_``'s input) on M3 at (68.84, 88.70) um, at the
+  moved cells' new place, 2.4 um from round 7's shorts.
+
+The old spot is clear: none of round 7's three shorts is left, and the markers there are against the route's
+obstructions only. Timing on round 8's wires: setup at SS +5.1 ps, TT +86.3 ps and FF +127.5 ps; hold +10.8,
++12.3 and +6.7 ps; no pin over the slew limit. The stage's frozen-check figures stay 633 cells added, 45 resized,
+none of the base's cells moved and 117 removed of 39,906 placed (bound 688), and 1,386 nets have been routed again.
+
+Sign-off on round 8's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Round 8's database was finished as the stage would (``do-6_report do-gds`` in a variant of its own, ``eco1r8``, in
+the build only) and read by ``signoff run`` with ``--only drc,lvs,routing,frozen,goals`` on a copy of
+``chert_lane-eco1``'s configuration naming that variant (a partial run, so no sign-off; 28 minutes at ``-j 4``):
+
+==========  =======  ==========================================================================================
+check       verdict  what it found
+==========  =======  ==========================================================================================
+drc         PASS     0 judged violations on the 41 of 204 windows that it drew (17,939 markers of the kinds
+                     that stock blocks break too)
+lvs         FAIL     6 of 7 items; the one short, ``gen_entry[3].mask[2]`` to ``_022_``
+routing     FAIL     4 of 6 items; the same short on M3 at (68.84, 88.70) um, and no other router violation
+frozen      PASS     5 of 5 items: 633 cells added, 45 resized, 117 removed, 0 moved; 1,433 nets routed again
+goals       ERROR    ``cells_moved`` 0 within its bound of 688; the locked limit on the die's area has no figure
+                     in a run without the ``size`` check
+==========  =======  ==========================================================================================
+
+Sign-off thus sees in round 8's layout the one short that the stage counts and nothing of the markers that it
+lists apart, among them the 6 against the route's obstructions. Its count of nets routed again (1,433) is larger
+than the stage's (1,386), since it counts every net whose wires differ from the start's.
+
+Round 9, which routes both nets of the new short again (it is not within 2 um of an earlier one, so no cell moves),
+started after round 8 and was stopped at its route's start, since it could not end before the session's runs had
+to end.
 
 Open
 ----
 
-* Round 8's result (above), then the stage's finish and GDS.
-* Sign-off's ``drc``, ``lvs`` and ``routing`` have read round 4's layout only (above); no sign-off run has read a
-  later round's.
-* The clock tree's double spacing: 375 markers at round 6 where a new wire runs at the layer's minimum spacing
+* One short is left after round 8. Next: round 9 from round 8's database (``make lane-eco1-stage
+  ECO_FIRST_ROUND=9``), then the stage's finish and GDS.
+* Sign-off's ``drc``, ``lvs``, ``routing`` and ``frozen`` have read the layouts of rounds 4 and 8 only (above), in
+  partial runs; no whole run has read an eco1 layout.
+* The clock tree's double spacing: 372 markers at round 8 where a new wire runs at the layer's minimum spacing
   beside a clock wire. The kit's deck and sign-off's routing check hold clock nets to the kit's spacing, so they
   are not faults by sign-off's rules, but they are a weakness against the tree's own rule (more coupling on the
   clock than the tree was built for). Timing reads the extracted coupling as grounded capacitance; no crosstalk

@@ -20,3 +20,21 @@ Timing before the route was that of the base (setup +31.0, +189.0 and +276.0 ps 
 and +6.1 ps). The router reached 514 violations at 60% of its first iteration after 21 minutes, and the trial was
 stopped there to leave the machine's memory to the lane's round 4, which the kernel had stopped once with the
 trial beside it. Nothing of the route, the timing after it or the scan shift was read.
+
+Second trial on the base top
+----------------------------
+
+``make top-eco2`` ran again the same way (work folder of its own, the base top's final database in place of the eco1
+top, sign-off's parasitics and report of it, the base lane's views) at the stage's own 8 threads, from 03:02 beside
+the lane's eco1 round 8, first at a lower priority and alone from 04:45. The first round agreed with sign-off as
+before and placed the same 44 cells, and 100 nets were routed with 27,179 held by their wires.
+
+The router's first route reached 831 markers after its first iteration and 628 after its second, then stopped in its
+third on a scan-enable pin of an existing flop without an access point (``DRT-1231`` at
+``u_return_buffer/u_headers/gen_entry[4].entry[15]$_DFF_P_/SE``). The stage routed that pin's net
+(``scan_enable_region_173_net``) again with the others and started the route anew, which reached 830 markers after
+its first iteration. Each iteration took 15 to 25 minutes; the route peaked at 18.4 GB. The trial was stopped
+with the session's runs, so no marker of it was judged and no timing after its route was read.
+
+What it shows for the eco2 stage on the eco1 top: a route of seven iterations takes two to three hours at 8 threads,
+and beside a round of the lane's eco1 stage (22 GB) it leaves about 7 GB of the machine's memory.

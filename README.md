@@ -41,11 +41,12 @@ with every other net held as a special net, and from round 4 on holds them as re
 (`runs/lane_eco1.rst`). Sign-off's `drc`, `lvs` and `routing` on round 4's layout failed only on two shorts at
 cells of the patch; its routing check holds the clock nets to the kit's spacing, not to the clock tree's double
 spacing. The stage therefore counts only shorts and metal spacing between two nets, and lists the router's other
-markers apart. After round 6 one short is left, with setup at SS +5.3 ps, hold at FF +6.7 ps and no slew pin on
-its wires, and 633 cells added, 45 resized and none of the base's moved. A weakness stays: 375 of round 6's markers
-are new wires at the layer's minimum spacing beside clock wires, where the tree's own rule asks for double. The tops of eco1
-and eco2 wait for the eco1 lane; a trial of the eco2 stage on the base top placed its 44 cells
-(`runs/top_eco2.rst`).
+markers apart. Rounds 5 to 7 left shorts at one crowded spot beside the lane's clock root; round 8 moved the four
+new cells there to the least crowded spot nearby, which cleared it, and left one short at the cells' new place.
+After round 8 setup at SS is +5.1 ps, hold at FF +6.7 ps, no pin is over the slew limit, and 633 cells are added,
+45 resized and none of the base's moved. A weakness stays: 372 of round 8's markers are new wires at the layer's
+minimum spacing beside clock wires, where the tree's own rule asks for double. The tops of eco1 and eco2 wait for
+the eco1 lane; two trials of the eco2 stage on the base top placed its 44 cells (`runs/top_eco2.rst`).
 
 ## Targets and results
 
