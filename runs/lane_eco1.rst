@@ -344,6 +344,13 @@ Round 9, which routes both nets of the new short again (it is not within 2 um of
 started after round 8 and was stopped at its route's start, since it could not end before the session's runs had
 to end.
 
+Function checks
+---------------
+
+``signoff run signoff/chert_lane-eco1.toml --only lock,design,bench,coverage,mutants`` (a partial run, so no
+sign-off) passed all five on the eco1 sources: the bench's 15 items, coverage and the mutants check, with no
+surviving mutant reported.
+
 Open
 ----
 

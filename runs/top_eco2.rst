@@ -38,3 +38,11 @@ with the session's runs, so no marker of it was judged and no timing after its r
 
 What it shows for the eco2 stage on the eco1 top: a route of seven iterations takes two to three hours at 8 threads,
 and beside a round of the lane's eco1 stage (22 GB) it leaves about 7 GB of the machine's memory.
+
+Function checks of revision eco2
+--------------------------------
+
+``signoff run signoff/chert_rf-eco2.toml --only lock,design,bench,coverage,mutants`` (a partial run, so no sign-off)
+passed all five: the bench's 15 items, the eco2 range-check runs among them, and the mutants check. Its three
+surviving mutants are the base's own, in logic that eco2 does not change (Design review, R3-8); none is in the
+range check.
