@@ -32,8 +32,8 @@ before and placed the same 44 cells, and 100 nets were routed with 27,179 held b
 The router's first route reached 831 markers after its first iteration and 628 after its second, then stopped in its
 third on a scan-enable pin of an existing flop without an access point (``DRT-1231`` at
 ``u_return_buffer/u_headers/gen_entry[4].entry[15]$_DFF_P_/SE``). The stage routed that pin's net
-(``scan_enable_region_173_net``) again with the others and started the route anew, which reached 830 markers after
-its first iteration. Each iteration took 15 to 25 minutes; the route peaked at 18.4 GB. The trial was stopped
+(``scan_enable_region_173_net``) again with the others and started the route anew, which reached 830 and 628 markers after
+its first two iterations. Each iteration took 15 to 25 minutes; the route peaked at 18.4 GB. The trial was stopped
 with the session's runs, so no marker of it was judged and no timing after its route was read.
 
 What it shows for the eco2 stage on the eco1 top: a route of seven iterations takes two to three hours at 8 threads,
