@@ -69,20 +69,26 @@ signoff: signoff-flow
 # to its end: the committed sources of the layout and the databases that it starts from, whose
 # checksum its stamp under build/stamps keeps. A checkout laid anew gives every file a new date,
 # and a stop ends every run, so stages judged by dates would start the whole flow again each time,
-# and the ECO stages, which are phony, would run again in any case. Arguments: stage, the files
-# that it starts from, and the file that it leaves last.
+# and the ECO stages, which are phony, would run again in any case. An ECO stage also keeps the
+# rounds that ended in a run with the same checksum (ECO_RESUME_KEY). The sources are those of the
+# layout: the design descriptions and the scripts of checks, hand-off and figures are left out, and
+# the stages that route a level or write the lane's views leave out the ECO stage's own files too.
+# Arguments: stage, the files that it starts from, and the file that it leaves last.
 STAGE_STAMPS = build/stamps
-STAGE_SOURCES = $(shell git ls-files rtl flow constraints eco scripts designs 2>/dev/null)
+STAGE_SOURCES_ALL = $(shell git ls-files rtl flow constraints eco scripts/*.mk scripts/eco_patch.py scripts/check_floorplan.py 2>/dev/null)
+STAGE_ECO_SOURCES = flow/eco.mk flow/common/eco_timing.tcl flow/common/eco_check.tcl flow/chert_rf/lane_abstract.tcl \
+	flow/chert_lane/eco1_edit.tcl flow/chert_rf/eco2_edit.tcl scripts/eco_patch.py $(filter eco/%,$(STAGE_SOURCES_ALL))
+STAGE_SOURCES = $(if $(filter lane-finish lane-views top-finish,$(1)),$(filter-out $(STAGE_ECO_SOURCES),$(STAGE_SOURCES_ALL)),$(STAGE_SOURCES_ALL))
 LANE_FINAL_DIR = build/chert_lane/results/asap7/chert_lane
 TOP_FINAL_DIR = build/chert_rf/results/asap7/chert_rf
 define stage_once
 	@mkdir -p $(STAGE_STAMPS); \
-	sum=$$( { cat $(STAGE_SOURCES); for file in $(2); do test -s $$file && cat $$file || echo "no $$file"; done; } \
+	sum=$$( { cat $(call STAGE_SOURCES,$(1)); for file in $(2); do test -s $$file && cat $$file || echo "no $$file"; done; } \
 	  | sha256sum | cut -d' ' -f1); \
 	if [ -s $(STAGE_STAMPS)/$(1) ] && [ "$$(cat $(STAGE_STAMPS)/$(1))" = $$sum ] && [ -s $(3) ]; then \
 	  echo "$(1): its inputs are as at its last whole run, whose results stand"; \
 	else \
-	  rm -f $(STAGE_STAMPS)/$(1); $(MAKE) $(1) && echo $$sum > $(STAGE_STAMPS)/$(1); \
+	  rm -f $(STAGE_STAMPS)/$(1); $(MAKE) $(1) ECO_RESUME_KEY=$$sum && echo $$sum > $(STAGE_STAMPS)/$(1); \
 	fi
 endef
 LANE_VIEW_STAMP_FILES = $(addprefix $(LANE_VIEWS_DIR)/,$(LANE_VIEW_FILES))

@@ -64,6 +64,12 @@ ECO_MAX_ROUNDS ?= 8
 # before it left, when only the later rounds' code has changed. Every round before stays as it was.
 ECO_FIRST_ROUND ?= 1
 
+# Checksum of the stage's sources and start databases, which make signoff passes (stage_once). Each
+# round that ends writes it next to its results, and a stage started again with the same checksum
+# keeps the rounds that carry it and goes on from the first round that doesn't: a stop ends every
+# run, and one round of a revision's route takes up to two hours. Empty: every round runs.
+ECO_RESUME_KEY ?=
+
 # 1: a round routes both nets of each violation of the round before again, in place of obstructions
 # on its markers, as the base's timing ECO ran
 ECO_RELEASE_NEIGHBOURS ?= 0
@@ -147,7 +153,13 @@ define eco_stage
 	test -s $(4)
 	results=$(2)/results/asap7/$(3)/$(ECO_VARIANT); logs=$(2)/logs/asap7/$(3)/$(ECO_VARIANT); \
 	if [ $(ECO_FIRST_ROUND) = 1 ]; then \
-	  rm -f $$results/5_4_eco_* $$logs/5_4_eco_*.log; \
+	  kept=$$(for round in $$(seq 1 $(ECO_MAX_ROUNDS)); do \
+	    [ -n "$(ECO_RESUME_KEY)" ] && [ "$$(cat $$results/5_4_eco_$$round.key 2>/dev/null)" = "$(ECO_RESUME_KEY)" ] || break; \
+	    echo $$round; done | tail -n 1); \
+	  for file in $$results/5_4_eco_* $$logs/5_4_eco_*.log; do \
+	    round=$${file##*/5_4_eco_}; round=$${round%%[._]*}; \
+	    case $$round in ''|*[!0-9]*) rm -f $$file;; *) [ $$round -le 0$$kept ] || rm -f $$file;; esac; \
+	  done; \
 	else \
 	  for round in $$(seq $(ECO_FIRST_ROUND) $(ECO_MAX_ROUNDS)); do \
 	    rm -f $$results/5_4_eco_$$round.* $$results/5_4_eco_$${round}_* $$logs/5_4_eco_$$round.log $$logs/5_4_eco_$${round}_*.log; \
@@ -167,9 +179,15 @@ define eco_stage
 	  cores=; \
 	  if [ -n "$(ECO_REGULAR_THREADS)" ] && [ -n "$(ECO_HOLD_REGULAR_ROUND)" ] && [ $$round -ge 0$(ECO_HOLD_REGULAR_ROUND) ]; then \
 	    cores=NUM_CORES=$(ECO_REGULAR_THREADS); fi; \
+	  if [ -n "$(ECO_RESUME_KEY)" ] && [ "$$(cat $$results/5_4_eco_$$round.key 2>/dev/null)" = "$(ECO_RESUME_KEY)" ]; then \
+	    echo "eco: round $$round stands from a run with the same sources and start"; \
+	    cp $$results/5_4_eco_$$round.record.tcl $$results/5_4_eco_input.tcl; \
+	  else \
 	  $(1) run $(ECO_STAGE_ARGS) $(8) $$cores RUN_LOG_NAME_STEM=5_4_eco_$$round ECO_ROUND=$$round \
 	    ECO_INPUT_ODB=$$input ECO_SDC=$(abspath $(5)) ECO_SPEF=$$spef ECO_SIGNOFF_REPORT=$(abspath $(7)) \
 	    ECO_OUTPUT_ODB=$$results/5_4_eco_$$round.odb || exit 1; \
+	  if [ -n "$(ECO_RESUME_KEY)" ]; then echo "$(ECO_RESUME_KEY)" > $$results/5_4_eco_$$round.key; fi; \
+	  fi; \
 	  if [ $$round -ge $(ECO_ROUNDS) ] && [ ! -s $$results/5_4_eco_$$round.violations ] && \
 	    [ "$$(cat $$results/5_4_eco_$$round.open 2>/dev/null || echo 0)" = 0 ]; then break; fi; \
 	  if [ $$round -ge $(ECO_MAX_ROUNDS) ] && [ -s $$results/5_4_eco_$$round.violations ]; then \

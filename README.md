@@ -85,7 +85,7 @@ ASAP7 platform, Yosys with its built-in `read_slang`, OpenROAD, Verilator, KLayo
 
 | command | what it does |
 |---|---|
-| `make signoff` | the lane to GDS and its timing ECO, the lane's views from that database, the top to GDS and its timing ECO, the revisions' ECO stages, `signoff run` on each level and revision and the own checks (outside CI). A flow stage whose sources and start databases have the same content as at its last whole run is kept (checksums under `build/stamps`), so a stopped run goes on where it stopped |
+| `make signoff` | the lane to GDS and its timing ECO, the lane's views from that database, the top to GDS and its timing ECO, the revisions' ECO stages, `signoff run` on each level and revision and the own checks (outside CI). A flow stage whose layout sources and start databases have the same content as at its last whole run is kept (checksums under `build/stamps`), and an ECO stage keeps its rounds that ended with the same checksum, so a stopped run goes on at the round where it stopped |
 | `make test` | the CI run: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane through global placement with its floorplan and supply checks, the top's synthesis, and `signoff run --early` at both levels |
 | `make lane-finish`, `make top-finish` | a level to GDS, one database a stage under `build/` |
 | `make lane-eco`, `make top-eco` | the timing ECO stage on a level's routed database, in the variant `eco` |
@@ -112,7 +112,9 @@ buffers (`ECO_SETUP_REPAIR`), repairs slew on placement estimates of the wires (
 both nets of each violation again in place of the obstructions (`ECO_RELEASE_NEIGHBOURS`), which the base's timing
 ECO did not use. From a given round on (`ECO_HOLD_REGULAR_ROUND`) the other nets stay regular nets with their
 wires and lose only their guides for the route, at a thread count of their own (`ECO_REGULAR_THREADS`). In those rounds only shorts and metal spacing between two nets count, and a short moves cells only against a clock net, or where the round before the last also left a short within 2 um: then the new cells with a pin within 1 um of it go to the least crowded 2 um window within 4 um (`ECO_MOVE_REACH`), at least 2 um from every short, and the lane's eco1 stage may run ten rounds. The other markers are listed in reports of their own (`5_eco_route_old_N.rpt`, `_ndr_`, `_rules_`, `_blocked_`): those that name no net routed by the stage, which lie between the base's wires; metal spacing at a net under a non-default rule (the clock tree's double spacing) where the gap meets the layer's own spacing, which sign-off's routing check also holds to the kit's spacing; the router's other rules, which the signed-off base breaks 314 times; and markers against the route's own obstructions, which are taken away after it. A stage can start again at a later round from the database and record that the round before it
-left (`ECO_FIRST_ROUND`).
+left (`ECO_FIRST_ROUND`). Under `make signoff` each round that ends writes the stage's checksum of its sources and
+start database next to its results (`5_4_eco_N.key`, `ECO_RESUME_KEY`), and a stage started again with the same
+checksum keeps those rounds and goes on from the first one without it.
 
 ## Layout of the repository
 
