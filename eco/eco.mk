@@ -182,6 +182,10 @@ top-eco2: ECO_HOLD_REGULAR_ROUND = 1
 top-eco2: ECO_REGULAR_THREADS = 8
 # with held nets regular every iteration reads the held wires; the lane's eco1 gained nothing after its fifth
 top-eco2: ECO_ROUTE_ITERATIONS = 7
+# The second trial's first route stopped in its third iteration, about an hour in, on the SE pin of
+# the flop u_return_buffer/u_headers/gen_entry[4].entry[15] without an access point (runs/top_eco2.rst),
+# among the base's wires, which eco1 keeps.
+top-eco2: ECO_STUCK_NETS = scan_enable_region_173_net
 top-eco2: $(REVISION_ECO1_SIGNOFF)/report.json top-eco2-synth
 	$(call eco_stage,$(TOP_ECO2_FLOW),$(REVISION_TOP_WORK),chert_rf,$(REVISION_TOP_RESULTS)/eco1/6_final.odb,$(TOP_ECO_SDC),$(REVISION_ECO1_SIGNOFF)/parasitics,$<,$(TOP_ECO_LIBS))
 	test -s $(REVISION_TOP_RESULTS)/eco2/scan_chains.tsv

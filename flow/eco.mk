@@ -85,6 +85,10 @@ ECO_HOLD_REGULAR_ROUND ?=
 # empty: the flow's own
 ECO_REGULAR_THREADS ?=
 
+# nets whose pins an earlier run on the same database found without an access point (DRT-1231),
+# which in rounds with held nets regular lose their wiring before the first route
+ECO_STUCK_NETS ?=
+
 # Both repairs read the sign-off SDC of mode func. Its case analysis on scan_en leaves the hold
 # checks of the scan inputs in place, so it also covers the hold paths of mode shift, whose own SDC
 # would hide every flop behind a clock gate. The flow's SDC would add only hold repair on scan_en,
@@ -145,7 +149,7 @@ ECO_STAGE_ARGS = RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl ECO_ROOT=$(CURD
 	ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_PLACEMENT=$(ECO_PLACEMENT) ECO_ROUNDS=$(ECO_ROUNDS) \
 	ECO_PORT_SKEW=$(ECO_PORT_SKEW) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_SLEW_CORNER=$(ECO_CLOCK_SLEW_CORNER) \
 	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_RELEASE_NEIGHBOURS=$(ECO_RELEASE_NEIGHBOURS) ECO_SLEW_ESTIMATE=$(ECO_SLEW_ESTIMATE) \
-	ECO_HOLD_REGULAR_ROUND=$(ECO_HOLD_REGULAR_ROUND)
+	ECO_HOLD_REGULAR_ROUND=$(ECO_HOLD_REGULAR_ROUND) 'ECO_STUCK_NETS=$(ECO_STUCK_NETS)'
 
 # Arguments: flow, work folder, design, input database, SDC, SPEF folder (CORNER.spef),
 # sign-off report of the input database, and the Liberty of each corner with the level's own settings

@@ -1548,16 +1548,27 @@ if {$placement_changes} {
   # A pin that lost its access point (DRT-1231) can stop the router on a net that the repair
   # did not touch. Its wiring goes too, and the route runs again.
   # With held nets regular, such a net stops the router 20 minutes or more into its first
-  # iteration, so the nets that stopped an earlier route of this stage lose their wiring up front.
+  # iteration, so the nets that stopped an earlier route of this stage, and those that a level
+  # names (ECO_STUCK_NETS) from an earlier run on the same database, lose their wiring up front.
   set hold_regular [expr {[env_var_exists_and_non_empty ECO_HOLD_REGULAR_ROUND] && $round >= $::env(ECO_HOLD_REGULAR_ROUND)}]
   set stuck_file $::env(RESULTS_DIR)/5_4_eco_stuck.txt
-  if {$hold_regular && [file readable $stuck_file]} {
+  set names {}
+  if {[file readable $stuck_file]} {
     set file [open $stuck_file]
-    set names [lsort -unique [split [string trim [read $file]]]]
+    set names [split [string trim [read $file]]]
     close $file
-    foreach name $names {
+  }
+  if {[env_var_exists_and_non_empty ECO_STUCK_NETS]} {
+    lappend names {*}$::env(ECO_STUCK_NETS)
+  }
+  if {$hold_regular} {
+    foreach name [lsort -unique $names] {
       set net [$block findNet $name]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      if {$net eq "NULL"} {
+        utl::warn FLW 905 "no net $name in the database, of those without a pin access point before"
+        continue
+      }
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} {
         continue
       }
       odb::dbWire_destroy [$net getWire]
