@@ -8,5 +8,7 @@ read_db $::env(REVISION_START_ODB)
 foreach point [[ord::get_db_block] getAccessPoints] {
   odb::dbAccessPoint_destroy $point
 }
+# the top's timing ECO put the lanes on a library chert_lane_final already
+set ::env(LANE_ABSTRACT_LIBRARY) chert_lane_eco1
 source $::env(TOP_DIR)/lane_abstract.tcl
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -36,12 +36,21 @@ set laid_out [$db findMaster chert_lane]
 if {$laid_out eq "NULL"} {
   error "the top's database has no chert_lane master"
 }
-# A library takes its file's name, and the top's database already has one named chert_lane. The
-# copy stays out of the results folder, whose LEF files the GDS merge reads as well.
-set copy $::env(OBJECTS_DIR)/chert_lane_final.lef
+# A library takes its file's name, and the top's database already has one named chert_lane, and
+# after the top's timing ECO one named chert_lane_final as well: a revision's top names its own
+# (LANE_ABSTRACT_LIBRARY). The copy stays out of the results folder, whose LEF files the GDS merge
+# reads as well.
+set library chert_lane_final
+if {[info exists ::env(LANE_ABSTRACT_LIBRARY)]} {
+  set library $::env(LANE_ABSTRACT_LIBRARY)
+}
+if {[$db findLib $library] ne "NULL"} {
+  error "the top's database has a library $library already, which read_lef would not replace"
+}
+set copy $::env(OBJECTS_DIR)/$library.lef
 file copy -force $lane_lef $copy
 read_lef -library $copy
-set final_lib [$db findLib chert_lane_final]
+set final_lib [$db findLib $library]
 set final [expr {$final_lib eq "NULL" ? "NULL" : [$final_lib findMaster chert_lane]}]
 if {$final eq "NULL"} {
   error "$lane_lef has no chert_lane master"
