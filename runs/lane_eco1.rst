@@ -5,7 +5,9 @@ Revision eco1 of the lane: the newest-write merge select as an ECO on the lane's
 ``make lane-eco1`` into the variant ``eco1``. The stage ran three rounds with held nets as special nets, whose route
 does not converge, and from the fourth on with held nets as regular nets. Sign-off's checks on round 4's layout
 failed only its two shorts, and the stage now judges the router's markers as sign-off does in the signed-off
-base. After round 6 one short is left; setup at SS is +5.3 ps and hold at FF +6.7 ps. No eco1 database exists yet.
+base. Rounds 5 to 8 each left one to three shorts; round 9 left none, and the stage finished the eco1 database
+and GDS. On round 9's wires setup at SS is +5.0 ps and hold at FF +6.7 ps; 633 cells were added and none of the
+base's moved.
 
 Patch
 -----
@@ -340,9 +342,50 @@ Sign-off thus sees in round 8's layout the one short that the stage counts and n
 lists apart, among them the 6 against the route's obstructions. Its count of nets routed again (1,433) is larger
 than the stage's (1,386), since it counts every net whose wires differ from the start's.
 
-Round 9, which routes both nets of the new short again (it is not within 2 um of an earlier one, so no cell moves),
-started after round 8 and was stopped at its route's start, since it could not end before the session's runs had
-to end.
+Round 9
+-------
+
+Round 9 (``make lane-eco1-stage ECO_FIRST_ROUND=9``) started from round 8's database and routed both nets of the
+short (it is not within 2 um of an earlier one, so no cell moved) and ``net3529``: 3 nets, in 99 minutes (5,943 s)
+at 14 threads, beside the clean-clone run at the lowest priority. Timing before the route was round 8's, and the
+repairs found nothing to do. The router went 862, 815, 813, 810, 810, 810, 810, 810 over its eight iterations.
+
+The check of the routed nets found 810 markers: 440 between wires that no round routed and 370 at a net's
+non-default spacing and at least the layer's own, and none counted. So the round left no router violation, no
+negative slack and no pin over the slew limit, and the stage went on to its finish: the flow's final report and
+GDS (``6_final.odb``, ``6_final.gds`` of variant ``eco1``). Timing on round 9's extracted wires: setup at SS
++5.0 ps, TT +86.2 ps and FF +127.4 ps; hold +10.8, +12.4 and +6.7 ps; no pin over the slew limit. The stage's
+frozen-check figures: of 39,906 placed cells, 633 added, 45 resized, none of the base's moved (bound 688) and 117
+removed; 1,386 nets routed again.
+
+Sign-off of revision eco1
+-------------------------
+
+``signoff run signoff/chert_lane-eco1.toml -j 5 --record``, a whole run on the stage's final database (``6_final.odb``
+of variant ``eco1``, sha256 ``e148f495...``) and GDS, with the lane's eco1 hand-off views rebuilt and compared
+(``handoff/eco1``), from 07:16 to 07:38 (1,285 s)::
+
+    SIGNOFF PASS chert_lane-eco1: 30 passed; not applicable: antenna, levels, faults, record
+
+==============================  =========================================================================
+figure                          value
+==============================  =========================================================================
+setup, func, SS / TT / FF       +4.8 / +88.8 / +127.9 ps (worst at SS: ``rst_n`` to
+                                ``u_control/source_write[13]``)
+hold, func, SS / TT / FF        +10.7 / +14.7 / +6.7 ps
+setup, shift, SS / TT / FF      +5,604.8 / +5,688.8 / +5,727.9 ps
+hold, shift                     as in func
+IR drop                         VDD 0.58%, VSS 0.64% (limit 1%)
+frozen                          ports, pins, pin order, outline and clock tree unchanged; 633 cells added,
+                                45 resized, 117 removed, 0 moved (goal: at most 688); 1,433 nets routed again
+drc                             0 judged violations on 41 of 204 windows (17,937 markers in the 13 rules that
+                                stock blocks break too)
+power                           108.9 mW
+==============================  =========================================================================
+
+Setup at SS reads 0.3 ps under the stage's own reading on round 9's wires (+5.0 ps), within the stage's agreement
+of 2 ps. The DRC deck ran on 41 of the die's 204 windows that sign-off drew, so the other windows were not read by
+it; the routing and lvs checks read the whole layout.
 
 Function checks
 ---------------
@@ -354,13 +397,11 @@ surviving mutant reported.
 Open
 ----
 
-* One short is left after round 8. Next: round 9 from round 8's database (``make lane-eco1-stage
-  ECO_FIRST_ROUND=9``), then the stage's finish and GDS.
-* Sign-off's ``drc``, ``lvs``, ``routing`` and ``frozen`` have read the layouts of rounds 4 and 8 only (above), in
-  partial runs; no whole run has read an eco1 layout.
-* The clock tree's double spacing: 372 markers at round 8 where a new wire runs at the layer's minimum spacing
+* The stage's rounds ran the code of several commits, each round started again from the one before
+  (``ECO_FIRST_ROUND``), so a run of the committed stage from round 1 need not take the same path; the clean-clone
+  run (``runs/release.rst``) is that run.
+* The clock tree's double spacing: 370 markers at round 9 (372 at round 8) where a new wire runs at the layer's minimum spacing
   beside a clock wire. The kit's deck and sign-off's routing check hold clock nets to the kit's spacing, so they
   are not faults by sign-off's rules, but they are a weakness against the tree's own rule (more coupling on the
   clock than the tree was built for). Timing reads the extracted coupling as grounded capacitance; no crosstalk
   analysis ran.
-* The lane's eco1 views, the tops of eco1 and eco2 and their sign-off wait for this database.

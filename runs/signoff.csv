@@ -14,6 +14,21 @@ chert_lane,setup_slack_ns,0.008436
 chert_lane,synth_cells,29835
 chert_lane,timed_endpoints,34074
 chert_lane,wire_length_um,388846
+chert_lane-eco1,bench_cycles,2666
+chert_lane-eco1,bench_operand_bits_per_cycle,1536
+chert_lane-eco1,bench_operand_latency_cycles,9
+chert_lane-eco1,cell_area_um2,5556.42
+chert_lane-eco1,core_area_um2,17726.9
+chert_lane-eco1,die_area_um2,18317.1
+chert_lane-eco1,excepted_endpoints,0
+chert_lane-eco1,exceptions,1
+chert_lane-eco1,hold_slack_ns,0.006734
+chert_lane-eco1,period_ns,1
+chert_lane-eco1,power_mw,108.855
+chert_lane-eco1,setup_slack_ns,0.004752
+chert_lane-eco1,synth_cells,30303
+chert_lane-eco1,timed_endpoints,34074
+chert_lane-eco1,wire_length_um,397013
 chert_rf,bench_cycles,2666
 chert_rf,bench_operand_bits_per_cycle,1536
 chert_rf,bench_operand_latency_cycles,9
