@@ -26,6 +26,7 @@ run                         stage          WNS (ps)    TNS (ps)    hold (ps)    
 `top_r5`_                   sign-off       +31.0       0           +6.1          n/a       0      block 468.72 x 259.2
 `signoff_base`_             sign-off       +8.4        0           +6.0          n/a       0      lane and block
 `lane_eco1`_                sign-off       +4.8        0           +6.7          n/a       0      lane 112.32 x 163.08
+`top_eco1`_                 sign-off       +31.0       0           +6.1          n/a       0      block 468.72 x 259.2
 `release`_                  lane route     n/a         n/a         n/a           n/a       n/a    lane 112.32 x 163.08
 `top_eco2`_                 ECO trial      +31.0       0           +6.1          n/a       n/a    block 468.72 x 259.2
 ==========================  =============  ==========  ==========  ============  ========  =====  =====================
@@ -47,6 +48,7 @@ run                         stage          WNS (ps)    TNS (ps)    hold (ps)    
 .. _top_r5: top_r5.rst
 .. _signoff_base: signoff_base.rst
 .. _lane_eco1: lane_eco1.rst
+.. _top_eco1: top_eco1.rst
 .. _release: release.rst
 .. _top_eco2: top_eco2.rst
 

@@ -45,3 +45,19 @@ chert_rf,setup_slack_ns,0.030979
 chert_rf,synth_cells,13889
 chert_rf,timed_endpoints,27998
 chert_rf,wire_length_um,494131
+chert_rf-eco1,bench_cycles,2666
+chert_rf-eco1,bench_operand_bits_per_cycle,1536
+chert_rf-eco1,bench_operand_latency_cycles,9
+chert_rf-eco1,cell_area_um2,3471.75
+chert_rf-eco1,core_area_um2,120986
+chert_rf-eco1,die_area_um2,121492
+chert_rf-eco1,excepted_endpoints,4
+chert_rf-eco1,exceptions,3
+chert_rf-eco1,hold_slack_ns,0.006144
+chert_rf-eco1,max_delays_ns,1
+chert_rf-eco1,period_ns,1
+chert_rf-eco1,power_mw,487.603
+chert_rf-eco1,setup_slack_ns,0.030979
+chert_rf-eco1,synth_cells,13889
+chert_rf-eco1,timed_endpoints,27998
+chert_rf-eco1,wire_length_um,494131
