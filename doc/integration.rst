@@ -319,8 +319,42 @@ in two rules (Chert-RF specification, Revisions).
        eco1 database; the lanes are those of ``eco1``
 
 The counts of cells added, moved and resized and of nets routed again come from the frozen check of each revision's
-sign-off run, and go with the revision's figures (``handoff/figures.rst``). Neither ECO revision is signed off yet,
-so no revision's hand-off beyond ``base`` is built; the layout state of the ECOs is in the project's run records.
+sign-off run against the database of the revision before it, and go with the revision's figures
+(``handoff/figures.rst``). Moved counts the base's cells at a new place, against a bound of 2% of the level's
+placed cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 12 12 12 12 12
+
+   * - revision
+     - level
+     - added
+     - resized
+     - removed
+     - moved (bound)
+     - nets routed again
+     - sign-off run
+   * - ``eco1``
+     - ``chert_lane``
+     - 633
+     - 45
+     - 117
+     - 0 (688)
+     - 1,433
+     - ``lane_eco1``
+   * - ``eco1``
+     - ``chert_rf``
+     - 0
+     - 0
+     - 0
+     - 0 (482)
+     - 0
+     - ``top_eco1``
+
+In ``eco1`` the lane's 117 removed cells are the base's merge select, in whose place the patch put 596 cells; the
+other 37 added cells are the repair cells of the stage's later rounds. The top's layout is the base's. Revision ``eco2`` is
+not signed off yet, so its counts and its hand-off are not given here.
 
 Sequencer and sender obligations
 --------------------------------

@@ -36,17 +36,19 @@ byte for byte as `lane_r3`'s (netlist and DEF) and was stopped in the lane's tim
 reads `lane_r5`'s views throughout. The abstract is the same in all three, and sign-off times the top on
 `lane_r5`'s views.
 
-The revisions eco1 and eco2 are not signed off. The lane's eco1 stage ran three rounds on the lane's final base
-with every other net held as a special net, and from round 4 on holds them as regular nets with their wires
-(`runs/lane_eco1.rst`). Sign-off's `drc`, `lvs` and `routing` on round 4's layout failed only on two shorts at
-cells of the patch; its routing check holds the clock nets to the kit's spacing, not to the clock tree's double
-spacing. The stage therefore counts only shorts and metal spacing between two nets, and lists the router's other
-markers apart. Rounds 5 to 7 left shorts at one crowded spot beside the lane's clock root; round 8 moved the four
-new cells there to the least crowded spot nearby, which cleared it, and left one short at the cells' new place.
-After round 8 setup at SS is +5.1 ps, hold at FF +6.7 ps, no pin is over the slew limit, and 633 cells are added,
-45 resized and none of the base's moved. A weakness stays: 372 of round 8's markers are new wires at the layer's
-minimum spacing beside clock wires, where the tree's own rule asks for double. The tops of eco1 and eco2 wait for
-the eco1 lane; two trials of the eco2 stage on the base top placed its 44 cells (`runs/top_eco2.rst`).
+Revision eco1 is **signed off** at both levels: SIGNOFF PASS for `chert_lane-eco1` (30 checks) and `chert_rf-eco1`
+(31 checks, the levels check on `chert_lane-eco1` among them), each a whole run with the eco1 hand-off views
+compared (runs `lane_eco1`, `top_eco1`), and flat timing of both levels passes at every corner (setup +17.2 ps at
+SS, hold +5.0 ps at FF, `handoff/figures.rst`). The lane's eco1 stage ran nine rounds on the lane's final base,
+three with every other net held as a special net and six with them held as regular nets with their wires
+(`runs/lane_eco1.rst`); round 9 left no counted marker. On the eco1 lane setup at SS is +4.8 ps and hold at FF
++6.7 ps, and its frozen check counts 633 cells added, 45 resized, 117 removed and none of the base's moved (bound
+688), with 1,433 nets routed again. The eco1 top is the base top with the eco1 lane's abstract and views, and its
+frozen check counts no change. A weakness stays: 370 of round 9's markers are new wires at the layer's minimum
+spacing beside clock wires, where the tree's own rule asks for double; the kit's deck and sign-off hold clock nets
+to the kit's spacing, and no crosstalk analysis ran. The hand-off of eco1 is built (`make handoff-eco1`) and its
+manifest is in `handoff/eco1`. Revision eco2 is not signed off: its stage on the eco1 top is under way
+(`runs/top_eco2.rst`).
 
 ## Targets and results
 
@@ -70,6 +72,7 @@ the eco1 lane; two trials of the eco2 stage on the base top placed its 44 cells 
 | cells, lane | about 24,000 (estimate) | 29,835 synthesized (19,252 without buffers and inverters), 29,826 placed and 36,202 final without taps and fill | `lane_place`, `lane_r5` |
 | cells, top | about 12,000 of its own (estimate) | 13,889 synthesized (9,554 without buffers, inverters and ties), 18,526 placed and 24,182 final without taps and fill | `top_strip`, `top_r5` |
 
+The table gives revision base; the figures of eco1 beside base's, per level and corner, are in `handoff/figures.rst`.
 Figures name the record under `runs/` that made them. The SRAM views are typical-only abstracts, so every timing
 figure through an SRAM is an estimate. Both levels come out above the requirements' cell estimates mainly because
 the kit's flop has only an inverting output, so synthesis adds an inverter behind nearly every flop (Chert-RF
