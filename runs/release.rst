@@ -46,4 +46,27 @@ level's ECO and sign-off one to two hours), so it cannot end within one working 
 
 From commit 1b9a813 on, ``make signoff`` keeps a flow stage whose committed sources and start databases have the
 same content as at its last whole run (checksums under ``build/stamps``), so a stopped run goes on at the stage where
-it stopped; before, the phony ECO stages ran again at every start. No clean-clone run has used it yet.
+it stopped; before, the phony ECO stages ran again at every start. From commit 560d84e on, an ECO stage under
+``make signoff`` also keeps the rounds that ended with the stage's checksum, and the checksums read only the
+layout's sources, the route and view stages without the ECO stage's files. The lane's eco1 stage took nine rounds
+of up to two hours each, so without this a run that a stop ends would never pass it.
+
+Fourth run
+----------
+
+The clone was brought to commit 560d84e in place, and ``make signoff`` started at the lowest priority beside the
+lane's eco1 round 9; it was stopped a minute later and started again at 05:35 on commit 119bf01 (a change of the
+ECO stage). The kernel stopped its second round of the lane's timing ECO at 06:03, out of memory beside the eco1
+round's route (22 GB), at the check of routed nets, which on the lane's base takes 19 GB in one box. It started
+again at 08:35, after the top's eco1 sign-off.
+
+====================  ==================================================================================
+stage                 result
+====================  ==================================================================================
+lane base to GDS      kept: its sources are those of the third run's, and its stamp was written on the
+                      first start
+lane timing ECO       round 1 (26 cells slower by flavour, 6 nets routed) as in ``lane_r5``, kept by its
+                      checksum at the second start; round 2 (25 hold buffers, 46 nets routed) as in
+                      ``lane_r5``
+====================  ==================================================================================
+

@@ -1549,7 +1549,8 @@ if {$placement_changes} {
   # did not touch. Its wiring goes too, and the route runs again.
   # With held nets regular, such a net stops the router 20 minutes or more into its first
   # iteration, so the nets that stopped an earlier route of this stage, and those that a level
-  # names (ECO_STUCK_NETS) from an earlier run on the same database, lose their wiring up front.
+  # names (ECO_STUCK_NETS) from an earlier run on the same database, lose their wiring up front,
+  # when the round routes other nets: a route of those nets alone would take as long as any.
   set hold_regular [expr {[env_var_exists_and_non_empty ECO_HOLD_REGULAR_ROUND] && $round >= $::env(ECO_HOLD_REGULAR_ROUND)}]
   set stuck_file $::env(RESULTS_DIR)/5_4_eco_stuck.txt
   set names {}
@@ -1561,7 +1562,7 @@ if {$placement_changes} {
   if {[env_var_exists_and_non_empty ECO_STUCK_NETS]} {
     lappend names {*}$::env(ECO_STUCK_NETS)
   }
-  if {$hold_regular} {
+  if {$hold_regular && [llength $rewired]} {
     foreach name [lsort -unique $names] {
       set net [$block findNet $name]
       if {$net eq "NULL"} {
