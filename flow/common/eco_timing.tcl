@@ -1542,6 +1542,9 @@ if {$placement_changes} {
   if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
     set route_args $::env(DETAILED_ROUTE_ARGS)
   }
+  # a round that routes nothing must not judge the report of an earlier start of the same round,
+  # and leaves an empty one for the rounds after it
+  close [open $::env(REPORTS_DIR)/5_eco_route_drc_$round.rpt w]
   set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_eco_route_drc_$round.rpt \
     -output_maze $::env(RESULTS_DIR)/maze_eco.log] $route_args]
 
