@@ -155,6 +155,35 @@ chain is stitched. Revision eco2 adds one flop to one of the top's chains, which
 than in base and eco1 and flips its inversion, so test patterns are made from each revision's own netlist. The
 reset synchronizer is never the last flop of a chain.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - chains (``scan_out`` bits)
+     - base
+     - eco1
+     - eco2
+   * - top chain 0 (bit 0)
+     - 1,129, inverted
+     - 1,129, inverted
+     - 1,130 (``u_intake/status[5]`` after ``u_intake/status[0]``), true
+   * - top chains 1 and 2 (bits 1, 2)
+     - 1,129 each, inverted
+     - 1,129 each, inverted
+     - 1,129 each, inverted
+   * - top chain 3 (bit 3)
+     - 1,130, true
+     - 1,130, true
+     - 1,130, true
+   * - each lane chain (bits 19 to 4)
+     - 1,988, true
+     - 1,988, true
+     - 1,988, true
+
+The lengths of base and eco1 are those of the top's stitching table (``3_3_place_gp_chains.tsv``), which eco1
+keeps, and the lane's; those of eco2 are from the scan shift through the eco2 netlists (``make
+top-eco2-scan-shift``: 20 chains, 0 errors).
+
 Power
 -----
 
@@ -351,10 +380,18 @@ placed cells.
      - 0 (482)
      - 0
      - ``top_eco1``
+   * - ``eco2``
+     - ``chert_rf``
+     - 44
+     - 0
+     - 0
+     - 0 (482)
+     - 235
+     - ``top_eco2``
 
 In ``eco1`` the lane's 117 removed cells are the base's merge select, in whose place the patch put 596 cells; the
-other 37 added cells are the repair cells of the stage's later rounds. The top's layout is the base's. Revision ``eco2`` is
-not signed off yet, so its counts and its hand-off are not given here.
+other 37 added cells are the repair cells of the stage's later rounds. The top's layout in ``eco1`` is the base's.
+In ``eco2`` the 44 cells are the range compare and the flag's flop, and eco2's lanes are those of ``eco1``.
 
 Sequencer and sender obligations
 --------------------------------

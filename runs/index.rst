@@ -28,7 +28,7 @@ run                         stage          WNS (ps)    TNS (ps)    hold (ps)    
 `lane_eco1`_                sign-off       +4.8        0           +6.7          n/a       0      lane 112.32 x 163.08
 `top_eco1`_                 sign-off       +31.0       0           +6.1          n/a       0      block 468.72 x 259.2
 `release`_                  lane route     n/a         n/a         n/a           n/a       n/a    lane 112.32 x 163.08
-`top_eco2`_                 ECO trial      +31.0       0           +6.1          n/a       n/a    block 468.72 x 259.2
+`top_eco2`_                 sign-off       +31.0       0           +6.1          n/a       0      block 468.72 x 259.2
 ==========================  =============  ==========  ==========  ============  ========  =====  =====================
 
 .. _lane_place_scan_enable: lane_place_scan_enable.rst
@@ -59,8 +59,7 @@ DRC at the top ran as a sign-off run of its own: (1) 0 judged violations; (2) on
 before its last ECO round (``top_r4``). The routing check found 3 corner-spacing markers in ``lane_r4`` and 18 in ``top_r4``.
 ``lane_r5`` and ``top_r5`` are whole runs that pass every check, DRC included, and ``signoff_base`` passed them again
 with the hand-off views compared (the lane's figures in its row; the top's are those of ``top_r5``). The
-``lane_eco1`` row is the whole sign-off run of revision eco1 on the stage's database after its ninth round. The ``top_eco2`` row is the stage's timing on the base top before the
-trials' routes, which were stopped.
+``lane_eco1`` row is the whole sign-off run of revision eco1 on the stage's database after its ninth round. The ``top_eco1`` and ``top_eco2`` rows are the whole sign-off runs of revisions eco1 and eco2 of the top.
 
 Every sign-off row is a whole ``signoff run`` in both modes at every corner. ``top_final`` was first judged by
 ``--only timing`` and then by a whole run, whose misses its record lists. Flat timing of both levels, which the

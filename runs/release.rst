@@ -65,8 +65,13 @@ stage                 result
 ====================  ==================================================================================
 lane base to GDS      kept: its sources are those of the third run's, and its stamp was written on the
                       first start
-lane timing ECO       round 1 (26 cells slower by flavour, 6 nets routed) as in ``lane_r5``, kept by its
-                      checksum at the second start; round 2 (25 hold buffers, 46 nets routed) as in
-                      ``lane_r5``
+lane timing ECO       on commit 119bf01: round 1 (26 cells slower by flavour, 6 nets routed) as in
+                      ``lane_r5``, kept by its checksum at the second start; round 2 (25 hold buffers, 46
+                      nets routed) as in ``lane_r5``. The run was then stopped and the clone brought to
+                      commit aa2ebec (changes of the ECO stage), and started again at 09:37: the base's
+                      stamp kept it, and the timing ECO ran its three rounds anew (their checksum had
+                      changed). Its ``6_final.v``, ``6_final.def`` and ``6_final.odb`` equal ``lane_r5``'s
+                      byte for byte
+lane views, top       under way at 10:35, at the top's base flow
 ====================  ==================================================================================
 

@@ -61,3 +61,19 @@ chert_rf-eco1,setup_slack_ns,0.030979
 chert_rf-eco1,synth_cells,13889
 chert_rf-eco1,timed_endpoints,27998
 chert_rf-eco1,wire_length_um,494131
+chert_rf-eco2,bench_cycles,2666
+chert_rf-eco2,bench_operand_bits_per_cycle,1536
+chert_rf-eco2,bench_operand_latency_cycles,9
+chert_rf-eco2,cell_area_um2,3477.2
+chert_rf-eco2,core_area_um2,120986
+chert_rf-eco2,die_area_um2,121492
+chert_rf-eco2,excepted_endpoints,4
+chert_rf-eco2,exceptions,3
+chert_rf-eco2,hold_slack_ns,0.006144
+chert_rf-eco2,max_delays_ns,1
+chert_rf-eco2,period_ns,1
+chert_rf-eco2,power_mw,487.622
+chert_rf-eco2,setup_slack_ns,0.030975
+chert_rf-eco2,synth_cells,13961
+chert_rf-eco2,timed_endpoints,28002
+chert_rf-eco2,wire_length_um,496438

@@ -47,8 +47,13 @@ three with every other net held as a special net and six with them held as regul
 frozen check counts no change. A weakness stays: 370 of round 9's markers are new wires at the layer's minimum
 spacing beside clock wires, where the tree's own rule asks for double; the kit's deck and sign-off hold clock nets
 to the kit's spacing, and no crosstalk analysis ran. The hand-off of eco1 is built (`make handoff-eco1`) and its
-manifest is in `handoff/eco1`. Revision eco2 is not signed off: its stage on the eco1 top is under way
-(`runs/top_eco2.rst`).
+manifest is in `handoff/eco1`.
+
+Revision eco2 is **signed off**: SIGNOFF PASS for `chert_rf-eco2` (31 checks, levels on `chert_lane-eco1`), a whole
+run with the eco2 hand-off views compared (run `top_eco2`). Its stage ran on the eco1 top: 44 cells added (the
+range compare and the flag's flop on the ungated leaf of the STATUS flops, after `u_intake/status[0]` in top chain
+0), none of the base's moved (bound 482), 235 nets routed again by sign-off's count; setup at SS +31.0 ps, hold at
+FF +6.1 ps, IR drop 1.92%. Every chain shifts through the eco2 netlists with top chain 0 one flop longer (1,130).
 
 ## Targets and results
 
