@@ -54,6 +54,10 @@ run with the eco2 hand-off views compared (run `top_eco2`). Its stage ran on the
 range compare and the flag's flop on the ungated leaf of the STATUS flops, after `u_intake/status[0]` in top chain
 0), none of the base's moved (bound 482), 235 nets routed again by sign-off's count; setup at SS +31.0 ps, hold at
 FF +6.1 ps, IR drop 1.92%. Every chain shifts through the eco2 netlists with top chain 0 one flop longer (1,130).
+Flat timing of the eco2 block passes at every corner (setup +17.2 ps at SS, hold +5.1 ps at FF), and its hand-off
+is built (`make handoff-eco2`) with its manifest in `handoff/eco2`. Every level of every revision is thus signed
+off; release 1.0, a `make signoff` from a clean clone through all three revisions, has not yet run to its end
+(`runs/release.rst`).
 
 ## Targets and results
 
@@ -77,7 +81,7 @@ FF +6.1 ps, IR drop 1.92%. Every chain shifts through the eco2 netlists with top
 | cells, lane | about 24,000 (estimate) | 29,835 synthesized (19,252 without buffers and inverters), 29,826 placed and 36,202 final without taps and fill | `lane_place`, `lane_r5` |
 | cells, top | about 12,000 of its own (estimate) | 13,889 synthesized (9,554 without buffers, inverters and ties), 18,526 placed and 24,182 final without taps and fill | `top_strip`, `top_r5` |
 
-The table gives revision base; the figures of eco1 beside base's, per level and corner, are in `handoff/figures.rst`.
+The table gives revision base; the figures of eco1 and eco2 beside base's, per level and corner, are in `handoff/figures.rst`.
 Figures name the record under `runs/` that made them. The SRAM views are typical-only abstracts, so every timing
 figure through an SRAM is an estimate. Both levels come out above the requirements' cell estimates mainly because
 the kit's flop has only an inverting output, so synthesis adds an inverter behind nearly every flop (Chert-RF
