@@ -30,8 +30,9 @@ every corner, scan shift through every chain, utilization, channels, the SLVT sh
 `signoff/pending` is empty. The hand-off of the base revision is built (`make handoff-base`) and its manifest is in
 `handoff/base`.
 
-`make signoff` has not run to its end from a clean checkout. A run from a clean clone rebuilt the lane's base
-byte for byte as `lane_r3`'s (netlist and DEF) and was stopped in the lane's timing ECO (`runs/release.rst`). The top's base
+`make signoff` has not run to its end from a clean checkout. Runs from a clean clone rebuilt the lane's base
+byte for byte as `lane_r3`'s (netlist and DEF) and its timing ECO as `lane_r5`'s (netlist, DEF and database), and
+the latest was in the top's base flow when the day's runs ended (`runs/release.rst`). The top's base
 (`top_r3`) was laid out against the views of `lane_r3`, and its ECO ran on those of `lane_r4`, while a clean run
 reads `lane_r5`'s views throughout. The abstract is the same in all three, and sign-off times the top on
 `lane_r5`'s views.
