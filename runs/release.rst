@@ -72,7 +72,7 @@ lane timing ECO       on commit 119bf01: round 1 (26 cells slower by flavour, 6 
                       stamp kept it, and the timing ECO ran its three rounds anew (their checksum had
                       changed). Its ``6_final.v``, ``6_final.def`` and ``6_final.odb`` equal ``lane_r5``'s
                       byte for byte
-lane views, top       the lane's views written; the top's base flow under way at 11:05, stopped there
-                      with the day's runs
+lane views, top       the lane's views written; the top's base flow at its detailed route at 11:07,
+                      stopped there with the day's runs
 ====================  ==================================================================================
 

@@ -32,7 +32,7 @@ every corner, scan shift through every chain, utilization, channels, the SLVT sh
 
 `make signoff` has not run to its end from a clean checkout. Runs from a clean clone rebuilt the lane's base
 byte for byte as `lane_r3`'s (netlist and DEF) and its timing ECO as `lane_r5`'s (netlist, DEF and database), and
-the latest was in the top's base flow when the day's runs ended (`runs/release.rst`). The top's base
+the latest was at the top's base detailed route when the day's runs ended (`runs/release.rst`). The top's base
 (`top_r3`) was laid out against the views of `lane_r3`, and its ECO ran on those of `lane_r4`, while a clean run
 reads `lane_r5`'s views throughout. The abstract is the same in all three, and sign-off times the top on
 `lane_r5`'s views.
