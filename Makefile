@@ -94,15 +94,31 @@ endef
 LANE_VIEW_STAMP_FILES = $(addprefix $(LANE_VIEWS_DIR)/,$(LANE_VIEW_FILES))
 LANE_ECO1_VIEW_FILES = $(addprefix build/chert_lane_views_eco1/,$(LANE_VIEW_FILES))
 
+# The top's base and timing ECO and the lane's revision eco1 start from the lane's final database
+# alone and write to folders of their own, so the two run side by side: eco1's stage in the
+# background, its output in build/logs/signoff-flow-lane-eco1.log, and the tops of eco1 and eco2
+# after both. Each keeps its own fixed thread count, so its results are those of a run alone.
 signoff-flow:
 	$(call stage_once,lane-finish,,$(LANE_FINAL_DIR)/base/6_final.gds)
 	$(call stage_once,lane-eco,$(LANE_FINAL_DIR)/base/6_final.odb,$(LANE_FINAL_DIR)/eco/6_final.gds)
 	$(call stage_once,lane-views,$(LANE_FINAL_DIR)/eco/6_final.odb $(LANE_FINAL_DIR)/eco/6_final.spef,$(LANE_VIEWS_DIR)/chert_lane_fast.lib)
-	$(call stage_once,top-finish,$(LANE_VIEW_STAMP_FILES) $(LANE_FINAL_DIR)/eco/6_final.gds,$(TOP_FINAL_DIR)/base/6_final.gds)
-	$(call stage_once,top-eco,$(TOP_FINAL_DIR)/base/6_final.odb $(LANE_VIEW_STAMP_FILES) $(LANE_FINAL_DIR)/eco/6_final.gds,$(TOP_FINAL_DIR)/eco/6_final.gds)
-	$(call stage_once,lane-eco1,$(LANE_FINAL_DIR)/eco/6_final.odb,build/chert_lane_views_eco1/chert_lane_fast.lib)
+	@mkdir -p build/logs; \
+	$(MAKE) --no-print-directory signoff-flow-lane-eco1 > build/logs/signoff-flow-lane-eco1.log 2>&1 & eco1=$$!; \
+	$(MAKE) --no-print-directory signoff-flow-top-base; top=$$?; \
+	wait $$eco1; eco1=$$?; \
+	echo "signoff-flow: top base and timing ECO ended with $$top, lane eco1 with $$eco1 (build/logs/signoff-flow-lane-eco1.log)"; \
+	[ $$top = 0 ] && [ $$eco1 = 0 ]
 	$(call stage_once,top-eco1,$(TOP_FINAL_DIR)/eco/6_final.odb $(LANE_ECO1_VIEW_FILES) $(LANE_FINAL_DIR)/eco1/6_final.gds,$(TOP_FINAL_DIR)/eco1/6_final.gds)
 	$(call stage_once,top-eco2,$(TOP_FINAL_DIR)/eco1/6_final.odb,$(TOP_FINAL_DIR)/eco2/6_final.gds)
+
+.PHONY: signoff-flow-top-base signoff-flow-lane-eco1
+
+signoff-flow-top-base:
+	$(call stage_once,top-finish,$(LANE_VIEW_STAMP_FILES) $(LANE_FINAL_DIR)/eco/6_final.gds,$(TOP_FINAL_DIR)/base/6_final.gds)
+	$(call stage_once,top-eco,$(TOP_FINAL_DIR)/base/6_final.odb $(LANE_VIEW_STAMP_FILES) $(LANE_FINAL_DIR)/eco/6_final.gds,$(TOP_FINAL_DIR)/eco/6_final.gds)
+
+signoff-flow-lane-eco1:
+	$(call stage_once,lane-eco1,$(LANE_FINAL_DIR)/eco/6_final.odb,build/chert_lane_views_eco1/chert_lane_fast.lib)
 
 signoff-runs:
 	status=0; \
