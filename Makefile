@@ -73,6 +73,8 @@ signoff: signoff-flow
 # rounds that ended in a run with the same checksum (ECO_RESUME_KEY). The sources are those of the
 # layout: the design descriptions and the scripts of checks, hand-off and figures are left out, and
 # the stages that route a level or write the lane's views leave out the ECO stage's own files too.
+# A lane's GDS carries the date on which it was written, so a top stage counts the lane's final
+# database, from which the GDS is made, in its place.
 # Arguments: stage, the files that it starts from, and the file that it leaves last.
 STAGE_STAMPS = build/stamps
 STAGE_SOURCES_ALL = $(shell git ls-files rtl flow constraints eco scripts/*.mk scripts/eco_patch.py scripts/check_floorplan.py 2>/dev/null)
@@ -108,14 +110,14 @@ signoff-flow:
 	wait $$eco1; eco1=$$?; \
 	echo "signoff-flow: top base and timing ECO ended with $$top, lane eco1 with $$eco1 (build/logs/signoff-flow-lane-eco1.log)"; \
 	[ $$top = 0 ] && [ $$eco1 = 0 ]
-	$(call stage_once,top-eco1,$(TOP_FINAL_DIR)/eco/6_final.odb $(LANE_ECO1_VIEW_FILES) $(LANE_FINAL_DIR)/eco1/6_final.gds,$(TOP_FINAL_DIR)/eco1/6_final.gds)
+	$(call stage_once,top-eco1,$(TOP_FINAL_DIR)/eco/6_final.odb $(LANE_ECO1_VIEW_FILES) $(LANE_FINAL_DIR)/eco1/6_final.odb,$(TOP_FINAL_DIR)/eco1/6_final.gds)
 	$(call stage_once,top-eco2,$(TOP_FINAL_DIR)/eco1/6_final.odb,$(TOP_FINAL_DIR)/eco2/6_final.gds)
 
 .PHONY: signoff-flow-top-base signoff-flow-lane-eco1
 
 signoff-flow-top-base:
-	$(call stage_once,top-finish,$(LANE_VIEW_STAMP_FILES) $(LANE_FINAL_DIR)/eco/6_final.gds,$(TOP_FINAL_DIR)/base/6_final.gds)
-	$(call stage_once,top-eco,$(TOP_FINAL_DIR)/base/6_final.odb $(LANE_VIEW_STAMP_FILES) $(LANE_FINAL_DIR)/eco/6_final.gds,$(TOP_FINAL_DIR)/eco/6_final.gds)
+	$(call stage_once,top-finish,$(LANE_VIEW_STAMP_FILES) $(LANE_FINAL_DIR)/eco/6_final.odb,$(TOP_FINAL_DIR)/base/6_final.gds)
+	$(call stage_once,top-eco,$(TOP_FINAL_DIR)/base/6_final.odb $(LANE_VIEW_STAMP_FILES) $(LANE_FINAL_DIR)/eco/6_final.odb,$(TOP_FINAL_DIR)/eco/6_final.gds)
 
 signoff-flow-lane-eco1:
 	$(call stage_once,lane-eco1,$(LANE_FINAL_DIR)/eco/6_final.odb,build/chert_lane_views_eco1/chert_lane_fast.lib)

@@ -211,5 +211,13 @@ endef
 lane-eco: $(LANE_ECO_SIGNOFF)/report.json
 	$(call eco_stage,$(LANE_ECO_FLOW),$(LANE_ECO_WORK),chert_lane,$(LANE_ECO_INPUT),$(LANE_ECO_SDC),$(LANE_ECO_SPEF),$<,$(LANE_ECO_LIBS))
 
+# The base's slew buffers in the operand strip, between the lanes, met the strip's held M2 wires at
+# their pins: in the release run's top ECO (on a top laid out against the lane_r5 views) a step of
+# 20 sites along the row took the same two shorts with it in rounds 2 to 5. From round 2 on, the held
+# nets stay regular, so that the router can move the wire in the way, and both nets of a violation
+# are routed again, as in revision eco2's stage on the same strip. Round 1 is as before.
+top-eco: ECO_RELEASE_NEIGHBOURS = 1
+top-eco: ECO_HOLD_REGULAR_ROUND = 2
+top-eco: ECO_REGULAR_THREADS = 8
 top-eco: $(TOP_ECO_SIGNOFF)/report.json
 	$(call eco_stage,$(TOP_ECO_FLOW),$(TOP_ECO_WORK),chert_rf,$(TOP_ECO_INPUT),$(TOP_ECO_SDC),$(TOP_ECO_SPEF),$<,$(TOP_ECO_LIBS))

@@ -55,16 +55,23 @@ $(1)/chert_lane_fast.lib: $(2) $(3) flow/chert_rf/lane_views.tcl flow/chert_rf/l
 	$$(call lane_view,fast,BC,$(1),$(2),$(3))
 endef
 
+# A view is written to a folder of its own and takes the place of the old one only where its content
+# differs, so that a lane stage run again to the same result keeps the views' dates, and the top's
+# flow, whose steps go by the dates of the lane's views, does not start again from synthesis.
 define lane_view
-	rm -f $@
+	rm -rf $(3)/written/$(notdir $@)
+	mkdir -p $(3)/written
 	$(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/chert_lane/config.mk \
 	  WORK_HOME=$(CURDIR)/$(3)/work CORNER=$(2) NUM_CORES=1 run \
 	  RUN_SCRIPT=$(CURDIR)/flow/chert_rf/lane_views.tcl RUN_LOG_NAME_STEM=lane_view_$(1) \
-	  LANE_VIEW=$(1) LANE_VIEWS_DIR=$(CURDIR)/$(3) LANE_ODB=$(CURDIR)/$(4) \
+	  LANE_VIEW=$(1) LANE_VIEWS_DIR=$(CURDIR)/$(3)/written LANE_ODB=$(CURDIR)/$(4) \
 	  LANE_VIEWS_SDC=$(CURDIR)/flow/chert_rf/lane_views.sdc LANE_SPEF=$(if $(5),$(CURDIR)/$(5)) \
 	  LANE_PIN_MAX_TRANSITION=$(LANE_PIN_MAX_TRANSITION) \
 	  LANE_CLOCK_BUILT=$(if $(filter 4_% 5_% 6_%,$(notdir $(4))),1,0)
-	test -s $@
+	test -s $(3)/written/$(notdir $@)
+	if cmp -s $(3)/written/$(notdir $@) $@; then \
+	  rm $(3)/written/$(notdir $@); echo "$@: written again with the same content, its date kept"; \
+	else mv $(3)/written/$(notdir $@) $@; fi
 endef
 
 $(eval $(call lane_view_rules,$(LANE_IMPL_VIEWS),$(LANE_IMPL_SOURCE),$(LANE_IMPL_SPEF)))
