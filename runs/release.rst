@@ -76,3 +76,36 @@ lane views, top       the lane's views written; the top's base flow at its detai
                       stopped there with the day's runs
 ====================  ==================================================================================
 
+
+Fifth start
+-----------
+
+On 12-27 the clone was brought to commit b053225 (records only since aa2ebec) and ``make signoff`` started at 11:44
+at normal priority, the machine being otherwise idle. At 11:47 it was started again on commit 9e0303c, under
+which the top's base and timing ECO run beside the lane's eco1 stage (each at its own fixed thread count, eco1's
+output in ``build/logs/signoff-flow-lane-eco1.log``). The stamps kept the lane's base, timing ECO and views.
+
+====================  ==================================================================================
+stage                 result
+====================  ==================================================================================
+top base to GDS       detailed route from its start, 2 h 25 min at 4 threads (14.1 GB): the router's counts
+                      (5,912, 582, 254, 7 and 0) equal the third run's. Stamped at about 14:20
+top timing ECO        round 1: 31 cells faster and 16 slower by flavour, 12 nets routed, 12 router
+                      violations. Rounds 2 to 6 left 4, 5, 4, 6 and 4 violations, all M2 shorts in the
+                      operand strip between lanes 2 and 3 (y = 168.93 um): two slew buffers that round 1
+                      had put there (``wire14329`` and ``wire14332``, BUFx2 on nets into lane 3) were
+                      stepped 20 sites along the row each round, and the shorts with them, against
+                      the strip's held M2 wires. Stopped in round 7 at 15:30
+lane eco1 stage       rounds 1 to 3 at 8 threads with held nets special: 718, 483 and 355 nets routed,
+                      393, 277 and 297 router violations, 31, 41 and 37 minutes; round 4, the first
+                      with held nets regular (14 threads, 22 GB), was stopped with the run at 15:30
+====================  ==================================================================================
+
+Commit ecc33fa changed the top's timing ECO: from round 2 on, its held nets stay regular and both nets of a
+violation are routed again, as in revision eco2's stage on the same strip; round 1 is unchanged. The same commit
+writes each lane view to a folder of its own and keeps the old file, with its date, where the content is the same,
+and the top stages count the lane's final database in place of its GDS, which carries the date it was written: the
+top's flow goes by the dates of the lane's views, and in the fourth start a lane ECO run again to the same database
+had sent the top back to synthesis. Since the ECO stage's files changed, the lane's timing ECO and eco1 stage start
+again from round 1 (the stamps keep no round made under other stage code). ``make signoff`` started again on
+ecc33fa at 15:30.

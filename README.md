@@ -32,10 +32,13 @@ every corner, scan shift through every chain, utilization, channels, the SLVT sh
 
 `make signoff` has not run to its end from a clean checkout. Runs from a clean clone rebuilt the lane's base
 byte for byte as `lane_r3`'s (netlist and DEF) and its timing ECO as `lane_r5`'s (netlist, DEF and database), and
-the latest was at the top's base detailed route when the day's runs ended (`runs/release.rst`). The top's base
-(`top_r3`) was laid out against the views of `lane_r3`, and its ECO ran on those of `lane_r4`, while a clean run
-reads `lane_r5`'s views throughout. The abstract is the same in all three, and sign-off times the top on
-`lane_r5`'s views.
+the top's base to GDS with the same router counts in two runs (`runs/release.rst`). The top's base (`top_r3`) was
+laid out against the views of `lane_r3`, and its ECO ran on those of `lane_r4`, while a clean run reads `lane_r5`'s
+views throughout, so the clean run's top differs from `top_r5`. On that top the timing ECO's stage, as it made
+`top_r5`, had not converged by round 6: rounds 2 to 6 carried the same M2 shorts along a row of the operand strip. Since
+commit ecc33fa the top's timing ECO routes among regular held nets from round 2 on, as eco2's stage does, so `make`
+no longer rebuilds `top_r5`'s rounds 2 to 4; the base revision that release 1.0 signs off is the clean run's. That
+run was going on when the day's runs ended.
 
 Revision eco1 is **signed off** at both levels: SIGNOFF PASS for `chert_lane-eco1` (30 checks) and `chert_rf-eco1`
 (31 checks, the levels check on `chert_lane-eco1` among them), each a whole run with the eco1 hand-off views
@@ -122,8 +125,8 @@ another, up to eight (`ECO_MAX_ROUNDS`). There an ECO cell at a violation moves 
 on its route, and the route runs with an obstruction on every marker of the earlier rounds. A router violation left
 after the last round stops the stage. For the revisions' functional ECOs the stage also repairs setup by sizes and
 buffers (`ECO_SETUP_REPAIR`), repairs slew on placement estimates of the wires (`ECO_SLEW_ESTIMATE`), and routes
-both nets of each violation again in place of the obstructions (`ECO_RELEASE_NEIGHBOURS`), which the base's timing
-ECO did not use. From a given round on (`ECO_HOLD_REGULAR_ROUND`) the other nets stay regular nets with their
+both nets of each violation again in place of the obstructions (`ECO_RELEASE_NEIGHBOURS`), which the lane's
+timing ECO does not use, and which the top's uses from commit ecc33fa on (with regular held nets from round 2). From a given round on (`ECO_HOLD_REGULAR_ROUND`) the other nets stay regular nets with their
 wires and lose only their guides for the route, at a thread count of their own (`ECO_REGULAR_THREADS`). In those rounds only shorts and metal spacing between two nets count, and a short moves cells only against a clock net, or where the round before the last also left a short within 2 um: then the new cells with a pin within 1 um of it go to the least crowded 2 um window within 4 um (`ECO_MOVE_REACH`), at least 2 um from every short, and the lane's eco1 stage may run ten rounds. The other markers are listed in reports of their own (`5_eco_route_old_N.rpt`, `_ndr_`, `_rules_`, `_blocked_`): those that name no net routed by the stage, which lie between the base's wires; metal spacing at a net under a non-default rule (the clock tree's double spacing) where the gap meets the layer's own spacing, which sign-off's routing check also holds to the kit's spacing; the router's other rules, which the signed-off base breaks 314 times; and markers against the route's own obstructions, which are taken away after it. A stage can start again at a later round from the database and record that the round before it
 left (`ECO_FIRST_ROUND`). Under `make signoff` each round that ends writes the stage's checksum of its sources and
 start database next to its results (`5_4_eco_N.key`, `ECO_RESUME_KEY`), and a stage started again with the same
