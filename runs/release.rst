@@ -109,3 +109,24 @@ top's flow goes by the dates of the lane's views, and in the fourth start a lane
 had sent the top back to synthesis. Since the ECO stage's files changed, the lane's timing ECO and eco1 stage start
 again from round 1 (the stamps keep no round made under other stage code). ``make signoff`` started again on
 ecc33fa at 15:30.
+
+====================  ==================================================================================
+stage                 result (start on ecc33fa at 15:30)
+====================  ==================================================================================
+lane base             kept: its recipe ran again (the flow's files changed) and the flow found every step
+                      up to date
+lane timing ECO       three rounds anew (26 cells slower by flavour, 25 hold buffers, 9 nets routed),
+                      16:15. ``6_final.v``, ``6_final.def`` and ``6_final.odb`` equal ``lane_r5``'s byte
+                      for byte once more
+lane views            written again, each equal to the old one, which kept its date
+top base              kept: the flow found synthesis to route up to date and merged the GDS again
+top timing ECO        round 1 as in the start before (31 faster, 16 slower, 12 nets, 12 router
+                      violations, 796 s); round 2, the first with held nets regular (8 threads, 17 GB),
+                      routing 31 nets at 17:09
+lane eco1 stage       round 1 as in the start before (718 nets, 393 router violations, 1,934 s); round 2
+                      under way at 17:09
+====================  ==================================================================================
+
+Still to run: the rest of the top's timing ECO, the lane's eco1 stage from round 2 (rounds 1 to 9 took 31 to 99
+minutes each in the build), the tops of eco1 and eco2, the five sign-off runs, the own checks and the hand-off. The
+runs end with the day's stop; the stamps and round checksums keep what has finished.
