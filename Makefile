@@ -56,14 +56,41 @@ test: ci
 
 # Sign-off from a clean checkout: the lane to GDS and its timing ECO, the lane's views from that
 # database, the top to GDS and its timing ECO, then revision eco1 of the lane (synthesis, ECO stage
-# and views) and the tops of eco1 and eco2. After the flow, the hand-off views that sign-off
-# compares, the command on each level and revision (each lane before its tops, since a top's levels
-# check reads the lane's run), the own checks, the eco2 scan shift and the hand-off with flat timing
-# of each revision. Every step runs, and the target fails if any failed.
+# and views) and the tops of eco1 and eco2. Each revision's hand-off views that sign-off compares and
+# the command on each of its levels (the lane before its top, since a top's levels check reads the
+# lane's run) start as soon as that revision's databases stand, beside the flow stages still running,
+# then the own checks, the eco2 scan shift and the hand-off with flat timing of each revision. A flow
+# stage that fails stops what starts from it; every other step runs, and the target fails if any
+# failed.
 SIGNOFF_CONFIGS = chert_lane chert_rf chert_lane-eco1 chert_rf-eco1 chert_rf-eco2
+SIGNOFF_CONFIGS_base = chert_lane chert_rf
+SIGNOFF_CONFIGS_eco1 = chert_lane-eco1 chert_rf-eco1
+SIGNOFF_CONFIGS_eco2 = chert_rf-eco2
+# cores of a sign-off run beside the lane's eco1 stage, which routes at 14 threads from its fourth round
+SIGNOFF_BESIDE_CORES ?= 2
 
-signoff: signoff-flow
-	$(MAKE) signoff-runs
+signoff:
+	$(MAKE) --no-print-directory signoff-flow-lane
+	@mkdir -p build/logs; status=0; top=0; eco1=0; \
+	$(MAKE) --no-print-directory signoff-flow-lane-eco1 > build/logs/signoff-flow-lane-eco1.log 2>&1 & eco1_job=$$!; \
+	if $(MAKE) --no-print-directory signoff-flow-top-base; then \
+	  $(MAKE) --no-print-directory signoff-revision-base SIGNOFF_CORES=$(SIGNOFF_BESIDE_CORES) || status=1; \
+	else top=1; status=1; fi; \
+	wait $$eco1_job || { eco1=1; status=1; }; \
+	echo "signoff: top base and timing ECO ended with $$top, lane eco1 with $$eco1 (build/logs/signoff-flow-lane-eco1.log)"; \
+	if [ $$top = 0 ] && [ $$eco1 = 0 ] && $(MAKE) --no-print-directory signoff-flow-top-eco1; then \
+	  $(MAKE) --no-print-directory signoff-revision-eco1 > build/logs/signoff-revision-eco1.log 2>&1 & runs_job=$$!; \
+	  eco2=0; $(MAKE) --no-print-directory signoff-flow-top-eco2 || { eco2=1; status=1; }; \
+	  wait $$runs_job || status=1; \
+	  echo "signoff: revision eco1's sign-off runs are in build/logs/signoff-revision-eco1.log"; \
+	  if [ $$eco2 = 0 ]; then \
+	    $(MAKE) --no-print-directory signoff-revision-eco2 || status=1; \
+	    $(MAKE) -k own-checks || status=1; \
+	    $(MAKE) top-eco2-scan-shift || status=1; \
+	    $(MAKE) handoff || status=1; \
+	  fi; \
+	else status=1; fi; \
+	echo "signoff: ended with $$status"; exit $$status
 
 # A stage of the flow runs again only when the content of its inputs has changed since it last ran
 # to its end: the committed sources of the layout and the databases that it starts from, whose
@@ -100,20 +127,13 @@ LANE_ECO1_VIEW_FILES = $(addprefix build/chert_lane_views_eco1/,$(LANE_VIEW_FILE
 # alone and write to folders of their own, so the two run side by side: eco1's stage in the
 # background, its output in build/logs/signoff-flow-lane-eco1.log, and the tops of eco1 and eco2
 # after both. Each keeps its own fixed thread count, so its results are those of a run alone.
-signoff-flow:
+.PHONY: signoff-flow-lane signoff-flow-top-base signoff-flow-lane-eco1 signoff-flow-top-eco1 signoff-flow-top-eco2 \
+  $(addprefix signoff-revision-,$(HANDOFF_REVISIONS))
+
+signoff-flow-lane:
 	$(call stage_once,lane-finish,,$(LANE_FINAL_DIR)/base/6_final.gds)
 	$(call stage_once,lane-eco,$(LANE_FINAL_DIR)/base/6_final.odb,$(LANE_FINAL_DIR)/eco/6_final.gds)
 	$(call stage_once,lane-views,$(LANE_FINAL_DIR)/eco/6_final.odb $(LANE_FINAL_DIR)/eco/6_final.spef,$(LANE_VIEWS_DIR)/chert_lane_fast.lib)
-	@mkdir -p build/logs; \
-	$(MAKE) --no-print-directory signoff-flow-lane-eco1 > build/logs/signoff-flow-lane-eco1.log 2>&1 & eco1=$$!; \
-	$(MAKE) --no-print-directory signoff-flow-top-base; top=$$?; \
-	wait $$eco1; eco1=$$?; \
-	echo "signoff-flow: top base and timing ECO ended with $$top, lane eco1 with $$eco1 (build/logs/signoff-flow-lane-eco1.log)"; \
-	[ $$top = 0 ] && [ $$eco1 = 0 ]
-	$(call stage_once,top-eco1,$(TOP_FINAL_DIR)/eco/6_final.odb $(LANE_ECO1_VIEW_FILES) $(LANE_FINAL_DIR)/eco1/6_final.odb,$(TOP_FINAL_DIR)/eco1/6_final.gds)
-	$(call stage_once,top-eco2,$(TOP_FINAL_DIR)/eco1/6_final.odb,$(TOP_FINAL_DIR)/eco2/6_final.gds)
-
-.PHONY: signoff-flow-top-base signoff-flow-lane-eco1
 
 signoff-flow-top-base:
 	$(call stage_once,top-finish,$(LANE_VIEW_STAMP_FILES) $(LANE_FINAL_DIR)/eco/6_final.odb,$(TOP_FINAL_DIR)/base/6_final.gds)
@@ -122,6 +142,34 @@ signoff-flow-top-base:
 signoff-flow-lane-eco1:
 	$(call stage_once,lane-eco1,$(LANE_FINAL_DIR)/eco/6_final.odb,build/chert_lane_views_eco1/chert_lane_fast.lib)
 
+signoff-flow-top-eco1:
+	$(call stage_once,top-eco1,$(TOP_FINAL_DIR)/eco/6_final.odb $(LANE_ECO1_VIEW_FILES) $(LANE_FINAL_DIR)/eco1/6_final.odb,$(TOP_FINAL_DIR)/eco1/6_final.gds)
+
+signoff-flow-top-eco2:
+	$(call stage_once,top-eco2,$(TOP_FINAL_DIR)/eco1/6_final.odb,$(TOP_FINAL_DIR)/eco2/6_final.gds)
+
+# the whole flow alone, in the order of make signoff, without sign-off runs
+signoff-flow:
+	$(MAKE) --no-print-directory signoff-flow-lane
+	@mkdir -p build/logs; \
+	$(MAKE) --no-print-directory signoff-flow-lane-eco1 > build/logs/signoff-flow-lane-eco1.log 2>&1 & eco1=$$!; \
+	$(MAKE) --no-print-directory signoff-flow-top-base; top=$$?; \
+	wait $$eco1; eco1=$$?; \
+	echo "signoff-flow: top base and timing ECO ended with $$top, lane eco1 with $$eco1 (build/logs/signoff-flow-lane-eco1.log)"; \
+	[ $$top = 0 ] && [ $$eco1 = 0 ]
+	$(MAKE) --no-print-directory signoff-flow-top-eco1
+	$(MAKE) --no-print-directory signoff-flow-top-eco2
+
+# one revision's compared hand-off views, then the command on each of its levels
+$(addprefix signoff-revision-,$(HANDOFF_REVISIONS)): signoff-revision-%:
+	status=0; \
+	$(MAKE) --no-print-directory handoff-views-$* || status=1; \
+	for config in $(SIGNOFF_CONFIGS_$*); do \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) || status=1; \
+	done; \
+	exit $$status
+
+# sign-off alone on the flow's databases
 signoff-runs:
 	status=0; \
 	$(MAKE) $(addprefix handoff-views-,$(HANDOFF_REVISIONS)) || status=1; \

@@ -101,7 +101,7 @@ ASAP7 platform, Yosys with its built-in `read_slang`, OpenROAD, Verilator, KLayo
 
 | command | what it does |
 |---|---|
-| `make signoff` | the lane to GDS and its timing ECO, the lane's views from that database, the top to GDS and its timing ECO, the revisions' ECO stages, `signoff run` on each level and revision and the own checks (outside CI). A flow stage whose layout sources and start databases have the same content as at its last whole run is kept (checksums under `build/stamps`), and an ECO stage keeps its rounds that ended with the same checksum, so a stopped run goes on at the round where it stopped |
+| `make signoff` | the lane to GDS and its timing ECO, the lane's views from that database, the top to GDS and its timing ECO beside the lane's eco1 stage, the tops of eco1 and eco2, `signoff run` on each level and revision and the own checks (outside CI). A revision's sign-off runs start as soon as its databases stand, beside the flow stages still running: the base's after the top's timing ECO (at `SIGNOFF_BESIDE_CORES`, 2, beside eco1's route), eco1's beside the top's eco2 stage (log in `build/logs/signoff-revision-eco1.log`). `make signoff-flow` runs the flow alone and `make signoff-runs` the sign-off alone. A flow stage whose layout sources and start databases have the same content as at its last whole run is kept (checksums under `build/stamps`), and an ECO stage keeps its rounds that ended with the same checksum, so a stopped run goes on at the round where it stopped |
 | `make test` | the CI run: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane through global placement with its floorplan and supply checks, the top's synthesis, and `signoff run --early` at both levels |
 | `make lane-finish`, `make top-finish` | a level to GDS, one database a stage under `build/` |
 | `make lane-eco`, `make top-eco` | the timing ECO stage on a level's routed database, in the variant `eco` |
