@@ -130,3 +130,61 @@ lane eco1 stage       round 1 as in the start before (718 nets, 393 router viola
 Still to run: the rest of the top's timing ECO, the lane's eco1 stage from round 2 (rounds 1 to 9 took 31 to 99
 minutes each in the build), the tops of eco1 and eco2, the five sign-off runs, the own checks and the hand-off. The
 runs end with the day's stop; the stamps and round checksums keep what has finished.
+
+
+Sixth start
+-----------
+
+On 12-27 the machine had been replaced, and its build folder was empty. A new clean clone of commit 91e516b (records
+only since ecc33fa) started ``make signoff`` at 17:27 at normal priority, on an otherwise idle machine (15 cores of
+an AMD EPYC, 47 GB). When the lane's views were stamped at 19:02 the run was stopped and started again on commit
+eb0510c, under which each revision's sign-off runs start as soon as its databases stand (the base's after the
+top's timing ECO, beside the lane's eco1 stage); eb0510c changes no source of the layout, and the stamps kept the
+lane's three stages.
+
+====================  ==================================================================================
+stage                 result
+====================  ==================================================================================
+lane base to GDS      synthesis to global route in 12 minutes, with the figures of ``lane_r3`` (1,003 port
+                      buffers placed, 4,102 hold buffers at the clock tree and 301 at global route, setup
+                      +2.57 ps after global route); detailed route 60 minutes at 8 threads (18.6 GB). The
+                      router's counts after its seven iterations (11,569, 2,078, 1,680, 55, 13, 13 and 0)
+                      differ from those that the earlier machine printed for the same route (15,812, 2,512,
+                      1,919, 90, 13, 13 and 0)
+lane timing ECO       three rounds with ``lane_r5``'s figures (26 cells slower by flavour, 25 hold buffers,
+                      6, 46 and 9 nets routed). Its ``6_final.odb`` and ``6_final.v`` have the checksums that
+                      ``handoff/base/manifest.tsv`` lists for ``chert_lane.odb`` and ``chert_lane.v``: the
+                      lane's final base database is ``lane_r5``'s byte for byte on this machine too, whatever
+                      counts its router printed on the way
+lane views            written at 19:02; the abstract equals ``handoff/base/chert_lane.lef`` apart from its
+                      generated-file line
+top base to GDS       detailed route 60 minutes at 4 threads (13.9 GB), counts 4,226, 310, 133, 7 and 0
+                      (5,912, 582, 254, 7 and 0 on the earlier machine); stamped at 20:22
+top timing ECO        round 1 as in the fifth start (31 cells faster and 16 slower by flavour, 12 nets, 12
+                      router violations, 400 s). Round 2, the first with held nets regular (8 threads, up
+                      to 18.5 GB), was stopped three times by the router for want of a pin access point
+                      (DRT-1231) on nets that no round had touched, each in its 2nd iteration, about 25
+                      minutes in: the SI and SE pins of ``gen_writeback[2].u_writeback/wr_data[109]`` and
+                      ``[124]`` (nets ``net13409`` and ``scan_enable_region_188_net``), then the SI pins of
+                      ``u_return_buffer/u_headers/gen_entry[38].entry[3]`` and ``[47].entry[3]`` (nets
+                      ``_0490_`` and ``_0351_`` of that unit). The stage took each such net's wiring away
+                      and routed again; its fourth route passed the 2nd iteration and stood at 660
+                      violations in its 8th of 16 iterations at 23:05 (1,065, 667, 667, then 660 from the 4th)
+lane eco1 stage       rounds 1 to 3 as in the fifth start (718, 483 and 355 nets routed; 393, 277 and 297
+                      router violations) in 775, 1,110 and 920 s; round 4, the first with held nets regular,
+                      375 nets and 4 violations in 3,832 s; round 5, 5 nets and 2 violations in 3,114 s;
+                      round 6, 3 nets and no violation in 3,617 s. The stage ended after round 6 (22:53),
+                      three rounds fewer than the build's nine, which ran under five versions of the
+                      stage's code. On round 6's wires setup at SS is +5.1 ps and hold at FF +6.6 ps. Of
+                      its 828 markers none counts: 446 lie between wires that no round routed and 382 are
+                      new wires at the layer's own spacing beside clock wires whose rule asks for double
+                      (the weakness that the build's round 9 had with 370). The eco1 views were written,
+                      and the stage stamped
+====================  ==================================================================================
+
+At 23:10 the top's timing ECO was in its round 2, and the runs ended with the day's stop. The stamps keep the lane's
+base, timing ECO, views and eco1 stage and the top's base, and the top's round 1 is kept by its checksum. Still to
+run: the rest of the top's timing ECO, the base's sign-off runs after it, the tops of eco1 and eco2 with eco1's
+sign-off runs beside the latter, eco2's sign-off, the own checks, the eco2 scan shift and the hand-off. A start of
+the stage again deletes its list of nets without an access point, so the top's round 2 will meet the same three
+stops again (about 75 minutes) before its fourth route.

@@ -37,8 +37,11 @@ laid out against the views of `lane_r3`, and its ECO ran on those of `lane_r4`, 
 views throughout, so the clean run's top differs from `top_r5`. On that top the timing ECO's stage, as it made
 `top_r5`, had not converged by round 6: rounds 2 to 6 carried the same M2 shorts along a row of the operand strip. Since
 commit ecc33fa the top's timing ECO routes among regular held nets from round 2 on, as eco2's stage does, so `make`
-no longer rebuilds `top_r5`'s rounds 2 to 4; the base revision that release 1.0 signs off is the clean run's. That
-run was going on when the day's runs ended.
+no longer rebuilds `top_r5`'s rounds 2 to 4; the base revision that release 1.0 signs off is the clean run's. On a
+replaced machine, with an empty build folder, a new clean run rebuilt the lane's final base database with the
+checksum that `handoff/base` lists for `lane_r5`'s, and the top's base to GDS, in 3 hours, and the lane's eco1 stage
+ended after 6 rounds with no counted marker (setup +5.1 ps at SS, hold +6.6 ps at FF on its wires); the top's timing
+ECO was in its second round when the day's runs ended (`runs/release.rst`, sixth start).
 
 Revision eco1 is **signed off** at both levels: SIGNOFF PASS for `chert_lane-eco1` (30 checks) and `chert_rf-eco1`
 (31 checks, the levels check on `chert_lane-eco1` among them), each a whole run with the eco1 hand-off views
