@@ -59,7 +59,7 @@ port                  dir  width  function
 ``op_src_abs``        in   3      per source, take the absolute value of every component
 ``op_dst_index``      in   8      destination register index
 ``op_dst_mask``       in   4      destination write mask, one bit a component; zero for no destination
-``op_data``           in   64     packet data
+``op_data``           in   64     packet data, ignored for an operation
 ====================  ===  =====  =========================================================================
 
 ALU results
@@ -112,7 +112,7 @@ port                dir  width  function
 
 While ``opnd_valid`` bit l is low, the other ``opnd_`` outputs of lane l keep their last value, and they are
 undefined from reset until the lane's first operand. While ``cfg_valid`` is low, ``cfg_data`` keeps its last
-value, undefined until the first read.
+value, undefined from reset until the first read.
 
 Operations
 ----------
@@ -182,15 +182,16 @@ cmd     name                function
 
 A constant write is beat 0 followed by beat 1 in the next cycle. The constant file is written once, at the edge
 after beat 1 enters. Beat 1 that does not follow an accepted beat 0 is dropped, and beat 0 that is not followed
-by beat 1 is discarded; both set ``PACKET_IN_INSTRUCTION``. An instruction whose slot 0 enters after beat 1 reads
-the new constant. Constants are not reset.
+by beat 1 is discarded. Both set ``PACKET_IN_INSTRUCTION``, and a discarded beat 0 that entered in cycle n sets
+it at edge n+2. An instruction whose slot 0 enters after beat 1 reads the new constant. Constants are not reset.
 
 A group write takes effect at the edge after it enters, so every operation that enters after it uses the new base
 and limit. The group table resets to base 0 and limit 255 for every group. The limit is the highest register index
 that the group may use. In revisions base and eco1 it is stored and read back but not compared, and from revision
 eco2 on it is compared with the indices of every operation (Range check).
 
-A read packet that enters in cycle k gives ``cfg_valid`` high and ``cfg_data`` after edge k+2, for one cycle.
+A read packet that enters in cycle k gives ``cfg_valid`` high and ``cfg_data`` after edge k+2, for one cycle, with
+the register as it stands after edge k.
 
 =======  ==========  =======================================================================================
 address  register    contents
@@ -213,8 +214,7 @@ bit    name                        set by
                                    group's limit (Range check). Spare in revisions base and eco1, where it reads 0
 =====  ==========================  ===========================================================================
 
-A STATUS read that enters in cycle k returns the bits as they stand after edge k, and clears them at edge k+1.
-A bit that an event sets at edge k+1 stays set.
+A STATUS read that enters in cycle k clears the bits at edge k+1. A bit that an event sets at edge k+1 stays set.
 
 Range check
 -----------
@@ -370,12 +370,12 @@ A, and "old" is the value that R held before A.
 Return thread writes take part in the same order. A thread write placed in cycle p is written at edge p+4 as the
 only pending write of its bank (Returns, Draining). Every ALU write of that bank that entered before p is therefore
 in the SRAM before it, and every ALU write that enters after p is newer. With A (n, xyzw), a thread write T to R
-placed in cycle p > n with mask xy, and B (p+1, x), a source that sees T but not B reads xy T, zw A, and a source
-that sees B reads x B, y T, zw A. Two returns to one register take effect in the order in which they entered on
-``ret_``, because returns drain in that order. The credit that follows a return's completion (Returns, Link state)
-orders it against ALU results. An ALU result that enters after that credit is newer than every thread write of the
-return. One that enters before it is older or newer depending on the cycle in which the top places the thread
-write, and the sequencer must not depend on that order.
+placed in cycle p > n with mask xy, and B (p+1, x), no source sees T without B, because T's bank is not read at edge
+p+4 (Draining, condition 3). A source that sees B reads x B, y T, zw A. Two returns to one register take effect in
+the order in which they entered on ``ret_``, because returns drain in that order. The credit that follows a return's
+completion (Returns, Link state) orders it against ALU results. An ALU result that enters after that credit is newer
+than every thread write of the return. One that enters before it is older or newer depending on the cycle in which
+the top places the thread write, and the sequencer must not depend on that order.
 
 Returns
 -------
@@ -402,7 +402,7 @@ dropped with ``RETURN_OVERRUN``, and a beat with ``ret_beat`` 1 that does not fo
 ignored. Each accepted return uses one credit and one buffer entry.
 
 Draining. Returns are drained in the order in which they entered, one thread write a cycle, lowest thread first.
-The head return may place a thread write in cycle n when:
+The head return places a thread write in every cycle n in which:
 
 1. its second beat entered in cycle n-1 or before,
 2. no ALU result for its lane entered in cycle n, counting one dropped for ``QUEUE_OVERRUN``,
@@ -413,15 +413,15 @@ The head return may place a thread write in cycle n when:
    that is an accepted first beat or the second beat of an accepted return.
 
 A thread write placed in cycle n takes the lane's write-back bus as an ALU result entering in cycle n would, and
-obeys the same visibility rule. A return with no active thread places nothing. A return completes in the cycle in
-which its last thread write is placed, or in its first eligible cycle when it has none, and leaves the buffer at
-the next edge.
+obeys the same visibility rule. A return places one thread write for each active thread, whatever its mask, and
+one with no active thread places nothing. A return completes in the cycle in which its last thread write is
+placed, or in its first eligible cycle when it has none, and leaves the buffer at the next edge.
 
-Slot request. The wait count is cleared at every edge after which the buffer is empty or at which a return
-completed in the cycle before, and otherwise grows by one at each edge, up to 32. ``ret_slot_req`` is high after
-every edge at which the wait count is 32. While ``ret_slot_req`` is high the sequencer must start no new
-instruction. Once the operations and results already issued have passed, bus and banks are idle together and
-the oldest return drains in at most eight cycles.
+Slot request. The wait count is cleared at every edge after which the buffer is empty or at which a return leaves
+the buffer, and otherwise grows by one at each edge, up to 32. ``ret_slot_req`` is high after every edge at which
+the wait count is 32. While ``ret_slot_req`` is high the sequencer must start no new instruction. Once the
+operations already issued have read their banks and the results already issued have been written into them, the
+oldest return drains in at most eight cycles.
 Constant sources alone are not a sufficient answer, because every operation with a destination still takes the
 bus.
 
@@ -429,13 +429,14 @@ Reset
 -----
 
 ``rst_n`` is taken through a two-flop synchronizer in the top. The top's logic is reset while the synchronizer's
-output is low, and a registered copy of that output drives ``rst_n`` of every lane, so each lane leaves reset one
-cycle after the top. ``rst_n`` must be held low for at least 8 cycles of ``clk``. Reset clears every valid bit,
-pointer, counter, credit count and status bit, the order check and the group table. SRAM contents (banks,
-constants, return buffer) are kept but undefined after power-up. Reset in mid-traffic discards every buffered
-return, every operation in flight and every pending write. A register whose write was pending when ``rst_n``
-fell keeps, per component, either its old value or the value of one of the writes pending to it, so the sequencer
-must treat it as undefined until it is written again.
+output is low, from its reset edge, which is the third or fourth edge after ``rst_n`` falls. A registered copy of
+that output drives ``rst_n`` of every lane, so each lane leaves reset one cycle after the top. ``rst_n`` must be
+held low for at least 8 cycles of ``clk``. Reset clears every valid bit, pointer, counter, credit count and status
+bit, the order check and the group table. SRAM contents (banks, constants, return buffer) are kept but undefined
+after power-up. Reset in mid-traffic discards every buffered return that the top has not placed by its reset edge,
+every operation in flight and every pending write. A register that a pending write, a buffered return or a later
+transfer would write when ``rst_n`` falls keeps, per component, either its old value or one of those values, so the
+sequencer must treat it as undefined until it is written again.
 
 Edge 1 is the first rising edge after ``rst_n`` rises. Depending on how the synchronizer resolves, the top leaves
 reset at edge 3 or 4. Transfers on ``op_`` and ``wb_`` that enter at edge 4 or later are accepted. Transfers

@@ -256,10 +256,12 @@ following rules.
 
 At full rate with three register sources and a result in every operation no cycle meets these conditions, so
 returns drain only in idle cycles, inactive threads, operations without a destination and constant sources. The top
-asserts ``ret_slot_req`` once the oldest return has waited 32 cycles, and clears the wait when a return completes.
-The sequencer answers by starting no new instruction while ``ret_slot_req`` is high. Bus and banks are then idle
-together and the oldest return drains within eight cycles once the operations and results already issued have passed, after which the request falls. Constant sources
-alone are not an answer, because every operation with a destination still takes the bus.
+asserts ``ret_slot_req`` once the oldest return has waited 32 cycles, and clears the wait when a return leaves the
+buffer.
+The sequencer answers by starting no new instruction while ``ret_slot_req`` is high, so bus and banks fall idle
+together. Once the operations already issued have read their banks and the results already issued have been written
+into them, the oldest return drains in at most eight cycles, after which the request falls. Constant sources alone
+are not an answer, because every operation with a destination still takes the bus.
 
 Reset
 -----
@@ -271,7 +273,8 @@ reset at every edge before which the synchronizer's output is low. One register 
 ``rst_n`` is low, because every reset in the block is synchronous.
 
 Reset clears every valid bit, pointer, counter, credit count and status bit, the order check and the group table.
-Operations in flight, pending writes and buffered returns are discarded. An SRAM write that is in flight when the
+Operations in flight, pending writes and the buffered returns that the top has not placed by its reset edge are
+discarded. An SRAM write that is in flight when the
 reset begins may be lost, which leaves that register or constant undefined, and every other SRAM word keeps its
 value. A single reset edge clears the control state, because no control flop is behind a clock gate whose enable
 leaves out reset. While a level is in reset its ports accept no transfer and ``ret_rx_ready`` is low.
