@@ -98,13 +98,15 @@ signoff:
 # and a stop ends every run, so stages judged by dates would start the whole flow again each time,
 # and the ECO stages, which are phony, would run again in any case. An ECO stage also keeps the
 # rounds that ended in a run with the same checksum (ECO_RESUME_KEY). The sources are those of the
-# layout: the design descriptions and the scripts of checks, hand-off and figures are left out, and
-# the stages that route a level or write the lane's views leave out the ECO stage's own files too.
+# layout: the design descriptions, the revisions' bench patches and the scripts of checks, hand-off and
+# figures are left out, and the stages that route a level or write the lane's views leave out the ECO
+# stage's own files too.
 # A lane's GDS carries the date on which it was written, so a top stage counts the lane's final
 # database, from which the GDS is made, in its place.
 # Arguments: stage, the files that it starts from, and the file that it leaves last.
 STAGE_STAMPS = build/stamps
-STAGE_SOURCES_ALL = $(shell git ls-files rtl flow constraints eco scripts/*.mk scripts/eco_patch.py scripts/check_floorplan.py 2>/dev/null)
+STAGE_SOURCES_ALL = $(filter-out eco/%-bench.patch,$(shell git ls-files rtl flow constraints eco scripts/*.mk scripts/eco_patch.py \
+	scripts/check_floorplan.py 2>/dev/null))
 STAGE_ECO_SOURCES = flow/eco.mk flow/common/eco_timing.tcl flow/common/eco_check.tcl flow/chert_rf/lane_abstract.tcl \
 	flow/chert_lane/eco1_edit.tcl flow/chert_rf/eco2_edit.tcl scripts/eco_patch.py $(filter eco/%,$(STAGE_SOURCES_ALL))
 STAGE_SOURCES = $(if $(filter lane-finish lane-views top-finish,$(1)),$(filter-out $(STAGE_ECO_SOURCES),$(STAGE_SOURCES_ALL)),$(STAGE_SOURCES_ALL))

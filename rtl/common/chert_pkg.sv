@@ -2,7 +2,10 @@ package chert_pkg;
 
   // sizing
   localparam int COLLECTOR_ENTRIES = 8;
-  localparam int QUEUE_DEPTH = 4;
+  // A bank writes at one edge in four under full-rate reads, so results whose ALU latencies differ
+  // arrive faster than it drains. Five entries hold every burst while those latencies span at most
+  // 16 cycles.
+  localparam int QUEUE_DEPTH = 5;
   localparam int GROUPS = 16;
   localparam int RETURN_ENTRIES = 64;
   localparam int RETURN_WAIT_LIMIT = 32;

@@ -37,13 +37,15 @@ module chert_lane_collector #(
       .gated_clk (control_clk)
     );
 
+    // The kit's flops have only an inverting output. Entries and the output register hold the complement,
+    // so the inverter behind each flop folds into the logic on either side.
     always_ff @(posedge control_clk) begin
-      address <= destination_address;
-      mask <= destination_mask;
+      address <= ~destination_address;
+      mask <= ~destination_mask;
     end
 
-    assign entry_address[j] = address;
-    assign entry_mask[j] = mask;
+    assign entry_address[j] = ~address;
+    assign entry_mask[j] = ~mask;
 
     for (genvar s = 0; s < 3; s++) begin : gen_source
       logic         source_clk;
@@ -57,10 +59,10 @@ module chert_lane_collector #(
       );
 
       always_ff @(posedge source_clk) begin
-        data <= source_value[s];
+        data <= ~source_value[s];
       end
 
-      assign entry_data[j][128 * s +: 128] = data;
+      assign entry_data[j][128 * s +: 128] = ~data;
     end
   end
 
@@ -101,11 +103,21 @@ module chert_lane_collector #(
     .gated_clk (output_clk)
   );
 
+  logic [1:0]   output_slot_n;
+  logic [7:0]   output_address_n;
+  logic [3:0]   output_mask_n;
+  logic [383:0] output_data_n;
+
   always_ff @(posedge output_clk) begin
-    opnd_slot <= selected_slot;
-    opnd_dst_addr <= selected_address;
-    opnd_dst_mask <= selected_mask;
-    opnd_data <= selected_data;
+    output_slot_n <= ~selected_slot;
+    output_address_n <= ~selected_address;
+    output_mask_n <= ~selected_mask;
+    output_data_n <= ~selected_data;
   end
+
+  assign opnd_slot = ~output_slot_n;
+  assign opnd_dst_addr = ~output_address_n;
+  assign opnd_dst_mask = ~output_mask_n;
+  assign opnd_data = ~output_data_n;
 
 endmodule

@@ -20,11 +20,12 @@ module chert_lane_constant_sets (
       .gated_clk (set_clk)
     );
 
+    // held as the complement, since the kit's flops have only an inverting output
     always_ff @(posedge set_clk) begin
-      set_data <= cst_data;
+      set_data <= ~cst_data;
     end
 
-    assign constant_set[k] = set_data;
+    assign constant_set[k] = ~set_data;
   end
 
 endmodule
