@@ -395,17 +395,23 @@ above. A row stays open until the specification takes its fix and the run named 
      - open
    * - E1-2
      - Interface, Write-back, allows any number of writes to one register to be pending at once from revision
-       eco1 on, but the drop rule still limits a bank to four. Take six results to R in bank 0 of one lane,
-       entering in cycles c to c+5 while bank 0 is read at three edges in four, with free edges at c+3 and c+7.
-       The first is written at c+7. The sixth then finds four older writes pending after edge c+8 and is
-       dropped with ``QUEUE_OVERRUN``, so R holds the fifth. The table row in which C (n+2, x) is dropped names
-       only A and B as pending. Those two alone cannot cause the drop, which needs four older writes of the bank.
+       eco1 on, but the drop rule limits a bank to its queue's entries. With four entries, take six results to R
+       in bank 0 of one lane, entering in cycles c to c+5 while bank 0 is read at three edges in four, with free
+       edges at c+3 and c+7. The first is written at c+7. The sixth then finds four older writes pending after
+       edge c+8 and is dropped with ``QUEUE_OVERRUN``, so R holds the fifth. The table row in which C (n+2, x) is
+       dropped names only A and B as pending. Those two alone cannot cause the drop, which needs as many older
+       writes of the bank as the queue has entries.
      - minor
      - Write-back says that from revision eco1 on, writes to one register may enter in any cycles and with any
-       masks, and that all the pending writes of a bank, four at most under the drop rule, may be writes to one
+       masks, and that all the pending writes of a bank, five at most under the drop rule, may be writes to one
        register. The drop rule already says that a dropped result is not a write. The row with C dropped says
-       that two older writes of the bank, to other registers, are still pending beside A and B.
-     - ``newest_write`` case 9, with a burst of six results to one register at full rate
+       that three older writes of the bank, to other registers, are still pending beside A and B. With five
+       entries (WQ-1) the sixth result of the case finds four older writes pending after edge c+8 and is taken,
+       and R holds the sixth. Six results of one slot in consecutive cycles need latencies that span at least 15
+       cycles, within Integration notes (Sequencer and sender obligations). A seventh in cycle c+6 needs a span of
+       18 and is dropped.
+     - ``newest_write`` case 9, with a burst of seven results to one register at full rate, of which the seventh
+       is dropped
      - open
    * - E1-3
      - Cases 6, 7 and 9 of ``newest_write`` must fail on revision base, but they name no masks that overlap.
@@ -414,9 +420,9 @@ above. A row stays open until the specification takes its fix and the run named 
        9 passes on base in the same way when the results taken are disjoint.
      - minor
      - The cases name their masks. Case 6 uses A (xyzw), B (xyw) and C with a zero mask, and reads x and z.
-       Case 7 uses xyzw, xyz, xy and x. Case 9 uses A (xyzw), B (y) and C (x) dropped, with two older writes
-       of the bank to other registers pending, as in the Interface row, and then six results with overlapping
-       masks, of which the sixth is dropped.
+       Case 7 uses xyzw, xyzw, xyz, xy and x. Case 9 uses A (xyzw), B (y) and C (x) dropped, with three older
+       writes of the bank to other registers pending, as in the Interface row, and then seven results with
+       overlapping masks, of which the seventh is dropped.
      - ``newest_write`` cases 6, 7 and 9 on revision base (must fail) and on eco1 (must pass)
      - open
    * - E2-1
@@ -647,3 +653,41 @@ chain ports cross the boundary only through the top's port buffers. The M7 pairs
 lane's middle (118.8 um is 22 pitches of 5.4 um), the SRAM grid is built as Power describes, and the rail-reach
 check passes on this grid and fails on the previous one (two VSS rails) and on ``top_strip``'s (three). The strip
 adds 2,025 um² (1.7%) to a block of 121,492 um², and 399 buffers take 29 um² of the 485 um² under a lane.
+
+Write queue depth
+-----------------
+
+Row WQ-1 is a fault of the write queues in every revision, found by working a result stream cycle by cycle through
+Interface (Write-back) and the RTL. The columns are those of the tables above. The row stays open until the run
+named exists and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 27 7 30 22 8
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - WQ-1
+     - After reset, with group 0 at base 0 and limit 255, ten instructions enter at full rate from cycle c, every
+       thread active, with three register sources from 200 to 255. Instructions 0 to 5 write registers D0 to D5
+       with mask xyzw, and 6 to 9 have no destination. The ALU returns the slot-t results of instructions 0 to 5
+       in cycles c+t+34 to c+t+39, one a cycle, all into bank t (latencies 25 down to 10), and the other slots'
+       results in the cycle after their operands leave. Instructions 6 to 9 read bank t at three edges in four,
+       and from the first result's arrival at edge c+t+37 to the sixth's at c+t+42 the bank is free only at
+       edge c+t+39. With four entries the sixth result (D5) finds four older writes pending and is dropped with
+       ``QUEUE_OVERRUN`` on every lane, and a later read of D5 in bank t returns its old value.
+     - serious
+     - Each bank's write queue holds five entries (``QUEUE_DEPTH`` = 5). Integration notes (Sequencer and sender
+       obligations) oblige the ALU to keep the result latencies of a lane within 16 cycles of each other and
+       derive that a bank then never holds more than five pending writes. Interface (Write-back) drops a result
+       only when five older writes of its bank are pending, which such a stream never causes, and
+       ``QUEUE_OVERRUN`` reports only a broken obligation. To keep the partition at its utilization with the
+       fifth entry, the lane's write queue entries and bypass registers, collector entries and output register
+       and constant sets hold the complement of their data, and the inverter behind each of those flops folds
+       into the logic. Nothing changes at the ports.
+     - ``result_burst``, the burst above in every slot and lane, which must fail with four entries
+     - open

@@ -414,7 +414,24 @@ Write-back and Returns).
    write-back bus.
 5. The ALU returns each result on its lane's ``wb_`` bits with the slot, bank address and mask that the operand
    outputs gave.
-6. The return sender holds ``ret_tx_ready`` low while it does not keep the link state, clears its credit count
+6. Within a lane, the ALU's result latencies differ by at most 16 cycles, for example operations of 10 to 26
+   cycles. A result's latency runs from edge a+9, at which the operands of an operation that entered in cycle a
+   leave, to the cycle in which the result enters on ``wb_``.
+7. The return sender holds ``ret_tx_ready`` low while it does not keep the link state, clears its credit count
    while ``ret_rx_ready`` is low, and starts a return only while it holds a credit. Each return uses one credit and
    is two beats in consecutive cycles. Returns still in the buffer when the block is reset are discarded.
-7. No transfer is offered on ``op_`` or ``wb_`` before edge 4 after reset.
+8. No transfer is offered on ``op_`` or ``wb_`` before edge 4 after reset.
+
+Rule 6 is what the five entries of each bank's write queue are sized for. Operations of slot t enter at least four
+cycles apart, and each gives at most one result to bank t. With latencies that span S cycles, the slot-t results
+that enter in any W consecutive cycles come from operations whose operands left within W-1+S cycles, which makes at
+most min(W, floor((W-1+S)/4)+1) of them. Bank t has an edge without a read in every four consecutive edges, exactly
+one in four under full-rate reads with three register sources, and writes its oldest pending write at each. While
+writes are pending, it writes at least floor((W-1)/4) of them in the W-1 edges after the first of those
+results becomes pending. The difference is largest when W-1 is three more than a multiple of four. A bank therefore
+never holds more than floor((S+3)/4)+1 pending writes, which is 5 for S from 13 to 16 and 6 for S = 17, and 16
+cycles is the widest span that five entries hold. A result is dropped only when five older writes of its bank are
+pending (Interface, Write-back), six with the result itself. Under rule 6 no result is dropped, and
+``QUEUE_OVERRUN`` reports only a broken rule. A return thread write never takes a free edge that an ALU result could
+use (Interface, Returns, Draining, conditions 2 and 4) and adds nothing to the count. The writes to one register in
+consecutive cycles that revision eco1 allows are still results of distinct operations and are counted the same way.

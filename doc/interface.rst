@@ -17,7 +17,7 @@ x, y, z, w. Within any 128-bit register value, component c occupies bits ``[32c+
 operand or constant bus, source s (0 to 2) occupies bits ``[128s+127:128s]``.
 
 Sizes used below: 16 groups, 256 registers a bank, 512 constants, ``COLLECTOR_ENTRIES`` = 8, a write queue of
-``QUEUE_DEPTH`` = 4 entries a bank, a return buffer of 64 entries and a return wait limit of 32 cycles.
+``QUEUE_DEPTH`` = 5 entries a bank, a return buffer of 64 entries and a return wait limit of 32 cycles.
 
 The block is delivered in three revisions, base, eco1 and eco2, with the same ports (Chert-RF specification,
 Revisions). A rule below holds in every revision unless it names the revisions in which it holds. A rule that holds
@@ -208,7 +208,7 @@ bit    name                        set by
 0      ``SLOT_ORDER``              an operation out of slot order, or a slot 0 within four cycles of the last
 1      ``PACKET_IN_INSTRUCTION``   a packet inside an instruction, or a broken constant write
 2      ``COLLECTOR_OVERRUN``       an instruction that found no free collector entry
-3      ``QUEUE_OVERRUN``           an ALU result dropped because its bank's write queue was full
+3      ``QUEUE_OVERRUN``           an ALU result dropped because five older writes of its bank were pending
 4      ``RETURN_OVERRUN``          a return that started with no credit held, dropped
 5      ``OUT_OF_RANGE``            from revision eco2 on, an accepted operation with a register index above its
                                    group's limit (Range check). Spare in revisions base and eco1, where it reads 0
@@ -274,16 +274,18 @@ cycle in which the top places it, not by the cycle in which the return entered o
 bank address of one bank of one lane, so writes of two groups whose base plus index give the same bank address are
 writes to one register.
 
-An ALU result is dropped, with ``QUEUE_OVERRUN``, when four older writes of its bank are still pending after edge
-n+3. A dropped result takes no queue entry and is not a write
-for the visibility rule.
+An ALU result is dropped, with ``QUEUE_OVERRUN``, when five older writes of its bank are still pending after edge
+n+3. A dropped result takes no queue entry and is not a write for the visibility rule. No result of a stream that
+keeps the obligations of Integration notes (Sequencer and sender obligations) is dropped.
 
 In revision base, two writes to one register of one lane with a component in common must not be pending at once.
-A write stays pending for at most 20 cycles, so the sequencer keeps such results 20 cycles apart. The top does not
-check this, and the value read while both are pending is undefined.
+An accepted result has at most four older writes of its bank pending after edge n+3, and at least one edge in every
+four consecutive edges does not read its bank, so it is written by edge n+23 and stays pending for at most 20
+cycles. The sequencer therefore keeps such results 20 cycles apart. The top does not check this, and the value read
+while both are pending is undefined.
 
 From revision eco1 on, writes to one register may enter in any cycles, consecutive ones included, and with any
-masks. A bank holds at most four pending writes under the drop rule above, and all of them may be writes to one
+masks. A bank holds at most five pending writes under the drop rule above, and all of them may be writes to one
 register. The visibility rule holds for every source and component. A component comes from the newest write
 that covers it among the writes that the source sees, whether that write is still pending or already in the SRAM,
 and keeps its older value where none of them covers it. A write whose mask leaves out a component never supplies
@@ -360,8 +362,8 @@ A, and "old" is the value that R held before A.
      - x C, z B, yw A
      - x C, z B, yw A
      - x C, z B, yw A
-   * - A (n, xyzw), B (n+1, y), C (n+2, x) dropped with ``QUEUE_OVERRUN``, because two older writes of the bank,
-       to other registers, are still pending beside A and B
+   * - A (n, xyzw), B (n+1, y), C (n+2, x) dropped with ``QUEUE_OVERRUN``, because three older writes of the
+       bank, to other registers, are still pending beside A and B
      - m ≥ n+2
      - y B, xzw A
      - y B, xzw A
@@ -471,7 +473,8 @@ STATUS read and an event in the same cycle               the event's bit is retu
 STATUS read and an out-of-range operation (eco2 on)      never meet at one edge (Range check)
 return that starts with no credit                        dropped, ``RETURN_OVERRUN``
 full return buffer                                       no credit is sent, so no return can start
-ALU result into a full write queue                       dropped, ``QUEUE_OVERRUN``
+ALU result with five older writes of its bank pending    dropped, ``QUEUE_OVERRUN``. A stream that keeps the
+                                                         obligations of Integration notes never meets this
 order violations at the intake                           see Order check
 ======================================================  ====================================================
 

@@ -41,7 +41,7 @@ Levels and names
      - ``scan_en``, ``scan_in``, ``scan_out``
      - 20 chains at the top's ports, 4 at each lane's
    * - sizing
-     - ``COLLECTOR_ENTRIES`` = 8, ``QUEUE_DEPTH`` = 4
+     - ``COLLECTOR_ENTRIES`` = 8, ``QUEUE_DEPTH`` = 5
      - in ``chert_pkg``, never overridden
    * - SRAM wrappers
      - ``chert_sram_256x32``, ``chert_sram_256x128``, ``chert_sram_64x256``
@@ -149,17 +149,20 @@ before the lanes do.
 Write queues and the hazard bypass
 ----------------------------------
 
-ALU results and return thread writes reach a bank through its write queue of ``QUEUE_DEPTH`` = 4 entries (address,
+ALU results and return thread writes reach a bank through its write queue of ``QUEUE_DEPTH`` = 5 entries (address,
 mask and 128 data bits). A write that enters the top in cycle n goes to its lane on the 143-bit write-back bus with
 the same three-stage latency as an operation, is pending in its bank from edge n+3, and is written at a later free
 edge in queue order (Interface, Write-back). An ALU result always takes the next cycle of its lane's bus and is
 never held in the top, because a held result would reach the lane after a read that entered with it had decoded its
 bypass select.
 
-The top mirrors each bank's pending count and drops an ALU result that would find four older writes still pending
-(``QUEUE_OVERRUN``). An accepted write therefore has at most three writes ahead of it, and since a bank has a free
-edge in every four, it is written by edge n+19. It is pending for at most 16 edges, which is within the 20 cycles
-that the sequencer's spacing rule of revision base is based on.
+Under full-rate reads with three register sources a bank writes at one edge in four, while the ALU can return the
+results of one slot in consecutive cycles when their latencies differ. Five entries hold every result stream whose
+latencies within a lane span at most 16 cycles, which Integration notes (Sequencer and sender obligations) derive
+and make an obligation of the ALU. The top mirrors each bank's pending count and drops an ALU result that would find
+five older writes still pending (``QUEUE_OVERRUN``), which a stream within those obligations never causes. An
+accepted write therefore has at most four writes ahead of it, and since a bank has a free edge in every four, it is
+written by edge n+23. It is pending for at most 20 edges.
 
 The bypass compares the read address of each source with the pending writes of its bank (queue entries and the
 lane's capture register) in the cycle before the SRAM read edge. It registers the matching write's data and the
@@ -168,8 +171,9 @@ entered in cycle m, the compare uses the writes pending after edge m+3+s, which 
 cycle m+s or before and are not yet in the SRAM. This is the visibility rule of Interface, Write-back. A write that
 entered in cycle m+s+1 becomes pending at the read edge itself, when the bank cannot write, and is not seen.
 
-In the base revision the sequencer keeps two writes to one register 20 cycles apart. At most one pending write then
-matches a register component, and the merge may OR the hits. Revision eco1 removes that assumption (Revisions).
+In the base revision the sequencer keeps two writes to one register 20 cycles apart, the longest that a write stays
+pending. At most one pending write then matches a register component, and the merge may OR the hits. Revision eco1
+removes that assumption (Revisions).
 
 A return thread write is placed only into an empty bank queue and only where its bank is free at its arrival edge
 n+4 (Interface, Returns). It is written at that edge and is never pending beside another write of its bank. Returns
@@ -914,12 +918,14 @@ requirements' figures for each level.
 A partition synthesizes to 29,835 cells against the estimate of 24,000. It is sized at ``COLLECTOR_ENTRIES`` = 8,
 the only legal value that takes one operation a cycle (Operand collectors), so the count cannot be traded against
 throughput, and the measured count replaces the estimate. Most of the difference comes from the kit's flop.
-DFFHQNx1 has only an inverting output, and synthesis places an inverter behind nearly every flop (8,431 inverters
-for 7,952 flops in a lane, 3,749 for 4,517 in the top). Without buffers and inverters a partition has 19,252 cells
-and the top 9,554, both under their estimates. Among the units, the write queues and the read path come out at two
-to three times their estimates. Each of the four queues holds four entries of 140 bits and a registered bypass word
-(704 flops a bank). The read stage merges the bypass words into all four banks' 128-bit read data and selects a bank
-for each of the three sources. The collectors come out under theirs.
+DFFHQNx1 has only an inverting output, and synthesis places an inverter behind each flop whose output is needed
+uninverted (8,431 inverters for 7,952 flops in a lane, 3,749 for 4,517 in the top). The lane's data flops (write
+queue entries and bypass registers, collector entries and output register, constant sets) hold the complement of
+their data, so those inverters fold into the logic on either side. Without buffers and inverters a partition has
+19,252 cells and the top 9,554, both under their estimates. Among the units, the write queues and the read path come
+out at two to three times their estimates. Each of the four queues holds five entries of 140 bits, a registered
+bypass word and its pointers (847 flops a bank). The read stage merges the bypass words into all four banks' 128-bit
+read data and selects a bank for each of the three sources. The collectors come out under theirs.
 
 Revisions
 ---------
@@ -1004,7 +1010,7 @@ Implementation notes
 ~~~~~~~~~~~~~~~~~~~~
 
 In revision eco1 the pick is made in ``chert_lane_merge_select`` of each of the lane's four write queues, over the
-five candidates of the base: the capture register and the queue's four entries. The capture register is newer than
+six candidates of the base: the capture register and the queue's five entries. The capture register is newer than
 every entry, and an entry is newer the farther it follows the head pointer in ring order, so the age order comes
 from the queue's existing head pointer, which the merge select takes as a new input. A candidate is selected for a
 component when it matches, covers the component and no newer matching candidate covers it. The selects are then
@@ -1080,16 +1086,17 @@ that Interface, Write-back, gives.
    three sources see one, two and three of them.
 6. Writes A (xyzw), B (xyw) and C with a zero mask to one register in consecutive cycles, read in components x
    and z while all three are pending and after they are written, so that x comes from B and z from A.
-7. Four writes to one register with masks xyzw, xyz, xy and x pending at once, the most that the drop rule lets a
-   bank hold, repeated with the queue's head at each of its four entries, so that the age order is checked across
-   the wrap of the ring.
+7. Five writes to one register with masks xyzw, xyzw, xyz, xy and x pending at once, the most that the drop rule
+   lets a bank hold, repeated with the queue's head at each of its five entries, so that the age order is checked
+   across the wrap of the ring.
 8. Swizzled sources (reversed and broadcast, with negate and absolute value) over writes with overlapping masks, so
    that each output component takes its input component's own newest write.
 9. A result dropped with ``QUEUE_OVERRUN`` among writes to one register. A (xyzw), B (y) and C (x) enter in
-   consecutive cycles while two older writes of the bank, to other registers, are still pending, so that C is
-   dropped and reads see y from B and x, z and w from A. Then six results to one register with overlapping masks,
-   entering in consecutive cycles while the bank is read at three edges in four, so that the sixth finds four older
-   writes of the bank pending and is dropped. Reads see the newest result that was taken.
+   consecutive cycles while three older writes of the bank, to other registers, are still pending, so that C is
+   dropped and reads see y from B and x, z and w from A. Then seven results to one register with overlapping masks,
+   entering in consecutive cycles while the bank is read at three edges in four. The sixth finds four older writes
+   of the bank pending and is taken, and the seventh finds five and is dropped. Reads see the newest result that was
+   taken.
 10. Writes from two groups whose base plus index give one bank address, and writes to the same index in the other
     banks and lanes, which stay apart.
 11. A return with a partial mask placed between two ALU writes to its register, reads by all three sources in every
@@ -1160,6 +1167,10 @@ where it stands. Its runs are listed below.
    * - ``hazards``
      - ALU writes and reads of that register entering in the same cycle and one or two cycles apart, all three
        sources, partial masks, writes waiting under load, queue overrun
+   * - ``result_burst``
+     - ten instructions at full rate. The slot-t results of the first six enter bank t of every lane one a cycle,
+       with latencies from 25 down to 10 cycles, while the last four read bank t. Every result is written and
+       seen, and ``QUEUE_OVERRUN`` stays clear
    * - ``constants``
      - a constant write read at once as source 0, 1 and 2, constant reads around the packet, broken beats
    * - ``order``
