@@ -20,10 +20,22 @@ SIGNOFF_CORES ?= 4
 LANE_GP_ODB = build/chert_lane/results/asap7/chert_lane/base/3_3_place_gp.odb
 TOP_SYNTH_V = build/chert_rf/results/asap7/chert_rf/base/1_synth.v
 
-# functional checks: lock, design description, testbench, coverage and mutants
+# Functional checks (lock, design description, testbench, coverage and mutants) on both levels of the
+# base and of the revisions, whose runs read the copies with their patches applied. Three runs go at
+# once, each with its output kept together, and every run goes on when another fails.
+FUNCTION_CONFIGS = chert_rf chert_lane chert_lane-eco1 chert_rf-eco1 chert_rf-eco2
+FUNCTION_JOBS ?= 3
+
 function:
-	$(SIGNOFF) run signoff/chert_rf.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/chert_rf.function
-	$(SIGNOFF) run signoff/chert_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/chert_lane.function
+	$(MAKE) --no-print-directory -k -j$(FUNCTION_JOBS) --output-sync=target $(addprefix function-,$(FUNCTION_CONFIGS))
+
+.PHONY: $(addprefix function-,$(FUNCTION_CONFIGS))
+
+$(addprefix function-,$(FUNCTION_CONFIGS)): function-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/$*.function
+
+function-chert_rf-eco1 function-chert_lane-eco1: eco1-sources
+function-chert_rf-eco2: eco2-sources
 
 # the lane through global placement with its floorplan checks, then the early sign-off of both levels
 ci-flow:

@@ -100,8 +100,9 @@ The latency to present to the chip's tree is the mean arrival at the top's regis
 (run ``top_r5``): 502 ps at SS, 376 ps at TT and 305 ps at FF. The lanes' registers see the clock within -6.6 to
 +11.3 ps of that mean at SS, +2.8 to +19.1 ps at TT and +8.2 to +23.1 ps at FF. The block's timing models give the
 spread of all its sinks as their shortest and longest clock-tree paths: 426.1 and 574.6 ps at SS, 320.6 and 434.2
-ps at TT, 259.9 and 354.4 ps at FF (``handoff/base/chert_rf_*.lib``). The tree is frozen, so these figures hold
-for every revision.
+ps at TT, 259.9 and 354.4 ps at FF (``handoff/base/chert_rf_*.lib``). These figures are of the RTL before commit
+27f73ff (five-entry write queues), whose block has not yet been laid out to the end, and are replaced by its own
+when it is.
 
 Two trees leave the port at the centre of the north edge (Chert-RF specification, Clocking):
 
