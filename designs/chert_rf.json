@@ -43,7 +43,8 @@
       "+test=slot_request",
       "+test=link_reset",
       "+test=resets",
-      "+test=return_link"
+      "+test=return_link",
+      "+test=result_burst"
     ]
   },
   "spec": "doc/plan.rst",

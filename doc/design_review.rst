@@ -682,7 +682,7 @@ named exists and passes.
        ``QUEUE_OVERRUN`` on every lane, and a later read of D5 in bank t returns its old value.
      - serious
      - Each bank's write queue holds five entries (``QUEUE_DEPTH`` = 5). Integration notes (Sequencer and sender
-       obligations) oblige the ALU to keep the result latencies of a lane within 16 cycles of each other and
+       obligations) oblige the ALU to keep the result latencies of one thread slot of a lane within 16 cycles of each other and
        derive that a bank then never holds more than five pending writes. Interface (Write-back) drops a result
        only when five older writes of its bank are pending, which such a stream never causes, and
        ``QUEUE_OVERRUN`` reports only a broken obligation. To keep the partition at its utilization with the
@@ -690,5 +690,7 @@ named exists and passes.
        their data, and the inverter behind each of those flops folds into the logic. The write queue keeps its
        data uninverted, because there the folded inverters turned its multiplexers into SLVT cells and took the
        lane over the SLVT share. Nothing changes at the ports.
-     - ``result_burst``, the burst above in every slot and lane, which must fail with four entries
+     - ``result_burst``, the burst above in every slot and lane. It failed with four entries (the read of D5
+       returned the old value in every lane) and passes with five. Layout and sign-off of the five-entry lane
+       are still open
      - open

@@ -415,9 +415,10 @@ Write-back and Returns).
    write-back bus.
 5. The ALU returns each result on its lane's ``wb_`` bits with the slot, bank address and mask that the operand
    outputs gave.
-6. Within a lane, the ALU's result latencies differ by at most 16 cycles, for example operations of 10 to 26
-   cycles. A result's latency runs from edge a+9, at which the operands of an operation that entered in cycle a
-   leave, to the cycle in which the result enters on ``wb_``.
+6. Among the results of one thread slot of a lane, the ALU's latencies differ by at most 16 cycles, for example
+   operations of 10 to 26 cycles. A result's latency runs from edge a+9, at which the operands of an operation
+   that entered in cycle a leave, to the cycle in which the result enters on ``wb_``. Results of different slots
+   are not compared, since they enter different banks.
 7. The return sender holds ``ret_tx_ready`` low while it does not keep the link state, clears its credit count
    while ``ret_rx_ready`` is low, and starts a return only while it holds a credit. Each return uses one credit and
    is two beats in consecutive cycles. Returns still in the buffer when the block is reset are discarded.

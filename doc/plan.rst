@@ -158,7 +158,7 @@ bypass select.
 
 Under full-rate reads with three register sources a bank writes at one edge in four, while the ALU can return the
 results of one slot in consecutive cycles when their latencies differ. Five entries hold every result stream whose
-latencies within a lane span at most 16 cycles, which Integration notes (Sequencer and sender obligations) derive
+latencies within one thread slot of a lane span at most 16 cycles, which Integration notes (Sequencer and sender obligations) derive
 and make an obligation of the ALU. The top mirrors each bank's pending count and drops an ALU result that would find
 five older writes still pending (``QUEUE_OVERRUN``), which a stream within those obligations never causes. An
 accepted write therefore has at most four writes ahead of it, and since a bank has a free edge in every four, it is
@@ -382,8 +382,9 @@ Frozen outline
 ~~~~~~~~~~~~~~
 
 The RTL was frozen at commit 3f69c1d, since no report of the first full runs asked for a change, and a later change
-needs a reason from a report, a review or a failing test. The one change since is commit 27f73ff, the five-entry
-write queues with the lane's collector and constant flops holding their complement, for design review WQ-1. The outline below is fixed from the first
+needs a reason from a report, a review or a failing test. The changes since are commits 27f73ff and 28a13c8, the
+five-entry write queues with the lane's collector and constant flops holding their complement, for design review
+WQ-1. The outline below is fixed from the first
 full run of the lane (``runs/lane_final.rst``). At the planned 110.16 x 144.72 um core the lane reached 53.5% after
 global route, because the scan, tree, repair and SRAM hold buffers took its cell area to 5,526 um². The core is 16.2
 um taller (three M6 strap pitches), all of it in the logic strip, and the partition measures 45.3% on its final
@@ -1172,7 +1173,10 @@ where it stands. Its runs are listed below.
    * - ``result_burst``
      - ten instructions at full rate. The slot-t results of the first six enter bank t of every lane one a cycle,
        with latencies from 25 down to 10 cycles, while the last four read bank t. Every result is written and
-       seen, and ``QUEUE_OVERRUN`` stays clear
+       seen, and ``QUEUE_OVERRUN`` stays clear. Then the worst burst within the latency obligation (a span of 16,
+       five writes pending, none dropped) and one beyond it (latencies 10 to 27 in slot 2), where exactly the
+       result that the model names is dropped, reads keep the old value and the first STATUS read returns
+       ``QUEUE_OVERRUN``
    * - ``constants``
      - a constant write read at once as source 0, 1 and 2, constant reads around the packet, broken beats
    * - ``order``

@@ -77,3 +77,11 @@ built = "build/handoff/eco1/chert_lane_*.sdc"
 [[rebuilt]]
 committed = "handoff/chert_lane_pins.rst"
 built = "build/handoff/eco1/chert_lane_pins.rst"
+
+# the result burst run of the base bench, beyond the bench's twelve runs of this revision
+[[extra_bench]]
+top = "chert_rf_tb"
+files = ["build/eco1/src/rtl/common/chert_sram_256x128.sv", "build/eco1/src/rtl/common/chert_sram_64x256.sv",
+  "build/eco1/src/rtl/common/chert_reset_sync.sv", "build/eco1/src/rtl/top/*.sv", "build/eco1/src/tb/chert_rf_tb.sv"]
+defines = { CASE_FOLDER = "\"build/eco1/src/tests/cases\"" }
+plusargs = ["+test=result_burst"]

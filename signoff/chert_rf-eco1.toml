@@ -77,3 +77,10 @@ built = "build/handoff/eco1/chert_rf_*.sdc"
 [[rebuilt]]
 committed = "handoff/chert_rf_pins.rst"
 built = "build/handoff/eco1/chert_rf_pins.rst"
+
+# the result burst run of the base bench, beyond the bench's twelve runs of this revision
+[[extra_bench]]
+top = "chert_rf_tb"
+files = ["build/eco1/src/tb/chert_rf_tb.sv"]
+defines = { CASE_FOLDER = "\"build/eco1/src/tests/cases\"" }
+plusargs = ["+test=result_burst"]

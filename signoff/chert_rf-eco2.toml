@@ -105,3 +105,10 @@ built = "build/handoff/eco2/chert_lane_*.sdc"
 [[rebuilt]]
 committed = "handoff/chert_lane_pins.rst"
 built = "build/handoff/eco2/chert_lane_pins.rst"
+
+# the result burst run of the base bench, beyond the bench's twelve runs of this revision
+[[extra_bench]]
+top = "chert_rf_tb"
+files = ["build/eco2/src/tb/chert_rf_tb.sv"]
+defines = { CASE_FOLDER = "\"build/eco2/src/tests/cases\"" }
+plusargs = ["+test=result_burst"]

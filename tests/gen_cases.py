@@ -15,8 +15,8 @@ sys.path.insert(0, str(ROOT / "model"))
 
 from chert_rf_model import (  # noqa: E402
     CMD_CONSTANT_HIGH, CMD_CONSTANT_LOW, CMD_GROUP_WRITE, CMD_REGISTER_READ, COMPONENTS, LANES, MASK32,
-    PENDING_LIMIT, REG_GROUP, REG_RETURNS, REG_STATUS, SLOTS, SOURCES, Beat, Inputs, Model, Operation, Outputs,
-    Result, RuleError,
+    PENDING_LIMIT, QUEUE_DEPTH, QUEUE_OVERRUN, REG_GROUP, REG_RETURNS, REG_STATUS, SLOTS, SOURCES, Beat, Inputs,
+    Model, Operation, Outputs, Result, RuleError,
 )
 
 MASTER_SEED = 0x43484552
@@ -80,6 +80,7 @@ class Run:
         self.tx_ready = 1
         self.tx_plan = {}
         self.wb_plan = defaultdict(lambda: [None] * LANES)
+        self.result_cycles = {}
         self.history = defaultdict(list)
         self.base = [0] * 16
         self.sender = Sender(self)
@@ -134,10 +135,12 @@ class Run:
         for event in out.events:
             self.events[event[0] if event[0] != "drop" else "drop_" + event[1]] += 1
         self.record(k, inputs, data, out, plan, probe)
+        # an ALU result enters ALU_LATENCY cycles after its operands, unless the run holds it longer
+        result_cycle = self.result_cycles.pop(k - OPERAND_LATENCY, k + ALU_LATENCY)
         for lane in range(LANES):
             operand = out.opnd[lane]
             if operand is not None and operand.mask:
-                self.plan_wb(k + ALU_LATENCY, lane, operand.slot, operand.addr, operand.mask, record=False)
+                self.plan_wb(result_cycle, lane, operand.slot, operand.addr, operand.mask, record=False)
         self.requests += out.slot_req
         for watcher in list(self.watchers):
             watcher(k, out)
@@ -604,7 +607,9 @@ def hazards() -> Run:
     run.stream(profile, 600)
     run.idle(24)
 
-    # queue overrun in bank 0 of every lane, then in lane 2 alone
+    # queue overrun in bank 0 of every lane, then in lane 2 alone, from results in every cycle, far more than the
+    # latency obligation lets into one bank
+    backlog = Backlog(run)
     for lanes, base in ((range(LANES), 200), ([2], 220)):
         first = run.k + 2
         for i in range(12):
@@ -618,6 +623,9 @@ def hazards() -> Run:
         run.idle(2)
         run.readback(range(base, base + 12), slots_active=(1, 0, 0, 0))
         run.idle(12)
+        run.require({(lane, bank) for _, lane, bank, _ in backlog.dropped} == {(lane, 0) for lane in lanes},
+                    f"queue overruns in bank 0 of lanes {list(lanes)}")
+        backlog.clear()
 
     # queue overrun in bank 3 while STATUS reads follow the last instruction
     first = run.k + 2
@@ -630,7 +638,9 @@ def hazards() -> Run:
     run.idle(16)
     run.readback(range(100, 110), slots_active=(0, 0, 0, 1))
     run.idle(12)
-    run.require(run.events["drop_queue_overrun"] > 20, "queue overruns")
+    run.require({(lane, bank) for _, lane, bank, _ in backlog.dropped} == {(lane, 3) for lane in range(LANES)},
+                "queue overruns in bank 3 of every lane")
+    run.watchers.remove(backlog.watch)
 
     visibility_edges(run)
     dropped_results(run)
@@ -1351,6 +1361,148 @@ def resets() -> Run:
     return run
 
 
+def plan_latencies(run: Run, start: int, writers: int, fixed: dict, lowest: int, highest: int):
+    # results of the first writers instructions from start: fixed gives some entry cycles by (instruction, slot),
+    # and every other result takes the first free cycle of the lane's bus within its latency range, counted from
+    # the edge at which its operands leave
+    busy = set(fixed.values())
+    for i in range(writers):
+        for t in range(SLOTS):
+            entered = start + 4 * i + t
+            if (i, t) in fixed:
+                run.result_cycles[entered] = fixed[(i, t)]
+                continue
+            leave = entered + OPERAND_LATENCY
+            cycle = next((c for c in range(leave + lowest, leave + highest + 1) if c not in busy), None)
+            run.require(cycle is not None, f"a bus cycle for the result of instruction {i} slot {t}")
+            busy.add(cycle)
+            run.result_cycles[entered] = cycle
+    latencies = [run.result_cycles[start + 4 * i + t] - (start + 4 * i + t + OPERAND_LATENCY)
+                 for i in range(writers) for t in range(SLOTS)]
+    return min(latencies), max(latencies)
+
+
+class Backlog:
+    """Watches the model's bank queues: the most writes pending at once, the results that entered with the queue
+    then full, and the results dropped."""
+
+    def __init__(self, run: Run):
+        self.run = run
+        self.most = defaultdict(int)
+        self.full = defaultdict(int)
+        self.dropped = []
+        run.watchers.append(self.watch)
+
+    def watch(self, k, out):
+        for event in out.events:
+            if event[0] == "drop" and event[1] == "queue_overrun":
+                self.dropped.append(event[2:])
+            if event[0] == "write" and event[2] == "alu":
+                lane, bank = event[3], event[4]
+                if len(self.run.model.lanes[lane].queue[bank]) == QUEUE_DEPTH:
+                    self.full[(lane, bank)] += 1
+        for l, lane in enumerate(self.run.model.lanes):
+            for bank, queue in enumerate(lane.queue):
+                self.most[(l, bank)] = max(self.most[(l, bank)], len(queue))
+
+    def clear(self):
+        self.most.clear()
+        self.full.clear()
+        self.dropped.clear()
+
+
+def status(run: Run) -> int:
+    responses = []
+
+    def response(k, out):
+        if out.cfg_valid:
+            responses.append(out.cfg)
+
+    run.watchers.append(response)
+    run.read(REG_STATUS)
+    run.idle(2)
+    run.watchers.remove(response)
+    return responses[-1]
+
+
+def read_each(run: Run, registers):
+    # one instruction for each register, naming it in all three sources
+    for register in registers:
+        run.instruction(run.build(src=[register] * 3, const=[0, 0, 0], swizzle=[IDENTITY] * 3, neg=[0] * 3,
+                                  absolute=[0] * 3, dst=0, mask=0))
+
+
+def burst(run: Run, count: int, targets, fixed: dict, lowest: int, highest: int, sources=range(200, 256)):
+    # count instructions at full rate from the next cycle, every thread active and three register sources; the
+    # first len(targets) write their target with mask xyzw, and the rest have no destination; the registers are
+    # then read at once, newest first, while the bank still holds them, and again once it has written them
+    start = run.k
+    entries = {key: start + cycle for key, cycle in fixed.items()}
+    span = plan_latencies(run, start, len(targets), entries, lowest, highest)
+    for i in range(count):
+        dst, mask = (targets[i], 0xF) if i < len(targets) else (0, 0)
+        run.instruction(run.build(src=[run.rng.choice(sources) for _ in range(SOURCES)], const=[0, 0, 0],
+                                  dst=dst, mask=mask))
+    read_each(run, reversed(targets))
+    run.idle(24)
+    read_each(run, targets)
+    run.idle(12)
+    return span
+
+
+def result_burst() -> Run:
+    run = Run("result_burst")
+    setup(run, fill=range(0, 256), groups={})
+    run.idle(4)
+    backlog = Backlog(run)
+    registers = list(range(0, 200))
+
+    # The slot-t results of instructions 0 to 5 enter one a cycle from c+t+34 (latencies 25 down to 10) into bank t
+    # of every lane, and the other slots' results in the cycle after their operands leave. Instructions 6 to 9 keep
+    # the bank read at three edges in four, so the sixth finds four older writes pending.
+    for repetition in range(8):
+        slot = repetition if repetition < SLOTS else run.rng.randrange(SLOTS)
+        targets = run.rng.sample(registers, 6)
+        fixed = {(i, slot): slot + 34 + i for i in range(6)}
+        burst(run, 10, targets, fixed, 1, 1)
+        run.require(all(backlog.most[(l, slot)] == 5 for l in range(LANES)) and not backlog.dropped,
+                    f"five writes pending in bank {slot} and none dropped")
+        run.require(not status(run) & QUEUE_OVERRUN, "QUEUE_OVERRUN clear")
+        backlog.clear()
+        run.idle(run.rng.randrange(4))
+
+    # Latencies from 4 to 20 cycles in every slot, the widest span that the obligation allows. The slot-t results of
+    # instructions 0 to 5 enter one a cycle from c+t+29 and those of instructions 6 to 11 at the shortest latency,
+    # so that bank t holds five pending writes at the entry of each result from the sixth on.
+    for slot in range(SLOTS):
+        targets = run.rng.sample(registers, 12)
+        fixed = {(i, slot): slot + 29 + i for i in range(6)}
+        fixed.update({(i, slot): 4 * i + slot + OPERAND_LATENCY + 4 for i in range(6, 12)})
+        span = burst(run, 12, targets, fixed, 4, 20)
+        run.require(span == (4, 20), "latencies from 4 to 20 cycles")
+        run.require(all(backlog.most[(l, slot)] == 5 and backlog.full[(l, slot)] == 7 for l in range(LANES))
+                    and not backlog.dropped, f"bank {slot} full for seven results and none dropped")
+        run.require(not status(run) & QUEUE_OVERRUN, "QUEUE_OVERRUN clear")
+        backlog.clear()
+
+    # Latencies from 10 to 27 cycles break the obligation by one cycle. The slot-2 results of instructions 0 to 5
+    # enter one a cycle from c+38 and that of instruction 6 in c+45, when five older writes are pending, so it alone
+    # is dropped in every lane and its destination keeps the value from before.
+    slot = 2
+    targets = run.rng.sample(registers, 7)
+    fixed = {(i, slot): slot + 36 + i for i in range(6)}
+    fixed[(6, slot)] = slot + 43
+    start = run.k
+    span = burst(run, 11, targets, fixed, 10, 27)
+    run.require(span == (10, 27), "latencies from 10 to 27 cycles")
+    run.require(sorted(backlog.dropped) == [(start + slot + 43, l, slot, targets[6]) for l in range(LANES)],
+                "the result of instruction 6 dropped in every lane")
+    first, second = status(run), status(run)
+    run.require(first & QUEUE_OVERRUN and not second & QUEUE_OVERRUN, "QUEUE_OVERRUN set, then cleared by the read")
+    run.idle(4)
+    return run
+
+
 RUNS = {
     "workload": workload,
     "hazards": hazards,
@@ -1363,6 +1515,7 @@ RUNS = {
     "link_reset": link_reset,
     "resets": resets,
     "return_link": return_link,
+    "result_burst": result_burst,
 }
 
 

@@ -1,5 +1,5 @@
 const
-  -- four in the design
+  -- five in the design
   QUEUE_DEPTH : 2;
 
   -- edges of bank reads known ahead, k to k+5

@@ -15,56 +15,26 @@ level by unit, its clock tree and its power grid (`runs/chert_lane_*.png`, `runs
 
 ## Status
 
-The RTL is frozen: `rtl/` is as it was at commit 3f69c1d, and a later change needs a reason from a report, a review
-or a failing test. The outline is frozen from the lane's first full run (Chert-RF specification, Frozen outline):
-partitions of 112.32 x 163.08 um (core 110.16 x 160.92 um), channels of 6.48 um, a top band of 91.8 um, an operand
-strip of 4.32 um and a block of 468.72 x 259.2 um (121,492 um²).
+The design is **not signed off**. Commits 27f73ff and 28a13c8 changed the lane's RTL. Each bank's write queue holds
+five writes instead of four, because a legal burst of ALU results with latencies from 25 down to 10 cycles lost its
+sixth result with four (design review WQ-1), and the lane's collector and constant flops hold the complement of
+their data, which takes back part of the fifth entry's area. Every level of every revision must therefore be laid
+out and signed off again, by one `make signoff` from a clean checkout through base, eco1 and eco2. That run has started and has not ended
+(`runs/release.rst`, seventh start), and `signoff/pending` lists what is open until it passes. On the current RTL the
+lane synthesizes to 29,207 cells (release run), and CI's global placement puts it at 42.6% against its placement
+target of 40.9 +/- 2%.
 
-Both levels are **signed off** in the base revision: `signoff run` says SIGNOFF PASS for `chert_lane` (30 checks)
-and for `chert_rf` (31 checks, DRC, the levels check and the hand-off views among them), each a whole run on the
-final databases of runs `lane_r5` and `top_r5` with the views of `handoff/base` compared (`runs/signoff_base.rst`).
-Both final databases come from the timing ECO in its placement mode on the level's routed base: delay cells, slew
-repair and clock fixes, with only the ECO's own cells placed (28 in the lane and 10 at the top, none moved) and only
-their nets routed. The project's own checks pass on the same databases: flat timing of both levels in both modes at
-every corner, scan shift through every chain, utilization, channels, the SLVT share and the four-state reset.
-`signoff/pending` is empty. The hand-off of the base revision is built (`make handoff-base`) and its manifest is in
-`handoff/base`.
+The RTL was frozen at commit 3f69c1d, and 27f73ff and 28a13c8 are the only changes since. The outline is frozen from the lane's
+first full run (Chert-RF specification, Frozen outline): partitions of 112.32 x 163.08 um (core 110.16 x 160.92 um),
+channels of 6.48 um, a top band of 91.8 um, an operand strip of 4.32 um and a block of 468.72 x 259.2 um
+(121,492 um²).
 
-`make signoff` has not run to its end from a clean checkout. Runs from a clean clone rebuilt the lane's base
-byte for byte as `lane_r3`'s (netlist and DEF) and its timing ECO as `lane_r5`'s (netlist, DEF and database), and
-the top's base to GDS with the same router counts in two runs (`runs/release.rst`). The top's base (`top_r3`) was
-laid out against the views of `lane_r3`, and its ECO ran on those of `lane_r4`, while a clean run reads `lane_r5`'s
-views throughout, so the clean run's top differs from `top_r5`. On that top the timing ECO's stage, as it made
-`top_r5`, had not converged by round 6: rounds 2 to 6 carried the same M2 shorts along a row of the operand strip. Since
-commit ecc33fa the top's timing ECO routes among regular held nets from round 2 on, as eco2's stage does, so `make`
-no longer rebuilds `top_r5`'s rounds 2 to 4; the base revision that release 1.0 signs off is the clean run's. On a
-replaced machine, with an empty build folder, a new clean run rebuilt the lane's final base database with the
-checksum that `handoff/base` lists for `lane_r5`'s, and the top's base to GDS, in 3 hours, and the lane's eco1 stage
-ended after 6 rounds with no counted marker (setup +5.1 ps at SS, hold +6.6 ps at FF on its wires); the top's timing
-ECO was in its second round when the day's runs ended (`runs/release.rst`, sixth start).
-
-Revision eco1 is **signed off** at both levels: SIGNOFF PASS for `chert_lane-eco1` (30 checks) and `chert_rf-eco1`
-(31 checks, the levels check on `chert_lane-eco1` among them), each a whole run with the eco1 hand-off views
-compared (runs `lane_eco1`, `top_eco1`), and flat timing of both levels passes at every corner (setup +17.2 ps at
-SS, hold +5.0 ps at FF, `handoff/figures.rst`). The lane's eco1 stage ran nine rounds on the lane's final base,
-three with every other net held as a special net and six with them held as regular nets with their wires
-(`runs/lane_eco1.rst`); round 9 left no counted marker. On the eco1 lane setup at SS is +4.8 ps and hold at FF
-+6.7 ps, and its frozen check counts 633 cells added, 45 resized, 117 removed and none of the base's moved (bound
-688), with 1,433 nets routed again. The eco1 top is the base top with the eco1 lane's abstract and views, and its
-frozen check counts no change. A weakness stays: 370 of round 9's markers are new wires at the layer's minimum
-spacing beside clock wires, where the tree's own rule asks for double; the kit's deck and sign-off hold clock nets
-to the kit's spacing, and no crosstalk analysis ran. The hand-off of eco1 is built (`make handoff-eco1`) and its
-manifest is in `handoff/eco1`.
-
-Revision eco2 is **signed off**: SIGNOFF PASS for `chert_rf-eco2` (31 checks, levels on `chert_lane-eco1`), a whole
-run with the eco2 hand-off views compared (run `top_eco2`). Its stage ran on the eco1 top: 44 cells added (the
-range compare and the flag's flop on the ungated leaf of the STATUS flops, after `u_intake/status[0]` in top chain
-0), none of the base's moved (bound 482), 235 nets routed again by sign-off's count; setup at SS +31.0 ps, hold at
-FF +6.1 ps, IR drop 1.92%. Every chain shifts through the eco2 netlists with top chain 0 one flop longer (1,130).
-Flat timing of the eco2 block passes at every corner (setup +17.2 ps at SS, hold +5.1 ps at FF), and its hand-off
-is built (`make handoff-eco2`) with its manifest in `handoff/eco2`. Every level of every revision is thus signed
-off; release 1.0, a `make signoff` from a clean clone through all three revisions, has not yet run to its end
-(`runs/release.rst`).
+Every layout figure in this README, in `handoff/` and in the documents that names a run (`lane_r5`, `top_r5`,
+`lane_eco1`, `top_eco1`, `top_eco2` and earlier) is of the RTL before 27f73ff, and so is the hand-off under
+`handoff/base`, `handoff/eco1` and `handoff/eco2`. Those runs reached SIGNOFF PASS at every level of every revision
+(`runs/signoff_base.rst`, `handoff/figures.rst`), but not in one run from a clean checkout: the revisions were built
+on `top_r5`, whose timing ECO rounds 2 to 4 `make` no longer rebuilds since commit ecc33fa, and the eco1 lane came
+from rounds under several versions of the ECO stage. They sign off nothing of the current design.
 
 ## Targets and results
 
@@ -85,10 +55,10 @@ off; release 1.0, a `make signoff` from a clean clone through all three revision
 | DRC | no class of error beyond a stock block's | 0 judged violations at both levels (17,053 and 91,284 markers in rules that stock blocks break too) | `lane_r5`, `top_r5` |
 | SLVT share | at most 35% of cells | lane 24.5%; top 10.3% (final databases) | `lane_r5`, `top_r5` |
 | static IR drop | 1.0% partition, 2.0% top | lane 0.64%; top 1.92% with every lane at its own power, fed by M8 lines every 22.5 um on each net (Integration notes, Power) | `lane_r5`, `top_r5` |
-| cells, lane | about 24,000 (estimate) | 29,835 synthesized (19,252 without buffers and inverters), 29,826 placed and 36,202 final without taps and fill | `lane_place`, `lane_r5` |
+| cells, lane | about 24,000 (estimate) | current RTL 29,207 synthesized (release run, seventh start); before 27f73ff 29,835 synthesized (19,252 without buffers and inverters), 29,826 placed and 36,202 final without taps and fill | `runs/release.rst`, `lane_place`, `lane_r5` |
 | cells, top | about 12,000 of its own (estimate) | 13,889 synthesized (9,554 without buffers, inverters and ties), 18,526 placed and 24,182 final without taps and fill | `top_strip`, `top_r5` |
 
-The table gives revision base; the figures of eco1 and eco2 beside base's, per level and corner, are in `handoff/figures.rst`.
+The table gives revision base on the RTL before commit 27f73ff (Status); the figures of eco1 and eco2 beside base's, per level and corner, are in `handoff/figures.rst`.
 Figures name the record under `runs/` that made them. The SRAM views are typical-only abstracts, so every timing
 figure through an SRAM is an estimate. Both levels come out above the requirements' cell estimates mainly because
 the kit's flop has only an inverting output, so synthesis adds an inverter behind nearly every flop (Chert-RF
@@ -105,7 +75,7 @@ ASAP7 platform, Yosys with its built-in `read_slang`, OpenROAD, Verilator, KLayo
 | command | what it does |
 |---|---|
 | `make signoff` | the lane to GDS and its timing ECO, the lane's views from that database, the top to GDS and its timing ECO beside the lane's eco1 stage, the tops of eco1 and eco2, `signoff run` on each level and revision and the own checks (outside CI). A revision's sign-off runs start as soon as its databases stand, beside the flow stages still running: the base's after the top's timing ECO (at `SIGNOFF_BESIDE_CORES`, 2, beside eco1's route), eco1's beside the top's eco2 stage (log in `build/logs/signoff-revision-eco1.log`). `make signoff-flow` runs the flow alone and `make signoff-runs` the sign-off alone. A flow stage whose layout sources and start databases have the same content as at its last whole run is kept (checksums under `build/stamps`), and an ECO stage keeps its rounds that ended with the same checksum, so a stopped run goes on at the round where it stopped |
-| `make test` | the CI run: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane through global placement with its floorplan and supply checks, the top's synthesis, and `signoff run --early` at both levels |
+| `make test` | the CI run: the copies of revisions eco1 and eco2 with their patches applied (a patch that does not apply fails the run), `signoff run --only lock,design,bench,coverage,mutants` at both levels of the base, on the eco1 lane and on the eco1 and eco2 tops (three runs at once, `FUNCTION_JOBS`), the lane through global placement with its floorplan and supply checks, the top's synthesis, and `signoff run --early` at both levels |
 | `make lane-finish`, `make top-finish` | a level to GDS, one database a stage under `build/` |
 | `make lane-eco`, `make top-eco` | the timing ECO stage on a level's routed database, in the variant `eco` |
 | `make handoff`, `make handoff-update` | the hand-off views of each revision under `build/handoff/`, and the committed copies under `handoff/` |
