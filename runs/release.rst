@@ -188,3 +188,50 @@ run: the rest of the top's timing ECO, the base's sign-off runs after it, the to
 sign-off runs beside the latter, eco2's sign-off, the own checks, the eco2 scan shift and the hand-off. A start of
 the stage again deletes its list of nets without an access point, so the top's round 2 will meet the same three
 stops again (about 75 minutes) before its fourth route.
+
+Seventh start
+-------------
+
+On 12-28 the machine had been replaced again and the build folder was empty. The RTL changed this day (five-entry
+write queues, commits 27f73ff and 28a13c8, design review WQ-1), so every stage runs anew. A clean clone of 27f73ff
+started ``make signoff`` at 05:50 and was stopped in the lane's detailed route at 06:25, when trial syntheses showed
+that its netlist (write queue entries and bypass registers holding their complement) put the lane at 41.0% SLVT. A
+clean clone of 28a13c8 started again at 06:28 with an empty build folder, at normal priority, beside CI runs and
+trial syntheses.
+
+====================  ==================================================================================
+stage                 result
+====================  ==================================================================================
+lane synthesis        29,207 cells (29,835 with four entries), 8,524 flops, 62 clock gates, SLVT 29.6%;
+                      4,450 um² of standard cells (4,202 with four entries)
+lane placement        42.6% in CI's global placement (target 40.9 +/- 2%); SLVT 25.8% placed
+lane clock tree       2,631 hold buffers from 1,788 endpoints
+lane global route     no overflow, but only after 30 extra iterations (25 minutes): the last overflow lay
+                      in the pin channels at the foot of the lower SRAM row (y 71 to 77 um), among SRAM
+                      read and write data and write-queue nets. Repair left setup at -19.0 ps (flow SDC,
+                      2 endpoints, ``u_constant_sets/gen_set[0].u_set_gate`` ENA) and hold at -44.3 ps as
+                      the resizer counts it with its 14 ps margin, on the scan input of ``gen_bank[2].u_write_queue/
+                      bypass_data[54]`` after 1,141 hold endpoints. Standard cells and taps 6,126 um²,
+                      50.6% of the free core area (45.3% at the same stage with four entries,
+                      ``lane_final``); 42,293 cells, of which 17,105 buffers and inverters
+====================  ==================================================================================
+
+The lane's global route is where the fifth entry costs most. A trial of the four-entry lane (commit 955ffe8) to
+global route on this machine, at 3 threads for placement and 4 after it, shows what changed. Its global route took
+68 seconds and repair found 412 hold endpoints and added 301 hold buffers, and it ended at 46.3% with setup +2.57 ps.
+The five-entry lane took 30 extra iterations, found 1,141 hold endpoints and ended 4.3 points higher.
+
+==============  =====================  =====================
+cells at        four entries           five entries
+global route    (trial, 955ffe8)       (release run)
+==============  =====================  =====================
+SDFHx1          7,952, 2,898.5 um²     8,524, 3,107.0 um²
+BUFx2           5,841, 425.8 um²       8,549, 623.2 um²
+INVx1           8,508, 372.1 um²       5,475, 239.5 um²
+BUFx12          1,353, 315.6 um²       1,456, 339.7 um²
+==============  =====================  =====================
+
+The collector's complement removed 3,033 inverters (133 um²), the fifth entry added 572 flops (208 um²), and 2,708
+more BUFx2 (197 um²) are mostly hold buffers, placed after the congested global route. The lane's final
+utilization will therefore miss its 46 +/- 2% target unless the hold buffering and the channel congestion at the
+foot of the lower SRAM row come down. That is the next work on the lane; the run goes on meanwhile to find the rest.

@@ -22,7 +22,9 @@ their data, which takes back part of the fifth entry's area. Every level of ever
 out and signed off again, by one `make signoff` from a clean checkout through base, eco1 and eco2. That run has started and has not ended
 (`runs/release.rst`, seventh start), and `signoff/pending` lists what is open until it passes. On the current RTL the
 lane synthesizes to 29,207 cells (release run), and CI's global placement puts it at 42.6% against its placement
-target of 40.9 +/- 2%.
+target of 40.9 +/- 2%. After global route the release run's lane stands at 50.6% against the 46 +/- 2% target,
+because its congested global route drew far more hold buffers than the four-entry lane's, and that miss is listed
+in `signoff/pending` as the lane's next work.
 
 The RTL was frozen at commit 3f69c1d, and 27f73ff and 28a13c8 are the only changes since. The outline is frozen from the lane's
 first full run (Chert-RF specification, Frozen outline): partitions of 112.32 x 163.08 um (core 110.16 x 160.92 um),
