@@ -27,7 +27,7 @@ run                         stage          WNS (ps)    TNS (ps)    hold (ps)    
 `signoff_base`_             sign-off       +8.4        0           +6.0          n/a       0      lane and block
 `lane_eco1`_                sign-off       +4.8        0           +6.7          n/a       0      lane 112.32 x 163.08
 `top_eco1`_                 sign-off       +31.0       0           +6.1          n/a       0      block 468.72 x 259.2
-`release`_                  lane route     n/a         n/a         n/a           n/a       n/a    lane 112.32 x 163.08
+`release`_                  lane ECO       -12.9       -17.7       -37.9         0         0      lane 112.32 x 163.08
 `top_eco2`_                 sign-off       +31.0       0           +6.1          n/a       0      block 468.72 x 259.2
 ==========================  =============  ==========  ==========  ============  ========  =====  =====================
 

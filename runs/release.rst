@@ -235,3 +235,25 @@ The collector's complement removed 3,033 inverters (133 um²), the fifth entry a
 more BUFx2 (197 um²) are mostly hold buffers, placed after the congested global route. The lane's final
 utilization will therefore miss its 46 +/- 2% target unless the hold buffering and the channel congestion at the
 foot of the lower SRAM row come down. That is the next work on the lane; the run goes on meanwhile to find the rest.
+
+The run went on from the global route:
+
+====================  ==================================================================================
+stage                 result
+====================  ==================================================================================
+lane detailed route   0 violations after seven iterations (18,040, 2,754, 1,798, 78, 6, 6 and 0), 435,073
+                      um and 470,905 vias, 1 h 32 min at 8 threads beside the day's other runs; stamped at
+                      09:06. Final standard cells and taps are those of the global route (50.6%)
+lane timing ECO       sign-off's own timing of the routed base: setup -12.9 ps at SS, hold -37.9 ps at FF
+                      and -21.2 ps at TT. Round 1 swapped 7 cells' flavours and routed 14 nets (4 router
+                      violations, 655 s); round 2 added 25 hold buffers and routed 53 nets (16 router
+                      violations, 988 s) and left setup -14.0 ps at SS and hold -38.4 ps at FF
+====================  ==================================================================================
+
+Two trials of the five-entry lane to global route, each at 3 threads for the whole lane, tried the two floorplan
+settings that act on the congested channels. With the logic strip 4.32 um taller (``LANE_STRIP_HEIGHT`` 72.52) the
+global route ended with 112 overflows (GRT-0116), and with the channels' placement density at 0.4
+(``LANE_CHANNEL_DENSITY``) with 27. The clock tree stage placed 5,070 and 5,437 hold buffers in them. Neither
+setting is kept. The release run's own placement, at 8 threads, cleared its overflow only in the last of the
+global route's 30 extra iterations, so the five-entry lane routes at the edge of its capacity, and the next
+attempt has to take cells or wires out of the pin channels rather than move the SRAM rows.
