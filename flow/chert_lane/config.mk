@@ -53,6 +53,7 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/release_blockages.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_COMMON)/pre_cts.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/hold_cells.tcl
 export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 
@@ -73,4 +74,5 @@ $(LANE_RESULTS_DIR)/2_4_floorplan_pdn.odb: $(FLOW_COMMON)/pdn.tcl
 $(LANE_RESULTS_DIR)/3_3_place_gp.odb: $(FLOW_COMMON)/global_place.tcl $(FLOW_COMMON)/port_buffers.tcl \
 	$(FLOW_COMMON)/ports.tcl $(FLOW_COMMON)/scan_stitch.tcl
 $(LANE_RESULTS_DIR)/3_5_place_dp.odb: $(FLOW_COMMON)/release_blockages.tcl
-$(LANE_RESULTS_DIR)/4_1_cts.odb: $(FLOW_COMMON)/pre_cts.tcl $(FLOW_COMMON)/post_cts.tcl
+$(LANE_RESULTS_DIR)/4_1_cts.odb: $(FLOW_COMMON)/pre_cts.tcl $(FLOW_COMMON)/post_cts.tcl $(FLOW_COMMON)/hold_cells.tcl
+$(LANE_RESULTS_DIR)/5_1_grt.odb: $(FLOW_COMMON)/hold_cells.tcl
