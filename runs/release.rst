@@ -257,3 +257,11 @@ global route ended with 112 overflows (GRT-0116), and with the channels' placeme
 setting is kept. The release run's own placement, at 8 threads, cleared its overflow only in the last of the
 global route's 30 extra iterations, so the five-entry lane routes at the edge of its capacity, and the next
 attempt has to take cells or wires out of the pin channels rather than move the SRAM rows.
+
+Eighth start (not made)
+-----------------------
+
+Later on 12-28 the machine had been replaced again and the build folder was empty. No release run was started:
+trials of the lane to global route (``runs/lane_hold_cells.rst``) led to commit 8970565, which changes the lane's
+clock-tree and global-route stages, and the lane's utilization is still over its bound, so the next release run
+starts after the lane's next change.

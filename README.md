@@ -19,14 +19,15 @@ The design is **not signed off**. Commits 27f73ff and 28a13c8 changed the lane's
 five writes instead of four, because a legal burst of ALU results with latencies from 25 down to 10 cycles lost its
 sixth result with four (design review WQ-1), and the lane's collector and constant flops hold the complement of
 their data, which takes back part of the fifth entry's area. Every level of every revision must therefore be laid
-out and signed off again, by one `make signoff` from a clean checkout through base, eco1 and eco2. That run has
-started and has not ended: it routed the lane's base with no router violation and was in the lane's timing ECO when
-this commit was made, from setup -12.9 ps at SS and hold -37.9 ps at FF on the routed base (`runs/release.rst`,
-seventh start), and `signoff/pending` lists what is open until it passes. On the current RTL the lane synthesizes to
+out and signed off again, by one `make signoff` from a clean checkout through base, eco1 and eco2. A first such
+run (`runs/release.rst`, seventh start) did not end: it routed the lane's base with no router violation and was
+stopped in the lane's timing ECO, from setup -12.9 ps at SS and hold -37.9 ps at FF on the routed base, and `signoff/pending` lists what is open until it passes. On the current RTL the lane synthesizes to
 29,207 cells (release run), and CI's global placement puts it at 42.6% against its placement target of 40.9 +/- 2%.
 After global route the release run's lane stands at 50.6% against the 46 +/- 2% target, because its congested global
-route drew far more hold buffers than the four-entry lane's, and that miss is listed in `signoff/pending` as the
-lane's next work.
+route drew far more hold buffers than the four-entry lane's. From commit 8970565 the lane's hold repair may use the
+kit's delay cells, which took a trial of the lane to 49.2% at global route (`runs/lane_hold_cells.rst`); that is still
+over the bound, so the miss stays in `signoff/pending` as the lane's next work, and the release run has to start
+again from the lane's clock tree on the new stage scripts.
 
 The RTL was frozen at commit 3f69c1d, and 27f73ff and 28a13c8 are the only changes since. The outline is frozen from
 the lane's first full run (Chert-RF specification, Frozen outline): partitions of 112.32 x 163.08 um (core 110.16 x
