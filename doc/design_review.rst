@@ -686,10 +686,11 @@ named exists and passes.
        derive that a bank then never holds more than five pending writes. Interface (Write-back) drops a result
        only when five older writes of its bank are pending, which such a stream never causes, and
        ``QUEUE_OVERRUN`` reports only a broken obligation. To keep the partition at its utilization with the
-       fifth entry, the lane's collector entries, output register and constant sets hold the complement of
-       their data, and the inverter behind each of those flops folds into the logic. The write queue keeps its
-       data uninverted, because there the folded inverters turned its multiplexers into SLVT cells and took the
-       lane over the SLVT share. Nothing changes at the ports.
+       fifth entry, the lane's collector entries, output register, constant sets and write queues hold the
+       complement of their data, and the inverter behind each of those flops folds into the logic. In the write
+       queue the folded inverters made synthesis map its multiplexers to SLVT AO221, AO222 and OR3 cells, so the
+       lane's flow keeps those three cells to their LVT and RVT forms, within the SLVT share. Nothing changes at
+       the ports.
      - ``result_burst``, the burst above in every slot and lane. It failed with four entries (the read of D5
        returned the old value in every lane) and passes with five. Layout and sign-off of the five-entry lane
        are still open

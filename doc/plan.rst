@@ -384,7 +384,7 @@ Frozen outline
 The RTL was frozen at commit 3f69c1d, since no report of the first full runs asked for a change, and a later change
 needs a reason from a report, a review or a failing test. The changes since are commits 27f73ff and 28a13c8, the
 five-entry write queues with the lane's collector and constant flops holding their complement, for design review
-WQ-1. The outline below is fixed from the first
+WQ-1, and a later commit that has the write queues' flops hold their complement too. The outline below is fixed from the first
 full run of the lane (``runs/lane_final.rst``). At the planned 110.16 x 144.72 um core the lane reached 53.5% after
 global route, because the scan, tree, repair and SRAM hold buffers took its cell area to 5,526 um². The core is 16.2
 um taller (three M6 strap pitches), all of it in the logic strip, and the partition measures 45.3% on its final
@@ -922,9 +922,10 @@ the only legal value that takes one operation a cycle (Operand collectors), so t
 throughput, and the measured count replaces the estimate. Most of the difference comes from the kit's flop.
 DFFHQNx1 has only an inverting output, and synthesis places an inverter behind each flop whose output is needed
 uninverted (8,431 inverters for 7,952 flops in a lane, 3,749 for 4,517 in the top). The lane's collector entries,
-output register and constant sets hold the complement of their data, so those inverters fold into the logic on
-either side. The write queue keeps its data uninverted, since there the folded inverters made synthesis map its
-multiplexers to SLVT cells. Without buffers and inverters a partition has
+output register, constant sets and write queues hold the complement of their data, so those inverters fold into
+the logic on either side. In the write queues the folded inverters made synthesis map the multiplexers to SLVT
+AO221, AO222 and OR3 cells, so the lane's flow keeps those three cells to their LVT and RVT forms. Without buffers
+and inverters a partition has
 19,252 cells and the top 9,554, both under their estimates. Among the units, the write queues and the read path come
 out at two to three times their estimates. Each of the four queues holds five entries of 140 bits, a registered
 bypass word and its pointers (847 flops a bank). The read stage merges the bypass words into all four banks' 128-bit

@@ -2,7 +2,11 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_THREADS ?= 8
 
 # the platform assigns DONT_USE_CELLS, so only the command line can extend it
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# The lane's write queues hold the complement of their data, and synthesis then maps their
+# multiplexers to AO221, AO222 and OR3 cells, all SLVT, which took the synthesized lane to 40.9% SLVT
+# against the 35% bound; these three cells are kept to their LVT and RVT forms.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* \
+	AO221x1_ASAP7_75t_SL AO222x2_ASAP7_75t_SL OR3x1_ASAP7_75t_SL
 
 LANE_WORK_HOME ?= $(CURDIR)/build/chert_lane
 LANE_RESULTS = $(LANE_WORK_HOME)/results/asap7/chert_lane/base

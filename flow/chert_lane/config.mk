@@ -56,6 +56,13 @@ export PRE_CTS_TCL = $(FLOW_COMMON)/pre_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/hold_cells.tcl
 export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Leaf clusters of up to 30 sinks within 80 um, where the builder's own choice was 10 within 50 um,
+# and no dummy loads: about 110 fewer tree buffers and no dummy-load inverters, with the clock 7 to
+# 25 ps earlier on average and the same spread (run lane_clock_area).
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 80
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -buf_list $(CTS_BUF_LIST) -dont_use_dummy_load
 
 # Hold repair aims past the few picoseconds that flat timing of the block in the top loses. At a
 # margin of 6 ps the run lane_final still missed hold at FF by 6.9 ps once routed and extracted,

@@ -69,15 +69,17 @@ module chert_lane_write_queue #(
       .gated_clk (entry_clk)
     );
 
+    // The kit's flops have only an inverting output. Entries and the bypass registers hold the
+    // complement, so the inverter behind each flop folds into the logic on either side.
     always_ff @(posedge entry_clk) begin
-      address <= capture_address;
-      mask <= capture_mask;
-      data <= capture_data;
+      address <= ~capture_address;
+      mask <= ~capture_mask;
+      data <= ~capture_data;
     end
 
-    assign entry_address[i] = address;
-    assign entry_mask[i] = mask;
-    assign entry_data[i] = data;
+    assign entry_address[i] = ~address;
+    assign entry_mask[i] = ~mask;
+    assign entry_data[i] = ~data;
   end
 
   // oldest write
@@ -159,9 +161,15 @@ module chert_lane_write_queue #(
     .gated_clk (bypass_clk)
   );
 
+  logic [3:0]   bypass_hit_n;
+  logic [127:0] bypass_data_n;
+
   always_ff @(posedge bypass_clk) begin
-    bypass_hit <= hit;
-    bypass_data <= merge_data;
+    bypass_hit_n <= ~hit;
+    bypass_data_n <= ~merge_data;
   end
+
+  assign bypass_hit = ~bypass_hit_n;
+  assign bypass_data = ~bypass_data_n;
 
 endmodule
