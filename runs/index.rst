@@ -29,12 +29,14 @@ run                         stage          WNS (ps)    TNS (ps)    hold (ps)    
 `top_eco1`_                 sign-off       +31.0       0           +6.1          n/a       0      block 468.72 x 259.2
 `release`_                  lane ECO       -12.9       -17.7       -37.9         0         0      lane 112.32 x 163.08
 `lane_hold_cells`_          global route   -36.5       -36.5       +9.6          0         n/a    lane 112.32 x 163.08
+`lane_clock_area`_          global route   +10.3       0           +14.0         0         n/a    lane 112.32 x 163.08
 `top_eco2`_                 sign-off       +31.0       0           +6.1          n/a       0      block 468.72 x 259.2
 ==========================  =============  ==========  ==========  ============  ========  =====  =====================
 
 .. _lane_place_scan_enable: lane_place_scan_enable.rst
 .. _lane_place: lane_place.rst
 .. _lane_hold_cells: lane_hold_cells.rst
+.. _lane_clock_area: lane_clock_area.rst
 .. _top_place: top_place.rst
 .. _lane_cts: lane_cts.rst
 .. _lane_final: lane_final.rst

@@ -265,3 +265,11 @@ Later on 12-28 the machine had been replaced again and the build folder was empt
 trials of the lane to global route (``runs/lane_hold_cells.rst``) led to commit 8970565, which changes the lane's
 clock-tree and global-route stages, and the lane's utilization is still over its bound, so the next release run
 starts after the lane's next change.
+
+Ninth start
+-----------
+
+On 12-28 the build folder of the trials had survived, and trials from it (``runs/lane_clock_area.rst``) led to
+commit b24a9bf: complemented write queues, three multiplexer cells kept out of SLVT and the lane's clock tree on
+leaf clusters of 30 sinks without dummy loads. The release run started from a clean clone of b24a9bf at 18:56 with
+``make signoff`` (8 threads for the lane), in a build folder of its own. Its stages and figures follow as they stand.

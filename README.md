@@ -15,21 +15,22 @@ level by unit, its clock tree and its power grid (`runs/chert_lane_*.png`, `runs
 
 ## Status
 
-The design is **not signed off**. Commits 27f73ff and 28a13c8 changed the lane's RTL. Each bank's write queue holds
-five writes instead of four, because a legal burst of ALU results with latencies from 25 down to 10 cycles lost its
-sixth result with four (design review WQ-1), and the lane's collector and constant flops hold the complement of
-their data, which takes back part of the fifth entry's area. Every level of every revision must therefore be laid
-out and signed off again, by one `make signoff` from a clean checkout through base, eco1 and eco2. A first such
-run (`runs/release.rst`, seventh start) did not end: it routed the lane's base with no router violation and was
-stopped in the lane's timing ECO, from setup -12.9 ps at SS and hold -37.9 ps at FF on the routed base, and `signoff/pending` lists what is open until it passes. On the current RTL the lane synthesizes to
-29,207 cells (release run), and CI's global placement puts it at 42.6% against its placement target of 40.9 +/- 2%.
-After global route the release run's lane stands at 50.6% against the 46 +/- 2% target, because its congested global
-route drew far more hold buffers than the four-entry lane's. From commit 8970565 the lane's hold repair may use the
-kit's delay cells, which took a trial of the lane to 49.2% at global route (`runs/lane_hold_cells.rst`); that is still
-over the bound, so the miss stays in `signoff/pending` as the lane's next work, and the release run has to start
-again from the lane's clock tree on the new stage scripts.
+The design is **not signed off**. Commits 27f73ff, 28a13c8 and b24a9bf changed the lane's RTL. Each bank's write
+queue holds five writes instead of four, because a legal burst of ALU results with latencies from 25 down to 10
+cycles lost its sixth result with four (design review WQ-1), and the lane's collector, constant and write-queue flops
+hold the complement of their data, which takes back the fifth entry's area. Every level of every revision must
+therefore be laid out and signed off again, by one `make signoff` from a clean checkout through base, eco1 and eco2,
+and `signoff/pending` lists what is open until it passes. The seventh start of such a run (`runs/release.rst`) routed
+the lane's base of the RTL before b24a9bf with no router violation and was stopped in the lane's timing ECO, from setup -12.9
+ps at SS and hold -37.9 ps at FF on the routed base, with the lane at 50.6% after global route against the 46 +/- 2%
+target. Commit 8970565 lets the lane's hold repair use the kit's delay cells (49.2% in a trial,
+`runs/lane_hold_cells.rst`). Commit b24a9bf complements the write queues, keeps three of their multiplexer cells out
+of SLVT and gives the lane's clock tree leaf clusters of 30 sinks without dummy loads; a trial of the lane then
+synthesized to 25,971 cells and stood at 46.7% after global route with setup and hold met in the flow
+(`runs/lane_clock_area.rst`). The utilization miss stays in `signoff/pending` until a final database measures within
+the bound. The ninth start of the release run, from b24a9bf, is recorded in `runs/release.rst`.
 
-The RTL was frozen at commit 3f69c1d, and 27f73ff and 28a13c8 are the only changes since. The outline is frozen from
+The RTL was frozen at commit 3f69c1d, and 27f73ff, 28a13c8 and b24a9bf are the only changes since. The outline is frozen from
 the lane's first full run (Chert-RF specification, Frozen outline): partitions of 112.32 x 163.08 um (core 110.16 x
 160.92 um), channels of 6.48 um, a top band of 91.8 um, an operand strip of 4.32 um and a block of 468.72 x 259.2 um
 (121,492 um²).
@@ -60,7 +61,7 @@ from rounds under several versions of the ECO stage. They sign off nothing of th
 | DRC | no class of error beyond a stock block's | 0 judged violations at both levels (17,053 and 91,284 markers in rules that stock blocks break too) | `lane_r5`, `top_r5` |
 | SLVT share | at most 35% of cells | lane 24.5%; top 10.3% (final databases) | `lane_r5`, `top_r5` |
 | static IR drop | 1.0% partition, 2.0% top | lane 0.64%; top 1.92% with every lane at its own power, fed by M8 lines every 22.5 um on each net (Integration notes, Power) | `lane_r5`, `top_r5` |
-| cells, lane | about 24,000 (estimate) | current RTL 29,207 synthesized (release run, seventh start); before 27f73ff 29,835 synthesized (19,252 without buffers and inverters), 29,826 placed and 36,202 final without taps and fill | `runs/release.rst`, `lane_place`, `lane_r5` |
+| cells, lane | about 24,000 (estimate) | current RTL 25,971 synthesized (`lane_clock_area`, synthesis without the SLVT bar, which keeps the count); before b24a9bf 29,207 (release run, seventh start); before 27f73ff 29,835 synthesized (19,252 without buffers and inverters), 29,826 placed and 36,202 final without taps and fill | `lane_clock_area`, `runs/release.rst`, `lane_place`, `lane_r5` |
 | cells, top | about 12,000 of its own (estimate) | 13,889 synthesized (9,554 without buffers, inverters and ties), 18,526 placed and 24,182 final without taps and fill | `top_strip`, `top_r5` |
 
 The table gives revision base on the RTL before commit 27f73ff (Status); the figures of eco1 and eco2 beside base's, per level and corner, are in `handoff/figures.rst`.
