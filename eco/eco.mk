@@ -73,6 +73,8 @@ $(ECO1_LANE_SIGNOFF)/report.json: $(ECO1_LANE_INPUT)
 lane-eco1 lane-eco1-synth lane-eco1-stage: ECO_THREADS = 8
 lane-eco1-stage: ECO_VARIANT = $(ECO1_LANE_VARIANT)
 lane-eco1-stage: ECO_SETUP_REPAIR = 1
+lane-eco1-stage: ECO_AGREEMENT = $(LANE_ECO_AGREEMENT)
+lane-eco1-stage: ECO_SETUP_MARGIN = $(LANE_ECO_SETUP_MARGIN)
 lane-eco1-stage: ECO_CHECK_TILE = 30
 lane-eco1-stage: ECO_ROUTE_ITERATIONS = 7
 lane-eco1-stage: ECO_RELEASE_NEIGHBOURS = 1

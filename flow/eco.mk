@@ -13,6 +13,13 @@ ECO_AGREEMENT ?= 2
 # corners picks for all of them at once and sign-off for each corner alone. Port paths at the
 # typical corner then read up to 2.6 ps apart (run top_r3), within the hold margin below.
 TOP_ECO_AGREEMENT ?= 3
+# The lane's port budgets count from one reference register too. On the lane of the release run's
+# ninth start, with its clusters of 30 sinks, the session of three corners took a register 3.1 ps
+# earlier at SS than sign-off's, so that its port paths read 3.1 ps better for setup and 3.5 ps for
+# hold. The lane's stages allow 4 ps, and aim 3 ps further on setup than the others; the hold margin
+# below covers the rest.
+LANE_ECO_AGREEMENT ?= 4
+LANE_ECO_SETUP_MARGIN ?= 6
 
 # Setup repair by the resizer in the placement mode, for the functional ECOs, whose new cells miss
 # setup on routed wires. The base's timing ECO ran without it.
@@ -208,6 +215,8 @@ define eco_stage
 	test -s $(2)/results/asap7/$(3)/$(ECO_VARIANT)/6_final.gds
 endef
 
+lane-eco: ECO_AGREEMENT = $(LANE_ECO_AGREEMENT)
+lane-eco: ECO_SETUP_MARGIN = $(LANE_ECO_SETUP_MARGIN)
 lane-eco: $(LANE_ECO_SIGNOFF)/report.json
 	$(call eco_stage,$(LANE_ECO_FLOW),$(LANE_ECO_WORK),chert_lane,$(LANE_ECO_INPUT),$(LANE_ECO_SDC),$(LANE_ECO_SPEF),$<,$(LANE_ECO_LIBS))
 
