@@ -215,6 +215,11 @@ define eco_stage
 	test -s $(2)/results/asap7/$(3)/$(ECO_VARIANT)/6_final.gds
 endef
 
+# On the lane of the release run's ninth start sign-off read setup -32.2 ps at SS on port paths into
+# the constant sets, where an AND gate drives a long wire to a clock gate's enable (172 ps of slew)
+# and no flavour swap helps: in three rounds without the resizer setup stayed at -29.0 ps in the
+# session. The lane's timing ECO repairs setup with the resizer too.
+lane-eco: ECO_SETUP_REPAIR = 1
 lane-eco: ECO_AGREEMENT = $(LANE_ECO_AGREEMENT)
 lane-eco: ECO_SETUP_MARGIN = $(LANE_ECO_SETUP_MARGIN)
 lane-eco: $(LANE_ECO_SIGNOFF)/report.json
