@@ -293,5 +293,10 @@ lane timing ECO       sign-off's own timing of the routed base: setup -32.2 ps a
                       its port budgets took a reference register 3.1 ps earlier at SS than sign-off's, so
                       setup read 3.1 ps and hold 3.5 ps apart, over the 2 ps bound. Commit 13d0673 lets
                       the lane's stages agree within 4 ps and aim 6 ps for setup; the run was started
-                      again at 21:02, the lane's routed base standing by its stamp, and the ECO began
+                      again, the lane's routed base standing by its stamp. Rounds 1 and 2 swapped the
+                      flavours of 116 and 36 cells, added 8 hold buffers and routed 24 and 25 nets again;
+                      round 3 started from hold -3.0 ps at FF in the session but setup -29.0 ps at SS on the
+                      same port paths, where no swap helps. The run was stopped in round 3; commit
+                      f7b4ffb lets the lane's ECO repair setup with the resizer, and the run was started
+                      again at 21:23, the ECO from its first round
 ====================  ==================================================================================
