@@ -298,5 +298,19 @@ lane timing ECO       sign-off's own timing of the routed base: setup -32.2 ps a
                       round 3 started from hold -3.0 ps at FF in the session but setup -29.0 ps at SS on the
                       same port paths, where no swap helps. The run was stopped in round 3; commit
                       f7b4ffb lets the lane's ECO repair setup with the resizer, and the run was started
-                      again at 21:23, the ECO from its first round
+                      again at 21:23, the ECO from its first round. Round 2 resized 16 cells for setup
+                      and added 8 hold buffers (session after it: setup -18.4 ps at SS on one endpoint,
+                      hold -3.0 ps at FF); round 3 resized 1 cell, added 13 hold buffers and routed 36
+                      nets again (10 router violations), after which the session read setup -24.5 ps at
+                      SS (-41.1 ps in all) and hold +5.5 ps at FF. Setup was not converging, and the run
+                      was stopped in round 4 at 22:30 for the end of the day
 ====================  ==================================================================================
+
+What is left on the lane is setup at SS on the port paths into the constant sets. The budgets give an input
+600 ps after the registers' mean clock arrival (about 420 ps at SS). The sets' clock gates sit on the builder's
+macro tree and their clock arrives at about 255 ps, so ``cst_valid`` reaches a gate's enable through an input
+buffer and an AND gate that drives a long wire (172 ps of slew at the enable) with 113 ps left for the whole
+path; the ports ``cst_data`` reach the set registers, near the mean, over long wires too (-31.6 ps in sign-off).
+The ECO's resizer does not insert buffers on these wires, and flavour swaps do not help. The next change acts on
+the placement of the constant sets against their ports or on the buffering of these nets before routing, and the
+lane's run starts again from the stage that it changes.

@@ -28,7 +28,10 @@ target. Commit 8970565 lets the lane's hold repair use the kit's delay cells (49
 of SLVT and gives the lane's clock tree leaf clusters of 30 sinks without dummy loads; a trial of the lane then
 synthesized to 25,971 cells and stood at 46.7% after global route with setup and hold met in the flow
 (`runs/lane_clock_area.rst`). The utilization miss stays in `signoff/pending` until a final database measures within
-the bound. The ninth start of the release run, from b24a9bf, is recorded in `runs/release.rst`.
+the bound. The ninth start of the release run, from b24a9bf (`runs/release.rst`), routed the lane's base with
+no router violation at 47.14% of its free core by the flow's count. Sign-off reads setup -32.2 ps at SS on it,
+on port paths into the constant sets, which the lane's timing ECO did not close in three rounds, and the run was
+stopped there; `signoff/pending` lists that miss.
 
 The RTL was frozen at commit 3f69c1d, and 27f73ff, 28a13c8 and b24a9bf are the only changes since. The outline is frozen from
 the lane's first full run (Chert-RF specification, Frozen outline): partitions of 112.32 x 163.08 um (core 110.16 x
