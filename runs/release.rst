@@ -314,3 +314,7 @@ path; the ports ``cst_data`` reach the set registers, near the mean, over long w
 The ECO's resizer does not insert buffers on these wires, and flavour swaps do not help. The next change acts on
 the placement of the constant sets against their ports or on the buffering of these nets before routing, and the
 lane's run starts again from the stage that it changes.
+
+``chert_lane_ninth_units.png`` shows the routed base of this start by unit, drawn by ``scripts/layout_picture.py``
+(``--units``) from a DEF written of its ``6_final.odb``. The constant sets sit in the middle of the logic strip,
+about 100 um below the north-edge ports ``cst_valid`` and ``cst_data`` that feed them, across the SRAM rows.
