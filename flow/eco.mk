@@ -53,6 +53,12 @@ ECO_ROUTE_ITERATIONS ?= 16
 # size of an input buffer moved next to its port, which then drives the long wire to its loads
 ECO_PORT_BUFFER ?= BUFx4f
 
+# A clock gate's enable that fails setup has the cells that drive it alone moved next to it from
+# further than this many um; a port buffer that then drives their long wire takes at least this size.
+# Empty: no such moves.
+ECO_GATE_REACH ?= 10
+ECO_GATE_DRIVER ?= BUFx6f
+
 # 0: changes of flavour alone, which keep every wire and need no router
 # 1: hold repair, delay cells, port buffers moved next to their ports and, with ECO_SETUP_REPAIR,
 # setup repair by sizes and buffers as well, with legalization of the changed cells alone and an
@@ -153,7 +159,7 @@ ECO_STAGE_ARGS = RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl ECO_ROOT=$(CURD
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_REPAIR=$(ECO_SETUP_REPAIR) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_CHECK_TILE=$(ECO_CHECK_TILE) \
 	ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) ECO_HOLD_SETUP_ROOM=$(ECO_HOLD_SETUP_ROOM) \
-	ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_PLACEMENT=$(ECO_PLACEMENT) ECO_ROUNDS=$(ECO_ROUNDS) \
+	ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_GATE_REACH=$(ECO_GATE_REACH) ECO_GATE_DRIVER=$(ECO_GATE_DRIVER) ECO_PLACEMENT=$(ECO_PLACEMENT) ECO_ROUNDS=$(ECO_ROUNDS) \
 	ECO_PORT_SKEW=$(ECO_PORT_SKEW) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_SLEW_CORNER=$(ECO_CLOCK_SLEW_CORNER) \
 	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_RELEASE_NEIGHBOURS=$(ECO_RELEASE_NEIGHBOURS) ECO_SLEW_ESTIMATE=$(ECO_SLEW_ESTIMATE) \
 	ECO_HOLD_REGULAR_ROUND=$(ECO_HOLD_REGULAR_ROUND) 'ECO_STUCK_NETS=$(ECO_STUCK_NETS)'
@@ -218,7 +224,9 @@ endef
 # On the lane of the release run's ninth start sign-off read setup -32.2 ps at SS on port paths into
 # the constant sets, where an AND gate drives a long wire to a clock gate's enable (172 ps of slew)
 # and no flavour swap helps: in three rounds without the resizer setup stayed at -29.0 ps in the
-# session. The lane's timing ECO repairs setup with the resizer too.
+# session. The lane's timing ECO repairs setup with the resizer too; on extracted wires the resizer
+# only resizes, and three rounds with it ended at -24.5 ps on those enables, which the enable moves
+# above (ECO_GATE_REACH) now take.
 lane-eco: ECO_SETUP_REPAIR = 1
 lane-eco: ECO_AGREEMENT = $(LANE_ECO_AGREEMENT)
 lane-eco: ECO_SETUP_MARGIN = $(LANE_ECO_SETUP_MARGIN)

@@ -935,6 +935,73 @@ foreach line [split [slew_violations] "\n"] {
   }
 }
 
+# setup: a clock gate is clocked ahead of its registers by its gated branch's insertion delay, so
+# the path into its enable has the least time of any, and a long wire there also lengthens the
+# enable's setup time (ICGx1 at SS: 57 ps at a 5 ps slew, 92 ps at 228 ps). On the lane of the
+# release run's ninth start the enable gates of both constant sets sat at their ports, 120 um from
+# their clock gates, and their wires missed by up to 32 ps; the resizer buffers no net on extracted
+# wires (RSZ-0075). Where a gate's enable fails setup at the slow corner, the cells that drive it
+# alone, and those that drive only them, move next to it when they lie further than ECO_GATE_REACH
+# um away, up to a port buffer, a register or a cell with other loads, whose drive then carries the
+# long wire. A port buffer there takes the size ECO_PORT_BUFFER where it is smaller.
+if {![info exists ::env(ECO_GATE_REACH)]} {
+  set ::env(ECO_GATE_REACH) ""
+}
+set gate_moves {}
+set gate_drivers {}
+if {$placement_changes && $::env(ECO_GATE_REACH) ne ""} {
+  set reach [expr {$::env(ECO_GATE_REACH) * $dbu}]
+  retime
+  set gates {}
+  foreach pins [ends max $slow $setup_margin] {
+    set inst [pin_instance [lindex $pins end]]
+    if {$inst ne "NULL" && [string match ICG* [[$inst getMaster] getName]] && $inst ni $gates} {
+      lappend gates $inst
+    }
+  }
+  foreach gate $gates {
+    lassign [$gate getLocation] gx gy
+    set net [[$gate findITerm ENA] getNet]
+    set queue [list $net]
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+        continue
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[$inst getMaster] isBlock || [regexp {^(SDF|DFF|DHL|DLL|ICG|TIE)} $master]} {
+        continue
+      }
+      if {[regexp {^input\d+$} [$inst getName]]} {
+        if {$inst ni $gate_drivers} {
+          lappend gate_drivers $inst
+        }
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {abs($x - $gx) + abs($y - $gy) > $reach && [lsearch -exact -index 0 $gate_moves $inst] < 0} {
+        lappend gate_moves [list $inst $gate]
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set input [$iterm getNet]
+          set source [$input getFirstOutput]
+          if {$source ne "NULL" && [regexp {^input\d+$} [[$source getInst] getName]]} {
+            if {[$source getInst] ni $gate_drivers} {
+              lappend gate_drivers [$source getInst]
+            }
+          } else {
+            lappend queue $input
+          }
+        }
+      }
+    }
+  }
+}
+
 # Setup repair by the resizer, with sizes and buffers only. The clock tree is frozen, so the
 # registers, clock gates, macros, clock nets and their drivers are dont_touch while it runs.
 proc repair_setup {label} {
@@ -1310,6 +1377,27 @@ if {!$placement_changes} {
     utl::info FLW 971 "[$inst getName] moved [expr {(abs($x - $x0) + abs($y - $y0)) / $dbu}] um to its port$size"
   }
 
+  # the enable cells of failing clock gates next to their gates, and the port buffers that now drive
+  # the long wires a size stronger
+  foreach move $gate_moves {
+    lassign $move inst gate
+    lassign [$inst getLocation] x0 y0
+    lassign [$gate getLocation] x y
+    $inst setLocation $x $y
+    utl::info FLW 978 "[$inst getName] moved [expr {(abs($x - $x0) + abs($y - $y0)) / $dbu}] um next to the clock gate [$gate getName]"
+  }
+  foreach inst $gate_drivers {
+    if {[regexp {^(.*)x(\d+)f?_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> - drive flavour] &&
+        [regexp {x(\d+)} $::env(ECO_GATE_DRIVER) -> size] && $drive < $size} {
+      set master [[ord::get_db] findMaster $::env(ECO_GATE_DRIVER)_ASAP7_75t_$flavour]
+      if {$master eq "NULL"} {
+        error "no cell $::env(ECO_GATE_DRIVER)_ASAP7_75t_$flavour for [$inst getName]"
+      }
+      utl::info FLW 979 "[$inst getName] from [[$inst getMaster] getName] to [$master getName], driving the wire to a clock gate's enable cells"
+      $inst swapMaster $master
+    }
+  }
+
   # Other nets over the slew limit: the resizer's repair of that net alone. On extracted parasitics
   # the resizer sees no wire, so with ECO_SLEW_ESTIMATE it repairs on placement estimates and the
   # extracted parasitics come back after it. eco1's new select drivers (x1 cells with 19 to 32
@@ -1358,7 +1446,7 @@ if {!$placement_changes} {
   # Setup, then hold: the resizer first, then a delay cell in front of each endpoint that it leaves
   # short of the margin, where setup can carry that cell's delay at the slow corner. The read wires
   # of moved cells are stale and new nets have none, so after moves both wait for the next round.
-  if {[llength $port_buffers] + [llength $slew_nets] + [dict size $clock_slew_pins] + $::eco_edits && $hold_waits} {
+  if {[llength $port_buffers] + [llength $slew_nets] + [dict size $clock_slew_pins] + [llength $gate_moves] + $::eco_edits && $hold_waits} {
     utl::info FLW 976 "setup and hold repair follow in the next round, on the extracted new wires"
   } else {
     set setup_left {}
@@ -1843,7 +1931,7 @@ foreach name [dict keys $input_cells] {
 }
 set placed_cells [dict size $input_cells]
 puts "eco round $round: [llength $faster] cells faster and [llength $slower] slower by flavour,\
-[llength $port_buffers] port buffers next to their ports, $setup_buffers setup buffers and $setup_resized cells resized by setup repair,\
+[llength $port_buffers] port buffers next to their ports, [llength $gate_moves] cells next to clock gates, $setup_buffers setup buffers and $setup_resized cells resized by setup repair,\
 $hold_buffers hold buffers and $delay_cells delay cells,\
 [llength $routed_nets] nets routed again ([llength $rewired] with changed pins) with $violations router violations[expr {$placement_changes ? " and $antenna_nets antenna nets" : ""}],\
 [expr {[clock seconds] - $start_time}] s"
