@@ -972,7 +972,7 @@ if {$placement_changes && $::env(ECO_GATE_REACH) ne ""} {
       }
       set inst [$driver getInst]
       set master [[$inst getMaster] getName]
-      if {[$inst getMaster] isBlock || [regexp {^(SDF|DFF|DHL|DLL|ICG|TIE)} $master]} {
+      if {[[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG|TIE)} $master]} {
         continue
       }
       if {[regexp {^input\d+$} [$inst getName]]} {
