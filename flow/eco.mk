@@ -228,6 +228,14 @@ endef
 # only resizes, and three rounds with it ended at -24.5 ps on those enables, which the enable moves
 # above (ECO_GATE_REACH) now take.
 lane-eco: ECO_SETUP_REPAIR = 1
+# With the held nets special, the router kept the new wires clear of them by spacing alone: on the
+# release run's tenth start, rounds 1 to 4 left 9, 11, 11 and 21 router violations (shorts and corner
+# spacing against held wires, each round at other nets), with timing met from round 3 on. From round
+# 2 on the held nets stay regular and both nets of a violation are routed again, as in the top's
+# stage and the lane's eco1 stage.
+lane-eco: ECO_RELEASE_NEIGHBOURS = 1
+lane-eco: ECO_HOLD_REGULAR_ROUND = 2
+lane-eco: ECO_REGULAR_THREADS = 8
 lane-eco: ECO_AGREEMENT = $(LANE_ECO_AGREEMENT)
 lane-eco: ECO_SETUP_MARGIN = $(LANE_ECO_SETUP_MARGIN)
 lane-eco: $(LANE_ECO_SIGNOFF)/report.json
