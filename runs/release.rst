@@ -318,3 +318,57 @@ lane's run starts again from the stage that it changes.
 ``chert_lane_ninth_units.png`` shows the routed base of this start by unit, drawn by ``scripts/layout_picture.py``
 (``--units``) from a DEF written of its ``6_final.odb``. The constant sets sit in the middle of the logic strip,
 about 100 um below the north-edge ports ``cst_valid`` and ``cst_data`` that feed them, across the SRAM rows.
+
+Tenth start
+-----------
+
+On 12-29 the ninth start's clone and build folder had survived. Sign-off's timing of the ninth start's routed base
+(``build/chert_lane/eco_signoff``) shows two causes on the constant sets' port paths:
+
+- The enables of the two clock gates ``u_constant_sets/gen_set[k].u_set_gate``: their AND gates (and set 0's
+  inverter on ``cst_tag``) sat at the north-edge ports, 124 to 128 um from the gates, so an AND2x2 drove the long
+  wire (30 fF) at 172 ps of slew, 228 ps at the enable. That also raises ICGx1's setup time at SS from about 57 ps at
+  a sharp edge to 92 ps. In the timing ECO the resizer resized these cells but could not buffer their nets on the
+  extracted wires (RSZ-0075, makeBufferedNet failed), so three rounds ended at -24.5 ps there.
+- ``cst_data`` into set 0: set 0's registers are clocked 30 ps before the mean at SS (362 ps against 392 ps by the
+  sinks sign-off reports) and set 1's 15 ps after it (407 ps), and each bit's port net carries one HB4xp67 hold
+  buffer (about 105 ps at SS) for both sets. Set 1 needs it (hold at FF down to +2.0 ps), while set 0's paths missed
+  setup by up to 31.6 ps with 90 to 110 ps of hold to spare.
+
+A probe on the routed base with placement estimates moved set 1's AND gate next to its clock gate, the port buffers
+before it at BUFx12f, and took that enable from -15.4 to +30.2 ps at the slow corner; a buffer after the AND gate
+gave +5.6 ps there and made set 0's enable, whose AND gate the flow had already sized to AND2x6, worse (-29.6 ps).
+Commit b13dc6b therefore lets the timing ECO move the cells that alone drive a failing clock gate's enable next to
+the gate, with the port buffer before them at least a BUFx6f (``ECO_GATE_REACH``, ``ECO_GATE_DRIVER``). The clone
+was brought to it in place and ``make signoff`` started at 03:45; the first round stopped on a Tcl error in the new
+walk (fixed in commit 5b91895), and the run started again at 03:51. The lane's routed base stood by its stamp (the
+ECO's files are not among its sources), and the ECO ran from its first round.
+
+====================  ==================================================================================
+stage                 result
+====================  ==================================================================================
+lane timing ECO       round 1: 75 cells faster and 41 slower by flavour; ``u_constant_sets/_770_``,
+                      ``_771_`` and ``_772_`` moved 124 to 128 um next to their clock gates, ``input390``
+                      (``cst_valid``) from BUFx2 to BUFx6f; after its route the session read setup -16.9 ps
+                      at SS (-35.6 ps in all; the ninth start's round 1: -30.3 and -83.6 ps), hold -3.2 ps
+                      at FF. Round 2: setup repair resized 14 cells, 8 hold buffers; setup +6.2 ps at SS,
+                      hold -3.0 ps at FF after its route. Round 3: 15 hold buffers; setup +6.2 ps at SS,
+                      hold +5.5 ps at FF, every corner met in the session. The routes between held special
+                      nets left 9, 11, 11 and 21 router violations in rounds 1 to 4 (shorts and corner
+                      spacing, each round at other nets), so the stage went on; it was stopped at 05:19 at
+                      the start of round 5
+====================  ==================================================================================
+
+Commit fcf146a lets the lane's timing ECO route as the top's stage and the lane's eco1 stage do: from round 2 on the
+held nets stay regular nets with their wires (8 threads), and both nets of each violation are routed again. The run
+started again at 05:20, the ECO from its first round, since its checksum had changed.
+
+====================  ==================================================================================
+stage                 result
+====================  ==================================================================================
+lane timing ECO       round 1 as before (the same moves and swaps, setup -16.9 ps at SS after its route, 9
+                      router violations). Round 2 with held nets regular: the same repairs as in the first
+                      run's round 2; its first route of 59 nets started from 1,209 router markers over the
+                      whole lane and stood at 471 after its first optimization iteration, unchanged through
+                      the ninth, in about an hour at 8 threads; a second route of 60 nets followed
+====================  ==================================================================================

@@ -30,8 +30,12 @@ synthesized to 25,971 cells and stood at 46.7% after global route with setup and
 (`runs/lane_clock_area.rst`). The utilization miss stays in `signoff/pending` until a final database measures within
 the bound. The ninth start of the release run, from b24a9bf (`runs/release.rst`), routed the lane's base with
 no router violation at 47.14% of its free core by the flow's count. Sign-off reads setup -32.2 ps at SS on it,
-on port paths into the constant sets, which the lane's timing ECO did not close in three rounds, and the run was
-stopped there; `signoff/pending` lists that miss.
+on port paths into the constant sets, which the lane's timing ECO did not close in three rounds. In the tenth start
+on that routed base, the timing ECO moves the constant sets' clock-gate enable cells next to their gates (commit
+b13dc6b) and met timing in its own session from its third round (setup +6.2 ps at SS, hold +5.5 ps at FF), but its
+routes left router violations in every round, so from commit fcf146a it routes with the held nets regular from round
+2, which takes about an hour a route. The lane is not yet signed off on any final database of the current RTL, and
+the top and the revisions have not started; `signoff/pending` lists what is open.
 
 The RTL was frozen at commit 3f69c1d, and 27f73ff, 28a13c8 and b24a9bf are the only changes since. The outline is frozen from
 the lane's first full run (Chert-RF specification, Frozen outline): partitions of 112.32 x 163.08 um (core 110.16 x
@@ -94,10 +98,12 @@ ASAP7 platform, Yosys with its built-in `read_slang`, OpenROAD, Verilator, KLayo
 
 The timing ECO stage (`flow/common/eco_timing.tcl`) works on a routed database in rounds, each an OpenROAD session
 of its own. The first round times the database as sign-off does and stops unless its worst setup and hold at each
-corner agree with sign-off's own run on that database (within 2 ps in the lane; 3 ps at the top, where a session of
-three corners picks one reference register for every port budget). A round swaps threshold flavours on failing
+corner agree with sign-off's own run on that database (within 2 ps by default, 4 ps in the lane's timing ECO and 3 ps at
+the top, where a session of three corners picks one reference register for every port budget). A round swaps threshold flavours on failing
 paths, speeds up or slows down the leaf driver of a port register more than 47 ps from the mean clock arrival,
-gives clock pins over 54 ps of slew at TT a buffer next to them, repairs nets over the slew limit, and, on the wires
+gives clock pins over 54 ps of slew at TT a buffer next to them, moves the cells that alone drive a clock gate's
+failing enable next to the gate from further than 10 um (`ECO_GATE_REACH`), with the port buffer before them at
+least a BUFx6f (`ECO_GATE_DRIVER`), repairs nets over the slew limit, and, on the wires
 of the round before, repairs hold with a 6 ps margin. Only new, resized and moved cells are legalized. The nets
 whose pins changed, and the nets routed over a new or moved cell, get new guides from the incremental global route,
 and the detailed router routes them with every other net held in place as a special net. The router skips corner
@@ -105,10 +111,11 @@ spacing against a held net, so the routed nets are checked again afterwards in a
 in place. A round that leaves a router violation, a pin over the slew limit or negative slack is followed by
 another, up to eight (`ECO_MAX_ROUNDS`). There an ECO cell at a violation moves 20 sites aside, unless the violation is corner spacing
 on its route, and the route runs with an obstruction on every marker of the earlier rounds. A router violation left
-after the last round stops the stage. For the revisions' functional ECOs the stage also repairs setup by sizes and
-buffers (`ECO_SETUP_REPAIR`), repairs slew on placement estimates of the wires (`ECO_SLEW_ESTIMATE`), and routes
-both nets of each violation again in place of the obstructions (`ECO_RELEASE_NEIGHBOURS`), which the lane's
-timing ECO does not use, and which the top's uses from commit ecc33fa on (with regular held nets from round 2). From a given round on (`ECO_HOLD_REGULAR_ROUND`) the other nets stay regular nets with their
+after the last round stops the stage. For the revisions' functional ECOs and the lane's timing ECO the stage also repairs
+setup by sizes (`ECO_SETUP_REPAIR`; on extracted wires the resizer inserts no buffer); the revisions repair slew on
+placement estimates of the wires (`ECO_SLEW_ESTIMATE`); and the revisions and both levels' timing ECOs route both
+nets of each violation again in place of the obstructions (`ECO_RELEASE_NEIGHBOURS`), with regular held nets from
+round 2 in the timing ECOs. From a given round on (`ECO_HOLD_REGULAR_ROUND`) the other nets stay regular nets with their
 wires and lose only their guides for the route, at a thread count of their own (`ECO_REGULAR_THREADS`). In those rounds only shorts and metal spacing between two nets count, and a short moves cells only against a clock net, or where the round before the last also left a short within 2 um: then the new cells with a pin within 1 um of it go to the least crowded 2 um window within 4 um (`ECO_MOVE_REACH`), at least 2 um from every short, and the lane's eco1 stage may run ten rounds. The other markers are listed in reports of their own (`5_eco_route_old_N.rpt`, `_ndr_`, `_rules_`, `_blocked_`): those that name no net routed by the stage, which lie between the base's wires; metal spacing at a net under a non-default rule (the clock tree's double spacing) where the gap meets the layer's own spacing, which sign-off's routing check also holds to the kit's spacing; the router's other rules, which the signed-off base breaks 314 times; and markers against the route's own obstructions, which are taken away after it. A stage can start again at a later round from the database and record that the round before it
 left (`ECO_FIRST_ROUND`). Under `make signoff` each round that ends writes the stage's checksum of its sources and
 start database next to its results (`5_4_eco_N.key`, `ECO_RESUME_KEY`), and a stage started again with the same
