@@ -63,13 +63,10 @@ $(ECO1_LANE_SIGNOFF)/report.json: $(ECO1_LANE_INPUT)
 	$(SIGNOFF) run signoff/chert_lane.toml -j $(ECO1_SIGNOFF_JOBS) -D variant=$(ECO1_LANE_INPUT_VARIANT) \
 	  --only parasitics,slack --out $(ECO1_LANE_SIGNOFF) || test -s $@
 
-# The patch: the eco1 merge select's cells in place of the base's, in every write queue. Its route
-# came to 59 violations by the seventh iteration at 11 GB, and the stubborn-tiles iteration after
-# it doubled the router's memory for 37, which with the check of the routed nets ran the machine
-# out of memory. The stage's next round takes over from the seventh. Rounds 1 to 3 routed among
-# special nets and left 300 or so markers each against held wires, which the router does not see, so
-# from round 4 on the held nets stay regular. That route peaked at 21 GB in its third iteration and
-# takes about 26 minutes an iteration at 8 threads, so it runs at 14, alone on this machine.
+# The patch puts the eco1 merge select's cells in place of the base's in every write queue. Each
+# route stops at its seventh iteration, since the stubborn-tiles iterations after it double the
+# router's memory, and the next round takes over. From round 4 on the held nets stay regular, so that
+# the router sees every rule against them. That route needs about 21 GB and runs at 14 threads.
 lane-eco1 lane-eco1-synth lane-eco1-stage: ECO_THREADS = 8
 lane-eco1-stage: ECO_VARIANT = $(ECO1_LANE_VARIANT)
 lane-eco1-stage: ECO_SETUP_REPAIR = 1
@@ -81,9 +78,7 @@ lane-eco1-stage: ECO_RELEASE_NEIGHBOURS = 1
 lane-eco1-stage: ECO_SLEW_ESTIMATE = 1
 lane-eco1-stage: ECO_HOLD_REGULAR_ROUND = 4
 lane-eco1-stage: ECO_REGULAR_THREADS = 14
-# Rounds 5 to 7 each left a short within 1 um of the one before, at one crowded spot beside the
-# lane's clock root; from round 8 the new cells there move to the least crowded spot nearby, and
-# two more rounds are allowed for it.
+# two rounds beyond the usual for new cells at a repeated short, which move to the least crowded spot nearby
 lane-eco1-stage: ECO_MAX_ROUNDS = 10
 lane-eco1-stage: $(ECO1_LANE_SIGNOFF)/report.json
 	python3 scripts/eco_patch.py --base build/chert_lane/results/asap7/chert_lane/base/1_2_yosys.v \
@@ -178,15 +173,13 @@ top-eco2: ECO_PORT_SKEW =
 top-eco2: ECO_CLOCK_SLEW =
 top-eco2: ECO_RELEASE_NEIGHBOURS = 1
 top-eco2: ECO_SLEW_ESTIMATE = 1
-# Held nets stay regular nets from the first round, as the lane's eco1 needed from its fourth: a
-# trial on the base top held 27,179 of them so and placed the edit's 44 cells (runs/top_eco2.rst).
+# held nets regular from the first round, since the edit is small
 top-eco2: ECO_HOLD_REGULAR_ROUND = 1
 top-eco2: ECO_REGULAR_THREADS = 8
-# with held nets regular every iteration reads the held wires; the lane's eco1 gained nothing after its fifth
+# with held nets regular the markers settle by the fifth iteration
 top-eco2: ECO_ROUTE_ITERATIONS = 7
-# The second trial's first route stopped in its third iteration, about an hour in, on the SE pin of
-# the flop u_return_buffer/u_headers/gen_entry[4].entry[15] without an access point (runs/top_eco2.rst),
-# among the base's wires, which eco1 keeps.
+# The SE pin of the flop u_return_buffer/u_headers/gen_entry[4].entry[15] can lose its access point
+# among the base's held wires and stop the router, so its net is routed again up front.
 top-eco2: ECO_STUCK_NETS = scan_enable_region_173_net
 top-eco2: $(REVISION_ECO1_SIGNOFF)/report.json top-eco2-synth
 	$(call eco_stage,$(TOP_ECO2_FLOW),$(REVISION_TOP_WORK),chert_rf,$(REVISION_TOP_RESULTS)/eco1/6_final.odb,$(TOP_ECO_SDC),$(REVISION_ECO1_SIGNOFF)/parasitics,$<,$(TOP_ECO_LIBS))

@@ -1,6 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 ECO_VARIANT ?= eco
-# lane_r5 and top_r5 were made at 6 threads, and a route repeats exactly only at its own count
+# a route repeats exactly only at its own thread count
 ECO_THREADS ?= 6
 
 # The stage times the func mode at sign-off's corners, and stops unless its worst setup and hold
@@ -9,23 +9,18 @@ ECO_MODE ?= func
 ECO_CORNERS ?= SS TT FF
 ECO_AGREEMENT ?= 2
 
-# At the top every port budget counts from one reference register, which a session of three
-# corners picks for all of them at once and sign-off for each corner alone. Port paths at the
-# typical corner then read up to 2.6 ps apart (run top_r3), within the hold margin below.
+# Every port budget counts from one reference register, which a session of three corners picks for
+# all corners at once and sign-off for each corner alone, so port paths can read a few ps apart. The
+# levels allow for that, and the lane, whose leaf clusters spread its registers' arrival wider, aims
+# 3 ps further on setup.
 TOP_ECO_AGREEMENT ?= 3
-# The lane's port budgets count from one reference register too. On the lane of the release run's
-# ninth start, with its clusters of 30 sinks, the session of three corners took a register 3.1 ps
-# earlier at SS than sign-off's, so that its port paths read 3.1 ps better for setup and 3.5 ps for
-# hold. The lane's stages allow 4 ps, and aim 3 ps further on setup than the others; the hold margin
-# below covers the rest.
 LANE_ECO_AGREEMENT ?= 4
 LANE_ECO_SETUP_MARGIN ?= 6
 
-# Setup repair by the resizer in the placement mode, for the functional ECOs, whose new cells miss
-# setup on routed wires. The base's timing ECO ran without it.
+# setup repair by the resizer in the placement mode, which sizes cells on extracted wires
 ECO_SETUP_REPAIR ?= 0
 
-# Margins in ps on the extracted parasitics. Flat timing reads hold inside a block 4 to 6 ps worse
+# Margins in ps on the extracted parasitics. Flat timing reads hold inside a block a few ps worse
 # than the block alone, so the hold margin covers that.
 ECO_SETUP_MARGIN ?= 3
 ECO_HOLD_MARGIN ?= 6
@@ -43,8 +38,8 @@ ECO_CLOCK_SLEW ?= 54
 ECO_CLOCK_SLEW_CORNER ?= TT
 
 # Tiles in um for the check of routed nets after each route, 0 for one box per group of nets. A
-# revision's patch routes most of the lane again, and its box would not fit in memory beside the
-# router's.
+# revision's patch routes most of the lane again, and one box would not fit in memory beside the
+# router.
 ECO_CHECK_TILE ?= 0
 
 # detailed route iterations of each route of changed nets
@@ -221,33 +216,30 @@ define eco_stage
 	test -s $(2)/results/asap7/$(3)/$(ECO_VARIANT)/6_final.gds
 endef
 
-# On the lane of the release run's ninth start sign-off read setup -32.2 ps at SS on port paths into
-# the constant sets, where an AND gate drives a long wire to a clock gate's enable (172 ps of slew)
-# and no flavour swap helps: in three rounds without the resizer setup stayed at -29.0 ps in the
-# session. The lane's timing ECO repairs setup with the resizer too; on extracted wires the resizer
-# only resizes, and three rounds with it ended at -24.5 ps on those enables, which the enable moves
-# above (ECO_GATE_REACH) now take.
+# The lane's timing ECO also sizes cells for setup, and moves the cells that alone drive a failing
+# clock-gate enable next to the gate. From round 2 on its held nets stay regular, so that the router
+# sees every rule against them, and both nets of each violation are routed again. Such a route reads
+# every held wire in each worker, so it runs at 14 threads, and its markers settle by the fifth
+# iteration, so it stops at the seventh.
 lane-eco: ECO_SETUP_REPAIR = 1
-# With the held nets special, the router kept the new wires clear of them by spacing alone: on the
-# release run's tenth start, rounds 1 to 4 left 9, 11, 11 and 21 router violations (shorts and corner
-# spacing against held wires, each round at other nets), with timing met from round 3 on. From round
-# 2 on the held nets stay regular and both nets of a violation are routed again, as in the top's
-# stage and the lane's eco1 stage.
 lane-eco: ECO_RELEASE_NEIGHBOURS = 1
 lane-eco: ECO_HOLD_REGULAR_ROUND = 2
-lane-eco: ECO_REGULAR_THREADS = 8
+lane-eco: ECO_REGULAR_THREADS = 14
+lane-eco: ECO_ROUTE_ITERATIONS = 7
+lane-eco: ECO_MAX_ROUNDS = 10
+# The D pin of u_collector/gen_entry[5].gen_source[2].data[97] can lose its access point among the
+# base's held wires and stop the router, so its net is routed again up front.
+lane-eco: ECO_STUCK_NETS = u_collector/_0380_
 lane-eco: ECO_AGREEMENT = $(LANE_ECO_AGREEMENT)
 lane-eco: ECO_SETUP_MARGIN = $(LANE_ECO_SETUP_MARGIN)
 lane-eco: $(LANE_ECO_SIGNOFF)/report.json
 	$(call eco_stage,$(LANE_ECO_FLOW),$(LANE_ECO_WORK),chert_lane,$(LANE_ECO_INPUT),$(LANE_ECO_SDC),$(LANE_ECO_SPEF),$<,$(LANE_ECO_LIBS))
 
-# The base's slew buffers in the operand strip, between the lanes, met the strip's held M2 wires at
-# their pins: in the release run's top ECO (on a top laid out against the lane_r5 views) a step of
-# 20 sites along the row took the same two shorts with it in rounds 2 to 5. From round 2 on, the held
-# nets stay regular, so that the router can move the wire in the way, and both nets of a violation
-# are routed again, as in revision eco2's stage on the same strip. Round 1 is as before.
+# From round 2 on the top's held nets stay regular, so that the router can move a held wire that
+# stands against a new one in the operand strip, and both nets of each violation are routed again.
 top-eco: ECO_RELEASE_NEIGHBOURS = 1
 top-eco: ECO_HOLD_REGULAR_ROUND = 2
 top-eco: ECO_REGULAR_THREADS = 8
+top-eco: ECO_ROUTE_ITERATIONS = 7
 top-eco: $(TOP_ECO_SIGNOFF)/report.json
 	$(call eco_stage,$(TOP_ECO_FLOW),$(TOP_ECO_WORK),chert_rf,$(TOP_ECO_INPUT),$(TOP_ECO_SDC),$(TOP_ECO_SPEF),$<,$(TOP_ECO_LIBS))

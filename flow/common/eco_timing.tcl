@@ -2,11 +2,9 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 set start_time [clock seconds]
 
-# The placement mode takes two rounds or more, each in a session of its own, since the router's
-# and the incremental global route's state from one route spoils the next. The first round starts
-# from sign-off's own run on the input database, whose slack the session must reproduce. The
-# second decides on the first round's extracted wires, and a round after it routes again the nets
-# near a router violation that the one before left.
+# Each round runs in a session of its own, because the router's and the incremental global
+# route's state from one route spoils the next. The first round must reproduce sign-off's slack
+# on the same database.
 set round $::env(ECO_ROUND)
 set hold_waits [expr {$round == 1 && $::env(ECO_ROUNDS) > 1}]
 if {$round == 1} {
@@ -23,7 +21,7 @@ if {$round == 1} {
   }
 }
 
-# corners as sign-off names them, each with its own Liberty
+# corners as sign-off names them
 set corners $::env(ECO_CORNERS)
 define_corners {*}$corners
 foreach corner $corners {
@@ -35,7 +33,7 @@ set slow [lindex $corners 0]
 set mode $::env(ECO_MODE)
 
 read_db $::env(ECO_INPUT_ODB)
-# a level's own edits of the database before timing
+# level hook before timing
 if {[info exists ::env(ECO_HOOK_TCL)] && $::env(ECO_HOOK_TCL) ne ""} {
   source $::env(ECO_HOOK_TCL)
 }
@@ -46,7 +44,7 @@ set dbu [$block getDbUnitsPerMicron]
 source $::env(FASTROUTE_TCL)
 source $::env(SET_RC_TCL)
 
-# extraction of a database in a session of its own
+# extraction in a separate session
 proc extract_to {odb spef} {
   set script $::env(RESULTS_DIR)/6_eco_extract.tcl
   set file [open $script w]
@@ -59,7 +57,7 @@ proc extract_to {odb spef} {
   file delete $script
 }
 
-# a folder of CORNER.spef, as sign-off writes them, or one file for every corner
+# a folder of CORNER.spef as sign-off writes them, or one file for every corner
 proc read_parasitics {spef} {
   global corners
   foreach corner $corners {
@@ -74,9 +72,8 @@ proc read_parasitics {spef} {
   }
 }
 
-# Timing after swapMaster is only updated incrementally. After a swap and its undo it read the
-# setup slack at SRAM inputs 1 ns too low, so every figure that decides a change comes from a
-# full update.
+# The incremental update after swapMaster can misread the setup slack at SRAM inputs after a
+# swap and its undo, so every figure that decides a change comes from a full update.
 proc retime {} {
   sta::arrivals_invalid
 }
@@ -101,9 +98,8 @@ proc slew_violations {} {
   return [sta::redirect_string_end]
 }
 
-# Constraints are read as sign-off reads them: parasitics first, since the SDC measures the mean
-# clock arrival, the SDC sourced from the project's root with the tree taken as built, and the
-# parasitics once more, since a port load is timed right only after that.
+# Constraints are read in sign-off's order. The parasitics come first because the SDC measures
+# the mean clock arrival, and again at the end because a port load is timed right only then.
 set spef $::env(ECO_SPEF)
 read_parasitics $spef
 source /opt/signoff/sdc.tcl
@@ -122,7 +118,7 @@ sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 read_parasitics $spef
 
-# agreement with sign-off on the same database
+# agreement with sign-off
 if {$round == 1} {
   set tolerance $::env(ECO_AGREEMENT)
   set disagreements 0
@@ -164,8 +160,9 @@ proc cell_state {block} {
   return $state
 }
 
-# pins, footprints and placement of each signal net, to find the nets that the repair touched.
-# The three flavours of a cell share their pin shapes, so a change of flavour keeps the wires.
+# pins, footprints and placement of each signal net
+# The footprint drops the flavour, since the R, L and SL versions of a cell share their pin
+# shapes and a change of flavour keeps the wires.
 proc net_pins {block} {
   set found [dict create]
   foreach net [$block getNets] {
@@ -289,7 +286,7 @@ proc arrival {pin} {
   return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
 }
 
-# Cells of the data path only: the clock tree and the registers keep their flavour.
+# data path cells only, since registers and the clock tree keep their flavour
 proc path_cells {pins} {
   set cells {}
   set previous ""
@@ -366,18 +363,14 @@ proc wire_shapes {wire} {
   return $shapes
 }
 
-# The router's and the check's markers of a round, in the report that the next round reads. A
-# marker that names no net routed by any round of this stage lies between old wires, as the check
-# already judges its own. A metal spacing marker at a net under a non-default rule (the clock tree's
-# CTS_NDR_0, twice the layer's spacing) whose box is at least the layer's own minimum spacing in
-# both directions meets the kit's rule and misses only the tree's, and sign-off's routing check
-# holds such nets to the kit's spacing too. The router keeps a new wire clear of a held clock wire
-# by the layer's spacing alone: on eco1's round 4 its last four iterations left 793 such markers as
-# they were. Markers of the router's own rules that the signed-off base breaks too (314 there:
-# end-of-line keep-out and spacing, corner spacing, minimum width and spacing within one net) are
-# not counted either, since sign-off's routing check on eco1's round 4 failed only its two shorts.
-# Shorts and metal spacing between two nets count and stay in the report; the other kinds go to
-# reports of their own. Returns the count.
+# Sorts a round's markers and returns the number that count. Only shorts and metal spacing
+# between two nets count and stay in the report that the next round reads. The rest go to reports
+# of their own: markers between wires that no round of this stage routed, metal spacing at a net
+# under a non-default rule whose box is at least the layer's own spacing both ways, and the
+# router's own rules that the signed-off base breaks too. Such a non-default-rule marker meets the
+# kit's rule and misses only the tree's (CTS_NDR_0, twice the layer's spacing). Sign-off's routing
+# check holds these nets to the kit's spacing, and the router keeps a new wire clear of a held
+# clock wire by the layer's spacing alone.
 proc judge_markers {drc_file round routed} {
   global block tech dbu
   set routed_names [dict create]
@@ -403,9 +396,8 @@ proc judge_markers {drc_file round routed} {
       error "marker not read in $drc_file: $marker"
     }
     set names [lmap {- name} [regexp -all -inline {net:(\S+)} $srcs] {set name}]
-    # The route's obstructions at earlier shorts are taken away after it, so where the block has no
-    # other, a marker against one is gone: on eco1's round 6 one a pitch wider than its short lay
-    # over a held wire.
+    # the route's obstructions at earlier shorts are removed after it, so where the block has no
+    # other obstruction a marker against one no longer stands
     if {[string match "*obstruction:*" $srcs] && ![llength [$block getObstructions]]} {
       lappend blocked $marker
       continue
@@ -435,8 +427,7 @@ proc judge_markers {drc_file round routed} {
         continue
       }
     }
-    # the router's own rules that the signed-off base breaks too, on a net of its own or as corner
-    # spacing, end-of-line rules and minimum width
+    # router rules that the signed-off base breaks too
     if {![string match "*Short" $type] && ([llength [lsort -unique $names]] < 2 || $type ne "Metal Spacing")} {
       lappend rules $marker
       continue
@@ -453,14 +444,12 @@ proc judge_markers {drc_file round routed} {
   return [llength $kept]
 }
 
-# The least crowded spot near a cell, for a new cell that leaves a spot where routing has failed
-# twice. On eco1's rounds 5 to 7 the shorts came back within 1 um of one another, at a base cell
-# between the lane's clock root and the merge select's new cells, where the cells cover 77% of a
-# 2 um window, and a fixed step of 20 sites had put moved cells into other crowded rows (round 5's
-# second start: 25 new shorts). The spot is the 2 um window within ECO_MOVE_REACH um (4) of the
-# cell whose cells, macros and earlier picks cover the least of it, and that lies at least 2 um
-# from every box of avoid; of windows within 10 points of the least, the nearest wins. Area outside
-# the rows counts as covered. Returns the cell's new origin, which the legalizer then snaps.
+# Finds the least crowded place near a new cell that leaves a spot where routing has failed twice,
+# since a fixed step can put the cell into another crowded row. The spot is the centre of the
+# 2 um window within ECO_MOVE_REACH um (default 4) whose cells, macros and earlier picks cover the
+# least of it and which lies at least 2 um from every box of avoid. Of the windows within
+# 10 points of the least, the nearest wins, and area outside the rows counts as covered. Returns
+# the new origin, which the legalizer snaps, and the window's fill in percent.
 proc least_crowded {inst avoid} {
   global block dbu
   set row [lindex [$block getRows] 0]
@@ -476,7 +465,7 @@ proc least_crowded {inst avoid} {
   set count [expr {2 * ($reach / $bin + $span) + 2}]
   set x1 [expr {$x0 + $count * $bin}]
   set y1 [expr {$y0 + $count * $bin}]
-  # covered area of each bin: cells and macros, then the part of each bin that no row covers
+  # covered area of each bin, and the part that no row covers
   set covered [dict create]
   set rowed [dict create]
   set shapes {}
@@ -592,12 +581,12 @@ proc restore_guides {net guides} {
   }
 }
 
-# The detailed router rips up and routes again every net that it finds routed, which on this
-# block takes longer than the whole flow's route. Special nets are fixed for it, so each routed
-# net becomes one for the route, with its wiring copied as special wires. Its own wire is set
-# aside, since the router deletes the wires of special nets, and its guides too, since the router
-# stops on guides of a net that it does not route (DRT-0218). All of it goes back after the
-# route. The old access points go first, because the router crashes writing its own over them.
+# The detailed router rips up and routes again every routed net that it finds. Special nets are
+# fixed for it, so each routed net becomes one for the route, with its wiring copied as special
+# wires. Its own wire is set aside, since the router deletes the wires of special nets, and its
+# guides too, since the router stops on guides of a net that it does not route (DRT-0218). All of
+# it goes back after the route. The old access points are deleted first, because the router
+# crashes when it writes its own over them.
 proc route_changed_nets {route_args} {
   global block tech routed_nets
   set held {}
@@ -665,12 +654,11 @@ proc route_changed_nets {route_args} {
   }
 }
 
-# From round ECO_HOLD_REGULAR_ROUND on, the held nets stay regular nets with their wires, so that the
-# router sees corner spacing and end-of-line keep-out against them, and only their guides are set
-# aside, since the router routes no net without guides. It may still rip up a held net that stands
-# in a violation, and a held wire whose shapes the route changed counts as routed again (the router
-# writes every wire back in its own encoding, so only the shapes tell). The access points
-# of every pin are found before the guides go, and the route reads them.
+# From round ECO_HOLD_REGULAR_ROUND on, held nets stay regular with their wires, so that the router
+# sees corner spacing and end-of-line keep-out against them. Only their guides are set aside,
+# since the router routes no net without guides. It may still rip up a held net in a violation,
+# and a held wire whose shapes changed counts as routed again. The router writes every wire back
+# in its own encoding, so only the shapes tell. Pin access runs before the guides go.
 proc route_changed_nets_regular {route_args} {
   global block routed_nets
   foreach point [$block getAccessPoints] {
@@ -722,7 +710,7 @@ proc route_changed_nets_regular {route_args} {
   return $changed
 }
 
-# Changes are counted against the input of the first round, which that round leaves in a file.
+# input of the first round, kept in a file for the later rounds
 set round_cells [cell_state $block]
 set round_pins [net_pins $block]
 set input_record $::env(RESULTS_DIR)/5_4_eco_input.tcl
@@ -886,8 +874,7 @@ if {$::env(ECO_PORT_SKEW) ne ""} {
   }
 }
 
-# clock: register clock pins over ECO_CLOCK_SLEW ps at the typical corner, macros apart; with placement changes,
-# the pins of one net over it get a buffer of the net's driver's master next to them
+# clock: register clock pins over ECO_CLOCK_SLEW ps at ECO_CLOCK_SLEW_CORNER, macros apart
 proc pin_slew {pin corner} {
   set vertex [lindex [$pin vertices] 0]
   set scene [sta::find_scene $corner]
@@ -936,14 +923,12 @@ foreach line [split [slew_violations] "\n"] {
 }
 
 # setup: a clock gate is clocked ahead of its registers by its gated branch's insertion delay, so
-# the path into its enable has the least time of any, and a long wire there also lengthens the
-# enable's setup time (ICGx1 at SS: 57 ps at a 5 ps slew, 92 ps at 228 ps). On the lane of the
-# release run's ninth start the enable gates of both constant sets sat at their ports, 120 um from
-# their clock gates, and their wires missed by up to 32 ps; the resizer buffers no net on extracted
-# wires (RSZ-0075). Where a gate's enable fails setup at the slow corner, the cells that drive it
-# alone, and those that drive only them, move next to it when they lie further than ECO_GATE_REACH
-# um away, up to a port buffer, a register or a cell with other loads, whose drive then carries the
-# long wire. A port buffer there takes the size ECO_PORT_BUFFER where it is smaller.
+# the path into its enable has the least time of any, and ICGx1's setup time grows with the
+# enable's slew. The resizer buffers no net on extracted wires (RSZ-0075). Where a gate's enable
+# fails setup at the slow corner, the cells that drive it alone, and those that drive only them,
+# move next to it when they lie further than ECO_GATE_REACH um away. The walk stops at a port
+# buffer, a register or a cell with other loads, whose drive then carries the long wire, and a
+# port buffer there takes the size ECO_GATE_DRIVER where it is smaller.
 if {![info exists ::env(ECO_GATE_REACH)]} {
   set ::env(ECO_GATE_REACH) ""
 }
@@ -1063,7 +1048,7 @@ set setup_buffers 0
 set setup_resized 0
 set skipped {}
 if {!$placement_changes} {
-  # Without placement changes the driver of each net over the limit goes one flavour faster.
+  # slew: drivers one flavour faster
   foreach net $slew_nets {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -1093,28 +1078,27 @@ if {!$placement_changes} {
   }
   global_route -start_incremental
 
-  # A revision's netlist edits come in the first round, after the incremental global route has
-  # started, so that it sees their nets. The edit script places its new cells near their loads
-  # and sets ::eco_edits to the number of cells that it added or removed.
+  # The netlist edits come in the first round, after the incremental global route has started,
+  # so that it sees their nets. The edit script places its new cells near their loads and sets
+  # ::eco_edits to the number of cells that it added or removed.
   set ::eco_edits 0
   if {$round == 1 && [info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
     source $::env(ECO_EDIT_TCL)
     utl::info FLW 953 "netlist edits: $::eco_edits cells"
   }
 
-  # The last round's router violations. A cell that this stage added on a net of one moves 20 sites
-  # aside and two rows toward the core's middle, since the violation is at its pins and a held wire
-  # along its row can block them, and its nets are routed again. A corner-spacing marker lies on
-  # the route, often far from the pins, so there the cell stays. Where no net of a violation was
-  # routed by this stage, both nets are taken off: a pin taken off and put back marks each for the
-  # incremental global route, which gives it new guides. The route then has an obstruction on
-  # every marker of the earlier rounds, since the router skips corner spacing against held nets
-  # and would route the same way again.
-  # With ECO_RELEASE_NEIGHBOURS (a revision's patch, whose hundreds of nets leave hundreds of
-  # markers against held wires) both nets of a violation are routed again and no marker is
-  # obstructed. On eco1's 393 markers the obstructions blocked pins and more than doubled them
-  # (round 2: 756), and a rule of double spacing found no room among the held wires. Routed
-  # together, the two nets see each other's corners. A cell then moves only off a short.
+  # last round's router violations
+  # A new cell on a violating net moves 20 sites aside and two rows toward the core's middle, since
+  # a held wire along its row can block its pins. At a corner-spacing marker, which lies on the
+  # route and often far from the pins, the cell stays. The stage's own nets of a violation are
+  # routed again, or both nets where it has none. Taking a pin off and putting it back marks a net
+  # for the incremental global route, which gives it new guides. Every earlier marker is
+  # obstructed for the route, since the router skips corner spacing against held nets and would
+  # route the same way again.
+  # ECO_RELEASE_NEIGHBOURS suits a revision's patch, whose many nets leave many markers against
+  # held wires. Both nets of a violation are routed again, so that each sees the other's corners,
+  # a cell moves only off a short, and no marker is obstructed, since obstructions at many markers
+  # block pins and add markers.
   set release_neighbours [expr {[env_var_exists_and_non_empty ECO_RELEASE_NEIGHBOURS] && $::env(ECO_RELEASE_NEIGHBOURS)}]
   set forced {}
   set marker_blocks {}
@@ -1148,15 +1132,14 @@ if {!$placement_changes} {
     } elseif {$release_neighbours} {
       error "no router report of round [expr {$round - 1}]: $previous_report"
     }
-    # With held nets regular, both nets of a short are routed again and neither cell moves, since
-    # the router can then move either wire: on eco1's round 5, moving every new cell of a short's
-    # nets (11 on one net) put them under held wires and made 25 new shorts. Only a short against
-    # a net that no round routes again (a supply or a clock net) moves a cell, the new one whose pin
-    # lies within 1 um of the short.
+      # With held nets regular, both nets of a short are routed again and neither cell moves, since
+      # the router can then move either wire and moved cells can land under held wires. A short
+      # against a clock net that no round routes again moves the new cell whose pin lies within
+      # 1 um of it.
     set regular_release [expr {$release_neighbours && [env_var_exists_and_non_empty ECO_HOLD_REGULAR_ROUND] && \
       $round >= $::env(ECO_HOLD_REGULAR_ROUND)}]
-    # the shorts that the round before the last one left, where a short that comes back marks a
-    # spot that routing again has not cleared
+      # shorts of the round before the last, where a short that comes back marks a spot that
+      # routing again has not cleared
     set persistent_boxes {}
     set older_report $::env(REPORTS_DIR)/5_eco_route_drc_[expr {$round - 2}].rpt
     if {$regular_release && $round - 2 >= $::env(ECO_HOLD_REGULAR_ROUND)} {
@@ -1208,9 +1191,8 @@ if {!$placement_changes} {
               utl::info FLW 998 "short of [join $line { and }] where round [expr {$round - 2}] left one too"
             }
           }
-          # A short against a supply's via or strap lay on the wire, not at a pin, and came back
-          # in the same place after its cells had moved (eco1's round 5), so the route gets an
-          # obstruction there, a pitch wider, in place of the move.
+          # A short against a supply's via or strap lies on the wire rather than at a pin, and
+          # moving cells does not clear it, so the route gets an obstruction there, a pitch wider.
           if {$supply && !$movable} {
             foreach near [dict get $short_layers [lrange $line 0 end]] {
               lassign $near layer_name x1 y1 x2 y2
@@ -1336,7 +1318,7 @@ if {!$placement_changes} {
     utl::info FLW 947 "[llength $marker_blocks] router violations of this and earlier rounds blocked for the route"
   }
 
-  # clock pins over the slew bound: a buffer next to them, of the master of the net's driver
+  # clock pins over the slew bound, buffered with the driver's master
   set clock_buffers 0
   dict for {name pins} $clock_slew_pins {
     set net [$block findNet $name]
@@ -1358,8 +1340,8 @@ if {!$placement_changes} {
     utl::info FLW 956 "$name: [llength $pins] clock pins on a new [$master getName] at ([format %.1f $x], [format %.1f $y])"
   }
 
-  # A port buffer whose port wire breaks the slew limit goes next to its port, and an input buffer
-  # takes a stronger size, since it now drives the long wire to its loads.
+  # A port buffer whose port wire breaks the slew limit moves next to its port, and an input
+  # buffer takes the size ECO_PORT_BUFFER, since it now drives the long wire to its loads.
   foreach inst $port_buffers {
     set input [string match input* [$inst getName]]
     set net [[$inst findITerm [expr {$input ? "A" : "Y"}]] getNet]
@@ -1377,8 +1359,7 @@ if {!$placement_changes} {
     utl::info FLW 971 "[$inst getName] moved [expr {(abs($x - $x0) + abs($y - $y0)) / $dbu}] um to its port$size"
   }
 
-  # the enable cells of failing clock gates next to their gates, and the port buffers that now drive
-  # the long wires a size stronger
+  # enable cells next to their clock gates, port buffers up to ECO_GATE_DRIVER
   foreach move $gate_moves {
     lassign $move inst gate
     lassign [$inst getLocation] x0 y0
@@ -1398,10 +1379,9 @@ if {!$placement_changes} {
     }
   }
 
-  # Other nets over the slew limit: the resizer's repair of that net alone. On extracted parasitics
-  # the resizer sees no wire, so with ECO_SLEW_ESTIMATE it repairs on placement estimates and the
-  # extracted parasitics come back after it. eco1's new select drivers (x1 cells with 19 to 32
-  # loads) reached 495 ps, and a repair without wires left every one of them.
+  # Other nets over the slew limit get the resizer's repair of that net alone. The resizer sees no
+  # wire on extracted parasitics, so with ECO_SLEW_ESTIMATE it repairs on placement estimates and
+  # the extracted parasitics are read back after it.
   set slew_estimate [expr {[env_var_exists_and_non_empty ECO_SLEW_ESTIMATE] && $::env(ECO_SLEW_ESTIMATE)}]
   if {$slew_estimate && [llength $slew_nets]} {
     estimate_parasitics -placement
@@ -1415,8 +1395,8 @@ if {!$placement_changes} {
     read_parasitics $spef
   }
 
-  # A net that the estimate finds within the limit (two pins 0.3 and 0.9 ps over on eco1's wires)
-  # gets a driver one flavour faster, or one size larger where it is the fastest already.
+  # Where the estimate finds the nets within the limit and no buffer goes in, each driver goes one
+  # flavour faster, or one size larger where it is the fastest already.
   set slew_drivers 0
   if {$slew_estimate && [llength $slew_nets] && !$slew_buffers} {
     foreach net $slew_nets {
@@ -1443,9 +1423,10 @@ if {!$placement_changes} {
   }
   utl::info FLW 972 "slew: [llength $port_buffers] port buffers next to their ports, [llength $slew_nets] nets repaired with $slew_buffers buffers and $slew_drivers drivers changed"
 
-  # Setup, then hold: the resizer first, then a delay cell in front of each endpoint that it leaves
-  # short of the margin, where setup can carry that cell's delay at the slow corner. The read wires
-  # of moved cells are stale and new nets have none, so after moves both wait for the next round.
+  # setup, then hold
+  # Hold repair is the resizer's, then a delay cell in front of each endpoint still short of the
+  # margin where setup has room for it at the slow corner. Moved cells have stale wires and new
+  # nets have none, so after moves both repairs wait for the next round.
   if {[llength $port_buffers] + [llength $slew_nets] + [dict size $clock_slew_pins] + [llength $gate_moves] + $::eco_edits && $hold_waits} {
     utl::info FLW 976 "setup and hold repair follow in the next round, on the extracted new wires"
   } else {
@@ -1490,8 +1471,7 @@ if {!$placement_changes} {
       utl::warn FLW 969 "$name short of the hold margin without setup room"
     }
 
-    # hold repair must not undo setup: an endpoint that it took below the setup margin gets setup
-    # repair again
+      # setup repair again where hold repair took an endpoint below the margin
     if {$::env(ECO_SETUP_REPAIR)} {
       retime
       set taken {}
@@ -1517,8 +1497,8 @@ set routed_nets {}
 set stuck_nets {}
 set violations 0
 if {$placement_changes} {
-  # Only new, resized and moved cells move. Where they find no room, their neighbours within a
-  # widening window move too.
+    # Only new, resized and moved cells move. Where they find no room, their neighbours within a
+    # widening window move too.
   set changed [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -1596,7 +1576,7 @@ if {[llength $rewired] && !$placement_changes} {
   error "a change of flavour changed the pins of [llength $rewired] nets"
 }
 
-# Swaps of flavour alone keep every wire, and the routed database needs no router.
+# flavour swaps keep every wire and need no router
 if {$placement_changes} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
   dict for {name wire} $set_aside {
@@ -1620,8 +1600,8 @@ if {$placement_changes} {
   append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  # A violation that outlasts a few iterations here is between held wires, which only a second
-  # route with its neighbours free clears.
+  # A violation that outlasts a few iterations is between held wires, and only a second route with
+  # its neighbours free clears it.
   if {$::env(ECO_ROUTE_ITERATIONS) ne ""} {
     set ::env(DETAILED_ROUTE_END_ITERATION) $::env(ECO_ROUTE_ITERATIONS)
   }
@@ -1630,18 +1610,18 @@ if {$placement_changes} {
   if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
     set route_args $::env(DETAILED_ROUTE_ARGS)
   }
-  # a round that routes nothing must not judge the report of an earlier start of the same round,
-  # and leaves an empty one for the rounds after it
+  # an empty report, so that a round that routes nothing reads no earlier start's report and
+  # leaves one for the rounds after it
   close [open $::env(REPORTS_DIR)/5_eco_route_drc_$round.rpt w]
   set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_eco_route_drc_$round.rpt \
     -output_maze $::env(RESULTS_DIR)/maze_eco.log] $route_args]
 
-  # A pin that lost its access point (DRT-1231) can stop the router on a net that the repair
-  # did not touch. Its wiring goes too, and the route runs again.
-  # With held nets regular, such a net stops the router 20 minutes or more into its first
-  # iteration, so the nets that stopped an earlier route of this stage, and those that a level
-  # names (ECO_STUCK_NETS) from an earlier run on the same database, lose their wiring up front,
-  # when the round routes other nets: a route of those nets alone would take as long as any.
+  # A pin that lost its access point (DRT-1231) can stop the router on a net that the repair did
+  # not touch, so that net's wiring goes too and the route runs again.
+  # With held nets regular, such a net stops the router late in its first iteration. The nets that
+  # stopped an earlier route of this stage, and those that a level names in ECO_STUCK_NETS from an
+  # earlier run on the same database, lose their wiring up front when the round routes other nets.
+  # They are not routed alone, since that costs as long as any route.
   set hold_regular [expr {[env_var_exists_and_non_empty ECO_HOLD_REGULAR_ROUND] && $round >= $::env(ECO_HOLD_REGULAR_ROUND)}]
   set stuck_file $::env(RESULTS_DIR)/5_4_eco_stuck.txt
   set names {}
@@ -1730,11 +1710,11 @@ if {$placement_changes} {
     error "the ECO left unrouted nets"
   }
 
-  # The router sees a held net as a special one, against which it skips some rules (corner
-  # spacing among them), and its check in this session still does after the wires are back (run
-  # lane_r4 passed three markers that sign-off found). The surroundings of every routed net are
-  # checked again in a session of its own, on a copy of the database with all wires in place, and
-  # what the check finds counts as the round's router violations.
+  # The router sees a held net as a special one and skips some rules against it, corner spacing
+  # among them, and its check in this session still does after the held wires are back. The
+  # surroundings of every routed net are checked again in a separate session, on a copy of the
+  # database with all wires in place, and what that check finds counts as the round's router
+  # violations.
   set drc_file $::env(REPORTS_DIR)/5_eco_route_drc_$round.rpt
   set margin [expr {round(1.0 * $dbu)}]
   set boxes {}
@@ -1762,7 +1742,7 @@ if {$placement_changes} {
     lappend boxes [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
       [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
   }
-  # overlapping boxes become one, since each check reads the design again
+  # overlapping boxes merged, since each check reads the design again
   set merged 1
   while {$merged} {
     set merged 0
@@ -1785,9 +1765,8 @@ if {$placement_changes} {
     }
     set boxes $kept
   }
-  # A box over most of the block took the check past 20 GB while this session still held the
-  # router's 22 GB, and eco1's first round ran out of memory, so with ECO_CHECK_TILE a box is
-  # checked in tiles of that many um (30 um took about 5 GB each).
+  # With ECO_CHECK_TILE each box is checked in tiles of that many um, since a check over most of
+  # the block needs more memory than this session leaves beside the router's.
   if {$::env(ECO_CHECK_TILE) > 0} {
     set tile [expr {round($::env(ECO_CHECK_TILE) * $dbu)}]
     set tiles {}
@@ -1820,7 +1799,7 @@ if {$placement_changes} {
     if {![file readable $check_file]} {
       error "the check of the routed nets wrote no report: $check_file"
     }
-    # markers that the stock route leaves between old wires are no business of the ECO
+    # only markers at a routed net count
     set file [open $check_file]
     set found {}
     foreach marker [regexp -all -inline {violation type:[^\n]*\n[^\n]*\n[^\n]*\n?} [read $file]] {
@@ -1850,7 +1829,7 @@ if {$placement_changes} {
   check_placement
   global_connect
 
-  # A violation that the router could not clear with its neighbours held goes to the next round,
+  # A violation that the router could not clear with its neighbours held goes to the next round
   # as the nets between which it stands.
   set near {}
   set markers {}
@@ -1886,9 +1865,9 @@ read_parasitics $extracted
 report_slack routed
 set slew_pins [regexp -all {\(VIOLATED\)} [slew_violations]]
 
-# What this round leaves open for the next: pins over the slew limit and endpoints below 0 ps at
-# some corner. New nets are timed without wires until they are routed and extracted, so a repair
-# that adds cells may need a round after it.
+# left open for the next round, pins over the slew limit and each corner's failing setup or hold
+# New nets are timed without wires until they are routed and extracted, so a repair that adds
+# cells may need another round.
 set open $slew_pins
 foreach corner $corners {
   lassign [worst $corner] setup hold
@@ -1904,7 +1883,7 @@ set rerouted [lsort -unique [concat $rerouted $routed_nets]]
 set file [open $input_record a]
 puts $file [list set rerouted $rerouted]
 close $file
-# the record as this round leaves it, from which a later round can start again (ECO_FIRST_ROUND)
+# record as this round leaves it, for a restart at ECO_FIRST_ROUND
 file copy -force $input_record [file rootname $::env(ECO_OUTPUT_ODB)].record.tcl
 set added 0
 set resized 0
