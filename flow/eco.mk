@@ -227,6 +227,8 @@ lane-eco: ECO_HOLD_REGULAR_ROUND = 2
 lane-eco: ECO_REGULAR_THREADS = 14
 lane-eco: ECO_ROUTE_ITERATIONS = 7
 lane-eco: ECO_MAX_ROUNDS = 10
+# the check of the routed nets in tiles, since one box beside the router's session runs out of memory
+lane-eco: ECO_CHECK_TILE = 30
 # The D pin of u_collector/gen_entry[5].gen_source[2].data[97] can lose its access point among the
 # base's held wires and stop the router, so its net is routed again up front.
 lane-eco: ECO_STUCK_NETS = u_collector/_0380_
