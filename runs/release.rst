@@ -372,3 +372,44 @@ lane timing ECO       round 1 as before (the same moves and swaps, setup -16.9 p
                       whole lane and stood at 471 after its first optimization iteration, unchanged through
                       the ninth, in about an hour at 8 threads; a second route of 60 nets followed
 ====================  ==================================================================================
+
+Eleventh start
+--------------
+
+On 12-29 the machine had been replaced and the build folder was empty. A clean clone of commit 2ca8864 started
+``make signoff`` at 14:42 (8 threads for the lane's base), on an otherwise idle machine. Commit 9f1e5f1 came into
+the clone in place before the lane's timing ECO began. It changes only that stage: routes with held nets regular run
+at 14 threads and stop at the seventh iteration (the markers of the tenth start's round 2 stood at 471 from the
+fourth iteration on), the lane allows ten rounds, and the net ``u_collector/_0380_``, at the D pin of
+``u_collector/gen_entry[5].gen_source[2].data[97]`` that stopped the tenth start's round 2 for want of an access
+point (DRT-1231), is routed again up front.
+
+====================  ==================================================================================
+stage                 result
+====================  ==================================================================================
+lane base to GDS      synthesis to global route in 18 minutes (9,800.0 um² by the synthesis report, 3,147
+                      HB4xp67, setup -11.1 ps after repair at the constant set 0 clock gate's enable in
+                      the flow, as in the ninth start); detailed route 70 minutes at 8 threads (16.8 GB),
+                      counts 18,125, 3,399, 2,869, 125, 9, 7, 7 and 0, those of the ninth start; stamped
+                      at 16:14
+sign-off of the base  setup -32.2 ps at SS, hold +2.4 ps at SS, -1.0 ps at TT and -21.1 ps at FF, the ninth
+                      start's figures. The ECO session agreed within 3.5 ps (4 ps allowed)
+lane timing ECO       round 1 as in the tenth start: 75 cells faster and 41 slower by flavour, ``_770_``,
+                      ``_771_`` and ``_772_`` moved 124 to 128 um next to their clock gates, ``input390``
+                      to BUFx6f, 10 clock-pin buffers, 30 nets routed with 9 router violations; setup
+                      -16.9 ps at SS and hold -3.2 ps at FF on its wires (856 s). Round 2: 2 cells faster
+                      and 35 slower by flavour, 2 clock-pin buffers, setup repair resized 14 cells; the
+                      session then read setup +6.2 ps at SS and hold +6.2 ps at FF before the route. Its
+                      60 nets (``u_collector/_0380_`` among them) routed at 14 threads in 37 minutes
+                      (peak 21.6 GB), the router's counts 1,206, 479, 476 and 471 from the fourth
+                      iteration on. The check of the routed nets then ran in one box in a session of its
+                      own beside the round's, grew to 30.7 GB and was killed for want of memory at 17:12
+                      (``child killed: kill signal``), which ended the run
+====================  ==================================================================================
+
+Commit f84d6d5 has the lane's check of routed nets run in tiles of 30 um, as the lane's eco1 stage does. The clone
+was brought to it and ``make signoff`` started again at 18:38. The lane's base stood by its stamp, and the ECO ran
+from its first round, since its checksum had changed.
+
+At the end of the session the run was in the lane's timing ECO again, and the stop ended it. The lane has no
+final database of the current RTL, and the lane's views, the top, eco1 and eco2 have not started.

@@ -15,63 +15,52 @@ level by unit, its clock tree and its power grid (`runs/chert_lane_*.png`, `runs
 
 ## Status
 
-The design is **not signed off**. Commits 27f73ff, 28a13c8 and b24a9bf changed the lane's RTL. Each bank's write
-queue holds five writes instead of four, because a legal burst of ALU results with latencies from 25 down to 10
-cycles lost its sixth result with four (design review WQ-1), and the lane's collector, constant and write-queue flops
-hold the complement of their data, which takes back the fifth entry's area. Every level of every revision must
-therefore be laid out and signed off again, by one `make signoff` from a clean checkout through base, eco1 and eco2,
-and `signoff/pending` lists what is open until it passes. The seventh start of such a run (`runs/release.rst`) routed
-the lane's base of the RTL before b24a9bf with no router violation and was stopped in the lane's timing ECO, from setup -12.9
-ps at SS and hold -37.9 ps at FF on the routed base, with the lane at 50.6% after global route against the 46 +/- 2%
-target. Commit 8970565 lets the lane's hold repair use the kit's delay cells (49.2% in a trial,
-`runs/lane_hold_cells.rst`). Commit b24a9bf complements the write queues, keeps three of their multiplexer cells out
-of SLVT and gives the lane's clock tree leaf clusters of 30 sinks without dummy loads; a trial of the lane then
-synthesized to 25,971 cells and stood at 46.7% after global route with setup and hold met in the flow
-(`runs/lane_clock_area.rst`). The utilization miss stays in `signoff/pending` until a final database measures within
-the bound. The ninth start of the release run, from b24a9bf (`runs/release.rst`), routed the lane's base with
-no router violation at 47.14% of its free core by the flow's count. Sign-off reads setup -32.2 ps at SS on it,
-on port paths into the constant sets, which the lane's timing ECO did not close in three rounds. In the tenth start
-on that routed base, the timing ECO moves the constant sets' clock-gate enable cells next to their gates (commit
-b13dc6b) and met timing in its own session from its third round (setup +6.2 ps at SS, hold +5.5 ps at FF), but its
-routes left router violations in every round, so from commit fcf146a it routes with the held nets regular from round
-2, which takes about an hour a route. The lane is not yet signed off on any final database of the current RTL, and
-the top and the revisions have not started; `signoff/pending` lists what is open.
+The design is **not signed off**. Commit 27f73ff gives each bank's write queue five entries in place of four,
+because a legal burst of ALU results with latencies from 25 down to 10 cycles lost its sixth result with four
+(design review WQ-1). Commits 28a13c8 and b24a9bf complete that change, and b24a9bf also makes the lane's
+collector, constant and write-queue flops hold the complement of their data. Every level of every revision is
+therefore laid out and signed off again by one `make signoff` from a clean checkout. `signoff/pending` lists what
+is open, with its figures, and `runs/release.rst` records that run.
 
-The RTL was frozen at commit 3f69c1d, and 27f73ff, 28a13c8 and b24a9bf are the only changes since. The outline is frozen from
-the lane's first full run (Chert-RF specification, Frozen outline): partitions of 112.32 x 163.08 um (core 110.16 x
-160.92 um), channels of 6.48 um, a top band of 91.8 um, an operand strip of 4.32 um and a block of 468.72 x 259.2 um
-(121,492 um²).
+The last layout that finished is of the four-entry RTL of commit 3f69c1d, which loses that sixth result. Its runs
+are `lane_r5`, `top_r5`, `lane_eco1`, `top_eco1` and `top_eco2`, and its hand-off under `handoff/` was made at
+commit aa2ebec. Those runs reached SIGNOFF PASS at every level of every revision, though not in one run from a
+clean checkout, and they sign off nothing of the current design.
 
-Every layout figure in this README, in `handoff/` and in the documents that names a run (`lane_r5`, `top_r5`,
-`lane_eco1`, `top_eco1`, `top_eco2` and earlier) is of the RTL before 27f73ff, and so is the hand-off under
-`handoff/base`, `handoff/eco1` and `handoff/eco2`. Those runs reached SIGNOFF PASS at every level of every revision
-(`runs/signoff_base.rst`, `handoff/figures.rst`), but not in one run from a clean checkout: the revisions were built
-on `top_r5`, whose timing ECO rounds 2 to 4 `make` no longer rebuilds since commit ecc33fa, and the eco1 lane came
-from rounds under several versions of the ECO stage. They sign off nothing of the current design.
+The run of the current RTL (`runs/release.rst`, eleventh start) routed the lane's base with no router violation
+at 47.14% of its free core by the flow's count, where sign-off reads setup -32.2 ps at SS and hold -21.1 ps at FF
+on port paths into the constant sets and write-queue paths. The lane's timing ECO repairs these. Its second round
+read setup +6.2 ps at SS and hold +6.2 ps at FF in its own session before its route, whose check of the routed nets
+ran out of memory. The run started again from commit f84d6d5 and stopped in that ECO, so the lane has no final
+database of the current RTL, and the lane's views, the top, eco1 and eco2 have not started.
+
+The outline is frozen from the lane's first full run (Chert-RF specification, Frozen outline): partitions of
+112.32 x 163.08 um (core 110.16 x 160.92 um), channels of 6.48 um, a top band of 91.8 um, an operand strip of
+4.32 um and a block of 468.72 x 259.2 um (121,492 um²).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, mode `func` | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | lane +8.4 ps; top +31.0 ps; flat +24.6 ps | `lane_r5`, `top_r5` |
-| hold, 8 ps uncertainty | met at every corner | lane +11.0 ps SS, +12.4 ps TT, +6.0 ps FF; top +9.8 ps SS, +13.5 ps TT, +6.1 ps FF; flat +8.2, +17.8 and +6.1 ps | `lane_r5`, `top_r5` |
+| core clock, mode `func` | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | four-entry RTL: lane +8.4 ps; top +31.0 ps; flat +24.6 ps. Current RTL: lane's routed base -32.2 ps at sign-off, its timing ECO not finished (Status) | `lane_r5`, `top_r5`; release run |
+| hold, 8 ps uncertainty | met at every corner | four-entry RTL: lane +11.0 ps SS, +12.4 ps TT, +6.0 ps FF; top +9.8 ps SS, +13.5 ps TT, +6.1 ps FF; flat +8.2, +17.8 and +6.1 ps. Current RTL: lane's routed base +2.4 ps SS, -1.0 ps TT, -21.1 ps FF at sign-off | `lane_r5`, `top_r5`; release run |
 | scan shift, mode `shift` | 100 MHz | setup met at both levels; hold as in `func`; every chain shifted on the final netlists (20 at the top, 4 in the lane) | `lane_r5`, `top_r5` |
 | clock arrival across levels | lanes' registers within 30 ps of the top's | within -6.6 to +11.3 ps at SS, +2.8 to +19.1 ps at TT, +8.2 to +23.1 ps at FF (flat timing) | `top_r5` |
 | port skew | 5% of the period at port registers | lane 31.2 ps; top 46.7 ps | `lane_r5`, `top_r5` |
 | clock-pin slew | at most 60 ps at TT | lane 53.4 ps; top 52.0 ps | `lane_r5`, `top_r5` |
 | operand throughput | 1536 bits a cycle | 1536 (bench figure `operand_bits_per_cycle`) | `signoff run`, bench |
 | operand latency | 9 cycles | 9 (bench figure `operand_latency_cycles`) | `signoff run`, bench |
-| partition utilization | 46% within two points, final database | 46.3% | `lane_r5` |
+| partition utilization | 46% within two points, final database | four-entry RTL 46.3%. Current RTL: 47.14% by the flow's count on the routed base, not measured on a final database | `lane_r5`; release run |
 | channels between partitions | at most 12 um | 6.48 um | `top_r5` |
 | partitions on the south edge | each partition's south edge on the block's south edge | departs from the requirements. The lanes stand on a 4.32 um strip of operand port buffers (2,025 um², 1.7% of the block), since no cell of the top fits between an abutted lane pin and its block pin and sign-off wants a buffer at every switching port. Each buffer adds 30.0 to 38.0 ps at SS, and the operand outputs keep 398 ps of slack in their 400 ps budget | `top_strip` |
 | routing layers | partitions M1 to M6, top to M7 | lane on M2 to M6, top to M7; sign-off's routing check passes at both levels | `lane_r5`, `top_r5` |
 | DRC | no class of error beyond a stock block's | 0 judged violations at both levels (17,053 and 91,284 markers in rules that stock blocks break too) | `lane_r5`, `top_r5` |
 | SLVT share | at most 35% of cells | lane 24.5%; top 10.3% (final databases) | `lane_r5`, `top_r5` |
 | static IR drop | 1.0% partition, 2.0% top | lane 0.64%; top 1.92% with every lane at its own power, fed by M8 lines every 22.5 um on each net (Integration notes, Power) | `lane_r5`, `top_r5` |
-| cells, lane | about 24,000 (estimate) | current RTL 25,971 synthesized (`lane_clock_area`, synthesis without the SLVT bar, which keeps the count); before b24a9bf 29,207 (release run, seventh start); before 27f73ff 29,835 synthesized (19,252 without buffers and inverters), 29,826 placed and 36,202 final without taps and fill | `lane_clock_area`, `runs/release.rst`, `lane_place`, `lane_r5` |
+| cells, lane | about 24,000 (estimate) | current RTL 25,971 synthesized (release run); before 27f73ff 29,835 synthesized (19,252 without buffers and inverters), 29,826 placed and 36,202 final without taps and fill | release run, `lane_place`, `lane_r5` |
 | cells, top | about 12,000 of its own (estimate) | 13,889 synthesized (9,554 without buffers, inverters and ties), 18,526 placed and 24,182 final without taps and fill | `top_strip`, `top_r5` |
 
-The table gives revision base on the RTL before commit 27f73ff (Status); the figures of eco1 and eco2 beside base's, per level and corner, are in `handoff/figures.rst`.
+Unless a row names the current RTL, the table gives revision base of the four-entry RTL (Status), and the figures of eco1 and eco2 beside base's, per level and corner, are in `handoff/figures.rst`.
 Figures name the record under `runs/` that made them. The SRAM views are typical-only abstracts, so every timing
 figure through an SRAM is an estimate. Both levels come out above the requirements' cell estimates mainly because
 the kit's flop has only an inverting output, so synthesis adds an inverter behind nearly every flop (Chert-RF
@@ -109,14 +98,14 @@ whose pins changed, and the nets routed over a new or moved cell, get new guides
 and the detailed router routes them with every other net held in place as a special net. The router skips corner
 spacing against a held net, so the routed nets are checked again afterwards in a session of its own with every wire
 in place. A round that leaves a router violation, a pin over the slew limit or negative slack is followed by
-another, up to eight (`ECO_MAX_ROUNDS`). There an ECO cell at a violation moves 20 sites aside, unless the violation is corner spacing
+another, up to eight (`ECO_MAX_ROUNDS`), ten in the lane's timing ECO and eco1 stage. There an ECO cell at a violation moves 20 sites aside, unless the violation is corner spacing
 on its route, and the route runs with an obstruction on every marker of the earlier rounds. A router violation left
 after the last round stops the stage. For the revisions' functional ECOs and the lane's timing ECO the stage also repairs
 setup by sizes (`ECO_SETUP_REPAIR`; on extracted wires the resizer inserts no buffer); the revisions repair slew on
 placement estimates of the wires (`ECO_SLEW_ESTIMATE`); and the revisions and both levels' timing ECOs route both
 nets of each violation again in place of the obstructions (`ECO_RELEASE_NEIGHBOURS`), with regular held nets from
 round 2 in the timing ECOs. From a given round on (`ECO_HOLD_REGULAR_ROUND`) the other nets stay regular nets with their
-wires and lose only their guides for the route, at a thread count of their own (`ECO_REGULAR_THREADS`). In those rounds only shorts and metal spacing between two nets count, and a short moves cells only against a clock net, or where the round before the last also left a short within 2 um: then the new cells with a pin within 1 um of it go to the least crowded 2 um window within 4 um (`ECO_MOVE_REACH`), at least 2 um from every short, and the lane's eco1 stage may run ten rounds. The other markers are listed in reports of their own (`5_eco_route_old_N.rpt`, `_ndr_`, `_rules_`, `_blocked_`): those that name no net routed by the stage, which lie between the base's wires; metal spacing at a net under a non-default rule (the clock tree's double spacing) where the gap meets the layer's own spacing, which sign-off's routing check also holds to the kit's spacing; the router's other rules, which the signed-off base breaks 314 times; and markers against the route's own obstructions, which are taken away after it. A stage can start again at a later round from the database and record that the round before it
+wires and lose only their guides for the route, at a thread count of their own (`ECO_REGULAR_THREADS`). In those rounds only shorts and metal spacing between two nets count, and a short moves cells only against a clock net, or where the round before the last also left a short within 2 um: then the new cells with a pin within 1 um of it go to the least crowded 2 um window within 4 um (`ECO_MOVE_REACH`), at least 2 um from every short, and the lane's eco1 stage allows two rounds more for it. The other markers are listed in reports of their own (`5_eco_route_old_N.rpt`, `_ndr_`, `_rules_`, `_blocked_`): those that name no net routed by the stage, which lie between the base's wires; metal spacing at a net under a non-default rule (the clock tree's double spacing) where the gap meets the layer's own spacing, which sign-off's routing check also holds to the kit's spacing; the router's other rules, which the signed-off base breaks 314 times; and markers against the route's own obstructions, which are taken away after it. A stage can start again at a later round from the database and record that the round before it
 left (`ECO_FIRST_ROUND`). Under `make signoff` each round that ends writes the stage's checksum of its sources and
 start database next to its results (`5_4_eco_N.key`, `ECO_RESUME_KEY`), and a stage started again with the same
 checksum keeps those rounds and goes on from the first one without it.
