@@ -411,5 +411,20 @@ Commit f84d6d5 has the lane's check of routed nets run in tiles of 30 um, as the
 was brought to it and ``make signoff`` started again at 18:38. The lane's base stood by its stamp, and the ECO ran
 from its first round, since its checksum had changed.
 
-At the end of the session the run was in the lane's timing ECO again, and the stop ended it. The lane has no
-final database of the current RTL, and the lane's views, the top, eco1 and eco2 have not started.
+====================  ==================================================================================
+stage                 result (start on f84d6d5 at 18:38)
+====================  ==================================================================================
+lane timing ECO       round 1 as before (938 s). Round 2 made the same repairs as before, plus 8 hold
+                      buffers, and routed its 60 nets with the router's counts as before (1,206, 479, 476
+                      and 471 from the fourth iteration on). The check of the routed nets in tiles of 30
+                      um and the judging read 471 markers: 458 between wires that no round routed, 13 at a
+                      clock net's double spacing that meet the layer's own, and none counted. On round 2's
+                      wires setup is +6.2 ps at SS (TT +68.8, FF +96.5) and hold +5.1 ps at SS, +2.2 ps at
+                      TT and -2.4 ps at FF (3 endpoints, -6.4 ps in all); no pin is over the slew limit.
+                      Round 2 took 2,695 s and was kept by its checksum at 19:38. Round 3 began with the
+                      hold repair at FF
+====================  ==================================================================================
+
+At the end of the session the run was in round 3 of the lane's timing ECO, and the stop ended it. Rounds 1 and 2
+are kept by their checksums for a next start in the same build folder. The lane has no final database of the
+current RTL, and the lane's views, the top, eco1 and eco2 have not started.

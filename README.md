@@ -29,10 +29,10 @@ clean checkout, and they sign off nothing of the current design.
 
 The run of the current RTL (`runs/release.rst`, eleventh start) routed the lane's base with no router violation
 at 47.14% of its free core by the flow's count, where sign-off reads setup -32.2 ps at SS and hold -21.1 ps at FF
-on port paths into the constant sets and write-queue paths. The lane's timing ECO repairs these. Its second round
-read setup +6.2 ps at SS and hold +6.2 ps at FF in its own session before its route, whose check of the routed nets
-ran out of memory. The run started again from commit f84d6d5 and stopped in that ECO, so the lane has no final
-database of the current RTL, and the lane's views, the top, eco1 and eco2 have not started.
+on port paths into the constant sets and write-queue paths. The lane's timing ECO repairs these. After its second round
+its own session reads setup +6.2 ps at SS and hold -2.4 ps at FF on extracted wires, with no counted router
+violation. The run (from commit f84d6d5) stopped in that ECO's third round, so the lane has no final database of
+the current RTL, and the lane's views, the top, eco1 and eco2 have not started.
 
 The outline is frozen from the lane's first full run (Chert-RF specification, Frozen outline): partitions of
 112.32 x 163.08 um (core 110.16 x 160.92 um), channels of 6.48 um, a top band of 91.8 um, an operand strip of
@@ -42,7 +42,7 @@ The outline is frozen from the lane's first full run (Chert-RF specification, Fr
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, mode `func` | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | four-entry RTL: lane +8.4 ps; top +31.0 ps; flat +24.6 ps. Current RTL: lane's routed base -32.2 ps at sign-off, its timing ECO not finished (Status) | `lane_r5`, `top_r5`; release run |
+| core clock, mode `func` | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | four-entry RTL: lane +8.4 ps; top +31.0 ps; flat +24.6 ps. Current RTL: lane's routed base -32.2 ps at sign-off, +6.2 ps in the timing ECO's session after its round 2, not finished (Status) | `lane_r5`, `top_r5`; release run |
 | hold, 8 ps uncertainty | met at every corner | four-entry RTL: lane +11.0 ps SS, +12.4 ps TT, +6.0 ps FF; top +9.8 ps SS, +13.5 ps TT, +6.1 ps FF; flat +8.2, +17.8 and +6.1 ps. Current RTL: lane's routed base +2.4 ps SS, -1.0 ps TT, -21.1 ps FF at sign-off | `lane_r5`, `top_r5`; release run |
 | scan shift, mode `shift` | 100 MHz | setup met at both levels; hold as in `func`; every chain shifted on the final netlists (20 at the top, 4 in the lane) | `lane_r5`, `top_r5` |
 | clock arrival across levels | lanes' registers within 30 ps of the top's | within -6.6 to +11.3 ps at SS, +2.8 to +19.1 ps at TT, +8.2 to +23.1 ps at FF (flat timing) | `top_r5` |
