@@ -112,7 +112,9 @@ signoff:
 # rounds that ended in a run with the same checksum (ECO_RESUME_KEY). The sources are those of the
 # layout: the design descriptions, the revisions' bench patches and the scripts of checks, hand-off and
 # figures are left out, and the stages that route a level or write the lane's views leave out the ECO
-# stage's own files too.
+# stage's own files too. The lane's stages leave out the top's own sources (its RTL, constraints and
+# flow files), apart from the recipe and scripts that write the lane's views, which the views and the
+# lane's eco1 stage read.
 # A lane's GDS carries the date on which it was written, so a top stage counts the lane's final
 # database, from which the GDS is made, in its place.
 # Arguments: stage, the files that it starts from, and the file that it leaves last.
@@ -121,7 +123,14 @@ STAGE_SOURCES_ALL = $(filter-out eco/%-bench.patch,$(shell git ls-files rtl flow
 	scripts/check_floorplan.py 2>/dev/null))
 STAGE_ECO_SOURCES = flow/eco.mk flow/common/eco_timing.tcl flow/common/eco_check.tcl flow/chert_rf/lane_abstract.tcl \
 	flow/chert_lane/eco1_edit.tcl flow/chert_rf/eco2_edit.tcl scripts/eco_patch.py $(filter eco/%,$(STAGE_SOURCES_ALL))
-STAGE_SOURCES = $(if $(filter lane-finish lane-views top-finish,$(1)),$(filter-out $(STAGE_ECO_SOURCES),$(STAGE_SOURCES_ALL)),$(STAGE_SOURCES_ALL))
+STAGE_VIEW_SOURCES = flow/top.mk flow/chert_rf/lane_views.tcl flow/chert_rf/lane_views.sdc
+STAGE_TOP_SOURCES = $(filter-out $(STAGE_VIEW_SOURCES),$(filter rtl/top/% constraints/chert_rf% flow/chert_rf/% \
+	eco/top_eco1.tcl,$(STAGE_SOURCES_ALL)))
+STAGE_LEVEL_SOURCES = $(if $(filter lane-finish lane-eco,$(1)),$(filter-out $(STAGE_TOP_SOURCES) $(STAGE_VIEW_SOURCES),\
+	$(STAGE_SOURCES_ALL)),$(if $(filter lane-views lane-eco1,$(1)),$(filter-out $(STAGE_TOP_SOURCES),$(STAGE_SOURCES_ALL)),\
+	$(STAGE_SOURCES_ALL)))
+STAGE_SOURCES = $(if $(filter lane-finish lane-views top-finish,$(1)),$(filter-out $(STAGE_ECO_SOURCES),\
+	$(call STAGE_LEVEL_SOURCES,$(1))),$(call STAGE_LEVEL_SOURCES,$(1)))
 LANE_FINAL_DIR = build/chert_lane/results/asap7/chert_lane
 TOP_FINAL_DIR = build/chert_rf/results/asap7/chert_rf
 define stage_once
