@@ -1,5 +1,14 @@
 set block [ord::get_db_block]
 
+# the scan enable nets that the tree builder was let to touch (pre_cts.tcl) are dont_touch again
+foreach name $::gate_enable_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 907 "scan enable net $name is gone after the tree"
+  }
+  $net setDoNotTouch 1
+}
+
 proc is_register {inst} {
   regexp {^(DFF|SDF)} [[$inst getMaster] getName]
 }

@@ -30,3 +30,24 @@ set ::sram_clock_pins [take_clock_pins fakeram*]
 # next run at global route, about 700 ps of insertion at SS). They get a trunk of their own
 # after the tree is built (clock_trunk.tcl).
 set ::lane_clock_pins [take_clock_pins chert_lane]
+
+# The tree builder clones a clock gate whose sinks lie far apart and joins each clone's SE pin to
+# the gate's scan enable net. The scan enable tree's nets are dont_touch (scan_enable.tcl), and odb
+# refuses the connection (ODB-0373), so the nets that reach a clock gate's SE pin lose the mark for
+# the tree alone; post_cts.tcl sets it again.
+set ::gate_enable_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm SE]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {[$net isDoNotTouch] && [lsearch -exact $::gate_enable_nets [$net getName]] < 0} {
+    $net setDoNotTouch 0
+    lappend ::gate_enable_nets [$net getName]
+  }
+}
+utl::info FLW 906 "dont_touch lifted for the tree on [llength $::gate_enable_nets] scan enable nets of clock gates"
