@@ -27,7 +27,7 @@ run                         stage          WNS (ps)    TNS (ps)    hold (ps)    
 `signoff_base`_             sign-off       +8.4        0           +6.0          n/a       0      lane and block
 `lane_eco1`_                sign-off       +4.8        0           +6.7          n/a       0      lane 112.32 x 163.08
 `top_eco1`_                 sign-off       +31.0       0           +6.1          n/a       0      block 468.72 x 259.2
-`release`_                  lane ECO       +6.2        0           -2.4          n/a       0      lane 112.32 x 163.08
+`release`_                  lane ECO       +4.2        0           +3.9          n/a       0      lane 112.32 x 163.08
 `lane_hold_cells`_          global route   -36.5       -36.5       +9.6          0         n/a    lane 112.32 x 163.08
 `lane_clock_area`_          global route   +10.3       0           +14.0         0         n/a    lane 112.32 x 163.08
 `top_eco2`_                 sign-off       +31.0       0           +6.1          n/a       0      block 468.72 x 259.2
@@ -57,9 +57,9 @@ run                         stage          WNS (ps)    TNS (ps)    hold (ps)    
 .. _top_eco2: top_eco2.rst
 
 The first clock-tree trials of the lane stopped with RSZ-0060 (the hold-buffer limit); `lane_cts`_ records the
-cause and the fix. The ``lane_cts`` hold figure is at FF after repair at global route. The ``release`` row gives the lane's timing ECO of the
-release run's eleventh start after its round 2, as the stage's own session reads it on that round's extracted
-wires, with the markers that the stage counts; sign-off has not timed that database.
+cause and the fix. The ``lane_cts`` hold figure is at FF after repair at global route. The ``release`` row gives the lane's final database of the
+release run's twelfth start, after the timing ECO's round 4, as sign-off's parasitics and slack checks alone read
+it, with the router markers that the ECO stage counts; no whole sign-off run has read that database.
 
 DRC at the top ran as a sign-off run of its own: (1) 0 judged violations; (2) on the GDS merged with the lane
 before its last ECO round (``top_r4``). The routing check found 3 corner-spacing markers in ``lane_r4`` and 18 in ``top_r4``.

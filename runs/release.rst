@@ -425,6 +425,78 @@ lane timing ECO       round 1 as before (938 s). Round 2 made the same repairs a
                       hold repair at FF
 ====================  ==================================================================================
 
-At the end of the session the run was in round 3 of the lane's timing ECO, and the stop ended it. Rounds 1 and 2
-are kept by their checksums for a next start in the same build folder. The lane has no final database of the
-current RTL, and the lane's views, the top, eco1 and eco2 have not started.
+Round 3 ran on after those records were committed: 15 cells slower by flavour and 12 hold buffers, 25 nets routed,
+3,020 s. On its wires the session read setup +6.2, +68.8 and +96.5 ps and hold +6.6, +9.8 and +6.2 ps at SS, TT
+and FF, every corner met, with no pin over the slew limit; the judging counted 4 of its 475 router markers, so
+round 4 followed, and the day's stop ended the run at its start. The lane had no final database of the current
+RTL, and the lane's views, the top, eco1 and eco2 had not started.
+
+Twelfth start
+-------------
+
+On 12-30 the machine had been replaced again and the build folder was empty. A clean clone of commit 2a4ff51
+started ``make signoff`` at 00:55, on an otherwise idle machine. At 01:00, during the lane's synthesis, the run was
+stopped and started again on commit b2cb852, under which the lane's stages leave the top's own RTL, constraints and
+flow files out of their checksums (the files that write the lane's views stay in those of the views and the eco1
+stage), so that a later change of the top keeps the lane's base, timing ECO rounds and eco1 rounds. The flow found
+the lane's steps that had ended up to date.
+
+A trial of the top in the checkout's own build folder, beside the run, took the lane's views from the release
+run's placed lane (``3_3_place_gp.odb``, its tree estimated in the view session), with the routed abstract of
+``handoff/base`` in place of the placed lane's, whose obstructions reach 0.25 um past the lane's north edge and
+stopped the top's floorplan check of rail feeds (FLW-0947, one rail along the lanes' north edge); the pins of the
+two abstracts are the same. The top's tree then stopped on ODB-0373: the tree builder clones a clock gate whose
+sinks lie far apart (here ``u_intake/u_staging_gate``, one clone of 64 sinks) and joins the clone's SE pin to the
+gate's scan enable net, which the scan enable tree marks dont_touch. Commit 644cc17 lifts the mark on the 27 scan
+enable nets of clock gates for the tree builder alone and sets it again after it; the clone came into the release
+clone in place at 01:55, before any stage of the top. With it, the trial's top (26,832 cells placed, 8,034 of them
+taps) reached global route with no overflow, setup +0.7 ps at the flow's slow corner and hold +9.1 ps (the flow
+aims at 15 ps), and routed with no violation in 60 minutes at 4 threads (counts 6,114, 526, 269, 1 and 0,
+13.9 GB). Sign-off on that trial database, without the lock, function, power, drc, lvs and project checks, passed
+size, placement, structure, grid, equiv (the clone included), crossings, parasitics, corners, routing, macros,
+exceptions, constrained and sdc, and failed slack (setup -7.7 ps at SS on 2 endpoints, hold -53.1 ps at FF on 300,
+most into the lanes' data pins, whose hold the placed lane's views only estimate), clocks (port skew 53.4 ps
+against 50 ps on 54 of 1,024 port registers) and electrical (9 pins over the slew limit). These are the kinds of
+miss that the top's timing ECO repairs; the release run's top reads the routed lane's views instead.
+
+====================  ==================================================================================
+stage                 result (start on b2cb852 at 01:00)
+====================  ==================================================================================
+lane base to GDS      the ninth and eleventh starts' figures: detailed route counts 18,125, 3,399, 2,869,
+                      125, 9, 7, 7 and 0; stamped at 02:36
+lane timing ECO       the session agreed with sign-off's timing of the base within 3.5 ps. Round 1 as
+                      in the eleventh start (75 cells faster and 41 slower by flavour, 3 cells next to
+                      clock gates, 30 nets routed with 9 router violations, 905 s). Round 2 as there (3
+                      faster and 35 slower by flavour, 14 cells resized, 8 hold buffers, 60 nets routed,
+                      0 counted router violations; setup +6.2 ps at SS and hold -2.4 ps at FF on its
+                      wires, 2,813 s), kept by its checksum at 04:03
+                      Round 3 as in the eleventh start (15 cells slower by flavour, 12 hold buffers, 25
+                      nets routed; setup +6.2, +68.8 and +96.5 ps and hold +6.6, +9.8 and +6.2 ps at SS,
+                      TT and FF on its wires; 4 of 475 router markers counted, on the nets of
+                      ``u_collector/entry_data[1821]`` and ``[1049]`` against ``net6993`` and ``net6411``),
+                      2,875 s. Round 4 routed those 5 nets again in 2,841 s: 471 markers, 458 between
+                      wires that no round routed and 13 at a clock net's double spacing that meet the
+                      layer's own, 0 counted; timing as after round 3, no pin over the slew limit. The
+                      stage ended after round 4 (34,462 cells placed, 34 added, 181 resized and 5 moved
+                      by the ECO) and was stamped at 05:18
+lane views            written from the ECO's database and stamped at 05:19
+top base              from 05:19 at 4 threads against those views: the tree lifted dont_touch on 25 scan
+                      enable nets of clock gates; global route at 05:35 with no overflow, no setup
+                      endpoint below 0 ps and hold +7.8 ps after 280 hold buffers (the flow aims at 15
+                      ps); detailed route under way when the session ended
+lane eco1 stage       started beside the top at 05:19. Sign-off's timing of the lane's final base, which
+                      the stage reads first (parasitics and slack alone), passed: setup +4.2 ps, hold +3.9 ps. The stage then stopped
+                      at its netlist patch: ``scripts/eco_patch.py`` found the revision's synthesized
+                      ``chert_lane_control`` unlike the base's (the same cells in other pairings: an
+                      inverter and buffer on other nets, OA22 inputs swapped) and refuses a revision
+                      that differs outside its changed modules. The control module's RTL is the same in
+                      both; eco1 adds a module and changes two others, and synthesis of the whole lane
+                      then mapped the control module differently. The stage must take the unchanged
+                      modules' netlists from the base before it can run on the current RTL
+====================  ==================================================================================
+
+At the end of the session the run was in the top's detailed route, and the stop ended it. The stamps keep the
+lane's base, timing ECO and views for a next start in the same build folder. The lane has a final database of the
+current RTL (timing met in the ECO's own session at every corner), which no whole sign-off run has read yet; the
+top's base and timing ECO, eco1 and eco2 have not finished, and eco1 cannot start until its netlist patch is
+mended.

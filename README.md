@@ -27,12 +27,14 @@ are `lane_r5`, `top_r5`, `lane_eco1`, `top_eco1` and `top_eco2`, and its hand-of
 commit aa2ebec. Those runs reached SIGNOFF PASS at every level of every revision, though not in one run from a
 clean checkout, and they sign off nothing of the current design.
 
-The run of the current RTL (`runs/release.rst`, eleventh start) routed the lane's base with no router violation
-at 47.14% of its free core by the flow's count, where sign-off reads setup -32.2 ps at SS and hold -21.1 ps at FF
-on port paths into the constant sets and write-queue paths. The lane's timing ECO repairs these. After its second round
-its own session reads setup +6.2 ps at SS and hold -2.4 ps at FF on extracted wires, with no counted router
-violation. The run (from commit f84d6d5) stopped in that ECO's third round, so the lane has no final database of
-the current RTL, and the lane's views, the top, eco1 and eco2 have not started.
+The run of the current RTL (`runs/release.rst`, twelfth start, from commits b2cb852 and 644cc17) routed the
+lane's base with no router violation, where sign-off reads setup -32.2 ps at SS and hold -21.1 ps at FF, and the
+lane's timing ECO ended after four rounds with setup +6.2 ps at SS and hold +6.2 ps at FF in its own session and no
+counted router violation. Sign-off's parasitics and slack checks alone on that final lane database pass (setup +4.2
+ps, hold +3.9 ps); no whole sign-off run has read it. The lane's views were written and the top's base was in
+detailed route when the run stopped. The lane's eco1 stage stopped at its netlist patch: synthesis of the eco1 lane
+maps the control module, whose RTL eco1 leaves alone, otherwise than the base's, and the patch refuses a revision
+that differs outside its changed modules. The top's timing ECO, eco1 and eco2 have not finished.
 
 The outline is frozen from the lane's first full run (Chert-RF specification, Frozen outline): partitions of
 112.32 x 163.08 um (core 110.16 x 160.92 um), channels of 6.48 um, a top band of 91.8 um, an operand strip of
@@ -42,15 +44,15 @@ The outline is frozen from the lane's first full run (Chert-RF specification, Fr
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, mode `func` | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | four-entry RTL: lane +8.4 ps; top +31.0 ps; flat +24.6 ps. Current RTL: lane's routed base -32.2 ps at sign-off, +6.2 ps in the timing ECO's session after its round 2, not finished (Status) | `lane_r5`, `top_r5`; release run |
-| hold, 8 ps uncertainty | met at every corner | four-entry RTL: lane +11.0 ps SS, +12.4 ps TT, +6.0 ps FF; top +9.8 ps SS, +13.5 ps TT, +6.1 ps FF; flat +8.2, +17.8 and +6.1 ps. Current RTL: lane's routed base +2.4 ps SS, -1.0 ps TT, -21.1 ps FF at sign-off | `lane_r5`, `top_r5`; release run |
+| core clock, mode `func` | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | four-entry RTL: lane +8.4 ps; top +31.0 ps; flat +24.6 ps. Current RTL: lane's routed base -32.2 ps at sign-off; lane's final database +4.2 ps by sign-off's slack check alone (Status) | `lane_r5`, `top_r5`; release run |
+| hold, 8 ps uncertainty | met at every corner | four-entry RTL: lane +11.0 ps SS, +12.4 ps TT, +6.0 ps FF; top +9.8 ps SS, +13.5 ps TT, +6.1 ps FF; flat +8.2, +17.8 and +6.1 ps. Current RTL: lane's routed base +2.4 ps SS, -1.0 ps TT, -21.1 ps FF at sign-off; lane's final database +3.9 ps by sign-off's slack check alone | `lane_r5`, `top_r5`; release run |
 | scan shift, mode `shift` | 100 MHz | setup met at both levels; hold as in `func`; every chain shifted on the final netlists (20 at the top, 4 in the lane) | `lane_r5`, `top_r5` |
 | clock arrival across levels | lanes' registers within 30 ps of the top's | within -6.6 to +11.3 ps at SS, +2.8 to +19.1 ps at TT, +8.2 to +23.1 ps at FF (flat timing) | `top_r5` |
 | port skew | 5% of the period at port registers | lane 31.2 ps; top 46.7 ps | `lane_r5`, `top_r5` |
 | clock-pin slew | at most 60 ps at TT | lane 53.4 ps; top 52.0 ps | `lane_r5`, `top_r5` |
 | operand throughput | 1536 bits a cycle | 1536 (bench figure `operand_bits_per_cycle`) | `signoff run`, bench |
 | operand latency | 9 cycles | 9 (bench figure `operand_latency_cycles`) | `signoff run`, bench |
-| partition utilization | 46% within two points, final database | four-entry RTL 46.3%. Current RTL: 47.14% by the flow's count on the routed base, not measured on a final database | `lane_r5`; release run |
+| partition utilization | 46% within two points, final database | four-entry RTL 46.3%. Current RTL: 47.14% by the flow's count on the routed base; the layout check, which also reads the top's final database, has not run | `lane_r5`; release run |
 | channels between partitions | at most 12 um | 6.48 um | `top_r5` |
 | partitions on the south edge | each partition's south edge on the block's south edge | departs from the requirements. The lanes stand on a 4.32 um strip of operand port buffers (2,025 um², 1.7% of the block), since no cell of the top fits between an abutted lane pin and its block pin and sign-off wants a buffer at every switching port. Each buffer adds 30.0 to 38.0 ps at SS, and the operand outputs keep 398 ps of slack in their 400 ps budget | `top_strip` |
 | routing layers | partitions M1 to M6, top to M7 | lane on M2 to M6, top to M7; sign-off's routing check passes at both levels | `lane_r5`, `top_r5` |
