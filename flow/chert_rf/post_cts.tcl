@@ -99,6 +99,52 @@ foreach entry $::sram_clock_pins {
   utl::info FLW 953 "[[$iterm getInst] getName] clocked from [$feed getName] ahead of [$best getName], [expr {$best_distance / 1000.0}] um away"
 }
 
+# A branch that the tree builder leaves longer than its buffer distance gets a buffer from the
+# clock-net repair after the tree is balanced (a "wire" buffer, at the branch's near end). The
+# registers beyond it see one stage more than their peers and the long wire's delay on top: the
+# intake registers at the band's west end, 130 um out, arrive about 55 ps after the mean of the
+# registers at SS on the routed top, over sign-off's port skew bound of 50 ps. Such a buffer is fed
+# from the tree two levels above its driver, which takes two stages off that path, and its sinks
+# within the buffer distance of it, which have no long wire, go to its driver's net, where they
+# have their peers' stages. This comes after the SRAM buffers, which keep their feed, since a feed
+# two levels up would hang their long wires on a net that drives a quarter of the tree.
+set reach [expr {$::env(CTS_BUF_DISTANCE) * [$block getDbUnitsPerMicron]}]
+foreach inst [$block getInsts] {
+  if {![string match wire* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  set input [$inst findITerm A]
+  if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  # the net that feeds it and the two tree levels above
+  set nets [list [$input getNet]]
+  for {set level 0} {$level < 2} {incr level} {
+    set driver [[lindex $nets end] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+      utl::error FLW 913 "repair buffer [$inst getName] has no tree buffer [expr {$level + 1}] levels above it"
+    }
+    lappend nets [[[$driver getInst] findITerm A] getNet]
+  }
+  lassign [$inst getLocation] x y
+  set near 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    if {abs($sink_x - $x) + abs($sink_y - $y) <= $reach} {
+      $iterm disconnect
+      $iterm connect [lindex $nets 0]
+      incr near
+    }
+  }
+  $input disconnect
+  $input connect [lindex $nets 2]
+  utl::info FLW 912 "repair buffer [$inst getName] fed from [[lindex $nets 2] getName] in place of [[lindex $nets 0] getName], $near near sinks to that net"
+}
+
 source $::env(TOP_DIR)/clock_trunk.tcl
 
 source $::env(FLOW_COMMON)/post_cts.tcl
