@@ -820,12 +820,11 @@ if {$::env(ECO_PORT_SKEW) ne ""} {
   foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -group_path_count 100000 -endpoint_path_count 1] {
     dict set port_registers [get_full_name [[[$path_end vertex] pin] instance]] 1
   }
-  foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
-    set pins [[$path_end path] pins]
-    set start [lindex $pins 0]
-    if {$start eq [[$path_end vertex] pin]} {
-      set start [lindex $pins end]
-    }
+  # The start of a path is its start path's pin: with the clock propagated, the path's own pins
+  # run back to the clock port. Every start of an output's paths counts, not only the worst.
+  foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 1000000 -endpoint_path_count 64 \
+    -unique_paths_to_endpoint] {
+    set start [[[$path_end path] start_path] pin]
     if {![$start is_top_level_port]} {
       dict set port_registers [get_full_name [$start instance]] 1
     }
@@ -1333,10 +1332,39 @@ if {!$placement_changes} {
     }
     set x [expr {double($x) / [llength $pins] / $dbu}]
     set y [expr {double($y) / [llength $pins] / $dbu}]
-    set master [[[$net getFirstOutput] getInst] getMaster]
+    set driver [[$net getFirstOutput] getInst]
+    set master [$driver getMaster]
+    # A new buffer behind the driver puts a stage into the clock of its pins. Where they include a
+    # register on a port path and the driver is a buffer, the new buffer takes the driver's input
+    # instead, beside the driver, so that those registers keep their stages and stay near the mean.
+    set feed ""
+    if {[info exists port_registers] && [string match BUF* [$master getName]]} {
+      foreach pin $pins {
+        if {[dict exists $port_registers [string range $pin 0 [expr {[string last / $pin] - 1}]]]} {
+          set feed [[$driver findITerm A] getNet]
+          break
+        }
+      }
+    }
+    set before [lsort [lmap inst [$block getInsts] {$inst getName}]]
     insert_buffer -load_pins [get_pins $pins] -buffer_cell [$master getName] -location [list $x $y] \
       -buffer_name eco_clock -net_name eco_clock_net
     incr clock_buffers
+    if {$feed ne ""} {
+      set added {}
+      foreach inst [$block getInsts] {
+        if {[string match eco_clock* [$inst getName]] && [lsearch -sorted -exact $before [$inst getName]] < 0} {
+          lappend added $inst
+        }
+      }
+      if {[llength $added] != 1} {
+        utl::error FLW 914 "$name: [llength $added] new clock buffers found, expected one"
+      }
+      set input [[lindex $added 0] findITerm A]
+      $input disconnect
+      $input connect $feed
+      utl::info FLW 915 "$name: the new buffer [[lindex $added 0] getName] takes [$feed getName] beside [$driver getName], since its pins include port registers"
+    }
     utl::info FLW 956 "$name: [llength $pins] clock pins on a new [$master getName] at ([format %.1f $x], [format %.1f $y])"
   }
 
