@@ -59,6 +59,11 @@ foreach net [$block getNets] {
 # nearest ungated leaf, so that it sees the clock before that leaf's registers rather than behind
 # them. Hung on the leaf itself, the SRAMs were 85 ps late at SS, and their inputs, which need
 # 50 ps of hold at every corner, took 792 hold endpoints; fed from one stage ahead, 760.
+# The wire from that net to the SRAM runs 40 to 160 um, and on the tree's own net it slowed that
+# net's buffer and every register below it: the return buffer's port registers under
+# clkbuf_3_7_0 came up to 69 ps after the registers' mean at SS in a routed trial. So the SRAMs of
+# one feed net share a tap buffer of their own beside that net's driver, fed from the driver's
+# input: the same stages to the SRAM, and the tree's net keeps its load.
 set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 foreach entry $::sram_clock_pins {
   lassign $entry iterm root
@@ -86,6 +91,22 @@ foreach entry $::sram_clock_pins {
       break
     }
     set feed [[[$driver getInst] findITerm A] getNet]
+  }
+  set driver [$feed getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set tap_name [string map {/ _ \\ {} [ {} ] {}} [$feed getName]]_sram_tap
+    set tap [$block findInst $tap_name]
+    if {$tap eq "NULL"} {
+      set tap [odb::dbInst_create $block $sram_buffer $tap_name]
+      $tap setLocation {*}[[$driver getInst] getLocation]
+      $tap setPlacementStatus PLACED
+      [$tap findITerm A] connect [[[$driver getInst] findITerm A] getNet]
+      set tap_net [odb::dbNet_create $block ${tap_name}_net]
+      $tap_net setSigType CLOCK
+      [$tap findITerm Y] connect $tap_net
+      utl::info FLW 916 "$tap_name beside [[$driver getInst] getName] feeds the SRAMs that [$feed getName] took"
+    }
+    set feed [[$tap findITerm Y] getNet]
   }
   set name [string map {/ _} [[$iterm getInst] getName]]_clock
   set buffer [odb::dbInst_create $block $sram_buffer $name]
