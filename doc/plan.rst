@@ -596,6 +596,16 @@ and 8 ps of uncertainty it misses by 26.4 ps at SS and 45.4 ps at FF before repa
 fall under the 15 ps hold margin. This hold cost remains with the present feed and is paid by hold repair on the
 SRAM inputs.
 
+The SRAMs of one feed net share a BUFx12 tap beside that net's driver, fed from the driver's input, so that their
+40 to 160 um of wire stays off the register tree's net and the buffers below it. The tree builder also leaves one
+long branch in the band, to the intake registers at its west end, 130 um from their level-4 buffer, and the
+clock-net repair puts a buffer at that branch's near end after the tree is balanced. That buffer is fed from two
+tree levels above its driver, which takes two stages off the branch, and its sinks near it go to its driver's net.
+Without the tap the return buffer's port registers came up to 68.8 ps after the registers' mean at SS, and without
+the second step the intake's up to 60.5 ps, over sign-off's port skew bound of 50 ps; with both, sign-off reads
+every port register of a routed trial of the top within 45.4, 40.2 and 37.6 ps of the mean at SS, TT and FF (run
+``top_port_skew``, trial D, on the lane views of ``handoff/base``).
+
 Clock gates are ICGx1 cells behind ``chert_clock_gate``, with SE on ``scan_en``. In the lanes they gate the
 collector entries, the write queue data, the constant sets, and the read, bypass and output data registers. In the
 top they gate the return buffer headers, the group table, the constant staging and wide launch data. Control state

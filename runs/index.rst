@@ -31,6 +31,7 @@ run                         stage          WNS (ps)    TNS (ps)    hold (ps)    
 `lane_hold_cells`_          global route   -36.5       -36.5       +9.6          0         n/a    lane 112.32 x 163.08
 `lane_clock_area`_          global route   +10.3       0           +14.0         0         n/a    lane 112.32 x 163.08
 `top_eco2`_                 sign-off       +31.0       0           +6.1          n/a       0      block 468.72 x 259.2
+`top_port_skew`_            sign-off       +34.1       0           -13.5         0         n/a    block 468.72 x 259.2
 ==========================  =============  ==========  ==========  ============  ========  =====  =====================
 
 .. _lane_place_scan_enable: lane_place_scan_enable.rst
@@ -38,6 +39,7 @@ run                         stage          WNS (ps)    TNS (ps)    hold (ps)    
 .. _lane_hold_cells: lane_hold_cells.rst
 .. _lane_clock_area: lane_clock_area.rst
 .. _top_place: top_place.rst
+.. _top_port_skew: top_port_skew.rst
 .. _lane_cts: lane_cts.rst
 .. _lane_final: lane_final.rst
 .. _top_final: top_final.rst
@@ -60,6 +62,8 @@ The first clock-tree trials of the lane stopped with RSZ-0060 (the hold-buffer l
 cause and the fix. The ``lane_cts`` hold figure is at FF after repair at global route. The ``release`` row gives the lane's final database of the
 release run's twelfth start, after the timing ECO's round 4, as sign-off's parasitics and slack checks alone read
 it, with the router markers that the ECO stage counts; no whole sign-off run has read that database.
+The ``top_port_skew`` row is that record's trial D of the top's clock tree, routed on the lane views of
+``handoff/base``, as sign-off's parasitics, slack and clocks checks alone read it (port skew 45.4 ps at SS).
 
 DRC at the top ran as a sign-off run of its own: (1) 0 judged violations; (2) on the GDS merged with the lane
 before its last ECO round (``top_r4``). The routing check found 3 corner-spacing markers in ``lane_r4`` and 18 in ``top_r4``.

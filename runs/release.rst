@@ -500,3 +500,34 @@ lane's base, timing ECO and views for a next start in the same build folder. The
 current RTL (timing met in the ECO's own session at every corner), which no whole sign-off run has read yet; the
 top's base and timing ECO, eco1 and eco2 have not finished, and eco1 cannot start until its netlist patch is
 mended.
+
+Thirteenth start
+----------------
+
+On 12-31 the machine had been replaced again and the build folder was empty. A clean clone of commit c24b0b6
+started ``make signoff`` at 05:19. Sign-off of that commit from a clean checkout on other machines had reached the
+base's sign-off at both levels and failed there on port skew and on the record: the lane's port skew 50.6 ps at SS
+(``u_collector/output_data_n[58]``, 7 of 1,525 port registers over 50 ps), the top's 60.5, 54.0 and 51.2 ps at SS,
+TT and FF (``u_intake/intake_data[27]``, 39 of 1,023 over), and ``runs/signoff.csv``, which held the four-entry
+RTL's figures: the lane's synthesized cells (25,971 against 29,835), timed endpoints (36,370 against 34,074) and
+wire length (415,360 um against 388,846 um), and the top's cell area (3,364.7 um² against 3,471.8 um²) and setup
+slack (+2.1 ps against +31.0 ps).
+
+The lane's base routed as in the earlier starts (detailed route counts 18,125, 3,399, 2,869, 125, 9, 7, 7 and 0,
+61 minutes at 8 threads) and was stamped at 06:39. Sign-off's parasitics and clocks checks alone on that routed
+base read port skew 35.1 ps; they failed only on clock-pin slew (119.5 ps at TT against 60 ps, 66 pins of
+``gen_bank[0].u_write_queue``), which the timing ECO's clock-slew buffers take. So the lane's port registers
+left the base within the bound, and the timing ECO moved them. Its first round on c24b0b6 put 19 of
+``u_collector``'s output registers, whose clock pins were over the slew bound, behind a new buffer on their leaf's
+net, which is one stage more for port registers, and its port skew step found 1,125 port registers where sign-off
+counts 1,525: it took a path's last pin as the start of a path to an output, which with the clock propagated is
+the clock port, so no output register was ever seen. Commit 6dba7d6 takes the start path's pin, counts every
+start of an output's paths, and feeds a clock-slew buffer whose pins include a port register from its driver's
+input, beside the driver. The run was stopped during that first round and started again on 6dba7d6 at 06:50; the
+lane's base stayed by its checksum. The round then found 1,527 port registers and put three clock-slew buffers
+beside their drivers (``clkbuf_leaf_8_clk_regs``, ``clkbuf_leaf_2_u_collector/output_clk`` and
+``clkbuf_leaf_12_u_constant_sets/gen_set[0].set_clk``), and round 2 split the collector's new buffer once more
+beside it.
+
+The top's two clock-tree changes, 56959ba and 7b0da90, came from trials in the checkout's build folder
+(``runs/top_port_skew.rst``) and came into the release clone before any stage of the top.

@@ -59,11 +59,12 @@ foreach net [$block getNets] {
 # nearest ungated leaf, so that it sees the clock before that leaf's registers rather than behind
 # them. Hung on the leaf itself, the SRAMs were 85 ps late at SS, and their inputs, which need
 # 50 ps of hold at every corner, took 792 hold endpoints; fed from one stage ahead, 760.
-# The wire from that net to the SRAM runs 40 to 160 um, and on the tree's own net it slowed that
-# net's buffer and every register below it: the return buffer's port registers under
-# clkbuf_3_7_0 came up to 69 ps after the registers' mean at SS in a routed trial. So the SRAMs of
-# one feed net share a tap buffer of their own beside that net's driver, fed from the driver's
-# input: the same stages to the SRAM, and the tree's net keeps its load.
+# The wire from that net to an SRAM runs 40 to 160 um. On the tree's own net it would slow that
+# net's buffer and every register below it, and the return buffer's port registers under
+# clkbuf_3_7_0 would come more than 50 ps after the registers' mean at SS, over sign-off's port
+# skew bound. So the SRAMs of one feed net share a tap buffer of their own beside that net's
+# driver, fed from the driver's input: the same stages to the SRAM, and the tree's net keeps its
+# load.
 set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 foreach entry $::sram_clock_pins {
   lassign $entry iterm root

@@ -48,7 +48,7 @@ The outline is frozen from the lane's first full run (Chert-RF specification, Fr
 | hold, 8 ps uncertainty | met at every corner | four-entry RTL: lane +11.0 ps SS, +12.4 ps TT, +6.0 ps FF; top +9.8 ps SS, +13.5 ps TT, +6.1 ps FF; flat +8.2, +17.8 and +6.1 ps. Current RTL: lane's routed base +2.4 ps SS, -1.0 ps TT, -21.1 ps FF at sign-off; lane's final database +3.9 ps by sign-off's slack check alone | `lane_r5`, `top_r5`; release run |
 | scan shift, mode `shift` | 100 MHz | setup met at both levels; hold as in `func`; every chain shifted on the final netlists (20 at the top, 4 in the lane) | `lane_r5`, `top_r5` |
 | clock arrival across levels | lanes' registers within 30 ps of the top's | within -6.6 to +11.3 ps at SS, +2.8 to +19.1 ps at TT, +8.2 to +23.1 ps at FF (flat timing) | `top_r5` |
-| port skew | 5% of the period at port registers | lane 31.2 ps; top 46.7 ps | `lane_r5`, `top_r5` |
+| port skew | 5% of the period at port registers | four-entry RTL: lane 31.2 ps; top 46.7 ps. Current RTL: lane's routed base 35.1 ps at sign-off; top 45.4 ps at SS on a routed trial with the lane views of `handoff/base`; the top's final database of the current RTL not yet read (Status) | `lane_r5`, `top_r5`; release run; `top_port_skew` |
 | clock-pin slew | at most 60 ps at TT | lane 53.4 ps; top 52.0 ps | `lane_r5`, `top_r5` |
 | operand throughput | 1536 bits a cycle | 1536 (bench figure `operand_bits_per_cycle`) | `signoff run`, bench |
 | operand latency | 9 cycles | 9 (bench figure `operand_latency_cycles`) | `signoff run`, bench |
@@ -91,8 +91,10 @@ The timing ECO stage (`flow/common/eco_timing.tcl`) works on a routed database i
 of its own. The first round times the database as sign-off does and stops unless its worst setup and hold at each
 corner agree with sign-off's own run on that database (within 2 ps by default, 4 ps in the lane's timing ECO and 3 ps at
 the top, where a session of three corners picks one reference register for every port budget). A round swaps threshold flavours on failing
-paths, speeds up or slows down the leaf driver of a port register more than 47 ps from the mean clock arrival,
-gives clock pins over 54 ps of slew at TT a buffer next to them, moves the cells that alone drive a clock gate's
+paths, speeds up or slows down the leaf driver of a port register (one that ends a path from an input or starts one
+to an output) more than 47 ps from the mean clock arrival, gives clock pins over 54 ps of slew at TT a buffer next to
+them (fed from their driver's input, beside it, where they include a port register, so that those keep their stages;
+behind it elsewhere), moves the cells that alone drive a clock gate's
 failing enable next to the gate from further than 10 um (`ECO_GATE_REACH`), with the port buffer before them at
 least a BUFx6f (`ECO_GATE_DRIVER`), repairs nets over the slew limit, and, on the wires
 of the round before, repairs hold with a 6 ps margin. Only new, resized and moved cells are legalized. The nets
