@@ -2,18 +2,18 @@ name,figure,value
 chert_lane,bench_cycles,2666
 chert_lane,bench_operand_bits_per_cycle,1536
 chert_lane,bench_operand_latency_cycles,9
-chert_lane,cell_area_um2,5501.56
+chert_lane,cell_area_um2,5604.39
 chert_lane,core_area_um2,17726.9
 chert_lane,die_area_um2,18317.1
 chert_lane,excepted_endpoints,0
 chert_lane,exceptions,1
-chert_lane,hold_slack_ns,0.006025
+chert_lane,hold_slack_ns,0.004049
 chert_lane,period_ns,1
-chert_lane,power_mw,108.781
-chert_lane,setup_slack_ns,0.008436
-chert_lane,synth_cells,29835
-chert_lane,timed_endpoints,34074
-chert_lane,wire_length_um,388846
+chert_lane,power_mw,108.513
+chert_lane,setup_slack_ns,0.004415
+chert_lane,synth_cells,25971
+chert_lane,timed_endpoints,36370
+chert_lane,wire_length_um,415357
 chert_lane-eco1,bench_cycles,2666
 chert_lane-eco1,bench_operand_bits_per_cycle,1536
 chert_lane-eco1,bench_operand_latency_cycles,9

@@ -121,51 +121,67 @@ foreach entry $::sram_clock_pins {
   utl::info FLW 953 "[[$iterm getInst] getName] clocked from [$feed getName] ahead of [$best getName], [expr {$best_distance / 1000.0}] um away"
 }
 
-# A branch that the tree builder leaves longer than its buffer distance gets a buffer from the
-# clock-net repair after the tree is balanced (a "wire" buffer, at the branch's near end). The
-# registers beyond it see one stage more than their peers and the long wire's delay on top: the
-# intake registers at the band's west end, 130 um out, arrive about 55 ps after the mean of the
-# registers at SS on the routed top, over sign-off's port skew bound of 50 ps. Such a buffer is fed
-# from the tree two levels above its driver, which takes two stages off that path, and its sinks
-# within the buffer distance of it, which have no long wire, go to its driver's net, where they
-# have their peers' stages. This comes after the SRAM buffers, which keep their feed, since a feed
-# two levels up would hang their long wires on a net that drives a quarter of the tree.
-set reach [expr {$::env(CTS_BUF_DISTANCE) * [$block getDbUnitsPerMicron]}]
-foreach inst [$block getInsts] {
-  if {![string match wire* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+# The tree builder gathers the band's registers under a tree whose buffers stand near the band's
+# middle, and the leaves of the intake registers at the band's west end hang 120 to 130 um from the
+# buffer that drives them, sometimes behind a buffer that the clock-net repair adds at the branch's
+# near end after the tree is balanced. The long wire alone puts those port registers about 60 ps
+# after the mean of the registers at SS, over sign-off's port skew bound of 50 ps, which is about
+# two stages of the tree; a wire of half the length, whose delay is a quarter, costs less than one.
+# So the leaves of the register tree that lie further than twice the buffer distance (120 um) from
+# their driver get a buffer of their own beside that driver, fed from two tree levels above the
+# driver's input, which takes two stages off their path; the driver keeps its other sinks. This
+# comes after the SRAM taps, so that the SRAMs keep their feed.
+set register_root [lindex [lindex $::sram_clock_pins 0] 1]
+set reach [expr {2 * $::env(CTS_BUF_DISTANCE) * [$block getDbUnitsPerMicron]}]
+set leaf_drivers [lmap net $leaves {[$net getFirstOutput] getInst}]
+set far_branches 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [$net getSigType] ne "CLOCK" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
-  set output [$inst findITerm Y]
-  set input [$inst findITerm A]
-  if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+  if {![ungated_from $net $register_root]} {
     continue
   }
-  # the net that feeds it and the two tree levels above
-  set nets [list [$input getNet]]
-  for {set level 0} {$level < 2} {incr level} {
-    set driver [[lindex $nets end] getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
-      utl::error FLW 913 "repair buffer [$inst getName] has no tree buffer [expr {$level + 1}] levels above it"
-    }
-    lappend nets [[[$driver getInst] findITerm A] getNet]
-  }
-  lassign [$inst getLocation] x y
-  set near 0
-  foreach iterm [[$output getNet] getITerms] {
-    if {![$iterm isInputSignal]} {
+  lassign [[$driver getInst] getLocation] x y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [lsearch -exact $leaf_drivers [$iterm getInst]] < 0} {
       continue
     }
     lassign [[$iterm getInst] getLocation] sink_x sink_y
-    if {abs($sink_x - $x) + abs($sink_y - $y) <= $reach} {
-      $iterm disconnect
-      $iterm connect [lindex $nets 0]
-      incr near
+    if {abs($sink_x - $x) + abs($sink_y - $y) > $reach} {
+      lappend far $iterm
     }
   }
-  $input disconnect
-  $input connect [lindex $nets 2]
-  utl::info FLW 912 "repair buffer [$inst getName] fed from [[lindex $nets 2] getName] in place of [[lindex $nets 0] getName], $near near sinks to that net"
+  if {![llength $far]} {
+    continue
+  }
+  # the driver's input net and the two tree levels above it
+  set feed [[[$driver getInst] findITerm A] getNet]
+  for {set level 0} {$level < 2} {incr level} {
+    set above [$feed getFirstOutput]
+    if {$above eq "NULL" || ![string match BUF* [[[$above getInst] getMaster] getName]]} {
+      utl::error FLW 913 "[$net getName] has far leaves and no tree buffer [expr {$level + 1}] levels above its driver"
+    }
+    set feed [[[$above getInst] findITerm A] getNet]
+  }
+  set name [string map {/ _ \\ {} [ {} ] {}} [$net getName]]_far
+  set buffer [odb::dbInst_create $block $sram_buffer $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  set far_net [odb::dbNet_create $block ${name}_net]
+  $far_net setSigType CLOCK
+  [$buffer findITerm Y] connect $far_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  incr far_branches
+  utl::info FLW 912 "[llength $far] leaves of [$net getName] further than [expr {2 * $::env(CTS_BUF_DISTANCE)}] um from [[$driver getInst] getName] on $name, fed from [$feed getName]"
 }
+utl::info FLW 917 "$far_branches far branches of the register tree fed from two levels up"
 
 source $::env(TOP_DIR)/clock_trunk.tcl
 
