@@ -597,14 +597,15 @@ fall under the 15 ps hold margin. This hold cost remains with the present feed a
 SRAM inputs.
 
 The SRAMs of one feed net share a BUFx12 tap beside that net's driver, fed from the driver's input, so that their
-40 to 160 um of wire stays off the register tree's net and the buffers below it. The tree builder also leaves one
-long branch in the band, to the intake registers at its west end, 130 um from their level-4 buffer, and the
-clock-net repair puts a buffer at that branch's near end after the tree is balanced. That buffer is fed from two
-tree levels above its driver, which takes two stages off the branch, and its sinks near it go to its driver's net.
-Without the tap the return buffer's port registers came up to 68.8 ps after the registers' mean at SS, and without
-the second step the intake's up to 60.5 ps, over sign-off's port skew bound of 50 ps; with both, sign-off reads
-every port register of a routed trial of the top within 45.4, 40.2 and 37.6 ps of the mean at SS, TT and FF (run
-``top_port_skew``, trial D, on the lane views of ``handoff/base``).
+40 to 160 um of wire stays off the register tree's net and the buffers below it. The tree builder also gathers the
+band's registers under buffers near the band's middle and leaves the intake registers at its west end 120 to 140
+um from the buffer that drives their leaves, a wire worth about two stages at SS. Each register-tree leaf further
+than twice the tree's buffer distance (120 um) from its driver therefore gets a BUFx12 beside that driver, fed from
+two tree levels above the driver's input, which takes two stages off its path. Without the tap the return buffer's
+port registers came up to 68.8 ps after the registers' mean at SS, and without the far-leaf feed the intake's up to
+66.7 ps, over sign-off's port skew bound of 50 ps (run ``top_port_skew``, trials C and E). With both, the release
+run's placed top at global route puts every port register within 34.6 ps of the mean by the global-route estimate
+(trial F), which read the routed trials within 2.4 ps of sign-off.
 
 Clock gates are ICGx1 cells behind ``chert_clock_gate``, with SE on ``scan_en``. In the lanes they gate the
 collector entries, the write queue data, the constant sets, and the read, bypass and output data registers. In the

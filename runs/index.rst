@@ -27,7 +27,7 @@ run                         stage          WNS (ps)    TNS (ps)    hold (ps)    
 `signoff_base`_             sign-off       +8.4        0           +6.0          n/a       0      lane and block
 `lane_eco1`_                sign-off       +4.8        0           +6.7          n/a       0      lane 112.32 x 163.08
 `top_eco1`_                 sign-off       +31.0       0           +6.1          n/a       0      block 468.72 x 259.2
-`release`_                  lane ECO       +4.2        0           +3.9          n/a       0      lane 112.32 x 163.08
+`release`_                  lane sign-off  +4.4        0           +4.0          n/a       0      lane 112.32 x 163.08
 `lane_hold_cells`_          global route   -36.5       -36.5       +9.6          0         n/a    lane 112.32 x 163.08
 `lane_clock_area`_          global route   +10.3       0           +14.0         0         n/a    lane 112.32 x 163.08
 `top_eco2`_                 sign-off       +31.0       0           +6.1          n/a       0      block 468.72 x 259.2
@@ -60,8 +60,8 @@ run                         stage          WNS (ps)    TNS (ps)    hold (ps)    
 
 The first clock-tree trials of the lane stopped with RSZ-0060 (the hold-buffer limit); `lane_cts`_ records the
 cause and the fix. The ``lane_cts`` hold figure is at FF after repair at global route. The ``release`` row gives the lane's final database of the
-release run's twelfth start, after the timing ECO's round 4, as sign-off's parasitics and slack checks alone read
-it, with the router markers that the ECO stage counts; no whole sign-off run has read that database.
+release run's thirteenth start, after the timing ECO's round 3, as a whole sign-off run of it read it (every check
+passed but ``rebuilt``, whose hand-off views the run had not written yet).
 The ``top_port_skew`` row is that record's trial D of the top's clock tree, routed on the lane views of
 ``handoff/base``, as sign-off's parasitics, slack and clocks checks alone read it (port skew 45.4 ps at SS).
 

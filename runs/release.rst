@@ -531,3 +531,34 @@ beside it.
 
 The top's two clock-tree changes, 56959ba and 7b0da90, came from trials in the checkout's build folder
 (``runs/top_port_skew.rst``) and came into the release clone before any stage of the top.
+
+====================  ==================================================================================
+stage                 result (start on c24b0b6 at 05:19, on 6dba7d6 from 06:50)
+====================  ==================================================================================
+lane base to GDS      detailed route counts 18,125, 3,399, 2,869, 125, 9, 7, 7 and 0 as in the ninth,
+                      eleventh and twelfth starts, 61 minutes at 8 threads; stamped at 06:39
+lane timing ECO       the session agreed with sign-off's timing of the base within 3.5 ps. Round 1: 75
+                      cells faster and 41 slower by flavour, 3 cells next to clock gates, 10 clock-slew
+                      buffers (3 of them beside their drivers), 33 nets routed with 9 router
+                      violations. Round 2: 8 faster and 34 slower, 12 resized, 11 hold buffers, one more
+                      clock-slew buffer beside the collector's new one, 61 nets routed, 480 markers and 0
+                      counted. Round 3: 1 hold buffer, 3 nets routed, 480 markers and 0 counted; setup
+                      +6.3, +68.1 and +96.1 ps and hold +6.9, +10.1 and +6.2 ps at SS, TT and FF on its
+                      wires, no pin over the slew limit. The stage ended after round 3 (34,462 cells
+                      placed, 25 added, 169 resized and 5 moved) and was stamped at 08:33
+lane views            written from that database and stamped at 08:35
+lane sign-off         a whole ``signoff run signoff/chert_lane.toml -j 4 --record`` on the final database
+                      (in the release clone, beside the run, 885 s): every check passed but rebuilt, which
+                      compares the hand-off views that ``make signoff`` writes later in the run and that
+                      did not exist yet (lock had no lock folder to compare in that clone; it passes in
+                      the checkout). Setup +4.4 ps at SS, hold +4.0 ps at SS (+6.2 ps at FF), port skew
+                      35.8 ps, clock-pin slew within 60 ps at TT, DRC and LVS clean, IR drop within its
+                      limit. The run wrote the lane's figures to ``runs/signoff.csv``: 25,971 synthesized
+                      cells, 36,370 timed endpoints, 415,357 um of wire, 5,604.4 um² of cells
+lane eco1 stage       stopped at its netlist patch as in the twelfth start
+top base, first       on 7b0da90 from 08:35 against the lane's views: the repair-buffer rule of 56959ba
+                      met a tree unlike the trials' (``runs/top_port_skew.rst``, trial E), and 42 port
+                      registers stood over 50 ps at global route. The run was stopped at 08:52
+top base, second      on c00acdb, from the tree at 09:19, with the top's results from the tree on taken
+                      away, since the flow's own steps go by dates and would have kept the old tree
+====================  ==================================================================================

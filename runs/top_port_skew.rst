@@ -6,9 +6,9 @@ of the period) of the mean clock arrival of all registers, at every corner. Sign
 clean checkout read 60.5, 54.0 and 51.2 ps at SS, TT and FF on the top's final database
 (``u_intake/intake_data[27]``, 39 of 1,023 port registers over), and that is what these trials set out to mend.
 
-Each trial ran the top's own flow from its placement (``make top-grt``, then ``make top-finish``, 4 threads) in the
-checkout's build folder, with the lane views of ``handoff/base`` in place of the release run's routed lane, whose
-views did not exist yet; the pins and outline of the two lanes are the same. The trials' GDS stop at the merge,
+Trials A to D ran the top's own flow from its placement (``make top-grt``, then ``make top-finish``, 4 threads) in
+the checkout's build folder, with the lane views of ``handoff/base`` in place of the release run's routed lane,
+whose views did not exist yet; the pins and outline of the two lanes are the same. The trials' GDS stop at the merge,
 which needs the lane's GDS, so sign-off ran on each trial's final database alone, with ``--only`` the checks named.
 The offsets by leaf come from an OpenROAD session that measures each register's latency with sign-off's own
 ``clock_arrival`` procedures (``/opt/signoff/sdc.tcl``) on the sign-off SDC of mode ``func``; the session is a
@@ -67,7 +67,28 @@ The picture is trial D's clock tree (``scripts/layout_picture.py`` on its final 
 
 .. image:: chert_rf_port_skew_clock.png
 
-These figures rest on the lane views of ``handoff/base``. The release run's top reads the routed lane's views of the
-current RTL, and only its sign-off decides; the top's timing ECO also moves a port register's leaf by one flavour
-toward the mean where it lies more than 47 ps from it, and puts its clock-slew buffers for port registers beside
-their drivers (commit 6dba7d6).
+Trials A to D rest on the lane views of ``handoff/base``. The release run's top reads the routed lane's views of
+the current RTL (``runs/release.rst``, thirteenth start), and there the tree came out otherwise:
+
+=====  ========  ===============================================================================================
+trial  commit    result
+=====  ========  ===============================================================================================
+E      7b0da90   the release run's own top base, on the lane's final views. The clock-net repair had buffered a
+                 branch of the clock gates' tree, not the intake's, and the repair-buffer rule fed that buffer
+                 from the ``clk`` port; the intake leaves hung straight on ``clkbuf_4_0__f_clk_regs`` 121 um and
+                 more away. At global route, by the global-route estimate: 42 port registers over 50 ps, the
+                 intake leaves 61.5 to 66.7 ps after the mean at SS. The run was stopped at 08:52
+F      c00acdb   the rule now looks at the register tree's leaves: a leaf further than twice the buffer
+                 distance (120 um) from its driver gets a buffer beside that driver, fed from two levels above
+                 the driver's input. Run in the checkout's build folder from a copy of trial E's placed top,
+                 with the same lane views: 4 intake leaves of ``clkbuf_4_0__f_clk_regs`` moved onto a buffer fed
+                 from ``clknet_0_clk_regs``. At global route, by the global-route estimate: no port register over
+                 47 ps at any corner, the worst +34.6 ps at SS (``u_return_buffer/beat_data[174]``), no overflow,
+                 the flow's setup slack +16.8 ps, 3,316 hold buffers in the tree stage. A first form with the
+                 buffer distance itself (60 um) as the bound also took single leaves of four other level-4
+                 buffers 60 to 70 um out, whose wire costs less than a stage, and was stopped at the tree
+=====  ========  ===============================================================================================
+
+Trial F's rule is the one that the release run's top runs since 09:19 (``runs/release.rst``). The top's timing ECO
+also moves a port register's leaf by one flavour toward the mean where it lies more than 47 ps from it, and puts
+its clock-slew buffers for port registers beside their drivers (commit 6dba7d6).

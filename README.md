@@ -27,14 +27,19 @@ are `lane_r5`, `top_r5`, `lane_eco1`, `top_eco1` and `top_eco2`, and its hand-of
 commit aa2ebec. Those runs reached SIGNOFF PASS at every level of every revision, though not in one run from a
 clean checkout, and they sign off nothing of the current design.
 
-The run of the current RTL (`runs/release.rst`, twelfth start, from commits b2cb852 and 644cc17) routed the
-lane's base with no router violation, where sign-off reads setup -32.2 ps at SS and hold -21.1 ps at FF, and the
-lane's timing ECO ended after four rounds with setup +6.2 ps at SS and hold +6.2 ps at FF in its own session and no
-counted router violation. Sign-off's parasitics and slack checks alone on that final lane database pass (setup +4.2
-ps, hold +3.9 ps); no whole sign-off run has read it. The lane's views were written and the top's base was in
-detailed route when the run stopped. The lane's eco1 stage stopped at its netlist patch: synthesis of the eco1 lane
-maps the control module, whose RTL eco1 leaves alone, otherwise than the base's, and the patch refuses a revision
-that differs outside its changed modules. The top's timing ECO, eco1 and eco2 have not finished.
+The run of the current RTL (`runs/release.rst`, thirteenth start) routed the lane's base with no router violation
+and ended the lane's timing ECO after three rounds with no counted router violation. A whole sign-off run of that
+final lane database passes every check but `rebuilt`, which compares hand-off views that the run writes later:
+setup +4.4 ps, hold +4.0 ps, port skew 35.8 ps, and its figures are in `runs/signoff.csv`. Commit 6dba7d6 made
+the timing ECO count the registers that drive outputs as port registers and feed a clock-slew buffer over port
+registers beside its driver; before it the ECO put 19 of the collector's output registers a stage late. Commits
+7b0da90 and c00acdb change the top's clock tree, where sign-off of c24b0b6 read port skew 60.5 ps at SS on the
+intake registers: the SRAMs' feed wires leave the tree's nets, and leaves over 120 um from their driver are fed
+two levels higher (`runs/top_port_skew.rst`). On the release run's placed top, every port register then lies
+within 34.6 ps of the mean at global route by the global-route estimate; the top's base was in detailed route
+when this was written. The lane's eco1 stage stops at its netlist patch: synthesis of the eco1 lane maps the
+control module, whose RTL eco1 leaves alone, otherwise than the base's, and the patch refuses a revision that
+differs outside its changed modules. The top's sign-off, its timing ECO, eco1 and eco2 have not finished.
 
 The outline is frozen from the lane's first full run (Chert-RF specification, Frozen outline): partitions of
 112.32 x 163.08 um (core 110.16 x 160.92 um), channels of 6.48 um, a top band of 91.8 um, an operand strip of
@@ -44,11 +49,11 @@ The outline is frozen from the lane's first full run (Chert-RF specification, Fr
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, mode `func` | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | four-entry RTL: lane +8.4 ps; top +31.0 ps; flat +24.6 ps. Current RTL: lane's routed base -32.2 ps at sign-off; lane's final database +4.2 ps by sign-off's slack check alone (Status) | `lane_r5`, `top_r5`; release run |
-| hold, 8 ps uncertainty | met at every corner | four-entry RTL: lane +11.0 ps SS, +12.4 ps TT, +6.0 ps FF; top +9.8 ps SS, +13.5 ps TT, +6.1 ps FF; flat +8.2, +17.8 and +6.1 ps. Current RTL: lane's routed base +2.4 ps SS, -1.0 ps TT, -21.1 ps FF at sign-off; lane's final database +3.9 ps by sign-off's slack check alone | `lane_r5`, `top_r5`; release run |
+| core clock, mode `func` | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | four-entry RTL: lane +8.4 ps; top +31.0 ps; flat +24.6 ps. Current RTL: lane +4.4 ps (whole sign-off run of its final database); top not yet signed off (Status) | `lane_r5`, `top_r5`; release run |
+| hold, 8 ps uncertainty | met at every corner | four-entry RTL: lane +11.0 ps SS, +12.4 ps TT, +6.0 ps FF; top +9.8 ps SS, +13.5 ps TT, +6.1 ps FF; flat +8.2, +17.8 and +6.1 ps. Current RTL: lane +4.0 ps SS, +7.8 ps TT, +6.2 ps FF (whole sign-off run of its final database); top not yet signed off | `lane_r5`, `top_r5`; release run |
 | scan shift, mode `shift` | 100 MHz | setup met at both levels; hold as in `func`; every chain shifted on the final netlists (20 at the top, 4 in the lane) | `lane_r5`, `top_r5` |
 | clock arrival across levels | lanes' registers within 30 ps of the top's | within -6.6 to +11.3 ps at SS, +2.8 to +19.1 ps at TT, +8.2 to +23.1 ps at FF (flat timing) | `top_r5` |
-| port skew | 5% of the period at port registers | four-entry RTL: lane 31.2 ps; top 46.7 ps. Current RTL: lane's routed base 35.1 ps at sign-off; top 45.4 ps at SS on a routed trial with the lane views of `handoff/base`; the top's final database of the current RTL not yet read (Status) | `lane_r5`, `top_r5`; release run; `top_port_skew` |
+| port skew | 5% of the period at port registers | four-entry RTL: lane 31.2 ps; top 46.7 ps. Current RTL: lane 35.8 ps (whole sign-off run of its final database); top within 34.6 ps at global route by the global-route estimate on the release run's placed top, and 45.4 ps at SS at sign-off on a routed trial of commit 7b0da90 with the lane views of `handoff/base`; the top's final database not yet read | `lane_r5`, `top_r5`; release run; `top_port_skew` |
 | clock-pin slew | at most 60 ps at TT | lane 53.4 ps; top 52.0 ps | `lane_r5`, `top_r5` |
 | operand throughput | 1536 bits a cycle | 1536 (bench figure `operand_bits_per_cycle`) | `signoff run`, bench |
 | operand latency | 9 cycles | 9 (bench figure `operand_latency_cycles`) | `signoff run`, bench |
