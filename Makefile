@@ -52,6 +52,7 @@ ci-function: function
 	$(MAKE) check-floorplan-bad
 	$(MAKE) post-layout-bad
 	$(MAKE) eco-patch-bad
+	$(MAKE) eco-keep-mapping-bad
 
 FLOORPLAN_BAD = tests/cases/check_floorplan_bad
 
@@ -129,8 +130,10 @@ STAGE_TOP_SOURCES = $(filter-out $(STAGE_VIEW_SOURCES),$(filter rtl/top/% constr
 STAGE_LEVEL_SOURCES = $(if $(filter lane-finish lane-eco,$(1)),$(filter-out $(STAGE_TOP_SOURCES) $(STAGE_VIEW_SOURCES),\
 	$(STAGE_SOURCES_ALL)),$(if $(filter lane-views lane-eco1,$(1)),$(filter-out $(STAGE_TOP_SOURCES),$(STAGE_SOURCES_ALL)),\
 	$(STAGE_SOURCES_ALL)))
+STAGE_REVISION_SOURCES = scripts/eco_keep_mapping.py
 STAGE_SOURCES = $(if $(filter lane-finish lane-views top-finish,$(1)),$(filter-out $(STAGE_ECO_SOURCES),\
-	$(call STAGE_LEVEL_SOURCES,$(1))),$(call STAGE_LEVEL_SOURCES,$(1)))
+	$(call STAGE_LEVEL_SOURCES,$(1))),$(call STAGE_LEVEL_SOURCES,$(1))) \
+	$(if $(filter lane-eco1 top-eco1 top-eco2,$(1)),$(STAGE_REVISION_SOURCES))
 LANE_FINAL_DIR = build/chert_lane/results/asap7/chert_lane
 TOP_FINAL_DIR = build/chert_rf/results/asap7/chert_rf
 define stage_once
@@ -164,6 +167,37 @@ signoff-flow-top-base:
 
 signoff-flow-lane-eco1:
 	$(call stage_once,lane-eco1,$(LANE_FINAL_DIR)/eco/6_final.odb,build/chert_lane_views_eco1/chert_lane_fast.lib)
+
+# Ahead of its netlist patch, the eco1 lane's netlist takes the base's mapping of each module whose
+# source, and whose hierarchy's sources, eco1 leaves alone, since synthesis of the same RTL in the
+# revision numbers and orders that module's cells otherwise. The patch then checks the result.
+.PHONY: lane-eco1-keep-mapping eco-keep-mapping-bad
+lane-eco1-stage: lane-eco1-keep-mapping
+lane-eco1-keep-mapping:
+	python3 scripts/eco_keep_mapping.py --base $(LANE_FINAL_DIR)/base/1_2_yosys.v \
+	  --revision $(ECO1_LANE_RESULTS)/1_2_yosys.v --base-rtl rtl --revision-rtl $(REVISION_SOURCE_ROOT)/eco1/src/rtl \
+	  --top chert_lane --out $(ECO1_LANE_RESULTS)/1_2_yosys.v > $(ECO1_LANE_RESULTS)/eco1_keep_mapping.log
+	grep 'modules keep' $(ECO1_LANE_RESULTS)/eco1_keep_mapping.log
+
+# Bad input of the mapping keeper and the patch writer together: a module other than the named one
+# changes its source, so it keeps the revision's mapping and the patch writer refuses it, while a
+# module whose source stands keeps the base's mapping, which the revision had numbered otherwise.
+ECO_KEEP_MAPPING_BAD = tests/cases/eco_keep_mapping_bad
+
+eco-keep-mapping-bad:
+	@mkdir -p build
+	python3 scripts/eco_keep_mapping.py --base $(ECO_KEEP_MAPPING_BAD)/base.v --revision $(ECO_KEEP_MAPPING_BAD)/revision.v \
+	  --base-rtl $(ECO_KEEP_MAPPING_BAD)/rtl_base --revision-rtl $(ECO_KEEP_MAPPING_BAD)/rtl_revision --top top \
+	  --out build/eco_keep_mapping_bad.v > build/eco_keep_mapping_bad.log
+	grep -q 'keep$$top.u_keep: base mapping kept' build/eco_keep_mapping_bad.log && \
+	  grep -q 'hold$$top.u_hold: revision mapping' build/eco_keep_mapping_bad.log || \
+	  { echo "eco-keep-mapping-bad: the mapping keeper did not sort its modules as it must"; exit 1; }
+	python3 scripts/eco_patch.py --base $(ECO_KEEP_MAPPING_BAD)/base.v --revision build/eco_keep_mapping_bad.v \
+	  --top top --module pick $(addprefix --lef ,$(ECO1_CELL_LEFS)) --out /dev/null > build/eco_keep_mapping_patch.log; \
+	  test $$? -eq 1 && grep -q 'hold$$top.u_hold differs' build/eco_keep_mapping_patch.log && \
+	  ! grep -q 'keep$$top.u_keep differs' build/eco_keep_mapping_patch.log || \
+	  { echo "eco-keep-mapping-bad: the patch writer did not refuse the changed module alone"; exit 1; }
+	@echo "eco-keep-mapping-bad: the changed module kept its new mapping and was refused, as it must"
 
 signoff-flow-top-eco1:
 	$(call stage_once,top-eco1,$(TOP_FINAL_DIR)/eco/6_final.odb $(LANE_ECO1_VIEW_FILES) $(LANE_FINAL_DIR)/eco1/6_final.odb,$(TOP_FINAL_DIR)/eco1/6_final.gds)
@@ -204,7 +238,7 @@ signoff-runs:
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
-own-checks: xcheck checks-bad check-floorplan-bad post-layout-bad eco-patch-bad flat-timing check-layout
+own-checks: xcheck checks-bad check-floorplan-bad post-layout-bad eco-patch-bad eco-keep-mapping-bad flat-timing check-layout
 	$(MAKE) scan-shift LEVEL=chert_lane
 	$(MAKE) scan-shift LEVEL=chert_rf
 	$(MAKE) check-cells LEVEL=chert_lane
