@@ -1424,8 +1424,11 @@ if {!$placement_changes} {
   }
 
   # Where the estimate finds the nets within the limit and no buffer goes in, each driver goes one
-  # flavour faster, or one size larger where it is the fastest already.
+  # flavour faster, or one size larger where it is the fastest already. A driver with neither, such
+  # as a scan flop, whose kind the flow keeps out of its own choices, gets an ECO_PORT_BUFFER of its
+  # flavour beside it that takes all its loads.
   set slew_drivers 0
+  set slew_splits 0
   if {$slew_estimate && [llength $slew_nets] && !$slew_buffers} {
     foreach net $slew_nets {
       set driver NULL
@@ -1442,14 +1445,31 @@ if {!$placement_changes} {
         set master [larger_master $driver]
       }
       if {$master eq "NULL"} {
-        error "slew: no faster or larger cell for [$driver getName] ([[$driver getMaster] getName])"
+        if {![regexp {_ASAP7_75t_(R|L|SL)$} [[$driver getMaster] getName] -> flavour]} {
+          error "slew: no faster or larger cell for [$driver getName] ([[$driver getMaster] getName])"
+        }
+        set buffer $::env(ECO_PORT_BUFFER)_ASAP7_75t_$flavour
+        if {[[ord::get_db] findMaster $buffer] eq "NULL"} {
+          error "slew: no cell $buffer for [$driver getName]"
+        }
+        set loads [get_pins -of_objects [sta::find_net [$net getName]] -filter "direction == input"]
+        if {![llength $loads] || [llength [$net getBTerms]]} {
+          error "slew: no faster or larger cell for [$driver getName] ([[$driver getMaster] getName]), and its net [$net getName] has [llength $loads] cell loads and [llength [$net getBTerms]] ports"
+        }
+        lassign [$driver getLocation] x y
+        insert_buffer -load_pins $loads -buffer_cell $buffer \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name eco_slew -net_name eco_slew_net
+        utl::info FLW 918 "slew: [$driver getName] ([[$driver getMaster] getName]) has no faster or larger cell, and a new $buffer beside it takes its [llength $loads] loads"
+        incr slew_splits
+        continue
       }
       utl::info FLW 977 "slew: [$driver getName] from [[$driver getMaster] getName] to [$master getName]"
       $driver swapMaster $master
       incr slew_drivers
     }
   }
-  utl::info FLW 972 "slew: [llength $port_buffers] port buffers next to their ports, [llength $slew_nets] nets repaired with $slew_buffers buffers and $slew_drivers drivers changed"
+  utl::info FLW 972 "slew: [llength $port_buffers] port buffers next to their ports, [llength $slew_nets] nets repaired with $slew_buffers buffers, $slew_drivers drivers changed and $slew_splits drivers split"
 
   # setup, then hold
   # Hold repair is the resizer's, then a delay cell in front of each endpoint still short of the
