@@ -1046,6 +1046,7 @@ set delay_cells 0
 set setup_buffers 0
 set setup_resized 0
 set skipped {}
+set scan_enable_moves 0
 if {!$placement_changes} {
   # slew: drivers one flavour faster
   foreach net $slew_nets {
@@ -1084,6 +1085,79 @@ if {!$placement_changes} {
   if {$round == 1 && [info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
     source $::env(ECO_EDIT_TCL)
     utl::info FLW 953 "netlist edits: $::eco_edits cells"
+  }
+
+  # A clock gate's scan-enable pin further than ECO_SCAN_ENABLE_REACH um from its net's driver, as
+  # on a gate that the tree builder cloned next to far sinks and joined to the gate's own net, moves
+  # to the scan-enable net whose driver lies nearest to it. Sign-off read 337.5 ps at such a pin
+  # 175 um from its driver where this session's delay calculation gives the driver's own slew, so
+  # the distance decides here. The scan-enable nets are those reached from the port scan_en
+  # through buffers that drive other pins.
+  set scan_enable_moves 0
+  set reach [expr {round(([env_var_exists_and_non_empty ECO_SCAN_ENABLE_REACH] ? $::env(ECO_SCAN_ENABLE_REACH) : 120.0) * $dbu)}]
+  set scan_port [$block findBTerm scan_en]
+  set scan_leaves [dict create]
+  if {$scan_port ne "NULL" && [$scan_port getNet] ne "NULL"} {
+    set pending [list [$scan_port getNet]]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      set sinks 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+          lappend pending [[$inst findITerm Y] getNet]
+        } else {
+          incr sinks
+        }
+      }
+      set driver [$net getFirstOutput]
+      if {$sinks && $driver ne "NULL"} {
+        dict set scan_leaves [$net getName] [list $net {*}[lrange [$driver getAvgXY] 1 2]]
+      }
+    }
+  }
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set pin [$gate findITerm SE]
+    set net [$pin getNet]
+    if {$net eq "NULL" || ![dict exists $scan_leaves [$net getName]]} {
+      continue
+    }
+    lassign [$pin getAvgXY] - x y
+    lassign [dict get $scan_leaves [$net getName]] - driver_x driver_y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance <= $reach} {
+      continue
+    }
+    set best NULL
+    set best_distance $distance
+    dict for {name leaf} $scan_leaves {
+      lassign $leaf other other_x other_y
+      set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+      if {$other_distance < $best_distance} {
+        set best $other
+        set best_distance $other_distance
+      }
+    }
+    if {$best eq "NULL"} {
+      utl::warn FLW 922 "[$gate getName]/SE lies [expr {$distance / $dbu}] um from its scan-enable driver, and no other scan-enable net is nearer"
+      continue
+    }
+    set marks [list [$net isDoNotTouch] [$best isDoNotTouch]]
+    $net setDoNotTouch 0
+    $best setDoNotTouch 0
+    $pin disconnect
+    $pin connect $best
+    $net setDoNotTouch [lindex $marks 0]
+    $best setDoNotTouch [lindex $marks 1]
+    utl::info FLW 919 "[$gate getName]/SE from [$net getName] ([expr {$distance / $dbu}] um from its driver) to [$best getName] ([expr {$best_distance / $dbu}] um)"
+    incr scan_enable_moves
   }
 
   # last round's router violations
@@ -1475,7 +1549,7 @@ if {!$placement_changes} {
   # Hold repair is the resizer's, then a delay cell in front of each endpoint still short of the
   # margin where setup has room for it at the slow corner. Moved cells have stale wires and new
   # nets have none, so after moves both repairs wait for the next round.
-  if {[llength $port_buffers] + [llength $slew_nets] + [dict size $clock_slew_pins] + [llength $gate_moves] + $::eco_edits && $hold_waits} {
+  if {[llength $port_buffers] + [llength $slew_nets] + [dict size $clock_slew_pins] + [llength $gate_moves] + $::eco_edits + $scan_enable_moves && $hold_waits} {
     utl::info FLW 976 "setup and hold repair follow in the next round, on the extracted new wires"
   } else {
     set setup_left {}
