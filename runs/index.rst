@@ -28,6 +28,7 @@ run                         stage          WNS (ps)    TNS (ps)    hold (ps)    
 `lane_eco1`_                sign-off       +4.8        0           +6.7          n/a       0      lane 112.32 x 163.08
 `top_eco1`_                 sign-off       +31.0       0           +6.1          n/a       0      block 468.72 x 259.2
 `release`_                  lane sign-off  +4.4        0           +4.0          n/a       0      lane 112.32 x 163.08
+`release`_                  top sign-off   +29.4       0           +7.8          n/a       0      block 468.72 x 259.2
 `lane_hold_cells`_          global route   -36.5       -36.5       +9.6          0         n/a    lane 112.32 x 163.08
 `lane_clock_area`_          global route   +10.3       0           +14.0         0         n/a    lane 112.32 x 163.08
 `top_eco2`_                 sign-off       +31.0       0           +6.1          n/a       0      block 468.72 x 259.2
@@ -59,9 +60,10 @@ run                         stage          WNS (ps)    TNS (ps)    hold (ps)    
 .. _top_eco2: top_eco2.rst
 
 The first clock-tree trials of the lane stopped with RSZ-0060 (the hold-buffer limit); `lane_cts`_ records the
-cause and the fix. The ``lane_cts`` hold figure is at FF after repair at global route. The ``release`` row gives the lane's final database of the
-release run's thirteenth start, after the timing ECO's round 3, as a whole sign-off run of it read it (every check
-passed but ``rebuilt``, whose hand-off views the run had not written yet).
+cause and the fix. The ``lane_cts`` hold figure is at FF after repair at global route. The ``release`` rows give the release run's final databases of
+the base, after each level's timing ECO (the lane's thirteenth start, the top's fourteenth), as whole sign-off runs
+of them read them: the lane passed every check but ``rebuilt``, which compares the hand-off that the run writes at
+its end, and the top every check but ``rebuilt``, ``levels`` and one scan-enable pin's slew.
 The ``top_port_skew`` row is that record's trial D of the top's clock tree, routed on the lane views of
 ``handoff/base``, as sign-off's parasitics, slack and clocks checks alone read it (port skew 45.4 ps at SS).
 

@@ -32,19 +32,19 @@ chert_lane-eco1,wire_length_um,397013
 chert_rf,bench_cycles,2666
 chert_rf,bench_operand_bits_per_cycle,1536
 chert_rf,bench_operand_latency_cycles,9
-chert_rf,cell_area_um2,3471.75
+chert_rf,cell_area_um2,3383.14
 chert_rf,core_area_um2,120986
 chert_rf,die_area_um2,121492
 chert_rf,excepted_endpoints,4
 chert_rf,exceptions,3
-chert_rf,hold_slack_ns,0.006144
+chert_rf,hold_slack_ns,0.007841
 chert_rf,max_delays_ns,1
 chert_rf,period_ns,1
-chert_rf,power_mw,487.309
-chert_rf,setup_slack_ns,0.030979
-chert_rf,synth_cells,13889
-chert_rf,timed_endpoints,27998
-chert_rf,wire_length_um,494131
+chert_rf,power_mw,486.43
+chert_rf,setup_slack_ns,0.029446
+chert_rf,synth_cells,13814
+chert_rf,timed_endpoints,28000
+chert_rf,wire_length_um,497169
 chert_rf-eco1,bench_cycles,2666
 chert_rf-eco1,bench_operand_bits_per_cycle,1536
 chert_rf-eco1,bench_operand_latency_cycles,9

@@ -89,6 +89,9 @@ F      c00acdb   the rule now looks at the register tree's leaves: a leaf furthe
                  buffers 60 to 70 um out, whose wire costs less than a stage, and was stopped at the tree
 =====  ========  ===============================================================================================
 
-Trial F's rule is the one that the release run's top runs since 09:19 (``runs/release.rst``). The top's timing ECO
+Trial F's rule is the one that the release run's top runs since 09:19 (``runs/release.rst``, thirteenth and
+fourteenth starts). Sign-off read the top's port skew there at 44.5 ps on the routed base (parasitics, clocks and
+slack checks alone) and at 44.5 ps again on the final database after the timing ECO, in a whole run that passed
+the clocks check with no port register over 50 ps at any corner. The top's timing ECO
 also moves a port register's leaf by one flavour toward the mean where it lies more than 47 ps from it, and puts
 its clock-slew buffers for port registers beside their drivers (commit 6dba7d6).

@@ -17,29 +17,21 @@ level by unit, its clock tree and its power grid (`runs/chert_lane_*.png`, `runs
 
 The design is **not signed off**. Commit 27f73ff gives each bank's write queue five entries in place of four,
 because a legal burst of ALU results with latencies from 25 down to 10 cycles lost its sixth result with four
-(design review WQ-1). Commits 28a13c8 and b24a9bf complete that change, and b24a9bf also makes the lane's
-collector, constant and write-queue flops hold the complement of their data. Every level of every revision is
-therefore laid out and signed off again by one `make signoff` from a clean checkout. `signoff/pending` lists what
-is open, with its figures, and `runs/release.rst` records that run.
+(design review WQ-1); commits 28a13c8 and b24a9bf complete that change. Every level of every revision is therefore
+laid out and signed off again by one `make signoff` from a clean checkout, and that run has not finished.
 
 The last layout that finished is of the four-entry RTL of commit 3f69c1d, which loses that sixth result. Its runs
 are `lane_r5`, `top_r5`, `lane_eco1`, `top_eco1` and `top_eco2`, and its hand-off under `handoff/` was made at
 commit aa2ebec. Those runs reached SIGNOFF PASS at every level of every revision, though not in one run from a
 clean checkout, and they sign off nothing of the current design.
 
-The run of the current RTL (`runs/release.rst`, thirteenth start) routed the lane's base with no router violation
-and ended the lane's timing ECO after three rounds with no counted router violation. A whole sign-off run of that
-final lane database passes every check but `rebuilt`, which compares hand-off views that the run writes later:
-setup +4.4 ps, hold +4.0 ps, port skew 35.8 ps, and its figures are in `runs/signoff.csv`. Commit 6dba7d6 made
-the timing ECO count the registers that drive outputs as port registers and feed a clock-slew buffer over port
-registers beside its driver; before it the ECO put 19 of the collector's output registers a stage late. Commits
-7b0da90 and c00acdb change the top's clock tree, where sign-off of c24b0b6 read port skew 60.5 ps at SS on the
-intake registers: the SRAMs' feed wires leave the tree's nets, and leaves over 120 um from their driver are fed
-two levels higher (`runs/top_port_skew.rst`). On the release run's placed top, every port register then lies
-within 34.6 ps of the mean at global route by the global-route estimate; the top's base was in detailed route
-when this was written. The lane's eco1 stage stops at its netlist patch: synthesis of the eco1 lane maps the
-control module, whose RTL eco1 leaves alone, otherwise than the base's, and the patch refuses a revision that
-differs outside its changed modules. The top's sign-off, its timing ECO, eco1 and eco2 have not finished.
+The run of the current RTL (`runs/release.rst`, fourteenth start) has laid out the base of both levels with their
+timing ECOs. Sign-off of the lane's final database passes every check but `rebuilt`, and of the top's every check
+but `rebuilt`, `levels` and the slew at one clock gate's scan-enable pin (337.5 ps at SS against 320 ps): `rebuilt`
+compares the hand-off under `handoff/`, which the run writes again at its end, and `levels` reads the lane's run.
+Commit a32c9f5 makes the timing ECO move that pin to a nearer scan-enable net, and no sign-off has read the result
+yet. The run stopped in the lane's eco1 stage, whose netlist patch is written since commit c857cf1; the tops of
+eco1 and eco2, the own checks after the layout and the hand-off have not run. `signoff/pending` lists what is open.
 
 The outline is frozen from the lane's first full run (Chert-RF specification, Frozen outline): partitions of
 112.32 x 163.08 um (core 110.16 x 160.92 um), channels of 6.48 um, a top band of 91.8 um, an operand strip of
@@ -49,15 +41,15 @@ The outline is frozen from the lane's first full run (Chert-RF specification, Fr
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, mode `func` | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | four-entry RTL: lane +8.4 ps; top +31.0 ps; flat +24.6 ps. Current RTL: lane +4.4 ps (whole sign-off run of its final database); top not yet signed off (Status) | `lane_r5`, `top_r5`; release run |
-| hold, 8 ps uncertainty | met at every corner | four-entry RTL: lane +11.0 ps SS, +12.4 ps TT, +6.0 ps FF; top +9.8 ps SS, +13.5 ps TT, +6.1 ps FF; flat +8.2, +17.8 and +6.1 ps. Current RTL: lane +4.0 ps SS, +7.8 ps TT, +6.2 ps FF (whole sign-off run of its final database); top not yet signed off | `lane_r5`, `top_r5`; release run |
+| core clock, mode `func` | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | four-entry RTL: lane +8.4 ps; top +31.0 ps; flat +24.6 ps. Current RTL: lane +4.4 ps, top +29.4 ps (sign-off of each final database, Status) | `lane_r5`, `top_r5`; release run |
+| hold, 8 ps uncertainty | met at every corner | four-entry RTL: lane +11.0 ps SS, +12.4 ps TT, +6.0 ps FF; top +9.8 ps SS, +13.5 ps TT, +6.1 ps FF; flat +8.2, +17.8 and +6.1 ps. Current RTL: lane +4.0 ps SS, +7.8 ps TT, +6.2 ps FF; top +21.2 ps SS, +14.3 ps TT, +7.8 ps FF (sign-off of each final database); flat timing not yet run | `lane_r5`, `top_r5`; release run |
 | scan shift, mode `shift` | 100 MHz | setup met at both levels; hold as in `func`; every chain shifted on the final netlists (20 at the top, 4 in the lane) | `lane_r5`, `top_r5` |
 | clock arrival across levels | lanes' registers within 30 ps of the top's | within -6.6 to +11.3 ps at SS, +2.8 to +19.1 ps at TT, +8.2 to +23.1 ps at FF (flat timing) | `top_r5` |
-| port skew | 5% of the period at port registers | four-entry RTL: lane 31.2 ps; top 46.7 ps. Current RTL: lane 35.8 ps (whole sign-off run of its final database); top within 34.6 ps at global route by the global-route estimate on the release run's placed top, and 45.4 ps at SS at sign-off on a routed trial of commit 7b0da90 with the lane views of `handoff/base`; the top's final database not yet read | `lane_r5`, `top_r5`; release run; `top_port_skew` |
-| clock-pin slew | at most 60 ps at TT | lane 53.4 ps; top 52.0 ps | `lane_r5`, `top_r5` |
+| port skew | 5% of the period at port registers | four-entry RTL: lane 31.2 ps; top 46.7 ps. Current RTL: lane 35.8 ps, top 44.5 ps (sign-off of each final database) | `lane_r5`, `top_r5`; release run; `top_port_skew` |
+| clock-pin slew | at most 60 ps at TT | four-entry RTL: lane 53.4 ps; top 52.0 ps. Current RTL: lane 47.4 ps, top 41.9 ps | `lane_r5`, `top_r5`; release run |
 | operand throughput | 1536 bits a cycle | 1536 (bench figure `operand_bits_per_cycle`) | `signoff run`, bench |
 | operand latency | 9 cycles | 9 (bench figure `operand_latency_cycles`) | `signoff run`, bench |
-| partition utilization | 46% within two points, final database | four-entry RTL 46.3%. Current RTL: 47.14% by the flow's count on the routed base; the layout check, which also reads the top's final database, has not run | `lane_r5`; release run |
+| partition utilization | 46% within two points, final database | four-entry RTL 46.3%. Current RTL: 47.2% by the layout check on the lane's final database (`make check-layout`) | `lane_r5`; release run |
 | channels between partitions | at most 12 um | 6.48 um | `top_r5` |
 | partitions on the south edge | each partition's south edge on the block's south edge | departs from the requirements. The lanes stand on a 4.32 um strip of operand port buffers (2,025 um², 1.7% of the block), since no cell of the top fits between an abutted lane pin and its block pin and sign-off wants a buffer at every switching port. Each buffer adds 30.0 to 38.0 ps at SS, and the operand outputs keep 398 ps of slack in their 400 ps budget | `top_strip` |
 | routing layers | partitions M1 to M6, top to M7 | lane on M2 to M6, top to M7; sign-off's routing check passes at both levels | `lane_r5`, `top_r5` |
@@ -65,7 +57,7 @@ The outline is frozen from the lane's first full run (Chert-RF specification, Fr
 | SLVT share | at most 35% of cells | lane 24.5%; top 10.3% (final databases) | `lane_r5`, `top_r5` |
 | static IR drop | 1.0% partition, 2.0% top | lane 0.64%; top 1.92% with every lane at its own power, fed by M8 lines every 22.5 um on each net (Integration notes, Power) | `lane_r5`, `top_r5` |
 | cells, lane | about 24,000 (estimate) | current RTL 25,971 synthesized (release run); before 27f73ff 29,835 synthesized (19,252 without buffers and inverters), 29,826 placed and 36,202 final without taps and fill | release run, `lane_place`, `lane_r5` |
-| cells, top | about 12,000 of its own (estimate) | 13,889 synthesized (9,554 without buffers, inverters and ties), 18,526 placed and 24,182 final without taps and fill | `top_strip`, `top_r5` |
+| cells, top | about 12,000 of its own (estimate) | current RTL 13,814 synthesized (release run); four-entry RTL 13,889 synthesized (9,554 without buffers, inverters and ties), 18,526 placed and 24,182 final without taps and fill | release run, `top_strip`, `top_r5` |
 
 Unless a row names the current RTL, the table gives revision base of the four-entry RTL (Status), and the figures of eco1 and eco2 beside base's, per level and corner, are in `handoff/figures.rst`.
 Figures name the record under `runs/` that made them. The SRAM views are typical-only abstracts, so every timing
