@@ -93,7 +93,10 @@ to an output) more than 47 ps from the mean clock arrival, gives clock pins over
 them (fed from their driver's input, beside it, where they include a port register, so that those keep their stages;
 behind it elsewhere), moves the cells that alone drive a clock gate's
 failing enable next to the gate from further than 10 um (`ECO_GATE_REACH`), with the port buffer before them at
-least a BUFx6f (`ECO_GATE_DRIVER`), repairs nets over the slew limit, and, on the wires
+least a BUFx6f (`ECO_GATE_DRIVER`), moves a clock gate's scan-enable pin further than 120 um from its net's
+driver to the scan-enable net whose driver is nearest (`ECO_SCAN_ENABLE_REACH`), repairs nets over the slew limit
+(where the driver has no faster or larger kind, as a scan flop, with a buffer beside it that takes its loads), and,
+on the wires
 of the round before, repairs hold with a 6 ps margin. Only new, resized and moved cells are legalized. The nets
 whose pins changed, and the nets routed over a new or moved cell, get new guides from the incremental global route,
 and the detailed router routes them with every other net held in place as a special net. The router skips corner
@@ -109,7 +112,10 @@ round 2 in the timing ECOs. From a given round on (`ECO_HOLD_REGULAR_ROUND`) the
 wires and lose only their guides for the route, at a thread count of their own (`ECO_REGULAR_THREADS`). In those rounds only shorts and metal spacing between two nets count, and a short moves cells only against a clock net, or where the round before the last also left a short within 2 um: then the new cells with a pin within 1 um of it go to the least crowded 2 um window within 4 um (`ECO_MOVE_REACH`), at least 2 um from every short, and the lane's eco1 stage allows two rounds more for it. The other markers are listed in reports of their own (`5_eco_route_old_N.rpt`, `_ndr_`, `_rules_`, `_blocked_`): those that name no net routed by the stage, which lie between the base's wires; metal spacing at a net under a non-default rule (the clock tree's double spacing) where the gap meets the layer's own spacing, which sign-off's routing check also holds to the kit's spacing; the router's other rules, which the signed-off base breaks 314 times; and markers against the route's own obstructions, which are taken away after it. A stage can start again at a later round from the database and record that the round before it
 left (`ECO_FIRST_ROUND`). Under `make signoff` each round that ends writes the stage's checksum of its sources and
 start database next to its results (`5_4_eco_N.key`, `ECO_RESUME_KEY`), and a stage started again with the same
-checksum keeps those rounds and goes on from the first one without it.
+checksum keeps those rounds and goes on from the first one without it. Revision eco1's lane starts from a patch of the lane's final
+base database (`scripts/eco_patch.py`), written after its netlist has taken the base's mapping of each module whose
+source, and whose hierarchy's sources, eco1 leaves alone (`scripts/eco_keep_mapping.py`); `make
+eco-keep-mapping-bad` sees the two refuse a revision that changes a second module.
 
 ## Layout of the repository
 
