@@ -63,7 +63,8 @@ The first clock-tree trials of the lane stopped with RSZ-0060 (the hold-buffer l
 cause and the fix. The ``lane_cts`` hold figure is at FF after repair at global route. The ``release`` rows give the release run's final databases of
 the base, after each level's timing ECO (the lane's thirteenth start, the top's fourteenth), as whole sign-off runs
 of them read them: the lane passed every check but ``rebuilt``, which compares the hand-off that the run writes at
-its end, and the top every check but ``rebuilt``, ``levels`` and one scan-enable pin's slew.
+its end, and the top after its first timing ECO every check but ``rebuilt``, ``levels`` and one scan-enable pin's slew, which
+the second ECO's database passes (parasitics, electrical, clocks and slack checks alone).
 The ``top_port_skew`` row is that record's trial D of the top's clock tree, routed on the lane views of
 ``handoff/base``, as sign-off's parasitics, slack and clocks checks alone read it (port skew 45.4 ps at SS).
 

@@ -26,12 +26,14 @@ commit aa2ebec. Those runs reached SIGNOFF PASS at every level of every revision
 clean checkout, and they sign off nothing of the current design.
 
 The run of the current RTL (`runs/release.rst`, fourteenth start) has laid out the base of both levels with their
-timing ECOs. Sign-off of the lane's final database passes every check but `rebuilt`, and of the top's every check
-but `rebuilt`, `levels` and the slew at one clock gate's scan-enable pin (337.5 ps at SS against 320 ps): `rebuilt`
-compares the hand-off under `handoff/`, which the run writes again at its end, and `levels` reads the lane's run.
-Commit a32c9f5 makes the timing ECO move that pin to a nearer scan-enable net, and no sign-off has read the result
-yet. The run stopped in the lane's eco1 stage, whose netlist patch is written since commit c857cf1; the tops of
-eco1 and eco2, the own checks after the layout and the hand-off have not run. `signoff/pending` lists what is open.
+timing ECOs. Sign-off of the lane's final database passes every check but `rebuilt`. A whole sign-off run of the
+top's final database after its first timing ECO passed every check but `rebuilt`, `levels` and the slew at one
+clock gate's scan-enable pin (337.5 ps at SS against 320 ps); commit a32c9f5 makes the timing ECO move that pin to
+a nearer scan-enable net, and on the top's database from that ECO sign-off's parasitics, electrical, clocks and
+slack checks alone pass (port skew 44.5 ps, setup +29.4 ps, hold +7.8 ps). `rebuilt` compares the hand-off under
+`handoff/`, which the run writes again at its end, and `levels` reads the lane's run. The run stopped in round 4 of
+the lane's eco1 stage, whose netlist patch is written since commit c857cf1; the tops of eco1 and eco2, the own
+checks after the layout and the hand-off have not run. `signoff/pending` lists what is open.
 
 The outline is frozen from the lane's first full run (Chert-RF specification, Frozen outline): partitions of
 112.32 x 163.08 um (core 110.16 x 160.92 um), channels of 6.48 um, a top band of 91.8 um, an operand strip of
