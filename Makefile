@@ -79,7 +79,7 @@ SIGNOFF_CONFIGS = chert_lane chert_rf chert_lane-eco1 chert_rf-eco1 chert_rf-eco
 SIGNOFF_CONFIGS_base = chert_lane chert_rf
 SIGNOFF_CONFIGS_eco1 = chert_lane-eco1 chert_rf-eco1
 SIGNOFF_CONFIGS_eco2 = chert_rf-eco2
-# cores of a sign-off run beside the lane's eco1 stage, which routes at 14 threads from its fourth round
+# cores of a sign-off run beside the lane's eco1 stage, which routes at 14 threads from its second round
 SIGNOFF_BESIDE_CORES ?= 2
 
 signoff:

@@ -65,8 +65,10 @@ $(ECO1_LANE_SIGNOFF)/report.json: $(ECO1_LANE_INPUT)
 
 # The patch puts the eco1 merge select's cells in place of the base's in every write queue. Each
 # route stops at its seventh iteration, since the stubborn-tiles iterations after it double the
-# router's memory, and the next round takes over. From round 4 on the held nets stay regular, so that
-# the router sees every rule against them. That route needs about 21 GB and runs at 14 threads.
+# router's memory, and the next round takes over. From round 2 on the held nets stay regular, as in
+# the lane's and the top's timing ECO, so that the router sees every rule against them: with special
+# nets it does not see corner spacing or end-of-line keep-out against held wires, and its markers
+# grow from round to round. That route needs about 21 GB and runs at 14 threads.
 lane-eco1 lane-eco1-synth lane-eco1-stage: ECO_THREADS = 8
 lane-eco1-stage: ECO_VARIANT = $(ECO1_LANE_VARIANT)
 lane-eco1-stage: ECO_SETUP_REPAIR = 1
@@ -76,7 +78,7 @@ lane-eco1-stage: ECO_CHECK_TILE = 30
 lane-eco1-stage: ECO_ROUTE_ITERATIONS = 7
 lane-eco1-stage: ECO_RELEASE_NEIGHBOURS = 1
 lane-eco1-stage: ECO_SLEW_ESTIMATE = 1
-lane-eco1-stage: ECO_HOLD_REGULAR_ROUND = 4
+lane-eco1-stage: ECO_HOLD_REGULAR_ROUND = 2
 lane-eco1-stage: ECO_REGULAR_THREADS = 14
 # two rounds beyond the usual for new cells at a repeated short, which move to the least crowded spot nearby
 lane-eco1-stage: ECO_MAX_ROUNDS = 10

@@ -110,7 +110,7 @@ after the last round stops the stage. For the revisions' functional ECOs and the
 setup by sizes (`ECO_SETUP_REPAIR`; on extracted wires the resizer inserts no buffer); the revisions repair slew on
 placement estimates of the wires (`ECO_SLEW_ESTIMATE`); and the revisions and both levels' timing ECOs route both
 nets of each violation again in place of the obstructions (`ECO_RELEASE_NEIGHBOURS`), with regular held nets from
-round 2 in the timing ECOs. From a given round on (`ECO_HOLD_REGULAR_ROUND`) the other nets stay regular nets with their
+round 2 in the timing ECOs and the eco1 lane's stage. From a given round on (`ECO_HOLD_REGULAR_ROUND`) the other nets stay regular nets with their
 wires and lose only their guides for the route, at a thread count of their own (`ECO_REGULAR_THREADS`). In those rounds only shorts and metal spacing between two nets count, and a short moves cells only against a clock net, or where the round before the last also left a short within 2 um: then the new cells with a pin within 1 um of it go to the least crowded 2 um window within 4 um (`ECO_MOVE_REACH`), at least 2 um from every short, and the lane's eco1 stage allows two rounds more for it. The other markers are listed in reports of their own (`5_eco_route_old_N.rpt`, `_ndr_`, `_rules_`, `_blocked_`): those that name no net routed by the stage, which lie between the base's wires; metal spacing at a net under a non-default rule (the clock tree's double spacing) where the gap meets the layer's own spacing, which sign-off's routing check also holds to the kit's spacing; the router's other rules, which the signed-off base breaks 314 times; and markers against the route's own obstructions, which are taken away after it. A stage can start again at a later round from the database and record that the round before it
 left (`ECO_FIRST_ROUND`). Under `make signoff` each round that ends writes the stage's checksum of its sources and
 start database next to its results (`5_4_eco_N.key`, `ECO_RESUME_KEY`), and a stage started again with the same
