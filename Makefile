@@ -16,6 +16,8 @@ include $(wildcard flow/flow.mk flow/top.mk flow/eco.mk model/murphi/model.mk sc
   scripts/handoff.mk eco/eco.mk)
 
 SIGNOFF_CORES ?= 4
+# Each level's sign-off run writes its figures to runs/signoff.csv, which its record check reads.
+SIGNOFF_RECORD ?= --record
 
 LANE_GP_ODB = build/chert_lane/results/asap7/chert_lane/base/3_3_place_gp.odb
 TOP_SYNTH_V = build/chert_rf/results/asap7/chert_rf/base/1_synth.v
@@ -222,7 +224,7 @@ $(addprefix signoff-revision-,$(HANDOFF_REVISIONS)): signoff-revision-%:
 	status=0; \
 	$(MAKE) --no-print-directory handoff-views-$* || status=1; \
 	for config in $(SIGNOFF_CONFIGS_$*); do \
-	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) || status=1; \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || status=1; \
 	done; \
 	exit $$status
 
@@ -231,7 +233,7 @@ signoff-runs:
 	status=0; \
 	$(MAKE) $(addprefix handoff-views-,$(HANDOFF_REVISIONS)) || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) || status=1; \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || status=1; \
 	done; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) top-eco2-scan-shift || status=1; \
