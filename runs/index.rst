@@ -61,10 +61,8 @@ run                         stage          WNS (ps)    TNS (ps)    hold (ps)    
 
 The first clock-tree trials of the lane stopped with RSZ-0060 (the hold-buffer limit); `lane_cts`_ records the
 cause and the fix. The ``lane_cts`` hold figure is at FF after repair at global route. The ``release`` rows give the release run's final databases of
-the base, after each level's timing ECO (the lane's thirteenth start, the top's fourteenth), as whole sign-off runs
-of them read them: the lane passed every check but ``rebuilt``, which compares the hand-off that the run writes at
-its end, and the top after its first timing ECO every check but ``rebuilt``, ``levels`` and one scan-enable pin's slew, which
-the second ECO's database passes (parasitics, electrical, clocks and slack checks alone).
+the base of the current RTL, after each level's timing ECO, as whole sign-off runs of them in its fifteenth start
+read them: SIGNOFF PASS at both levels, with hold at SS for the lane and at FF for the top.
 The ``top_port_skew`` row is that record's trial D of the top's clock tree, routed on the lane views of
 ``handoff/base``, as sign-off's parasitics, slack and clocks checks alone read it (port skew 45.4 ps at SS).
 

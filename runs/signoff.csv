@@ -40,11 +40,11 @@ chert_rf,exceptions,3
 chert_rf,hold_slack_ns,0.007841
 chert_rf,max_delays_ns,1
 chert_rf,period_ns,1
-chert_rf,power_mw,486.43
+chert_rf,power_mw,486.429
 chert_rf,setup_slack_ns,0.029446
 chert_rf,synth_cells,13814
 chert_rf,timed_endpoints,28000
-chert_rf,wire_length_um,497169
+chert_rf,wire_length_um,496987
 chert_rf-eco1,bench_cycles,2666
 chert_rf-eco1,bench_operand_bits_per_cycle,1536
 chert_rf-eco1,bench_operand_latency_cycles,9

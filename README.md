@@ -21,19 +21,17 @@ because a legal burst of ALU results with latencies from 25 down to 10 cycles lo
 laid out and signed off again by one `make signoff` from a clean checkout, and that run has not finished.
 
 The last layout that finished is of the four-entry RTL of commit 3f69c1d, which loses that sixth result. Its runs
-are `lane_r5`, `top_r5`, `lane_eco1`, `top_eco1` and `top_eco2`, and its hand-off under `handoff/` was made at
-commit aa2ebec. Those runs reached SIGNOFF PASS at every level of every revision, though not in one run from a
+are `lane_r5`, `top_r5`, `lane_eco1`, `top_eco1` and `top_eco2`, and its hand-off under `handoff/eco1/` and
+`handoff/eco2/`, with `handoff/figures.rst`, was made at commit aa2ebec. Those runs reached SIGNOFF PASS at every level of every revision, though not in one run from a
 clean checkout, and they sign off nothing of the current design.
 
-The run of the current RTL (`runs/release.rst`, fourteenth start) has laid out the base of both levels with their
-timing ECOs. Sign-off of the lane's final database passes every check but `rebuilt`. A whole sign-off run of the
-top's final database after its first timing ECO passed every check but `rebuilt`, `levels` and the slew at one
-clock gate's scan-enable pin (337.5 ps at SS against 320 ps); commit a32c9f5 makes the timing ECO move that pin to
-a nearer scan-enable net, and on the top's database from that ECO sign-off's parasitics, electrical, clocks and
-slack checks alone pass (port skew 44.5 ps, setup +29.4 ps, hold +7.8 ps). `rebuilt` compares the hand-off under
-`handoff/`, which the run writes again at its end, and `levels` reads the lane's run. The run stopped in round 4 of
-the lane's eco1 stage, whose netlist patch is written since commit c857cf1; the tops of eco1 and eco2, the own
-checks after the layout and the hand-off have not run. `signoff/pending` lists what is open.
+The run of the current RTL (`runs/release.rst`, fifteenth start) has laid out the base of both levels with their
+timing ECOs, and sign-off of each level's final database gives SIGNOFF PASS
+(lane and top, 30 checks passed each); the base's hand-off views under
+`handoff/base/` are this layout's. Revision eco1's lane has finished round 1 of its ECO stage (the netlist patch)
+and stopped in round 2; the tops of eco1 and eco2, their sign-off, the own checks after the layout, the flat timing
+and the rest of the hand-off have not run, so no `make signoff` from a clean checkout has yet passed. `signoff/pending`
+lists what is open.
 
 The outline is frozen from the lane's first full run (Chert-RF specification, Frozen outline): partitions of
 112.32 x 163.08 um (core 110.16 x 160.92 um), channels of 6.48 um, a top band of 91.8 um, an operand strip of
