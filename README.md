@@ -29,8 +29,11 @@ The run of the current RTL (`runs/release.rst`, fifteenth start) has laid out th
 timing ECOs, and sign-off of each level's final database gives SIGNOFF PASS
 (lane and top, 30 checks passed each); the base's hand-off views under
 `handoff/base/` are this layout's. Revision eco1's lane has finished round 1 of its ECO stage (the netlist patch)
-and stopped in round 2; the tops of eco1 and eco2, their sign-off, the own checks after the layout, the flat timing
-and the rest of the hand-off have not run, so no `make signoff` from a clean checkout has yet passed. `signoff/pending`
+and stopped in round 2; the tops of eco1 and eco2, their sign-off, and the own checks and hand-off of those
+revisions have not run, so no `make signoff` from a clean checkout has yet passed.
+Flat timing of the base's final databases meets setup (+3.8 ps at SS) and hold (+6.2 ps at FF), but misses the
+clock arrival across levels: lanes 2 and 3 see the clock 36 to 46 ps after the top's registers (limit 30 ps), and
+lane 1 31 to 34 ps at TT and FF. That is not yet repaired. `signoff/pending`
 lists what is open.
 
 The outline is frozen from the lane's first full run (Chert-RF specification, Frozen outline): partitions of
@@ -41,10 +44,10 @@ The outline is frozen from the lane's first full run (Chert-RF specification, Fr
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, mode `func` | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | four-entry RTL: lane +8.4 ps; top +31.0 ps; flat +24.6 ps. Current RTL: lane +4.4 ps, top +29.4 ps (sign-off of each final database, Status) | `lane_r5`, `top_r5`; release run |
-| hold, 8 ps uncertainty | met at every corner | four-entry RTL: lane +11.0 ps SS, +12.4 ps TT, +6.0 ps FF; top +9.8 ps SS, +13.5 ps TT, +6.1 ps FF; flat +8.2, +17.8 and +6.1 ps. Current RTL: lane +4.0 ps SS, +7.8 ps TT, +6.2 ps FF; top +21.2 ps SS, +14.3 ps TT, +7.8 ps FF (sign-off of each final database); flat timing not yet run | `lane_r5`, `top_r5`; release run |
+| core clock, mode `func` | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | four-entry RTL: lane +8.4 ps; top +31.0 ps; flat +24.6 ps. Current RTL: lane +4.4 ps, top +29.4 ps (sign-off of each final database, Status); flat +3.8 ps (`make handoff-base`) | `lane_r5`, `top_r5`; release run |
+| hold, 8 ps uncertainty | met at every corner | four-entry RTL: lane +11.0 ps SS, +12.4 ps TT, +6.0 ps FF; top +9.8 ps SS, +13.5 ps TT, +6.1 ps FF; flat +8.2, +17.8 and +6.1 ps. Current RTL: lane +4.0 ps SS, +7.8 ps TT, +6.2 ps FF; top +21.2 ps SS, +14.3 ps TT, +7.8 ps FF (sign-off of each final database); flat +21.2, +15.8 and +6.2 ps (`make handoff-base`) | `lane_r5`, `top_r5`; release run |
 | scan shift, mode `shift` | 100 MHz | setup met at both levels; hold as in `func`; every chain shifted on the final netlists (20 at the top, 4 in the lane) | `lane_r5`, `top_r5` |
-| clock arrival across levels | lanes' registers within 30 ps of the top's | within -6.6 to +11.3 ps at SS, +2.8 to +19.1 ps at TT, +8.2 to +23.1 ps at FF (flat timing) | `top_r5` |
+| clock arrival across levels | lanes' registers within 30 ps of the top's | four-entry RTL: within -6.6 to +11.3 ps at SS, +2.8 to +19.1 ps at TT, +8.2 to +23.1 ps at FF (flat timing). Current RTL: **missed**, the lanes' mean arrivals are +0.6, +23.3, +39.0 and +36.1 ps from the top registers' mean at SS, up to +44.5 ps at TT and +45.9 ps at FF (flat timing of the base's final databases, `make handoff-base`) | `top_r5`; release run |
 | port skew | 5% of the period at port registers | four-entry RTL: lane 31.2 ps; top 46.7 ps. Current RTL: lane 35.8 ps, top 44.5 ps (sign-off of each final database) | `lane_r5`, `top_r5`; release run; `top_port_skew` |
 | clock-pin slew | at most 60 ps at TT | four-entry RTL: lane 53.4 ps; top 52.0 ps. Current RTL: lane 47.4 ps, top 41.9 ps | `lane_r5`, `top_r5`; release run |
 | operand throughput | 1536 bits a cycle | 1536 (bench figure `operand_bits_per_cycle`) | `signoff run`, bench |
